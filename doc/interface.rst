@@ -248,13 +248,14 @@ Ingress framing
 ~~~~~~~~~~~~~~~
 
 The ingress counts rows and words from the frame marker (``ing_j0j1`` high with ``ing_spe`` low),
-which it takes as row 0 word 16. While out of frame it takes the next marker that arrives and checks
-every later frame at the word where the marker is expected (6,480 words after the previous one).
-It goes in frame once the marker is found there in two consecutive frames. In frame, markers at
-other words are ignored, and the ingress goes out of frame when the expected marker is missing in
-three consecutive frames. It then takes the next marker. ``ing_spe`` is used only to qualify the
+which it takes as row 0 word 16. While out of frame it takes the next marker that arrives, and it
+takes again any marker that arrives at another word. It goes in frame when the following marker
+arrives exactly at the expected word (6,480 words later), so two consecutive frames have carried
+the marker at the same place. In frame, a frame is bad when the expected word has no marker or a
+marker arrived at another word since the previous expected word. After three consecutive bad frames
+the ingress goes out of frame and takes the next marker. ``ing_spe`` is used only to qualify the
 marker, and columns are counted from the marker. While out of frame every slot is absent, and every
-slot's pointer state is set to LOP on the entry.
+slot's pointer state is set to LOP at its next H2 position.
 
 A word with wrong parity is counted in PARITY_ERRORS and otherwise used as it is.
 
@@ -268,9 +269,13 @@ is the byte at the offset given by the pointer (0 to 782). The pointer interpret
 frame ``f``, after any increment, decrement or new pointer, gives the offset of J1 counted from the
 H3 of frame ``f``.
 
-A negative justification (decrement) in frame ``f`` makes H3 of that frame carry one payload byte,
-which is the last byte of the preceding SPE and never J1. A positive justification (increment) in
-frame ``f`` makes the byte at offset 0 of row 3 a stuff byte, which is not payload.
+A negative justification (decrement) in frame ``f`` makes H3 of that frame carry the next payload
+byte. A positive justification (increment) in frame ``f`` makes the byte at offset 0 of row 3 a
+stuff byte, which is not payload. J1 is always the payload byte at offset ``p``, which leaves two
+cases at the ends of the range. An increment from 782 to 0 turns offset 0 of its own frame into
+stuff, so that frame carries no J1 and the next J1 is at offset 0 of the following frame. A
+decrement from 0 to 782 moves J1 into H3 of its own frame, which is the only case in which H3
+carries J1.
 
 H1 and H2 use the SONET format:
 
@@ -600,19 +605,19 @@ field 0 until one is assigned, bit 0 set).
    * - [11:6]
      - fail, one bit per macro (bit 6 ``u_dsk0``, 7 ``u_dsk1``, 8 ``u_dsk2``, 9 ``u_dsk3``,
        10 ``u_map0``, 11 ``u_map1``)
-     - current fail bits
+     - fail bits once the run is done, 0 before
      - ignored
    * - [5:3]
      - algorithm, 111 = March C-
-     - last value updated
-     - stored
+     - algorithm of the last accepted start (000 after ``trst_n``)
+     - taken with a start
    * - [2]
      - command, 1 = start
      - 0
      - starts a run when 1
    * - [1:0]
      - status: x0 not done, 11 pass, 01 fail
-     - current status
+     - 11 or 01 once the run is done, 00 before
      - ignored
 
 The field layout follows the memory BIST example of the IEEE 1149.1-2013 overview ("1149.1-2013

@@ -1,0 +1,680 @@
+tsi24 specification
+===================
+
+tsi24 is an STS-24 concatenation aligner and time-slot interchange for a SONET line card, placed
+behind the switch fabric and ahead of the line framer. Members of an STS-Nc group that crossed the
+fabric on different paths arrive skewed. tsi24 writes every slot's payload into a deskew store,
+aligns the members of each group to the one that arrived last, maps ingress slots to egress slots
+through a double-buffered slot map, and rebuilds H1, H2 and H3 for every egress slot. The chip is
+built in IHP SG13G2 with a core clock of 103.68 MHz, about 31,000 standard cells, six SRAM macros
+and a ring of 83 pads. One level (``tsi24``, core module ``tsi24_core``) is implemented and signed
+off, placed and routed flat.
+
+The ports, bus formats, registers, slot map layout and TAP are given in the tsi24 interface
+document, which this specification does not repeat.
+
+Data flow
+---------
+
+An STS-24 frame carries one word of three bytes per ``ing_clk`` cycle. The ingress finds the frame,
+interprets every slot's pointer and writes the slot's payload bytes into its ring in the deskew
+store, together with a J1 flag and a parity bit per byte. It also passes each slot's write pointer
+and the ring position of its latest J1 to the core. The core reads the rings in source slot order,
+three slots per egress word time of two core cycles, and puts the bytes into a reorder page by
+source slot. The egress side reads the other half of the page in egress slot order through the
+active slot map, adds the overhead and sends one word every two core cycles. Both directions carry
+24 x 51.84 Mb/s = 1,244.16 Mb/s.
+
+Every egress path (a single STS-1 slot or a concatenated group) has its own pointer and is
+justified at egress frame boundaries from the fill of its rings, because the two clocks are
+asynchronous and each path has its own upstream adjustments.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - unit
+     - clock
+     - function
+   * - ``ing_capture``
+     - ing
+     - pad capture registers and the parity check
+   * - ``ing_frame``
+     - ing
+     - frame, row, word and slot counting from the J0 marker, in-frame and out-of-frame states
+   * - ``ing_pointer``
+     - ing
+     - H1/H2 and member pointer interpretation for 24 slots, in three lanes that each serve eight
+       slots from one state table
+   * - ``dsk_write``
+     - ing
+     - write pointer per slot, J1 flag and parity per byte, up to three byte writes per cycle into
+       three macros, Gray write pointers and J1 addresses out, writer stop for MBIST
+   * - ``dsk_store``
+     - both
+     - four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind ``sram_2p_1024x32`` wrappers
+       (``u_dsk0`` to ``u_dsk3``)
+   * - ``dsk_read``
+     - core
+     - synchronisers for write pointers, J1 toggles and ingress state, read pointer per slot, reads
+       in source order, slot fill
+   * - ``grp_align``
+     - core
+     - 24 path entries (fill minimum, spacing count, egress pointer, state), ``GROUP_CONTEXTS``
+       group contexts (members, alignment state, alarms), fill accumulator, one justification
+       decision per path per frame
+   * - ``slot_map``
+     - core
+     - two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` behind ``sram_1p_64x64`` wrappers (``u_map0``,
+       ``u_map1``), map select, valid and swap pending, SPI access to the standby map
+   * - ``reorder``
+     - core
+     - reorder page of 2 x 24 bytes with J1 flags, written by source slot and read by egress slot
+   * - ``ptr_gen``
+     - core
+     - egress frame timing, H1/H2/H3 with CI on non-first members, TOH bytes, path AIS
+   * - ``egr_out``
+     - core
+     - egress output registers loaded in the ``egr_clk`` phase, parity, ``egr_clk`` toggle
+       register
+   * - ``spi_regs``
+     - core
+     - SPI slave sampled by ``core_clk``, registers, alarms, counters, soft resets
+   * - ``tap``
+     - tck
+     - 1149.1 state machine, 4-bit IR, BYPASS, IDCODE, MBIST register, SCAN_MODE
+   * - ``mbist``
+     - core
+     - March C- on all six macros through their BIST ports, writer stop handshake
+
+``GROUP_CONTEXTS`` (default 8, accepted 4 to 8) sets the number of group contexts. It limits how
+many concatenated groups can be provisioned at once, not the number of paths or the throughput,
+because every slot has its own path entry. It moves the cell count most and is set at the first
+synthesis to come nearest 31,000 cells.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - size (um)
+     - use
+     - ports
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - ``u_dsk0`` to ``u_dsk3``
+     - 685.49 x 385.37
+     - deskew store
+     - A write on ``ing_clk``, B read on ``core_clk``
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - ``u_map0``, ``u_map1``
+     - 784.48 x 64.36
+     - slot map, active and standby
+     - one port on ``core_clk``
+
+Every macro instance sits in its wrapper as ``u_sram``. ``A_DLY`` and ``B_DLY`` are tied high, and
+the BIST clock pins take ``core_clk``.
+
+Deskew store
+~~~~~~~~~~~~
+
+Slot ``s`` lives in macro ``s mod 4`` as local slot ``j = s div 4`` (0 to 5). Each slot has a ring
+of 510 bytes, and each 32-bit word holds three consecutive bytes of one slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout
+   * - ring position ``b`` (0 to 509)
+     - word ``j*170 + b div 3``, lane ``b mod 3``
+   * - lanes 0, 1, 2
+     - bits [9:0], [19:10], [29:20]. Bits [31:30] are written 0.
+   * - lane
+     - [9] parity, [8] J1 flag, [7:0] payload byte. The parity makes the ten bits odd.
+   * - words 1020 to 1023
+     - unused
+
+Six rings of 170 words fill 1,020 of the 1,024 words. The ring is two bytes short of 512 so that
+whole words of three bytes fit six slots, and the skew range does not depend on it. Because a slot
+owns its words, a read and a write of different slots never meet in one word. A slot's own read
+and write never share a word while its fill is at least 4 and at most 506. The read gate (fill at
+least 4) and the fill alarm (fill above 500) keep a running path inside that range, with a margin
+for the write pointer's crossing delay of at most one byte.
+
+Each ingress word carries three bytes of slots ``3k``, ``3k+1`` and ``3k+2``, which lie in three
+different macros. ``dsk_write`` writes each at its own slot's ring position with a lane mask
+(``A_BM``), so no staging buffer is needed. On the read side three consecutive source slots also lie
+in three different macros, so each port B reads at most once per egress word time of two core
+cycles. A read fetches the word that holds ring position ``rp`` and takes lane ``rp mod 3``.
+
+Slot map
+~~~~~~~~
+
+The map word layout is given in the interface document. Words 0 to 7 each cover one egress word
+time ``k`` and hold the three egress entries and the three source entries used in it, so the active
+map is read once per two core cycles. The map macros read in 5.3 ns and keep a single-cycle path.
+The standby map is free for SPI accesses, and during a pending swap it is read by ``slot_map`` to
+compare each path's member set in the two maps.
+
+Reorder page
+~~~~~~~~~~~~
+
+The page has two halves of 24 entries, each a byte with its J1 flag. Each byte read from the store
+carries the half of the round in which it was read and is written at its source index. The egress
+side reads the other half in egress slot order through the active map. It changes halves three core
+cycles after the reader's round boundary, once the last reads of the round (sources 21 to 23) have
+landed. A source may be read out to any number of egress slots.
+
+Ingress behaviour
+-----------------
+
+This section and the next define the reference behaviour. A model and a testbench are written from
+them together with the interface document.
+
+Framing
+~~~~~~~
+
+``ing_frame`` works as the interface document states. It has three states: HUNT takes the next
+marker, CONFIRM waits for the marker at the expected word (and takes any misplaced one), and LOCKED
+is in frame. Each entry into out of frame (LOCKED to HUNT) flips ``lof_toggle``. The row and word
+counters keep running out of frame, and at each slot's H2 position out of frame its pointer state is
+set to LOP and its CI flag cleared. No slot is written while out of frame.
+
+Pointer interpretation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every slot is interpreted once per frame, when its H2 has been received in row 3. The effective
+pointer word ``E`` is the slot's H1/H2, or its member pointer from row 2 of the same frame when H1/H2
+holds CI. H1/H2 hold CI when H1[7:4] matches 1001 in at least three bits, H1[1:0] = 11 and
+H2 = FF. ``E`` is classified against the slot's active pointer ``p`` (0 to 782) as follows, where
+``v`` is the 10-bit value of ``E``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - class
+     - condition
+   * - AIS
+     - ``E`` = FF FF
+   * - NDF
+     - NDF enabled (1001, three of four bits) and ``v`` in 0 to 782
+   * - EQUAL
+     - NDF normal (0110, three of four bits) and ``v = p``
+   * - INC
+     - NDF normal, at least three of the five I bits of ``v`` differ from ``p`` and at most two of
+       the five D bits do
+   * - DEC
+     - NDF normal, at least three of the five D bits differ from ``p`` and at most two I bits do
+   * - NEW
+     - NDF normal, ``v`` in 0 to 782 and none of the above
+   * - INVALID
+     - anything else, including CI in the member pointer itself
+
+The classes are tested in the order of the table, after AIS and NDF. In LOP and AIS there is no
+active pointer, so EQUAL, INC and DEC do not occur there, and a normal word with a valid value is
+NEW. Three counters track consecutive frames: an AIS count, an invalid count (INVALID frames, and in
+NORM also NEW frames) and a new-value count (NEW frames with the same ``v`` as the NEW frame
+before). Each counter is cleared by a frame that does not count towards it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - state
+     - event
+     - action
+   * - NORM
+     - EQUAL
+     - keep ``p``
+   * - NORM
+     - INC
+     - ``p = (p + 1) mod 783``. The byte at offset 0 of row 3 of this frame is stuff and is not
+       written. The increment toggle flips.
+   * - NORM
+     - DEC
+     - ``p = (p + 782) mod 783``. H3 of this frame is a payload byte and is written before offset 0.
+       The decrement toggle flips.
+   * - NORM, LOP, AIS
+     - NDF
+     - ``p = v``, go to NORM
+   * - NORM
+     - third consecutive NEW with the same ``v``
+     - ``p = v``
+   * - LOP, AIS
+     - third consecutive NEW with the same ``v``
+     - ``p = v``, go to NORM
+   * - NORM, LOP
+     - third consecutive AIS
+     - go to AIS
+   * - NORM
+     - eighth consecutive INVALID or NEW
+     - go to LOP
+   * - AIS
+     - eighth consecutive INVALID
+     - go to LOP
+   * - any
+     - ingress reset or entry into out of frame
+     - go to LOP, counters cleared, CI flag cleared (out of frame at the slot's H2 position)
+
+An increment or decrement is accepted in every frame, whatever the spacing of earlier ones.
+Separately, a CI flag per slot is set after three consecutive frames whose H1/H2 hold CI and cleared
+after three consecutive frames without. It is only reported (INGRESS_CI) and does not change the
+interpretation. A slot in AIS or LOP, or any slot while out of frame or in reset, is absent.
+
+Writing the store
+~~~~~~~~~~~~~~~~~
+
+A slot in NORM writes its payload bytes to its ring in order, and an absent slot writes nothing and
+its write pointer ``wp`` stops. The payload bytes of a frame are its SPE bytes at offsets 0 to 782,
+except the stuff byte of an INC frame, plus H3 of a DEC frame. A slot that enters NORM in frame
+``f`` writes from the first payload byte that follows its H3 in that frame, and a slot that leaves
+NORM writes nothing from its H3 on.
+
+``wp`` (0 to 509) is the ring position of the next byte and advances by one per byte, modulo 510.
+The payload byte at offset ``p`` counted from the frame's H3, for the ``p`` in force after that
+frame's interpretation, carries J1 flag 1, and so does H3 in a frame whose decrement takes ``p`` from
+0 to 782. Every other byte carries 0. An increment from 782 to 0 leaves its own frame without a J1,
+because offset 0 of that frame is the stuff byte. When a J1 byte is written its ring
+position is stored as the slot's J1 address and the slot's J1 toggle flips, at most once per frame.
+
+The write pointer crosses to the core as the 9-bit Gray code of ``wp + 1``. The values 1 to 510 form
+a cyclic Gray sequence (the codes of 510 and 1 differ only in the top bit), so the pointer changes
+one bit per byte. The core decodes it and subtracts one.
+
+Core behaviour
+--------------
+
+Fill and paths
+~~~~~~~~~~~~~~
+
+The fill of slot ``s`` is ``(wp_sync - rp) mod 510``, where ``wp_sync`` is the synchronised write
+pointer and ``rp`` the ring position of the next byte to read. A path is named by its head slot
+``h`` and its members are the valid source slots whose source entry names ``h``. A single path has
+one member and a group has the members of its group context. Path state is kept per head slot: its
+egress pointer, spacing count, minimum fill and alignment state.
+
+Each path is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - meaning
+   * - ABSENT
+     - a member is absent at the ingress, or the path is not provisioned. Nothing is read, and
+       every member sends path AIS.
+   * - WAIT
+     - waiting for fresh J1 addresses. Nothing is read, path AIS is sent.
+   * - HOLD
+     - aligned, read pointers set, waiting for the fill to reach the middle of the window. Path AIS
+       is sent.
+   * - RUN
+     - every member is read in the same egress byte time, and the path is justified.
+
+Alignment
+~~~~~~~~~
+
+An alignment starts after each of these events: the release of ``rst_n``, of INGRESS_RESET or of
+DATAPATH_RESET (four core cycles after the synchronised ingress reset flag falls), a swap that gives
+the path a new member set, the last absent member becoming present, and a realignment (skew alarm,
+fill alarm, J1 mismatch or read underflow). At the event every member's synchronised J1 toggle is
+recorded, and only a J1 address whose toggle has changed since is fresh. The path goes to WAIT.
+
+In WAIT, each time a fresh J1 address arrives for a member ``L``, the path aligns if every other
+member has a fresh J1 address whose age, ``(wp_sync - j1_address) mod 510``, is at most 384 bytes.
+``L`` is then the latest member. Every member's read pointer is set to its own J1 address, so that
+the J1 bytes of all members are read together, and the path goes to HOLD. If the condition fails the
+path waits for the next arrival. If any member receives its third fresh J1 while the path is still
+in WAIT, the skew between the members is more than 384 bytes: the group's skew alarm is raised and
+the wait starts again as after an event.
+
+Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, a
+member's J1 of the same frame as ``L``'s is the only one within 384 bytes before it, so a member is
+never joined to another frame of its neighbour. The chosen J1 bytes are at most 384 bytes old,
+well inside the 510-byte ring.
+
+In HOLD the path is not read. It goes to RUN when the fill of ``L`` reaches ``(low + high) div 2``
+of the path's thresholds, at the next egress byte time of the path. Reading then starts with the J1
+byte of every member in that byte time. The egress pointer of the path is the offset at which these
+J1 bytes are sent, counted from the H3 before them. The bytes of the path's slots before that byte
+time are FF. The first H1/H2 that follows carries the pointer with NDF 1001, and later ones NDF
+0110. H3 is 00 from that frame on.
+
+Running
+~~~~~~~
+
+A running path reads one byte of every member in each of its egress byte times, and in H3 of a
+negative justification frame. The J1 flag of each member must come out exactly where the path's
+current egress pointer puts J1 (the payload byte at offset ``p``, or H3 when a decrement takes ``p``
+from 0 to 782). A J1 flag anywhere else, or its absence there, is a J1 mismatch. A mismatch raises the group's J1 mismatch
+alarm (none for a single path) and the path realigns.
+
+A path is read only while the smallest fill among its members is at least 4. If it is below 4 in
+one of the path's byte times, nothing is read, every member sends FF in that byte, and the path
+realigns. While in HOLD or RUN, a member fill above 500 raises the group's fill alarm (none for a
+single path) and the path realigns. A member that becomes absent sends the path to ABSENT at once,
+and its slots send FF from the next byte.
+
+Justification
+~~~~~~~~~~~~~
+
+The fill accumulator visits every slot at least once every 16 core cycles while its path is in
+RUN, and keeps per path the minimum fill over all members since the last egress frame boundary. At
+each egress frame boundary (row 0 word 0) every running path compares that minimum with its
+thresholds, and the accumulator restarts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - minimum fill
+     - action in the frame that starts at this boundary
+   * - above high
+     - negative: every member sends a payload byte in H3, the first member's H1/H2 carry ``p`` with
+       the D bits inverted (``p`` XOR 0x155), and ``p = (p + 782) mod 783`` afterwards
+   * - below low, and not above high
+     - positive: every member's byte at offset 0 of row 3 is stuff (sent as 00), the first member's
+       H1/H2 carry ``p`` with the I bits inverted (``p`` XOR 0x2AA), and ``p = (p + 1) mod 783``
+       afterwards
+   * - otherwise
+     - none
+
+A path makes no decision in a frame if it sent a justification or an NDF in any of the three
+frames before, so at least three frames lie between adjustments. The count is kept with the head
+slot. Non-first members send CI in H1/H2 in every frame. Each justification is one pulse for the
+EGRESS_JUSTIFICATIONS counters of the head slot.
+
+At the boundary where a swap takes effect, a path whose member set is the same in both maps is
+decided as usual from the minimum completed under the old map and the old thresholds, keeps its
+spacing count, egress pointer and state, and uses the new map from then on. A path whose member set
+changes makes no decision there, and the new path aligns from fresh J1 addresses.
+
+The minimum depends on where in the frame the accumulator samples each fill, which varies by a few
+bytes with the phase between the two clocks. A testbench checks a decision only when the fill is at
+least four bytes away from the threshold.
+
+Thresholds and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hold point is the middle of the window, so the latest member starts with room for upstream
+adjustments both ways. An earlier member's fill is the latest member's fill plus its skew, so it
+stays at most ``high + 384``, which the host keeps below 500 by choosing ``high`` below 116. Low 16
+and high 48 are the values used by the testbench. The skew alarm is at 384 bytes because half the
+J1 spacing is 391.5 bytes, and the 7 bytes between them leave room for justifications that happen
+while a group waits.
+
+Path AIS
+~~~~~~~~
+
+An egress slot sends path AIS (H1, H2, H3 and every SPE byte FF) when the map is not valid, the slot
+is disabled, its source slot is 24 or above or its source entry is not valid, its group context is
+at or above ``GROUP_CONTEXTS`` or not in use, or its path is in ABSENT, WAIT or HOLD. AIS starts from
+the next byte of the slot and ends when the path enters RUN.
+
+Egress frame
+~~~~~~~~~~~~
+
+``ptr_gen`` counts egress rows and words from the release of the datapath reset, starting at row 0
+word 0, and fills the TOH bytes as the interface document lists. ``egr_out`` loads its registers on
+the ``core_clk`` edge on which the ``egr_clk`` toggle register rises, so a divided clock never
+drives registers.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - pad
+     - use
+   * - ``core_clk``
+     - 103.68 MHz (9.645 ns)
+     - north
+     - core datapath, SPI, MBIST, deskew port B, map macros
+   * - ``ing_clk``
+     - 51.84 MHz (19.29 ns), asynchronous
+     - west
+     - ingress capture, framing, pointers, deskew port A
+   * - ``tck``
+     - 20 MHz, asynchronous
+     - north
+     - TAP
+   * - ``egr_clk``
+     - ``core_clk`` / 2, generated on its output port
+     - east
+     - forwarded egress clock
+
+The setup uncertainty is 3% of each period (0.29 ns for ``core_clk``, 0.58 ns for ``ing_clk`` and
+``egr_clk``, 1.5 ns for ``tck``) and the hold uncertainty 50 ps. Timing holds at the slow corner
+(1.08 V, 125 C) and hold also at the fast corner. In ``scan_shift`` the tester drives ``core_clk``
+and ``ing_clk`` at 20 MHz (50 ns). In ``mbist`` every clock runs at its functional rate. Clock gates
+are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper and take ``test_mode`` on their test
+enable.
+
+Crossings
+~~~~~~~~~
+
+The receiving unit synchronises every signal that enters its domain, with ``sync_2ff`` (two flops
+per bit) or ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - signal
+     - direction
+     - scheme
+   * - write pointers, 24 x 9 bits
+     - ing to core
+     - Gray code of ``wp + 1``, two-stage synchronisers
+   * - J1 addresses, 24 x 9 bits
+     - ing to core
+     - held until the next J1, sampled when the synchronised toggle changes
+   * - absent, AIS, LOP, CI and in-frame bits
+     - ing to core
+     - synchroniser per bit, each static for a frame
+   * - pointer event, parity error and LOF toggles
+     - ing to core
+     - synchroniser, counted on a change of the synchronised toggle
+   * - ingress active flag
+     - ing to core
+     - synchroniser, masks the toggles of an ingress reset
+   * - INGRESS_RESET
+     - core to ing
+     - combined with ``rst_n`` into the ingress ``reset_sync``
+   * - MBIST writer stop request and acknowledge
+     - core to ing, ing to core
+     - synchroniser each way, level handshake
+   * - MBIST start
+     - tck to core
+     - request and acknowledge
+   * - MBIST status
+     - core to tck
+     - data qualified by a synchronised done, stable once done
+   * - ``test_mode``
+     - tck to all
+     - static, set before shifting starts
+   * - ``rst_n``
+     - to every domain but tck
+     - ``reset_sync`` per domain
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - to core
+     - two-stage synchronisers
+
+Deskew data crosses through the macro. A byte is written at least one word before it is read,
+because a slot is read only while its fill is at least 4.
+
+Resets
+------
+
+``rst_n`` resets every domain but the TAP, with asynchronous assertion and a release through a
+two-stage reset synchroniser per domain. ``trst_n`` and the Test-Logic-Reset state reset the TAP
+alone. Every flip-flop has an asynchronous reset, only the SRAM contents do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Everything but the TAP. The map select returns to map 0, MAP_VALID clears and a pending swap
+       is cancelled, so the egress sends path AIS until the first swap. A running MBIST stops, and
+       functional traffic is possible again after the release.
+   * - INGRESS_RESET
+     - ``ing_capture``, ``ing_frame``, ``ing_pointer`` and ``dsk_write``. The ingress ignores its
+       bus, every slot is absent, and the write pointers and J1 addresses are not used.
+   * - DATAPATH_RESET
+     - ``dsk_read``, ``grp_align``, ``reorder``, ``ptr_gen``, ``egr_out`` and the pipeline of
+       ``slot_map``, but not its map select, MAP_VALID or swap pending. The egress bus is held low
+       (``egr_par`` high) with ``egr_clk`` toggling.
+   * - ``trst_n``
+     - the TAP alone, which ignores ``tms`` while ``trst_n`` is low
+
+While either the ingress or the datapath is in reset, the readers hold and the core ignores the
+write pointers and J1 addresses, until four core cycles after the synchronised ingress reset flag
+falls. A write pointer that jumped during a reset is therefore never compared with a read pointer,
+and every path aligns again from fresh J1 addresses. The soft resets reset neither the SPI slave
+nor its registers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - mode
+     - setup
+   * - ``func``
+     - all clocks at their functional rates
+   * - ``scan_shift``
+     - IR = SCAN_MODE sets ``test_mode``. Scan enable is ``test_mode`` and ``ing_spe``. The flow
+       inserts 24 chains from ``ing_data[k]`` to ``egr_data[k]``, and each ``egr_data[k]`` output
+       passes a ``scan_out_mux`` that selects the chain end while ``test_mode`` is 1. Chains do not
+       mix clock domains (about 6 on ``ing_clk`` and 18 on ``core_clk``, lengths within 10%). The TAP
+       is not scanned.
+   * - ``mbist``
+     - IR = MBIST selects the MBIST register. After a start, ``mbist`` raises the writer stop request
+       and waits for the acknowledge, leaves two idle cycles of each clock before and after it
+       changes ``A_BIST_EN`` and ``B_BIST_EN``, and runs March C- on all six macros at once at
+       ``core_clk``, one operation every two core cycles. Read data is compared two cycles after
+       the read, under a multicycle that an assertion backs. Done is set one core cycle after the
+       last fail bit settles, so the TAP never sees done ahead of a fail.
+
+Floorplan
+---------
+
+The core is square, sized for 53% utilization of standard cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells before scan
+     - 31,000 x 18 um2 = 560,000 um2
+   * - after scan, clock tree and repair (x 1.25)
+     - 700,000 um2
+   * - macros (4 x 264,167 + 2 x 50,489)
+     - 1,157,647 um2
+   * - core area at 53%
+     - (700,000 + 1,157,647) / 0.53 = 3,505,000 um2, a square of 1,872 um, taken as 1,870 um
+   * - die
+     - 1,870 + 2 x (100 core ring gap + 180 I/O cell + 70 bond pad + 70 seal ring offset) = 2,710 um
+   * - pad sites per side
+     - (2,710 - 2 x 140 - 2 x 180 corners) / 80 um = 25.9, so 25
+
+No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
+filler beside each supply pad. The outline is recomputed from the first synthesis.
+
+The four deskew macros form a cluster at the core centre with their pin edges facing a horizontal
+channel of about 300 um: ``u_dsk0`` and ``u_dsk1`` above it in R0 with their pins down, ``u_dsk2``
+and ``u_dsk3`` below it in MX with their pins up. The channel opens west to the ingress strip and
+east to the egress strip, so data flows west to east along it. The readers sit at the macros' address
+pins, and ``grp_align`` and ``reorder`` at the channel centre. A gap of about 100 um between the two
+macros of each row carries the ``core_clk`` trunk from the north pad to the channel centre, where
+the first split is placed. ``u_map0`` and ``u_map1`` sit on the north core edge in R0 with a gap of
+about 150 um for the north pads' signals, with SPI, TAP, MBIST and map control below them. The
+ingress capture registers sit by their pads, and the egress output registers by theirs. Macro halos
+are at least 40 um, and a spare strip lies along the south edge.
+
+Power
+-----
+
+Core VDD and VSS come only from the eight core supply pads, joined by a ring on TopMetal1 and
+TopMetal2. Standard cells get Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2
+straps. Over the macros the grid uses Metal5 straps across their Metal4 pins and TopMetal1 above,
+without TopMetal2. The channel gets TopMetal2 straps along its length from the west and east rings,
+at a pitch set by the IR budget, because ``grp_align`` and ``reorder`` there draw the densest current
+under a thin grid. The west and east core supply pads are placed at the channel's height. Signals use
+Metal1 to Metal5.
+
+The IR limit is 2% per rail at 1.25 times the virus power. Static drop is linear in current, so the
+limit at the measured virus power is 2% / 1.25 = 1.6% (19.2 mV on a 1.2 V rail). tsi24 is one flat
+level, so the whole limit belongs to it. The virus workload is the bench run ``+test=virus``: four
+frames after pointer lock with PRBS payload in every slot, every group justifying once, a map swap
+every frame and every SRAM port busy whenever it can be.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - path
+     - budget
+   * - ingress inputs
+     - 12.5 ns max and 0 min against ``ing_clk`` at its pin. 19.29 - 12.5 = 6.79 ns remain, and
+       6.21 ns after uncertainty, for the input pad and the wire to the capture registers, which sit
+       at the pads. Hold is met with delay cells on the data side.
+   * - egress outputs
+     - 8.7 ns max and 0 min against ``egr_clk`` at its pin. Data and ``egr_clk`` leave on the same
+       ``core_clk`` edge through like pads, and the egress registers load only in that phase, so the
+       paths to the egress ports take a two-cycle multicycle on the launch clock, backed by an
+       assertion on the load enable. They then have 19.29 - 8.7 - 0.58 = 10.0 ns. Without it setup
+       would be judged from the odd edge with 0.37 ns. The pads do not cancel at the fast corner
+       (1.42 ns for a rising ``egr_clk`` against 1.12 ns for a falling data bit at 5 pF), so about
+       0.6 ns of hold delay is placed on each data output.
+   * - ``spi_*`` inputs, ``rst_n``
+     - 4.8 ns against ``core_clk``, leaving 9.645 - 4.8 - 0.29 = 4.56 ns to the first synchroniser
+       flop
+   * - ``spi_miso``
+     - 4.8 ns against ``core_clk``. It is launched only on alternate core cycles, so it takes a
+       two-cycle multicycle backed by an assertion and has 2 x 9.645 - 4.8 - 0.29 = 14.2 ns.
+   * - TAP
+     - 20 ns (40%) against ``tck``. A ``tdo`` launched on the falling edge would have
+       25 - 20 - 1.5 = 3.5 ns, while the input pad (0.68 ns), an inverter, the register (0.24 ns)
+       and the 16 mA output pad at 5 pF (3.40 ns) take at least 4.35 ns at the slow corner. ``tdo``
+       is therefore launched on the rising edge of ``tck``, which leaves 50 - 20 - 1.5 = 28.5 ns, and
+       holds for at least the fast-corner pad delay.
+   * - core paths
+     - 9.645 - 0.29 = 9.355 ns, with 5% derate
+   * - deskew read
+     - The read access is 7.6 ns after ``B_CLK`` at the slow corner, which would leave 1.75 ns in
+       one cycle for the wire and setup. Port B reads only in a fixed phase, once per two core
+       cycles, and its data is registered beside the macro two cycles after the read, so the path
+       takes a two-cycle multicycle (11.4 ns of slack) backed by an assertion in the wrapper on
+       ``read_enable`` and ``read_phase``.
+   * - map read
+     - 5.3 ns, single cycle, 4.05 ns left
+   * - board load
+     - 5 pF on every output
+
+Every timing exception above has its reason stated with it.
+
+Size
+----
+
+The planned size is 31,000 cells with eight group contexts. The locked ceiling is 62,000 cells.
