@@ -63,8 +63,8 @@ Units
        in source order, slot fill
    * - ``grp_align``
      - core
-     - 24 path entries (fill minimum, spacing count, egress pointer, state), ``GROUP_CONTEXTS``
-       group contexts (members, alignment state, alarms), fill accumulator, one justification
+     - 24 path entries (state, read start, fill minimum, spacing count, egress pointer),
+       ``GROUP_CONTEXTS`` group contexts (members, alarms), fill accumulator, one justification
        decision per path per frame
    * - ``slot_map``
      - core
@@ -332,9 +332,10 @@ In WAIT, each time a fresh J1 address arrives for a member ``L``, the path align
 member has a fresh J1 address whose age, ``(wp_sync - j1_address) mod 510``, is at most 384 bytes.
 ``L`` is then the latest member. Every member's read pointer is set to its own J1 address, so that
 the J1 bytes of all members are read together, and the path goes to HOLD. If the condition fails the
-path waits for the next arrival. If any member receives its third fresh J1 while the path is still
-in WAIT, the skew between the members is more than 384 bytes: the group's skew alarm is raised and
-the wait starts again as after an event.
+path waits for the next arrival. When the members' J1 bytes cannot be placed within 384 bytes of
+each other (modulo the 783-byte J1 spacing), this never happens. The group's skew alarm is then
+raised, no later than the arrival of any member's third fresh J1 address, and the wait starts again
+as after an event. A model may raise it earlier, as soon as every member has a fresh J1 address.
 
 Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, a
 member's J1 of the same frame as ``L``'s is the only one within 384 bytes before it, so a member is
