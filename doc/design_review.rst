@@ -157,7 +157,7 @@ the row says so.
        bytes) joined A's next frame to B's, measured 388 bytes and raised no alarm.
      - serious
      - Skew alarm above 384 bytes. The interface requires the fabric to keep skew below 391 bytes.
-     - bench runs with a skew of 384 bytes, which must align, and 388 bytes, which must raise the
+     - bench runs with a skew of 380 bytes, which must align, and 388 bytes, which must raise the
        skew alarm
    * - C5
      - With a swap every frame, as in the virus run, no frame boundary made a decision, so no group

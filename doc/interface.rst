@@ -263,7 +263,7 @@ Pointers and offsets
 ~~~~~~~~~~~~~~~~~~~~
 
 Pointer offsets count payload bytes of one slot. Offset 0 is the slot's first SPE byte after H3 in
-row 3 (word ``24 + k``). Row 3 holds offsets 0 to 86, row 4 holds 87 to 173, and so on to row 8
+row 3 (word ``24 + s div 3``). Row 3 holds offsets 0 to 86, row 4 holds 87 to 173, and so on to row 8
 with 435 to 521. Rows 0, 1 and 2 of the next frame hold 522 to 608, 609 to 695 and 696 to 782. J1
 is the byte at the offset given by the pointer (0 to 782). The pointer interpreted from the H1/H2 of
 frame ``f``, after any increment, decrement or new pointer, gives the offset of J1 counted from the
@@ -724,8 +724,8 @@ domain in reset while they are 1. No port accepts a transfer while the logic beh
        active map is the one selected before the reset.
    * - ``trst_n``
      - ``tms`` ignored, ``tdo`` low, ``test_mode`` 0
-     - the TAP is in Test-Logic-Reset with IDCODE selected. The first rising ``tck`` after the
-       release is a normal TAP step.
+     - the TAP is in Test-Logic-Reset with IDCODE selected. ``trst_n`` must rise at least 20 ns
+       before the next rising ``tck``, which is then a normal TAP step.
 
 The readers of the deskew store hold while either the ingress or the datapath is in reset, and until
 four core cycles after the synchronised ingress reset flag falls. A pointer that moved during a reset

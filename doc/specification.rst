@@ -7,8 +7,8 @@ fabric on different paths arrive skewed. tsi24 writes every slot's payload into 
 aligns the members of each group to the one that arrived last, maps ingress slots to egress slots
 through a double-buffered slot map, and rebuilds H1, H2 and H3 for every egress slot. The chip is
 built in IHP SG13G2 with a core clock of 103.68 MHz, about 31,000 standard cells, six SRAM macros
-and a ring of 83 pads. One level (``tsi24``, core module ``tsi24_core``) is implemented and signed
-off, placed and routed flat.
+and a ring of 83 pads. The chip is one level (``tsi24``, with the core module ``tsi24_core``),
+placed and routed flat.
 
 The ports, bus formats, registers, slot map layout and TAP are given in the tsi24 interface
 document, which this specification does not repeat.
@@ -340,7 +340,9 @@ as after an event. A model may raise it earlier, as soon as every member has a f
 Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, a
 member's J1 of the same frame as ``L``'s is the only one within 384 bytes before it, so a member is
 never joined to another frame of its neighbour. The chosen J1 bytes are at most 384 bytes old,
-well inside the 510-byte ring.
+well inside the 510-byte ring. The ages are taken from synchronised pointers and can be one byte
+off, so a testbench expects alignment for a skew of 382 bytes or less and the alarm for 387 bytes
+or more.
 
 In HOLD the path is not read. It goes to RUN when the fill of ``L`` reaches ``(low + high) div 2``
 of the path's thresholds, at the next egress byte time of the path. Reading then starts with the J1
