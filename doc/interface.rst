@@ -623,7 +623,8 @@ field 0 until one is assigned, bit 0 set).
 The field layout follows the memory BIST example of the IEEE 1149.1-2013 overview ("1149.1-2013
 Solution: Standardize IP documentation", the MEMB package), extended by the fail bits. Status reads
 00 until a run has been started after ``rst_n``. A run with an algorithm code other than 111 tests
-nothing and ends with status 01 and every fail bit 0. A start while a run is under way is ignored.
+nothing and ends at once with status 01, and the fail bits keep the values of the previous run (0
+after ``rst_n``). A start while a run is under way is ignored.
 A run needs ``ing_clk`` running and the ingress out of reset, because it first stops the ingress
 writer by a handshake. It takes at least 20,480 core cycles (ten March C- operations on each of 1,024
 words, one every two cycles), and the status shows done only after every fail bit is final. Functional traffic resumes only after ``rst_n``.

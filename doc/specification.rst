@@ -370,9 +370,10 @@ Justification
 ~~~~~~~~~~~~~
 
 The fill accumulator visits every slot at least once every 16 core cycles while its path is in
-RUN, and keeps per path the minimum fill over all members since the last egress frame boundary. At
-each egress frame boundary (row 0 word 0) every running path compares that minimum with its
-thresholds, and the accumulator restarts.
+RUN, and keeps per path the minimum fill over all members. Decisions are made for the frame that
+starts at each egress frame boundary (row 0 word 0) and take effect in its row 3. The minimum that a
+decision uses covers one frame period and closes at row 8 word 560 of the frame before, which leaves
+time to carry the decision to H1, and the accumulator then restarts.
 
 .. list-table::
    :header-rows: 1
