@@ -27,17 +27,17 @@ outputs ``sg13g2_IOPadOut16mA``, rated for a board load of 5 pF. There are 83 pa
      - west, centre
      - (clock)
      - forwarded ingress clock, 51.84 MHz
-   * - ``ing_data[23:10]``
+   * - ``ing_data[21:8]``
      - in
      - west
      - ``ing_clk``
      - ingress word, three bytes
-   * - ``ing_data[9:2]``
+   * - ``ing_data[7:0]``
      - in
      - south, west half
      - ``ing_clk``
      - ingress word, three bytes
-   * - ``ing_data[1:0]``
+   * - ``ing_data[23:22]``
      - in
      - north, west end
      - ``ing_clk``
@@ -62,17 +62,17 @@ outputs ``sg13g2_IOPadOut16mA``, rated for a board load of 5 pF. There are 83 pa
      - east, centre
      - ``core_clk`` / 2
      - forwarded egress clock, 51.84 MHz
-   * - ``egr_data[23:10]``
+   * - ``egr_data[21:8]``
      - out
      - east
      - ``egr_clk``
      - egress word, three bytes
-   * - ``egr_data[9:2]``
+   * - ``egr_data[7:0]``
      - out
      - south, east half
      - ``egr_clk``
      - egress word, three bytes
-   * - ``egr_data[1:0]``
+   * - ``egr_data[23:22]``
      - out
      - north, east end
      - ``egr_clk``
@@ -511,17 +511,19 @@ The chip holds two slot maps of 64 words of 64 bits. One is active and drives th
 reaches only the other, the standby map, through MAP_ADDR, MAP_DATA0 to MAP_DATA3 and COMMAND.
 MAP_WRITE stores the four MAP_DATA registers in standby word MAP_ADDR. MAP_READ loads standby word
 MAP_ADDR into the MAP_DATA registers. MAP_BUSY is 1 from the COMMAND write until the access is done,
-which takes at most four core cycles, so the next SPI frame always finds the access complete.
+which takes at most six core cycles, so the next SPI frame always finds the access complete.
 
-MAP_SWAP sets SWAP_PENDING. At the next egress frame boundary (the core cycle in which egress row 0
-word 0 starts) the standby map becomes active, ACTIVE_MAP changes, MAP_VALID is set and SWAP_PENDING
+MAP_SWAP sets SWAP_PENDING. The standby map becomes active at the next egress frame boundary, so the
+new map governs the egress from row 0 word 0. The map pipeline turns to it two egress words earlier
+(row 8 word 718), and in that core cycle ACTIVE_MAP changes, MAP_VALID is set and SWAP_PENDING
 clears. The map that was active becomes the standby map with its contents unchanged. Both maps are
 undefined after power-up, and ``rst_n`` clears MAP_VALID, selects map 0 as active and cancels a
 pending swap. Until the first swap after ``rst_n`` every egress slot sends path AIS, so the host
 writes all words that it uses in the standby map, then swaps.
 
 When several bits of COMMAND are set in one write, the map write is done first, then the read, then
-the swap request. The read then returns the word just written, and the swap includes it.
+the swap request. The read then returns the word just written, and the swap includes it. The swap
+takes effect at the first frame boundary after the access has completed.
 
 Slot map word layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -652,20 +654,22 @@ Where requests meet
 
    * - case
      - outcome
-   * - MAP_WRITE or MAP_READ while SWAP_PENDING is 1, including the boundary cycle in which the swap
-       takes effect
+   * - MAP_WRITE or MAP_READ while SWAP_PENDING is 1, including the cycle in which the map pipeline
+       turns to the new map
      - refused, no map access, MAP_WRITE_REFUSED set. A write can never land in the map that is
        becoming active. From the next core cycle accesses go to the new standby map.
-   * - MAP_SWAP while SWAP_PENDING is 1
+   * - MAP_SWAP while SWAP_PENDING is 1, including the cycle in which the pending swap is taken
      - ignored. The pending swap takes effect once.
-   * - MAP_SWAP arriving in the core cycle of an egress frame boundary
-     - pending until the next boundary
+   * - MAP_SWAP with no swap pending, arriving in or after the cycle in which the map pipeline turns
+       (row 8 word 718)
+     - pending until the boundary after next
    * - MAP_WRITE, MAP_READ or MAP_SWAP while DATAPATH_RESET is 1
      - refused, MAP_WRITE_REFUSED set
    * - a swap pending when DATAPATH_RESET is set
-     - stays pending and takes effect at the first egress frame boundary after the release
+     - stays pending. The egress starts at row 0 word 0 after the release, and the swap takes
+       effect at the end of that first frame.
    * - MAP_WRITE or MAP_READ while MAP_BUSY is 1
-     - cannot occur through SPI, because an access ends within four core cycles. Were it to occur it
+     - cannot occur through SPI, because an access ends within six core cycles. Were it to occur it
        would be refused like a write during a pending swap.
    * - SPI read of MAP_DATA after MAP_READ
      - returns the standby word, because the next frame starts after MAP_BUSY has cleared
