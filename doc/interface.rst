@@ -629,7 +629,9 @@ nothing and ends at once with status 01, and the fail bits keep the values of th
 after ``rst_n``). A start while a run is under way is ignored.
 A run needs ``ing_clk`` running and the ingress out of reset, because it first stops the ingress
 writer by a handshake. It takes at least 20,480 core cycles (ten March C- operations on each of 1,024
-words, one every two cycles), and the status shows done only after every fail bit is final. Functional traffic resumes only after ``rst_n``.
+words, one every two cycles), and the status shows done only after every fail bit is final. From the start of a run until ``rst_n`` the core datapath is held in reset,
+so the egress bus is low with ``egr_par`` high and DATAPATH_IN_RESET reads 1, and the ingress writer
+stays stopped. Functional traffic resumes only after ``rst_n``.
 
 ``tdo`` changes on the rising edge of ``tck``, not on the falling edge that IEEE 1149.1 requires.
 In Shift-IR and Shift-DR the bit present at each rising edge is the one a standard TAP would present

@@ -369,7 +369,7 @@ and its slots send FF from the next byte.
 Justification
 ~~~~~~~~~~~~~
 
-The fill accumulator visits every slot at least once every 16 core cycles while its path is in
+The fill accumulator visits every slot once every 24 core cycles while its path is in
 RUN, and keeps per path the minimum fill over all members. Decisions are made for the frame that
 starts at each egress frame boundary (row 0 word 0) and take effect in its row 3. The minimum that a
 decision uses covers one frame period and closes at row 8 word 560 of the frame before, which leaves
