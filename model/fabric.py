@@ -1,6 +1,6 @@
 from frame import (Frame, SLOTS, SPE_BYTES, COLUMN_TIMES, KIND, OFFSET, SPE, A1, A2, J0,
                    H1_TIME, H2_TIME, H3_TIME, STUFF_TIME, MEMBER_TIME, LATE_OFFSET)
-from pointer import encode, I_BITS, D_BITS, CI_WORD, AIS_WORD, MAX_POINTER
+from pointer import encode, I_BITS, D_BITS, CI_WORD, MAX_POINTER
 
 EARLY_TIMES = [t for t in range(H1_TIME) if KIND[t] == SPE]
 LATE_TIMES = [t for t in range(H1_TIME, COLUMN_TIMES) if KIND[t] == SPE]

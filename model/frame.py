@@ -51,12 +51,6 @@ class Frame:
     def __init__(self):
         self.data = [bytearray(COLUMN_TIMES) for _ in range(SLOTS)]
 
-    def byte(self, slot, row, column):
-        return self.data[slot][row * COLUMNS + column]
-
-    def set(self, slot, row, column, value):
-        self.data[slot][row * COLUMNS + column] = value
-
 
 def word_column(w):
     if w < 8 * TOH_COLUMNS:

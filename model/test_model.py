@@ -2,16 +2,16 @@ import sys
 import unittest
 
 from frame import Framer, to_words, SPE_BYTES, H1_TIME, H2_TIME, H3_TIME, MEMBER_TIME
-from pointer import Interpreter, Receiver, encode, I_BITS, D_BITS, CI_WORD, AIS_WORD, NORM, LOP, AIS
-from fabric import Fabric, Tributary, group, spe_bytes
-from align import RING, Store, location, lane_bits, crossing_code, crossing_value, RUN, WAIT
+from pointer import Interpreter, encode, I_BITS, D_BITS, CI_WORD, AIS_WORD, NORM, LOP, AIS
+from fabric import Fabric, Tributary, group
+from align import RING, location, lane_bits, crossing_code, crossing_value, RUN, WAIT, ABSENT
 from tsi24 import Chip, Bench
 from check import SpeChecker, slot_in_ais
 import slotmap
 
 NOMINAL = 3915
 FAST = (3915, 3916)
-SLOW = (3916, 3915)
+SLOW = (2611, 2610)
 
 
 class Scenario:
@@ -262,6 +262,11 @@ class DatapathTest(unittest.TestCase):
         tributaries = group(sources, 400, leads)
         for s in range(12, 24):
             tributaries[s] = Tributary(s, (61 * s) % SPE_BYTES)
+
+        # upstream adjustments on single members, some in frames where the egress justifies
+        tributaries[5].events = {10: "inc", 22: "dec"}
+        tributaries[7].events = {14: "dec"}
+        tributaries[15].events = {12: "inc", 18: "inc"}
         paths = [(sources, egress)] + [([s], [s - 12]) for s in range(12, 24)]
         expected, follow = group_layout(sources, egress)
         expected.update({s - 12: s for s in range(12, 24)})
@@ -274,6 +279,8 @@ class DatapathTest(unittest.TestCase):
             path = chip.paths[head]
             self.assertTrue(any(k == kind for _, k in path.adjustments), head)
             self.assertTrue(spaced(path.adjustments), head)
+            e = egress[0] if head == 0 else head - 12
+            self.assertGreaterEqual(path.adjustments[0][0] - checker.events[e].index("ndf"), 4, head)
         reference = checker.good_since(12, 4)
         for e in range(24):
             self.assertTrue(checker.steady(e, 4, 25), e)
@@ -341,7 +348,7 @@ class DatapathTest(unittest.TestCase):
         scenario.run(22, lambda n: states.append(chip.paths[0].state))
         checker = scenario.checker
         self.assertEqual(states[6], RUN)
-        self.assertNotEqual(states[11], RUN)
+        self.assertEqual(states[11], ABSENT)
         for frame in chip.frames[11:14]:
             self.assertTrue(all(slot_in_ais(frame, e) for e in egress))
         self.assertEqual(states[-1], RUN)
@@ -352,6 +359,22 @@ class DatapathTest(unittest.TestCase):
             self.assertTrue(checker.steady(e, 17, 4), e)
             self.assertEqual(checker.good_since(e, 17), reference)
         self.assertIn("ndf", checker.events[0][14:18])
+
+    def test_loss_of_frame(self):
+        pairs = [(s, s) for s in (0, 8, 16)]
+        tributaries = {s: Tributary(s, 200 + s) for s, _ in pairs}
+        scenario = Scenario(tributaries, slotmap.single_paths(pairs), {e: s for s, e in pairs})
+        chip = scenario.chip
+        scenario.run(6)
+        self.assertTrue(all(chip.paths[s].state == RUN for s, _ in pairs))
+        chip.set_in_frame(False)
+        self.assertTrue(all(chip.paths[s].state == ABSENT for s, _ in pairs))
+        scenario.run(2)
+        self.assertTrue(all(slot_in_ais(chip.frames[-1], e) for _, e in pairs))
+        chip.set_in_frame(True)
+        scenario.run(9)
+        for _, e in pairs:
+            self.assertTrue(scenario.checker.steady(e, 12, 3), e)
 
     def test_swap_every_frame(self):
         group_sources = [0, 1, 2]
@@ -440,6 +463,8 @@ class DatapathTest(unittest.TestCase):
         # both maps hold the provisioning across rst_n
         chip.write_standby(words)
         chip.request_swap()
+        self.assertFalse(chip.write_standby(words))
+        self.assertTrue(chip.refused)
         chip.reset()
         self.assertEqual((chip.active, chip.valid, chip.pending), (0, False, False))
         scenario.run(6)
