@@ -80,6 +80,15 @@ set deskew_read_data [get_pins -of_objects $deskew_macros -filter "name =~ B_DOU
 set_multicycle_path -setup 2 -through $deskew_read_data
 set_multicycle_path -hold 1 -through $deskew_read_data
 
+# mbist
+# The map macros are read by MBIST only in alternate cycles and compared two
+# cycles after the read (asserted in mbist). The deskew macros' compare is
+# already covered by their read data multicycle.
+set map_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *]
+set map_read_data [get_pins -of_objects $map_macros -filter "name =~ A_DOUT*"]
+set_multicycle_path -setup 2 -through $map_read_data -to [get_cells *mbist_fail?*]
+set_multicycle_path -hold 1 -through $map_read_data -to [get_cells *mbist_fail?*]
+
 # crossings
 # ing_clk, core_clk and tck are asynchronous. Every path between them ends in
 # a synchroniser or a register that one qualifies, so it is bounded to one

@@ -15,8 +15,8 @@ set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ing_clk egr_clk tck}]
 
 # mode
-# Hold test_mode low because the TAP sets it only under SCAN_MODE, which the
-# functional mode never loads.
+# Hold test_mode low because the TAP holds the MBIST instruction while the
+# controller runs, and SCAN_MODE alone sets it.
 set test_mode [get_pins -of_objects [get_cells *test_mode?_DFF*] -filter "direction == output"]
 set_case_analysis 0 $test_mode
 
@@ -73,12 +73,22 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # deskew store
-# Port B of each deskew macro reads only in alternate core cycles and its data
-# is taken two cycles after the read (asserted in sram_2p_1024x32).
+# Port B of each deskew macro reads only in alternate core cycles, for the
+# reader and for MBIST alike, and its data is taken two cycles after the read
+# (asserted in sram_2p_1024x32).
 set deskew_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_1024x32_c2_bm_bist" *]
 set deskew_read_data [get_pins -of_objects $deskew_macros -filter "name =~ B_DOUT*"]
 set_multicycle_path -setup 2 -through $deskew_read_data
 set_multicycle_path -hold 1 -through $deskew_read_data
+
+# mbist
+# MBIST reads every macro only in alternate cycles and compares the data two
+# cycles after the read (asserted in mbist and sram_2p_1024x32). The deskew
+# macros' compare falls under their read data multicycle above.
+set map_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_64x64_c2_bm_bist" *]
+set map_read_data [get_pins -of_objects $map_macros -filter "name =~ A_DOUT*"]
+set_multicycle_path -setup 2 -through $map_read_data -to [get_cells *mbist_fail?*]
+set_multicycle_path -hold 1 -through $map_read_data -to [get_cells *mbist_fail?*]
 
 # crossings
 # ing_clk, core_clk and tck are asynchronous. Every path between them ends in

@@ -49,3 +49,100 @@ input_ns = [0.0, 20.0]
 name = ["egr_clk", "egr_data*", "egr_spe", "egr_j0j1", "egr_par", "spi_miso"]
 modes = ["scan_shift"]
 output_ns = [0.0, 20.0]
+
+# The output pads drive the 5 pF board load, above their Liberty limit of
+# about 2.2 pF, though their delay tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_egr_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "output pads drive the 5 pF board load, which their delay tables cover"
+
+# crossings, ingress to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_pointer_gray"]
+reason = "Gray-coded write pointers, one bit changes per byte written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*j1_toggle"]
+reason = "J1 address toggles, flipped at most once a frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*j1_address"]
+reason = "J1 addresses held for a frame and sampled when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*slot_absent", "*slot_ais", "*slot_lop", "*slot_ci", "*ingress_in_frame"]
+reason = "ingress state bits, each static for a frame and synchronised per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ingress_active"]
+reason = "ingress reset state, low while the ingress domain is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*increment_toggle", "*decrement_toggle", "*parity_error_toggle", "*lof_toggle"]
+reason = "ingress event toggles for the SPI counters, one flip per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*writer_stopped"]
+reason = "MBIST writer stop acknowledge, a level held until rst_n"
+
+# crossings, core to ingress
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ingress_soft_reset"]
+reason = "CONTROL INGRESS_RESET, a level synchronised into the ingress reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*writer_stop_request"]
+reason = "MBIST writer stop request, a level held until rst_n"
+
+# crossings, tap and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["*mbist_request"]
+reason = "TAP MBIST start request, held until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*mbist_algorithm"]
+reason = "algorithm field held by the TAP while its request is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*mbist_acknowledge", "*mbist_done"]
+reason = "MBIST acknowledge and done levels back to the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*mbist_pass", "*mbist_fail"]
+reason = "MBIST status, stable once done is set and read only after the synchronised done"
+
+# inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "chip reset, released through a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins sampled by core_clk through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset, applied to the TAP registers directly and released while tck is idle"
+
+# scan
+[[inserted]]
+hold = { "sg13g2_sdf*/SCE" = 0, "*u_scan_out_mux*/A1" = 0 }
+stage = "layout"
+reason = "scan flops replace the functional ones after the floorplan, and each chain end is wired to its output mux"
