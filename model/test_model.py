@@ -376,6 +376,29 @@ class DatapathTest(unittest.TestCase):
         for _, e in pairs:
             self.assertTrue(scenario.checker.steady(e, 12, 3), e)
 
+    def test_ingress_reset(self):
+        sources = [3, 11, 19]
+        egress = [20, 21, 22]
+        expected, follow = group_layout(sources, egress)
+        tributaries = group(sources, 500, [0, -70, 90])
+        tributaries[2] = Tributary(2, 300)
+        expected[2] = 2
+        scenario = Scenario(tributaries, slotmap.build([(sources, egress), ([2], [2])]), expected, follow)
+        chip = scenario.chip
+        scenario.run(6)
+        chip.reset_ingress()
+        self.assertTrue(all(path.state == ABSENT for path in chip.paths.values()))
+        scenario.run(11)
+        for frame in chip.frames[6:8]:
+            self.assertTrue(all(slot_in_ais(frame, e) for e in expected))
+        reference = scenario.checker.good_since(20, 12)
+        self.assertGreaterEqual(len(reference), 3)
+        for e in expected:
+            self.assertIn("ndf", scenario.checker.events[e][9:12], e)
+            self.assertTrue(scenario.checker.steady(e, 12, 3), e)
+        for e in egress:
+            self.assertEqual(scenario.checker.good_since(e, 12), reference)
+
     def test_swap_every_frame(self):
         group_sources = [0, 1, 2]
         changing = [21, 22, 23]

@@ -23,6 +23,12 @@ class Chip:
         self.ingress_time = 0
         self.reset_datapath()
 
+    def reset_ingress(self):
+        self.store.reset()
+        for s in range(SLOTS):
+            self.receivers[s].reset()
+            self.presence(s, False)
+
     def reset_datapath(self):
         self.paths = {}
         self.source_path = [None] * SLOTS
