@@ -328,24 +328,27 @@ the path a new member set, the last absent member becoming present, and a realig
 fill alarm, J1 mismatch or read underflow). At the event every member's synchronised J1 toggle is
 recorded, and only a J1 address whose toggle has changed since is fresh. The path goes to WAIT.
 
-In WAIT, each time a fresh J1 address arrives for a member ``L``, the path aligns if every other
-member has a fresh J1 address whose age, ``(wp_sync - j1_address) mod 510``, is at most 384 bytes.
-``L`` is then the latest member. Every member's read pointer is set to its own J1 address, so that
-the J1 bytes of all members are read together, and the path goes to HOLD. If the condition fails the
-path waits for the next arrival. When the members' J1 bytes cannot be placed within 384 bytes of
-each other (modulo the 783-byte J1 spacing), this never happens. The group's skew alarm is then
-raised, no later than the arrival of any member's third fresh J1 address, and the wait starts again
-as after an event. A model may raise it earlier, as soon as every member has a fresh J1 address.
+The age of a member's latest J1 address is ``(wp_sync - j1_address) mod 510``, the number of its
+bytes written since that J1. A path in WAIT aligns when every member has a fresh J1 address, the
+ages of the members differ by at most 384 bytes, and the youngest age is still below the hold point
+``(low + high) div 2``. The member with the youngest J1 is the latest member ``L``. Every member's
+read pointer is set to its own J1 address, so that the J1 bytes of all members are read together,
+and the path goes to HOLD. A path whose youngest J1 has already passed the hold point waits for the
+next one. If any member receives its third fresh J1 address while the path is still in WAIT, the
+group's skew alarm is raised (none for a single path) and the wait starts again as after an event.
+The check is made for one waiting path per fill sweep of 24 core cycles, so a path may wait one more
+frame when many paths wait at once.
 
-Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, a
-member's J1 of the same frame as ``L``'s is the only one within 384 bytes before it, so a member is
-never joined to another frame of its neighbour. The chosen J1 bytes are at most 384 bytes old,
-well inside the 510-byte ring. The ages are taken from synchronised pointers and can be one byte
-off, so a testbench expects alignment for a skew of 382 bytes or less and the alarm for 387 bytes
-or more.
+Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, the
+ages differ by at most 384 bytes only while every member's latest J1 belongs to the same frame as
+``L``'s, so a member is never joined to another frame of its neighbour. For a skew of 385 to 398
+bytes (modulo 783) the ages never come that close, and the skew alarm follows. The chosen J1 bytes
+are at most 384 bytes old, well inside the 510-byte ring. The ages are taken from synchronised
+pointers and can be one byte off, so a testbench expects alignment for a skew of 382 bytes or less
+and the alarm for 387 bytes or more.
 
-In HOLD the path is not read. It goes to RUN when the fill of ``L`` reaches ``(low + high) div 2``
-of the path's thresholds, at the next egress byte time of the path. Reading then starts with the J1
+In HOLD the path is not read. It goes to RUN when the fill of every member, and so that of ``L``,
+has reached the hold point, and reading starts at the next egress byte time of the path. Reading then starts with the J1
 byte of every member in that byte time. The egress pointer of the path is the offset at which these
 J1 bytes are sent, counted from the H3 before them. The bytes of the path's slots before that byte
 time are FF. The first H1/H2 that follows carries the pointer with NDF 1001, and later ones NDF
@@ -372,8 +375,8 @@ Justification
 The fill accumulator visits every slot once every 24 core cycles while its path is in
 RUN, and keeps per path the minimum fill over all members. Decisions are made for the frame that
 starts at each egress frame boundary (row 0 word 0) and take effect in its row 3. The minimum that a
-decision uses covers one frame period and closes at row 8 word 560 of the frame before, which leaves
-time to carry the decision to H1, and the accumulator then restarts.
+decision uses covers one frame period and closes in row 8 of the frame before, shortly after word
+560, which leaves time to carry the decision to H1. The accumulator then restarts.
 
 .. list-table::
    :header-rows: 1
