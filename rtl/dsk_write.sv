@@ -123,15 +123,15 @@ module dsk_write (
     assign position = count - 9'd1;
     assign next_count = (position == RING_LAST) ? 9'd1 : count + 9'd1;
 
-    for (genvar column = 0; column < 8; column++) begin : g_slot
-      localparam int S = 3 * column + lane;
+    for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_slot
+      localparam int S = 3 * slot_group + lane;
 
       always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
         if (!ingress_reset_n) begin
           write_pointer_gray[S] <= 9'd1;
           j1_address[S] <= 9'd0;
           j1_toggle[S] <= 1'b0;
-        end else if (first_write[lane] && (first_k == 3'(column))) begin
+        end else if (first_write[lane] && (first_k == 3'(slot_group))) begin
           write_pointer_gray[S] <= next_count ^ (next_count >> 1);
           if (first_j1[lane]) begin
             j1_address[S] <= position;

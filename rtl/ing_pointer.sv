@@ -198,6 +198,7 @@ module ing_pointer (
           end
           if (invalid_count == 3'd7) begin
             next_lop = 1'b1;
+            next_candidate_count = 2'd0;
           end else begin
             next_invalid_count = invalid_count + 3'd1;
           end
@@ -244,8 +245,8 @@ module ing_pointer (
     end
 
     // slot table write
-    for (genvar column = 0; column < 8; column++) begin : g_slot
-      localparam int S = 3 * column + lane;
+    for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_slot
+      localparam int S = 3 * slot_group + lane;
 
       always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
         if (!ingress_reset_n) begin
@@ -257,7 +258,7 @@ module ing_pointer (
           slot_decrement[S] <= 1'b0;
           increment_toggle[S] <= 1'b0;
           decrement_toggle[S] <= 1'b0;
-        end else if (interpret && (k == 3'(column))) begin
+        end else if (interpret && (k == 3'(slot_group))) begin
           slot_lop[S] <= next_lop;
           slot_ais[S] <= next_ais;
           slot_ci[S] <= next_ci;
