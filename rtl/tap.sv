@@ -21,27 +21,25 @@ module tap (
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_SCAN_MODE = 4'b1001;
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'h0,
-    RUN_TEST_IDLE    = 4'h1,
-    SELECT_DR        = 4'h2,
-    CAPTURE_DR       = 4'h3,
-    SHIFT_DR         = 4'h4,
-    EXIT1_DR         = 4'h5,
-    PAUSE_DR         = 4'h6,
-    EXIT2_DR         = 4'h7,
-    UPDATE_DR        = 4'h8,
-    SELECT_IR        = 4'h9,
-    CAPTURE_IR       = 4'ha,
-    SHIFT_IR         = 4'hb,
-    EXIT1_IR         = 4'hc,
-    PAUSE_IR         = 4'hd,
-    EXIT2_IR         = 4'he,
-    UPDATE_IR        = 4'hf
-  } state_t;
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'h0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'h1;
+  localparam logic [3:0] SELECT_DR = 4'h2;
+  localparam logic [3:0] CAPTURE_DR = 4'h3;
+  localparam logic [3:0] SHIFT_DR = 4'h4;
+  localparam logic [3:0] EXIT1_DR = 4'h5;
+  localparam logic [3:0] PAUSE_DR = 4'h6;
+  localparam logic [3:0] EXIT2_DR = 4'h7;
+  localparam logic [3:0] UPDATE_DR = 4'h8;
+  localparam logic [3:0] SELECT_IR = 4'h9;
+  localparam logic [3:0] CAPTURE_IR = 4'ha;
+  localparam logic [3:0] SHIFT_IR = 4'hb;
+  localparam logic [3:0] EXIT1_IR = 4'hc;
+  localparam logic [3:0] PAUSE_IR = 4'hd;
+  localparam logic [3:0] EXIT2_IR = 4'he;
+  localparam logic [3:0] UPDATE_IR = 4'hf;
 
-  state_t state;
-  state_t state_next;
+  logic [3:0] state;
+  logic [3:0] state_next;
 
   // state machine
   always_comb begin
