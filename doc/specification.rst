@@ -329,7 +329,10 @@ fill alarm, J1 mismatch or read underflow). At the event every member's synchron
 recorded, and only a J1 address whose toggle has changed since is fresh. The path goes to WAIT.
 
 The age of a member's latest J1 address is ``(wp_sync - j1_address) mod 510``, the number of its
-bytes written since that J1. A path in WAIT aligns when every member has a fresh J1 address, the
+bytes written since that J1. Because the age is counted modulo the ring, a J1 address expires once
+its age has passed 384 bytes, and an expired address counts as not fresh until the slot's next J1
+arrives. The fill sweep sees every age at least once between 385 and 509 bytes, so no age is read
+after it has wrapped. A path in WAIT aligns when every member has a fresh J1 address, the
 ages of the members differ by at most 384 bytes, and the youngest age is still below the hold point
 ``(low + high) div 2``. The member with the youngest J1 is the latest member ``L``. Every member's
 read pointer is set to its own J1 address, so that the J1 bytes of all members are read together,
