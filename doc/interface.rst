@@ -386,7 +386,8 @@ sampled on the rising edge of ``spi_sck``. Command bit 7 is 1 for a read and 0 f
 to 0 are the register address. A write takes effect after the 24th bit. For a read, the register is
 copied when the 8th bit is sampled and ``spi_miso`` presents its bit 15 from the following falling
 edge of ``spi_sck``, then one bit per falling edge. ``spi_miso`` is low during the command bits, in
-write frames and while ``spi_cs_n`` is high. A frame accesses one register. A frame that ends before
+write frames and while ``spi_cs_n`` is high, and after bit 0 of a read it holds that bit until
+``spi_cs_n`` rises. A frame accesses one register. A frame that ends before
 its 24th bit is discarded, and bits after the 24th are ignored. A read frame still clears a
 clear-on-read register if it is cut short after the 8th bit.
 
