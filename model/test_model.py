@@ -297,11 +297,12 @@ class DatapathTest(unittest.TestCase):
         checker = self.justify(SLOW, 0)
         self.assertIn("inc", checker.events[12])
 
-    def skewed(self, pointer, lead, phase, frames=8):
+    def skewed(self, pointer, lead, phase, frames=8, events=None):
         sources = [9, 10, 11]
         egress = [3, 4, 5]
         expected, follow = group_layout(sources, egress)
         tributaries = group(sources, pointer, [0, lead, 0])
+        tributaries[9].events = events or {}
         scenario = Scenario(tributaries, slotmap.build([(sources, egress)]), expected, follow, phase=phase)
         scenario.run(frames)
         return scenario
@@ -320,6 +321,18 @@ class DatapathTest(unittest.TestCase):
                 for e in (3, 4, 5):
                     self.assertTrue(checker.steady(e, 4, 3), (pointer, phase, e))
                     self.assertEqual(checker.good_since(e, 4), reference)
+
+    def test_upstream_adjustment_after_alignment(self):
+        scenario = self.skewed(330, 100, 0, 12, {3: "inc", 4: "inc", 5: "inc", 7: "dec"})
+        path = scenario.chip.paths[9]
+        self.assertEqual(path.alignments[0][9][1], 0)
+        self.assertEqual(len(path.alignments), 1)
+        self.assertEqual(path.state, RUN)
+        reference = scenario.checker.good_since(3, 3)
+        self.assertGreaterEqual(len(reference), 8)
+        for e in (3, 4, 5):
+            self.assertTrue(scenario.checker.steady(e, 3, 8), e)
+            self.assertEqual(scenario.checker.good_since(e, 3), reference)
 
     def test_skew_limits(self):
         for lead in (380, -384):
