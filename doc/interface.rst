@@ -263,8 +263,8 @@ Pointers and offsets
 ~~~~~~~~~~~~~~~~~~~~
 
 Pointer offsets count payload bytes of one slot. Offset 0 is the slot's first SPE byte after H3 in
-row 3 (word ``24 + s div 3``). Row 3 holds offsets 0 to 86, row 4 holds 87 to 173, and so on to row 8
-with 435 to 521. Rows 0, 1 and 2 of the next frame hold 522 to 608, 609 to 695 and 696 to 782. J1
+row 3 (word ``24 + s div 3``). Row 3 holds offsets 0 to 86, row 4 holds 87 to 173, and so on to row
+8 with 435 to 521. Rows 0, 1 and 2 of the next frame hold 522 to 608, 609 to 695 and 696 to 782. J1
 is the byte at the offset given by the pointer (0 to 782). The pointer interpreted from the H1/H2 of
 frame ``f``, after any increment, decrement or new pointer, gives the offset of J1 counted from the
 H3 of frame ``f``.
@@ -627,22 +627,23 @@ The field layout follows the memory BIST example of the IEEE 1149.1-2013 overvie
 Solution: Standardize IP documentation", the MEMB package), extended by the fail bits. Status reads
 00 until a run has been started after ``rst_n``. A run with an algorithm code other than 111 tests
 nothing and ends at once with status 01, and the fail bits keep the values of the previous run (0
-after ``rst_n``). A start while a run is under way is ignored.
-A run needs ``ing_clk`` running and the ingress out of reset, because it first stops the ingress
-writer by a handshake. It takes at least 20,480 core cycles (ten March C- operations on each of 1,024
-words, one every two cycles), and the status shows done only after every fail bit is final. From the start of a run until ``rst_n`` the core datapath is held in reset,
-so the egress bus is low with ``egr_par`` high and DATAPATH_IN_RESET reads 1, and the ingress writer
-stays stopped. Functional traffic resumes only after ``rst_n``.
+after ``rst_n``). A start while a run is under way is ignored. A run needs ``ing_clk`` running and
+the ingress out of reset, because it first stops the ingress writer by a handshake. It takes at
+least 20,480 core cycles (ten March C- operations on each of 1,024 words, one every two cycles), and
+the status shows done only after every fail bit is final. From the start of a run until ``rst_n``
+the core datapath is held in reset, so the egress bus is low with ``egr_par`` high and
+DATAPATH_IN_RESET reads 1, and the ingress writer stays stopped. Functional traffic resumes only
+after ``rst_n``.
 
-``tdo`` changes on the rising edge of ``tck``, not on the falling edge that IEEE 1149.1 requires.
-In Shift-IR and Shift-DR the bit present at each rising edge is the one a standard TAP would present
-there, but it changes half a period earlier. The reason is the output budget: launched on the falling
-edge, ``tdo`` would have 25 - 20 - 1.5 = 3.5 ns against the 20 ns output delay, while the input pad,
-the register and the 16 mA output pad at 5 pF take at least 4.35 ns at the slow corner. Launched on
-the rising edge it has 28.5 ns. A board chain that samples ``tdo`` on the rising edge of ``tck``
-sees the expected bits. ``tdo`` is driven low outside Shift-IR and Shift-DR, because the output pad
-has no high-impedance state. tsi24 has no boundary-scan register, and no compliance with IEEE 1149.1
-is claimed.
+``tdo`` changes on the rising edge of ``tck``, not on the falling edge that IEEE 1149.1 requires. In
+Shift-IR and Shift-DR the bit present at each rising edge is the one a standard TAP would present
+there, but it changes half a period earlier. The reason is the output budget: launched on the
+falling edge, ``tdo`` would have 25 - 20 - 1.5 = 3.5 ns against the 20 ns output delay, while the
+input pad, the register and the 16 mA output pad at 5 pF take at least 4.35 ns at the slow corner.
+Launched on the rising edge it has 28.5 ns. A board chain that samples ``tdo`` on the rising edge of
+``tck`` sees the expected bits. ``tdo`` is driven low outside Shift-IR and Shift-DR, because the
+output pad has no high-impedance state. tsi24 has no boundary-scan register, and no compliance with
+IEEE 1149.1 is claimed.
 
 SCAN_MODE sets ``test_mode``, which makes ``ing_spe`` the scan enable and connects 24 scan chains
 from ``ing_data[k]`` to ``egr_data[k]``, with ``core_clk`` and ``ing_clk`` driven at 20 MHz by the
@@ -736,7 +737,7 @@ domain in reset while they are 1. No port accepts a transfer while the logic beh
        before the next rising ``tck``, which is then a normal TAP step.
 
 The readers of the deskew store hold while either the ingress or the datapath is in reset, and until
-four core cycles after the synchronised ingress reset flag falls. A pointer that moved during a reset
-is therefore never used. The first SPI frame after ``rst_n`` follows the rule given for the SPI
-port. An ingress word in the first ``ing_clk``
-cycle after the ingress leaves reset is captured and framed like any other.
+four core cycles after the synchronised ingress reset flag falls. A pointer that moved during a
+reset is therefore never used. The first SPI frame after ``rst_n`` follows the rule given for the
+SPI port. An ingress word in the first ``ing_clk`` cycle after the ingress leaves reset is captured
+and framed like any other.

@@ -190,10 +190,10 @@ Pointer interpretation
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every slot is interpreted once per frame, when its H2 has been received in row 3. The effective
-pointer word ``E`` is the slot's H1/H2, or its member pointer from row 2 of the same frame when H1/H2
-holds CI. H1/H2 hold CI when H1[7:4] matches 1001 in at least three bits, H1[1:0] = 11 and
-H2 = FF. ``E`` is classified against the slot's active pointer ``p`` (0 to 782) as follows, where
-``v`` is the 10-bit value of ``E``.
+pointer word ``E`` is the slot's H1/H2, or its member pointer from row 2 of the same frame when
+H1/H2 holds CI. H1/H2 hold CI when H1[7:4] matches 1001 in at least three bits, H1[1:0] = 11 and H2
+= FF. ``E`` is classified against the slot's active pointer ``p`` (0 to 782) as follows, where ``v``
+is the 10-bit value of ``E``.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ H2 = FF. ``E`` is classified against the slot's active pointer ``p`` (0 to 782) 
    * - INVALID
      - anything else, including CI in the member pointer itself
 
-The classes are tested in the order of the table, after AIS and NDF. In LOP and AIS there is no
+The classes are tested in the order of the table. In LOP and AIS there is no
 active pointer, so EQUAL, INC and DEC do not occur there, and a normal word with a valid value is
 NEW. Three counters track consecutive frames: an AIS count, an invalid count (INVALID frames, and in
 NORM also NEW frames) and a new-value count (NEW frames with the same ``v`` as the NEW frame
@@ -279,10 +279,10 @@ NORM writes nothing from its H3 on.
 
 ``wp`` (0 to 509) is the ring position of the next byte and advances by one per byte, modulo 510.
 The payload byte at offset ``p`` counted from the frame's H3, for the ``p`` in force after that
-frame's interpretation, carries J1 flag 1, and so does H3 in a frame whose decrement takes ``p`` from
-0 to 782. Every other byte carries 0. An increment from 782 to 0 leaves its own frame without a J1,
-because offset 0 of that frame is the stuff byte. When a J1 byte is written its ring
-position is stored as the slot's J1 address and the slot's J1 toggle flips, at most once per frame.
+frame's interpretation, carries J1 flag 1, and so does H3 in a frame whose decrement takes ``p``
+from 0 to 782. Every other byte carries 0. An increment from 782 to 0 leaves its own frame without a
+J1, because offset 0 of that frame is the stuff byte. When a J1 byte is written its ring position is
+stored as the slot's J1 address and the slot's J1 toggle flips, at most once per frame.
 
 The write pointer crosses to the core as the 9-bit Gray code of ``wp + 1``. The values 1 to 510 form
 a cyclic Gray sequence (the codes of 510 and 1 differ only in the top bit), so the pointer changes
@@ -297,8 +297,8 @@ Fill and paths
 The fill of slot ``s`` is ``(wp_sync - rp) mod 510``, where ``wp_sync`` is the synchronised write
 pointer and ``rp`` the ring position of the next byte to read. A path is named by its head slot
 ``h`` and its members are the valid source slots whose source entry names ``h``. A single path has
-one member and a group has the members of its group context. Path state is kept per head slot: its
-egress pointer, spacing count, minimum fill and alignment state.
+one member, and the members of a group share one group context. Path state is kept per head slot:
+its egress pointer, spacing count, minimum fill and alignment state.
 
 Each path is in one of four states.
 
@@ -332,15 +332,17 @@ The age of a member's latest J1 address is ``(wp_sync - j1_address) mod 510``, t
 bytes written since that J1. Because the age is counted modulo the ring, a J1 address expires once
 its age has passed 384 bytes, and an expired address counts as not fresh until the slot's next J1
 arrives. The fill sweep sees every age at least once between 385 and 509 bytes, so no age is read
-after it has wrapped. A path in WAIT aligns when every member has a fresh J1 address, the
-ages of the members differ by at most 384 bytes, and the youngest age is still below the hold point
-``(low + high) div 2``. The member with the youngest J1 is the latest member ``L``. Every member's
-read pointer is set to its own J1 address, so that the J1 bytes of all members are read together,
-and the path goes to HOLD. A path whose youngest J1 has already passed the hold point waits for the
-next one. If any member receives its third fresh J1 address while the path is still in WAIT, the
-group's skew alarm is raised (none for a single path) and the wait starts again as after an event.
-The check is made for one waiting path per fill sweep of 24 core cycles, so a path may wait one more
-frame when many paths wait at once.
+after it has wrapped.
+
+A path in WAIT aligns when every member has a fresh J1 address, the ages of the members differ by at
+most 384 bytes, and the youngest age is still below the hold point ``(low + high) div 2``. The
+member with the youngest J1 is the latest member ``L``. Every member's read pointer is set to its
+own J1 address, so that the J1 bytes of all members are read together, and the path goes to HOLD. A
+path whose youngest J1 has already passed the hold point waits for the next one. If any member
+receives its third fresh J1 address while the path is still in WAIT, the group's skew alarm is
+raised (none for a single path) and the wait starts again as after an event. The check is made for
+one waiting path per fill sweep of 24 core cycles, so a path may wait one more frame when many paths
+wait at once.
 
 Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, the
 ages differ by at most 384 bytes only while every member's latest J1 belongs to the same frame as
@@ -351,8 +353,8 @@ pointers and can be one byte off, so a testbench expects alignment for a skew of
 and the alarm for 387 bytes or more.
 
 In HOLD the path is not read. It goes to RUN when the fill of every member, and so that of ``L``,
-has reached the hold point, and reading starts at the next egress byte time of the path. Reading then starts with the J1
-byte of every member in that byte time. The egress pointer of the path is the offset at which these
+has reached the hold point. Reading then starts at the next egress byte time of the path, with the
+J1 byte of every member. The egress pointer of the path is the offset at which these
 J1 bytes are sent, counted from the H3 before them. The bytes of the path's slots before that byte
 time are FF. The first H1/H2 that follows carries the pointer with NDF 1001, and later ones NDF
 0110. H3 is 00 from that frame on.
@@ -363,8 +365,8 @@ Running
 A running path reads one byte of every member in each of its egress byte times, and in H3 of a
 negative justification frame. The J1 flag of each member must come out exactly where the path's
 current egress pointer puts J1 (the payload byte at offset ``p``, or H3 when a decrement takes ``p``
-from 0 to 782). A J1 flag anywhere else, or its absence there, is a J1 mismatch. A mismatch raises the group's J1 mismatch
-alarm (none for a single path) and the path realigns.
+from 0 to 782). A J1 flag anywhere else, or its absence there, is a J1 mismatch. A mismatch raises
+the group's J1 mismatch alarm (none for a single path) and the path realigns.
 
 A path is read only while the smallest fill among its members is at least 4. If it is below 4 in
 one of the path's byte times, nothing is read, every member sends FF in that byte, and the path
@@ -375,8 +377,8 @@ and its slots send FF from the next byte.
 Justification
 ~~~~~~~~~~~~~
 
-The fill accumulator visits every slot once every 24 core cycles while its path is in
-RUN, and keeps per path the minimum fill over all members. Decisions are made for the frame that
+The fill accumulator visits every slot once every 24 core cycles while its path is in RUN, and
+keeps per path the minimum fill over all members. Decisions are made for the frame that
 starts at each egress frame boundary (row 0 word 0) and take effect in its row 3. The minimum that a
 decision uses covers one frame period and closes in row 8 of the frame before, shortly after word
 560, which leaves time to carry the decision to H1. The accumulator then restarts.
@@ -426,8 +428,8 @@ Path AIS
 
 An egress slot sends path AIS (H1, H2, H3 and every SPE byte FF) when the map is not valid, the slot
 is disabled, its source slot is 24 or above or its source entry is not valid, its group context is
-at or above ``GROUP_CONTEXTS`` or not in use, or its path is in ABSENT, WAIT or HOLD. AIS starts from
-the next byte of the slot and ends when the path enters RUN.
+at or above ``GROUP_CONTEXTS`` or not in use, or its path is in ABSENT, WAIT or HOLD. AIS starts
+from the next byte of the slot and ends when the path enters RUN.
 
 Egress frame
 ~~~~~~~~~~~~
@@ -611,13 +613,13 @@ filler beside each supply pad. The outline is recomputed from the first synthesi
 The four deskew macros form a cluster at the core centre with their pin edges facing a horizontal
 channel of about 300 um: ``u_dsk0`` and ``u_dsk1`` above it in R0 with their pins down, ``u_dsk2``
 and ``u_dsk3`` below it in MX with their pins up. The channel opens west to the ingress strip and
-east to the egress strip, so data flows west to east along it. The readers sit at the macros' address
-pins, and ``grp_align`` and ``reorder`` at the channel centre. A gap of about 100 um between the two
-macros of each row carries the ``core_clk`` trunk from the north pad to the channel centre, where
-the first split is placed. ``u_map0`` and ``u_map1`` sit on the north core edge in R0 with a gap of
-about 150 um for the north pads' signals, with SPI, TAP, MBIST and map control below them. The
-ingress capture registers sit by their pads, and the egress output registers by theirs. Macro halos
-are at least 40 um, and a spare strip lies along the south edge.
+east to the egress strip, so data flows west to east along it. The readers sit at the macros'
+address pins, and ``grp_align`` and ``reorder`` at the channel centre. A gap of about 100 um between
+the two macros of each row carries the ``core_clk`` trunk from the north pad to the channel centre,
+where the first split is placed. ``u_map0`` and ``u_map1`` sit on the north core edge in R0 with a
+gap of about 150 um for the north pads' signals, with SPI, TAP, MBIST and map control below them.
+The ingress capture registers sit by their pads, and the egress output registers by theirs. Macro
+halos are at least 40 um, and a spare strip lies along the south edge.
 
 Power
 -----
@@ -626,9 +628,9 @@ Core VDD and VSS come only from the eight core supply pads, joined by a ring on 
 TopMetal2. Standard cells get Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2
 straps. Over the macros the grid uses Metal5 straps across their Metal4 pins and TopMetal1 above,
 without TopMetal2. The channel gets TopMetal2 straps along its length from the west and east rings,
-at a pitch set by the IR budget, because ``grp_align`` and ``reorder`` there draw the densest current
-under a thin grid. The west and east core supply pads are placed at the channel's height. Signals use
-Metal1 to Metal5.
+at a pitch set by the IR budget, because ``grp_align`` and ``reorder`` there draw the densest
+current under a thin grid. The west and east core supply pads are placed at the channel's height.
+Signals use Metal1 to Metal5.
 
 The IR limit is 2% per rail at 1.25 times the virus power. Static drop is linear in current, so the
 limit at the measured virus power is 2% / 1.25 = 1.6% (19.2 mV on a 1.2 V rail). tsi24 is one flat
