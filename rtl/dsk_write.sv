@@ -78,17 +78,30 @@ module dsk_write (
 
   // byte selection and J1 flag
   for (genvar lane = 0; lane < 3; lane++) begin : g_select
-    logic [4:0] slot;
-    logic       present;
-    logic       write;
-    logic       j1;
+    logic [7:0]      lane_absent;
+    logic [7:0]      lane_increment;
+    logic [7:0]      lane_decrement;
+    logic [7:0][9:0] lane_pointer;
+    logic            increment;
+    logic            decrement;
+    logic [9:0]      pointer;
+    logic            write;
+    logic            j1;
 
-    assign slot = 5'(k) * 5'd3 + 5'(lane);
-    assign present = ~slot_absent[slot];
-    assign write = present && ((payload && !(stuff_word && slot_increment[slot])) || (h3_word && slot_decrement[slot]));
+    for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_view
+      assign lane_absent[slot_group] = slot_absent[3 * slot_group + lane];
+      assign lane_increment[slot_group] = slot_increment[3 * slot_group + lane];
+      assign lane_decrement[slot_group] = slot_decrement[3 * slot_group + lane];
+      assign lane_pointer[slot_group] = slot_pointer[3 * slot_group + lane];
+    end
+
+    assign increment = lane_increment[k];
+    assign decrement = lane_decrement[k];
+    assign pointer = lane_pointer[k];
+    assign write = !lane_absent[k] && ((payload && !(stuff_word && increment)) || (h3_word && decrement));
 
     // a decrement from 0 to 782 moves J1 into H3
-    assign j1 = (payload && (offset == slot_pointer[slot])) || (h3_word && slot_decrement[slot] && (slot_pointer[slot] == 10'd782));
+    assign j1 = (payload && (offset == pointer)) || (h3_word && decrement && (pointer == 10'd782));
 
     always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
       if (!ingress_reset_n) begin
@@ -113,13 +126,16 @@ module dsk_write (
 
   // write pointers, kept as the Gray code of wp+1
   for (genvar lane = 0; lane < 3; lane++) begin : g_pointer
-    logic [4:0] slot;
-    logic [8:0] count;
-    logic [8:0] position;
-    logic [8:0] next_count;
+    logic [7:0][8:0] lane_gray;
+    logic [8:0]      count;
+    logic [8:0]      position;
+    logic [8:0]      next_count;
 
-    assign slot = 5'(first_k) * 5'd3 + 5'(lane);
-    assign count = gray_to_binary(write_pointer_gray[slot]);
+    for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_view
+      assign lane_gray[slot_group] = write_pointer_gray[3 * slot_group + lane];
+    end
+
+    assign count = gray_to_binary(lane_gray[first_k]);
     assign position = count - 9'd1;
     assign next_count = (position == RING_LAST) ? 9'd1 : count + 9'd1;
 

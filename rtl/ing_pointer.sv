@@ -47,7 +47,10 @@ module ing_pointer (
     logic [7:0]       lane_byte;
     logic [7:0][4:0]  first_delay;
     logic [7:0][12:0] member_ring;
-    logic [4:0]       slot;
+    logic [7:0]       lane_lop;
+    logic [7:0]       lane_ais;
+    logic [7:0]       lane_ci;
+    logic [7:0][9:0]  lane_pointer;
 
     logic [7:0][18:0] history;
     logic [9:0]       candidate;
@@ -91,7 +94,6 @@ module ing_pointer (
     logic [1:0]       next_ci_count;
 
     assign lane_byte = frame_data[23 - 8 * lane -: 8];
-    assign slot = 5'(k) * 5'd3 + 5'(lane);
 
     // first byte of H1 or D1, eight words back
     always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
@@ -122,10 +124,18 @@ module ing_pointer (
       end
     end
 
-    assign current_lop = slot_lop[slot];
-    assign current_ais = slot_ais[slot];
-    assign current_ci = slot_ci[slot];
-    assign current_pointer = slot_pointer[slot];
+    // this lane's eight slots, selected by k
+    for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_view
+      assign lane_lop[slot_group] = slot_lop[3 * slot_group + lane];
+      assign lane_ais[slot_group] = slot_ais[3 * slot_group + lane];
+      assign lane_ci[slot_group] = slot_ci[3 * slot_group + lane];
+      assign lane_pointer[slot_group] = slot_pointer[3 * slot_group + lane];
+    end
+
+    assign current_lop = lane_lop[k];
+    assign current_ais = lane_ais[k];
+    assign current_ci = lane_ci[k];
+    assign current_pointer = lane_pointer[k];
 
     // effective pointer word
     assign ci_word = first_delay[7][2] && (first_delay[7][1:0] == 2'b11) && (lane_byte == 8'hFF);
