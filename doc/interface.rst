@@ -332,8 +332,9 @@ The egress sends every TOH byte as 00 except the following.
    * - J0 (row 0, group 2)
      - 01 in every slot
    * - H1, H2 of a running single path or first member
-     - the path pointer, NDF 0110, or 1001 in the frame after the path starts, with I or D bits
-       inverted in a justification frame
+     - the path pointer, NDF 0110, with I or D bits inverted in a justification frame. NDF is
+       1001 in the first frame after the path starts, and in the first frame after a swap that
+       changed the egress slot's entry while its new path runs.
    * - H1, H2 of a non-first member
      - 93 FF (CI)
    * - H3

@@ -340,9 +340,11 @@ member with the youngest J1 is the latest member ``L``. Every member's read poin
 own J1 address, so that the J1 bytes of all members are read together, and the path goes to HOLD. A
 path whose youngest J1 has already passed the hold point waits for the next one. If any member
 receives its third fresh J1 address while the path is still in WAIT, the group's skew alarm is
-raised (none for a single path) and the wait starts again as after an event. The check is made for
-one waiting path per fill sweep of 24 core cycles, so a path may wait one more frame when many paths
-wait at once.
+raised (none for a single path) and the wait starts again as after an event. The alarm may come
+earlier, as soon as every member has a fresh J1 address and the members' J1 phases (modulo 783
+bytes) do not fit within 384 bytes, so a testbench reads the sticky alarm after three frames. The
+check is made for one waiting path per fill sweep of 24 core cycles, so a path may wait one more
+frame when many paths wait at once.
 
 Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, the
 ages differ by at most 384 bytes only while every member's latest J1 belongs to the same frame as
@@ -407,7 +409,10 @@ EGRESS_JUSTIFICATIONS counters of the head slot.
 At the boundary where a swap takes effect, a path whose member set is the same in both maps is
 decided as usual from the minimum completed under the old map and the old thresholds, keeps its
 spacing count, egress pointer and state, and uses the new map from then on. A path whose member set
-changes makes no decision there, and the new path aligns from fresh J1 addresses.
+changes makes no decision there, and the new path aligns from fresh J1 addresses. An egress slot
+whose entry (source slot or first flag) changes at a swap while its new path runs sends that path's
+pointer with NDF 1001 in its first row 3 after the swap, so the line framer takes the new offset at
+once. This NDF also restarts the path's three-frame spacing.
 
 The minimum depends on where in the frame the accumulator samples each fill, which varies by a few
 bytes with the phase between the two clocks. A testbench checks a decision only when the fill is at
