@@ -22,30 +22,30 @@ the row says so.
      - serious
      - 24 path entries (fill minimum, thresholds, spacing count, egress pointer), one per single
        slot or group head. Group contexts hold only the member lists and alarms.
-     - bench run with 24 single STS-1 paths and the ingress clock offset from nominal, checking
-       every justification. Bench run with an STS-12c beside twelve STS-1s.
+     - ``+test=singles`` (24 STS-1 paths on a slow ingress, every path justifying) and
+       ``+test=sts12c`` (an STS-12c beside twelve STS-1s on a fast ingress)
    * - R2
      - A group on source slots 0 and 23 needed slot 23's J1 flag (read at cycle 15, at the aligner
        at 18) before slot 0's next read at cycle 16, and lost a byte on slot 0 once a frame.
      - serious
      - Alignment from each slot's J1 write address, passed from the ingress. J1 flags read from the
        store only confirm it.
-     - bench run with a group on source slots 0 and 23, with no skew and with one byte of skew, over
-       several frames
+     - ``+test=alignment`` (a group on source slots 0 and 23, then slot 23 one byte behind)
    * - R3
      - The reorder page changed halves before sources 21 to 23 landed, so an STS-3c from sources 23,
        4 and 5 left with its first member two bytes behind.
      - serious
      - Each read carries its page half, and the egress side changes halves three core cycles after
        the reader's round boundary.
-     - bench run mapping sources 23, 4 and 5 to egress slots 0, 1 and 2 as one STS-3c
+     - ``+test=alignment`` (sources 23, 4 and 5 on egress slots 0, 1 and 2 as one STS-3c)
    * - R4
      - Released at a fill of 4, the latest member fell to 3 after one upstream positive adjustment
        and skipped a round, one byte apart from the rest.
      - minor
      - The group is held until the latest member's fill reaches the middle of the threshold window,
        and the read gate applies to the group's smallest fill.
-     - bench run with an upstream increment on the latest member in the frame after alignment
+     - ``+test=sts12c`` (an upstream increment on the latest member in the frame after the group
+       starts)
    * - L1
      - Aligning from J1 flags, an STS-3c with slot 1 100 bytes early waited 683 bytes in 13% of
        start phases. The other fills passed 512, reads met writes of their own lane, and the fill
@@ -54,15 +54,15 @@ the row says so.
      - Alignment from J1 write addresses of the same frame, a skew alarm and a fill alarm that
        realign the group. The thresholds became 384 bytes (C4) and 500 bytes on a 510-byte ring
        (C2).
-     - bench run with a 100-byte skew started at several frame phases, and one with a skew just
-       over the alarm threshold that must raise the skew alarm
+     - ``+test=skew`` (100 bytes of skew at six frame phases, and 388 bytes, which must raise the
+       skew alarm)
    * - L2
      - Slot 2 of an STS-3c went to AIS and stopped writing J1. Slots 0 and 1 waited, overran their
        stores after 76.5 us, and their fills wrapped.
      - serious
      - A member in AIS or LOP is absent. Its group sends path AIS on every member, stops waiting,
        and aligns again from fresh J1 addresses when the member recovers.
-     - bench run with one member sent to AIS in mid-traffic and restored
+     - ``+test=absence`` (one member sent to AIS in mid-traffic and restored)
    * - L3
      - After an ingress soft reset with write pointer 300 and read pointer 284, the Gray pointer
        changed six bits at once, the fill read 740, and the path justified negatively every three
@@ -71,8 +71,9 @@ the row says so.
      - While either side is in reset the readers hold, and the core ignores write pointers and J1
        addresses until four core cycles after the synchronised ingress reset flag falls. Every path
        then aligns from fresh J1 addresses.
-     - bench runs with each reset alone in mid-traffic (``rst_n``, ``trst_n``, INGRESS_RESET,
-       DATAPATH_RESET), each followed by an access in the first cycle after it ends
+     - ``+test=soft_resets`` (INGRESS_RESET and DATAPATH_RESET in mid-traffic) and
+       ``+test=hard_resets`` (``trst_n`` and ``rst_n``), each followed by an access in the first
+       cycle after it ends
    * - L4
      - The R1 fault seen from the limit side: paths beyond the group contexts drift to overflow or
        underflow.
@@ -85,22 +86,22 @@ the row says so.
      - serious
      - The spacing count stays with the path's head slot across a swap. The plan also made no
        decision at a swap boundary, which C5 narrowed to paths whose member set changes.
-     - bench run with a swap that renumbers a group in the frame after its justification
+     - ``+test=absence`` (a swap that renumbers a group in the frame after its justification)
    * - L6
      - The macro switches port A between ``A_CLK`` and ``A_BIST_CLK`` with ``A_BIST_EN``, which
        bars any access a cycle either side, while the ingress wrote port A in 6 of 8 cycles.
      - minor
      - MBIST stops the ingress writer by a handshake and leaves two idle cycles of each clock on
        both sides of the change. Functional traffic resumes only after ``rst_n``.
-     - bench run entering MBIST in mid-traffic, then ``rst_n`` and traffic again
+     - ``+test=tap`` (MBIST entered in mid-traffic, then ``rst_n`` and traffic again)
    * - L7
      - Done set on the same core edge as the last fail bit could reach the TAP first, so a failing
        macro read as passing.
      - minor
      - Done is set one core cycle after the last fail bit settles, and the status crosses as data
        qualified by the synchronised done.
-     - MBIST bench run with a stuck bit in one macro's simulation model, which must show as that
-       macro failing
+     - ``+test=mbist_stuck`` (a stuck bit in ``u_dsk2`` and in ``u_map1``, each of which must
+       show as that macro failing)
    * - B1
      - A 2,550 um die leaves 23 pad sites per side, while the west side was given 24 pads and supply
        pads need fillers beside them.
@@ -122,8 +123,8 @@ the row says so.
      - serious
      - ``tdo`` launches on the rising edge of ``tck``, leaving 28.5 ns. The interface states the
        departure from IEEE 1149.1, and no compliance is claimed.
-     - TAP bench run sampling ``tdo`` on the rising edge, and the ``tdo`` path at both corners in the
-       sign-off run
+     - ``+test=tap`` (``tdo`` sampled on the rising edge), and the ``tdo`` path at both corners in
+       the sign-off run
    * - C1
      - The members of an STS-3c in slots 0 to 2 carry CI, which has no offset. With slot 1 delayed
        20 bytes the chip had no J1 address for it, so the group either waited forever or left 20
@@ -132,8 +133,8 @@ the row says so.
      - The fabric sends every slot's own pointer in its row 2 D1 and D2 bytes, in H1/H2 format. A
        slot whose H1/H2 hold CI is interpreted from this member pointer, which gives its J1 address
        and flags.
-     - bench run with an STS-3c whose members carry CI and member pointers, one member delayed 20
-       bytes, checking the egress alignment
+     - ``+test=sts12c`` (CI members with member pointers and skews up to 60 bytes) and
+       ``+test=skew``, checking the egress alignment
    * - C2
      - Slots 0 and 4 shared words of macro 0 in different lanes. After 20 more increments on slot 0
        than on slot 4, slot 0's writes and slot 4's reads met in one word every byte time, which the
@@ -150,15 +151,15 @@ the row says so.
      - serious
      - A J1 toggle per slot. After any swap, recovery, realignment or reset a path aligns only from
        J1 addresses received since then, each at most 384 bytes old.
-     - bench run with a swap that creates a group from running slots 300 bytes apart, late in the
-       frame
+     - ``+test=fresh`` (a swap that forms a group from running slots when the latest J1 is 300
+       bytes old and the other 300 bytes older)
    * - C4
      - Member A led B by 395 bytes, within the 400-byte alarm. Selection within half a frame (391.5
        bytes) joined A's next frame to B's, measured 388 bytes and raised no alarm.
      - serious
      - Skew alarm above 384 bytes. The interface requires the fabric to keep skew below 391 bytes.
-     - bench runs with a skew of 380 bytes, which must align, and 388 bytes, which must raise the
-       skew alarm
+     - ``+test=skew`` (380 bytes, which must align, and 388 bytes, which must raise the skew
+       alarm)
    * - C5
      - With a swap every frame, as in the virus run, no frame boundary made a decision, so no group
        justified and fills ran down below the read gate.
@@ -166,8 +167,8 @@ the row says so.
      - At a swap boundary a path whose member set is the same in both maps is decided from the
        minimum completed under the old map and keeps its spacing count. Only paths whose member set
        changes skip that decision.
-     - ``+test=virus`` (a swap every frame, every group justifying once), checking the justification
-       counters
+     - ``+test=virus`` (a swap every frame, every group justifying once) and ``+test=absence`` (a
+       swap in every frame while the paths keep justifying)
    * - C6
      - Both map SRAMs hold random data at power-up and ``rst_n`` cannot clear them. A datapath soft
        reset also returned the select to map 0, which could be half rewritten.
@@ -175,5 +176,6 @@ the row says so.
      - The map select, a map-valid bit and the swap pending flag are outside the datapath soft
        reset. ``rst_n`` clears valid, selects map 0 and cancels a pending swap, and every egress
        slot sends path AIS until the first swap.
-     - bench runs checking path AIS after ``rst_n`` before the first swap, and a datapath reset after
-       an odd number of swaps with the standby map half written
+     - ``+test=singles`` (path AIS and STATUS before the first swap), ``+test=soft_resets`` (a
+       datapath reset with the standby map half written) and ``+test=hard_resets`` (``rst_n`` with
+       a swap pending)

@@ -51,7 +51,6 @@ class Store:
         self.ring = [[0] * RING for _ in range(SLOTS)]
         self.wp = [0] * SLOTS
         self.j1 = [0] * SLOTS
-        self.toggle = [0] * SLOTS
         self.serial = [0] * SLOTS
         self.age = [RING] * SLOTS
 
@@ -61,7 +60,6 @@ class Store:
         self.wp[slot] = 0 if w == RING - 1 else w + 1
         if j1:
             self.j1[slot] = w
-            self.toggle[slot] ^= 1
             self.serial[slot] += 1
             self.age[slot] = 0
         else:

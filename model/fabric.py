@@ -37,6 +37,8 @@ class Tributary:
         self.member = member
         if reference is None:
             reference = pointer
+
+        # the first J1 at the reference pointer opens SPE 2, and an early member runs lead bytes ahead
         self.index = 2 * SPE_BYTES - (reference + SPE_BYTES - LATE_OFFSET) % SPE_BYTES + lead
         self.ais = False
         self.events = {}

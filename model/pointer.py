@@ -198,11 +198,3 @@ class Receiver:
         if kind == H3_COLUMN and self.present and self.event == "dec":
             return data[time], self.pointer == MAX_POINTER
         return None
-
-    def frame(self, data, follow=None):
-        out = []
-        for time in range(len(data)):
-            got = self.take(time, data, follow)
-            if got is not None:
-                out.append(got)
-        return out

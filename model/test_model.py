@@ -15,12 +15,11 @@ SLOW = (2611, 2610)
 
 
 class Scenario:
-    def __init__(self, tributaries, words, expected, follow=None, clocks=(NOMINAL, NOMINAL), phase=0, swap=True):
+    def __init__(self, tributaries, words, expected, follow=None, clocks=(NOMINAL, NOMINAL), phase=0, contexts=8):
         self.fabric = Fabric(tributaries)
-        self.chip = Chip()
+        self.chip = Chip(contexts)
         self.chip.write_standby(words)
-        if swap:
-            self.chip.request_swap()
+        self.chip.request_swap()
         self.bench = Bench(self.chip, self.fabric, clocks[0], clocks[1], phase)
         self.checker = SpeChecker(expected, follow)
 
@@ -254,6 +253,21 @@ class DatapathTest(unittest.TestCase):
             self.assertTrue(checker.steady(e, 3, 4), e)
             self.assertEqual(checker.good_since(e, 3), reference, e)
         self.assertEqual(scenario.chip.frames[-1].data[1][H1_TIME:H2_TIME + 1], bytes(CI_WORD))
+
+    def test_unprovisioned_context(self):
+        first = [0, 1, 2]
+        second = [6, 7, 8]
+        tributaries = group(first, 100)
+        tributaries.update(group(second, 600))
+        expected, follow = group_layout(first, first)
+        scenario = Scenario(tributaries, slotmap.build([(first, first, 3), (second, second, 4)]), expected, follow,
+                            contexts=4)
+        scenario.run(7)
+        self.assertEqual(scenario.chip.paths[0].state, RUN)
+        self.assertEqual(scenario.chip.paths[6].state, ABSENT)
+        self.assertTrue(scenario.checker.steady(0, 3, 3))
+        for frame in scenario.chip.frames:
+            self.assertTrue(all(slot_in_ais(frame, e) for e in second))
 
     def justify(self, clocks, phase):
         sources = list(range(12))
