@@ -579,10 +579,9 @@ Modes
      - IR = SCAN_MODE sets ``test_mode``. Scan enable is ``test_mode`` and ``ing_spe``. The flow
        inserts 24 chains from ``ing_data[k]`` to ``egr_data[k]``, and each ``egr_data[k]`` output
        passes a ``scan_out_mux`` that selects the chain end while ``test_mode`` is 1. Chains do not
-       mix clock domains (about 6 on ``ing_clk`` and 18 on ``core_clk``, lengths within 10%). The TAP
-       is not scanned. While
-       ``test_mode`` is 1 the reset synchronisers are bypassed, so ``rst_n`` reaches every scanned
-       flip-flop directly.
+       mix clock domains (about 6 on ``ing_clk`` and 18 on ``core_clk``, lengths within 10%). The
+       TAP is not scanned. While ``test_mode`` is 1 the reset synchronisers are bypassed, so
+       ``rst_n`` reaches every scanned flip-flop directly.
    * - ``mbist``
      - IR = MBIST selects the MBIST register. After a start, ``mbist`` raises the writer stop request
        and waits for the acknowledge, leaves two idle cycles of each clock before and after it
