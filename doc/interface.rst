@@ -455,7 +455,7 @@ reset no register.
    * - 0x12, 0x13
      - INGRESS_LOP
      - RO
-     - 0x0000
+     - 0xFFFF, 0x00FF
      - pointer state LOP, slots as in INGRESS_AIS
    * - 0x14, 0x15
      - INGRESS_CI
