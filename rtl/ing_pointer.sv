@@ -113,7 +113,9 @@ module ing_pointer (
       end
     end
 
-    // the counters of the eight slots rotate once per frame and return to place
+    // The counters of the eight slots rotate once per frame and return to place. A hunt that moves
+    // the word count inside the H2 window can leave them out of place, which is harmless because
+    // every slot passes an out-of-frame H2 position, and is cleared there, before the frame is found.
     assign {candidate, candidate_count, invalid_count, ais_count, ci_count} = history[7];
 
     always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
