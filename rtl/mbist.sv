@@ -80,6 +80,7 @@ module mbist (
   logic       last_operation;
   logic       descending;
   logic       settled;
+  logic       compare_idle;
 
   assign descending = element == 3'd3 || element == 3'd4;
   assign last_address = descending ? address == 10'd0 : address == 10'd1023;
@@ -163,8 +164,13 @@ module mbist (
           end
         end
 
+        // done follows the last compare by one cycle, ahead of the release
         DRAIN: begin
           settle_count <= settle_count + 4'd1;
+          if (compare_idle && !mbist_done) begin
+            mbist_done <= 1'b1;
+            mbist_pass <= mbist_fail == 6'd0;
+          end
           if (settled) begin
             settle_count <= '0;
             dsk_bist_enable <= 1'b0;
@@ -177,8 +183,6 @@ module mbist (
           settle_count <= settle_count + 4'd1;
           if (settled) begin
             settle_count <= '0;
-            mbist_done <= 1'b1;
-            mbist_pass <= mbist_fail == 6'd0;
             state <= IDLE;
           end
         end
@@ -284,6 +288,8 @@ module mbist (
       end
     end
   end
+
+  assign compare_idle = !dsk_bist_b_read && !dsk_check_1 && !dsk_check_2 && !map_read && !map_check_1 && !map_check_2;
 
   // read data is compared two cycles after the read, so no read may follow
   // in the next cycle
