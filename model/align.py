@@ -117,7 +117,7 @@ class Path:
         if any(store.serial[m] <= self.mark[m] for m in self.members):
             return
 
-        # ages are exact here, while the core must drop a J1 at 385 bytes before its ring age wraps
+        # ages are exact here, while the core must drop a j1 at 385 bytes before its ring age wraps
         ages = {m: store.age[m] for m in self.members}
         if max(ages.values()) <= SKEW_LIMIT:
             for m in self.members:
@@ -127,7 +127,7 @@ class Path:
             self.alignments.append({m: (store.serial[m], ages[m]) for m in self.members})
             return
 
-        # skew alarm as soon as every member has a J1 since the event
+        # skew alarm as soon as every member has a j1 since the event
         points = sorted(age % SPE_BYTES for age in ages.values())
         gaps = [b - a for a, b in zip(points, points[1:])] + [points[0] + SPE_BYTES - points[-1]]
         if SPE_BYTES - max(gaps) > SKEW_LIMIT:

@@ -38,7 +38,7 @@ class Tributary:
         if reference is None:
             reference = pointer
 
-        # the first J1 at the reference pointer opens SPE 2, and an early member runs lead bytes ahead
+        # the first j1 at the reference pointer opens spe 2, and an early member runs lead bytes ahead
         self.index = 2 * SPE_BYTES - (reference + SPE_BYTES - LATE_OFFSET) % SPE_BYTES + lead
         self.ais = False
         self.events = {}

@@ -124,7 +124,7 @@ class Chip:
                     if j1:
                         arrivals.append(s)
 
-            # J1 addresses are compared once the whole column is written
+            # j1 addresses are compared once the whole column is written
             for s in arrivals:
                 path = self.source_path[s]
                 if path is not None and path.state == WAIT:
