@@ -464,6 +464,26 @@ class DatapathTest(unittest.TestCase):
         for e in group_sources:
             self.assertEqual(scenario.checker.good_since(e, 4), reference)
 
+    def test_entry_change_at_swap(self):
+        pairs = [(0, 0), (1, 1), (2, 2), (3, 3)]
+        swapped = [(0, 1), (1, 0), (2, 2), (3, 3)]
+        tributaries = {s: Tributary(s, 100 + 150 * s) for s, _ in pairs}
+        scenario = Scenario(tributaries, slotmap.single_paths(pairs), {e: s for s, e in pairs})
+        chip = scenario.chip
+        scenario.run(6)
+        chip.write_standby(slotmap.single_paths(swapped))
+        chip.request_swap()
+        scenario.checker = SpeChecker({e: s for s, e in swapped})
+        scenario.run(1)
+        self.assertEqual([chip.paths[s].spacing for s in range(4)], [3, 3, 0, 0])
+        scenario.run(6)
+        events = scenario.checker.events
+        for e in (0, 1):
+            self.assertEqual(events[e], ["ndf"] + ["norm"] * 6)
+            self.assertTrue(scenario.checker.steady(e, 1, 4), e)
+        for e in (2, 3):
+            self.assertEqual(events[e], ["lop", "lop", "new"] + ["norm"] * 4)
+
     def test_stale_j1_after_swap(self):
         sources = [12, 13, 14]
         egress = [6, 7, 8]

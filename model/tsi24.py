@@ -256,6 +256,7 @@ class Chip:
                     word = CI_WORD
                 elif self.sent[e] != route and word[0] >> 4 != NDF_NEW:
                     word = encode(path.pointer, new=True)
+                    path.spacing = SPACING
                 out[e][t], out[e][t + 1] = word
                 self.sent[e] = route
 
