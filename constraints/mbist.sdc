@@ -15,9 +15,12 @@ set_clock_uncertainty -setup 1.5 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ing_clk egr_clk tck}]
 
 # mode
+# test_mode is the register behind the scan output muxes
+set test_mode_register [get_fanin -to [get_pins *u_scan_out_mux?u_mux/S] -flat -only_cells -startpoints_only]
+set test_mode [get_pins -of_objects $test_mode_register -filter "direction == output"]
+
 # Hold test_mode low because the TAP holds the MBIST instruction while the
 # controller runs, and SCAN_MODE alone sets it.
-set test_mode [get_pins -of_objects [get_cells *test_mode?_DFF*] -filter "direction == output"]
 set_case_analysis 0 $test_mode
 
 # board

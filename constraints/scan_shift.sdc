@@ -11,9 +11,12 @@ set_clock_uncertainty -setup 1.5 [get_clocks {core_clk ing_clk tck}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ing_clk tck}]
 
 # mode
+# test_mode is the register behind the scan output muxes
+set test_mode_register [get_fanin -to [get_pins *u_scan_out_mux?u_mux/S] -flat -only_cells -startpoints_only]
+set test_mode [get_pins -of_objects $test_mode_register -filter "direction == output"]
+
 # SCAN_MODE holds test_mode high for the whole shift, and ing_spe is the scan
 # enable. The tester keeps both resets released so that no chain is cleared.
-set test_mode [get_pins -of_objects [get_cells *test_mode?_DFF*] -filter "direction == output"]
 set_case_analysis 1 $test_mode
 set_case_analysis 1 [get_ports ing_spe]
 set_case_analysis 1 [get_ports {rst_n trst_n}]
