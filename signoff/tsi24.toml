@@ -32,12 +32,14 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# macros, with the kit's views at every corner
+# macros, with the kit's views at every corner and the testbench's models
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # scan shift budgets at the pins, 40% of the 50 ns tester period
 [[timing.port]]
