@@ -22,6 +22,7 @@ module grp_align #(
   input  logic [23:0]       source_grouped,
   input  logic [23:0]       source_valid,
   input  logic [7:0]        context_in_use,
+  input  logic              tables_current,
   input  logic              map_valid,
   input  logic              threshold_valid,
   input  logic [4:0]        threshold_path,
@@ -65,12 +66,21 @@ module grp_align #(
 
   logic [23:0][1:0] state;
 
-  // provisioning from the head slot's own source entry
+  // provisioning from the head slot's own source entry, held while a new map is being read
   logic [23:0] provisioned;
+  logic [23:0] provisioned_now;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      provisioned <= '0;
+    end else if (tables_current) begin
+      provisioned <= provisioned_now;
+    end
+  end
 
   always_comb begin
     for (int h = 0; h < 24; h++) begin
-      provisioned[h] = map_valid && source_valid[h] && source_head[h] == 5'(h)
+      provisioned_now[h] = map_valid && source_valid[h] && source_head[h] == 5'(h)
                     && (!source_grouped[h]
                         || (int'(source_context[h]) < GROUP_CONTEXTS
                             && context_in_use[source_context[h]]));
@@ -80,6 +90,7 @@ module grp_align #(
   // fresh j1 count per slot, cleared by a restart sweep
   logic [23:0][1:0] fresh_count;
   logic [23:0]      j1_unseen;
+  logic [23:0]      j1_old;
   logic [23:0]      restart_request;
   logic [23:0]      restart_active;
   logic             visit_restart;
@@ -90,8 +101,15 @@ module grp_align #(
     if (!reset_n) begin
       fresh_count <= '0;
       j1_unseen <= '0;
+      j1_old <= '0;
     end else begin
       for (int s = 0; s < 24; s++) begin
+        // an age seen above the skew limit stays marked, since ages alias past the ring
+        if (j1_event[s]) begin
+          j1_old[s] <= 1'b0;
+        end else if (visit_slot == 5'(s) && visit_age > SKEW_LIMIT) begin
+          j1_old[s] <= 1'b1;
+        end
         if (visit_restart && visit_slot == 5'(s)) begin
           fresh_count[s] <= j1_event[s] ? 2'd1 : 2'd0;
         end else if (j1_event[s] && fresh_count[s] != 2'd3) begin
@@ -108,14 +126,17 @@ module grp_align #(
 
   logic [1:0] visit_count;
   logic       visit_unseen;
+  logic       visit_old;
 
   always_comb begin
     visit_count = '0;
     visit_unseen = 1'b0;
+    visit_old = 1'b0;
     for (int s = 0; s < 24; s++) begin
       if (visit_slot == 5'(s)) begin
         visit_count = fresh_count[s];
         visit_unseen = j1_unseen[s];
+        visit_old = j1_old[s];
       end
     end
   end
@@ -303,7 +324,8 @@ module grp_align #(
       eval_done <= 1'b0;
       if (eval_visit) begin
         eval_member <= 1'b1;
-        eval_fresh <= eval_fresh && visit_count != 2'd0 && !restart_active[eval_path];
+        eval_fresh <= eval_fresh && visit_count != 2'd0 && !visit_old && visit_age <= SKEW_LIMIT
+                   && !restart_active[eval_path];
         eval_absent <= eval_absent || visit_absent;
         if (visit_age < eval_minimum_age) begin
           eval_minimum_age <= visit_age;
@@ -347,8 +369,8 @@ module grp_align #(
       if (visit_age > final_maximum) begin
         final_maximum = visit_age;
       end
-      final_ok = eval_fresh && !eval_absent && visit_count != 2'd0 && !visit_absent
-              && !restart_active[eval_path];
+      final_ok = eval_fresh && !eval_absent && visit_count != 2'd0 && !visit_absent && !visit_old
+              && visit_age <= SKEW_LIMIT && !restart_active[eval_path];
     end
   end
 
@@ -448,7 +470,8 @@ module grp_align #(
                 || (state[h] == RUN && path_j1_mismatch[h])
                 || (state[h] == RUN && round_prepare && !path_gate[h])
                 || (visit_last && (state[h] == RUN || state[h] == HOLD) && next_over[h])
-                || (visit_last && state[h] == WAIT && next_third[h]);
+                || (visit_last && state[h] == WAIT && next_third[h] && !restart_request[h]
+                    && !restart_active[h]);
     end
   end
 
@@ -520,14 +543,19 @@ module grp_align #(
           spacing[h] <= '0;
         end
 
-        // alarms behind a realignment
+        // alarms, emitted at the head slot's own visit
+        if (visit_slot == 5'(h)) begin
+          alarm_skew[h] <= 1'b0;
+          alarm_fill[h] <= 1'b0;
+          alarm_j1[h] <= 1'b0;
+        end
         if (state[h] == RUN && path_j1_mismatch[h]) begin
           alarm_j1[h] <= 1'b1;
         end
         if (visit_last && (state[h] == RUN || state[h] == HOLD) && next_over[h]) begin
           alarm_fill[h] <= 1'b1;
         end
-        if (visit_last && state[h] == WAIT && next_third[h]) begin
+        if (visit_last && state[h] == WAIT && next_third[h] && !restart_request[h] && !restart_active[h]) begin
           alarm_skew[h] <= 1'b1;
         end
 
@@ -567,13 +595,6 @@ module grp_align #(
             state[h] <= RUN;
             spacing[h] <= '0;
           end
-        end
-
-        // emitted at the head slot's own visit
-        if (visit_slot == 5'(h)) begin
-          alarm_skew[h] <= 1'b0;
-          alarm_fill[h] <= 1'b0;
-          alarm_j1[h] <= 1'b0;
         end
 
         if (round_prepare) begin

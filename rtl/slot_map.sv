@@ -34,6 +34,7 @@ module slot_map (
   output logic [8:0]       threshold_low,
   output logic [8:0]       threshold_high,
   output logic [7:0]       context_in_use,
+  output logic             tables_current,
   output logic             swap_taken,
   output logic             swap_done,
   output logic [23:0]      path_changed,
@@ -244,9 +245,14 @@ module slot_map (
   end
 
   // source entry copy, compared with the new map after a swap
+  logic            compare_armed;
   logic            comparing;
+  logic            compare_now;
   logic [2:0][4:0] entry_head;
   logic [2:0]      entry_valid;
+
+  // the first load after the flip still carries the old map's word 7
+  assign compare_now = comparing || (compare_armed && reader_group == 3'd0);
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -261,6 +267,7 @@ module slot_map (
       source_context <= '0;
       source_grouped <= '0;
       source_valid <= '0;
+      compare_armed <= 1'b0;
       comparing <= 1'b0;
       swap_taken <= 1'b0;
       swap_done <= 1'b0;
@@ -269,9 +276,13 @@ module slot_map (
       swap_taken <= flip;
       swap_done <= 1'b0;
       if (flip) begin
-        comparing <= 1'b1;
+        compare_armed <= 1'b1;
         path_changed <= '0;
       end else if (!reader_phase) begin
+        if (compare_armed && reader_group == 3'd0) begin
+          compare_armed <= 1'b0;
+          comparing <= 1'b1;
+        end
         for (int k = 0; k < 8; k++) begin
           for (int i = 0; i < 3; i++) begin
             if (reader_group == 3'(k)) begin
@@ -279,7 +290,7 @@ module slot_map (
               source_context[3 * k + i] <= entry_word[30 + 10 * i + 5 +: 3];
               source_grouped[3 * k + i] <= entry_word[30 + 10 * i + 8];
               source_valid[3 * k + i] <= entry_valid[i];
-              if (comparing && (entry_valid[i] != source_valid[3 * k + i]
+              if (compare_now && (entry_valid[i] != source_valid[3 * k + i]
                   || (entry_valid[i] && entry_head[i] != source_head[3 * k + i]))) begin
                 if (source_valid[3 * k + i]) begin
                   path_changed[source_head[3 * k + i]] <= 1'b1;
@@ -291,7 +302,7 @@ module slot_map (
             end
           end
         end
-        if (comparing && reader_group == 3'd7) begin
+        if (compare_now && reader_group == 3'd7) begin
           comparing <= 1'b0;
           swap_done <= 1'b1;
         end
@@ -302,6 +313,10 @@ module slot_map (
   // thresholds and context words, one per egress word time
   logic [4:0] table_issue;
   logic [4:0] table_data;
+  logic [5:0] table_count;
+
+  // every threshold and context word has been read from the map now active
+  assign tables_current = table_count[5];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -313,8 +328,14 @@ module slot_map (
       threshold_low <= '0;
       threshold_high <= '0;
       context_in_use <= '0;
+      table_count <= '0;
     end else begin
       threshold_valid <= 1'b0;
+      if (flip) begin
+        table_count <= '0;
+      end else if (!reader_phase && reader_run && !table_count[5]) begin
+        table_count <= table_count + 6'd1;
+      end
       if (!reader_phase && reader_run) begin
         table_index <= table_index + 5'd1;
         table_issue <= table_index;
