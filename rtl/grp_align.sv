@@ -22,7 +22,6 @@ module grp_align #(
   input  logic [23:0]       source_grouped,
   input  logic [23:0]       source_valid,
   input  logic [7:0]        context_in_use,
-  input  logic              tables_current,
   input  logic              map_valid,
   input  logic              threshold_valid,
   input  logic [4:0]        threshold_path,
@@ -69,6 +68,28 @@ module grp_align #(
   // provisioning from the head slot's own source entry, held while a new map is being read
   logic [23:0] provisioned;
   logic [23:0] provisioned_now;
+  logic        tables_stale;
+  logic        tables_last_seen;
+  logic        tables_current;
+
+  // the context words are read between the thresholds of paths 23 and 0
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tables_stale <= 1'b1;
+      tables_last_seen <= 1'b0;
+    end else if (swap_taken) begin
+      tables_stale <= 1'b1;
+      tables_last_seen <= 1'b0;
+    end else if (threshold_valid && tables_stale) begin
+      if (threshold_path == 5'd23) begin
+        tables_last_seen <= 1'b1;
+      end else if (threshold_path == 5'd0 && tables_last_seen) begin
+        tables_stale <= 1'b0;
+      end
+    end
+  end
+
+  assign tables_current = !tables_stale;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -34,7 +34,6 @@ module slot_map (
   output logic [8:0]       threshold_low,
   output logic [8:0]       threshold_high,
   output logic [7:0]       context_in_use,
-  output logic             tables_current,
   output logic             swap_taken,
   output logic             swap_done,
   output logic [23:0]      path_changed,
@@ -313,10 +312,6 @@ module slot_map (
   // thresholds and context words, one per egress word time
   logic [4:0] table_issue;
   logic [4:0] table_data;
-  logic [5:0] table_count;
-
-  // every threshold and context word has been read from the map now active
-  assign tables_current = table_count[5];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -328,14 +323,8 @@ module slot_map (
       threshold_low <= '0;
       threshold_high <= '0;
       context_in_use <= '0;
-      table_count <= '0;
     end else begin
       threshold_valid <= 1'b0;
-      if (flip) begin
-        table_count <= '0;
-      end else if (!reader_phase && reader_run && !table_count[5]) begin
-        table_count <= table_count + 6'd1;
-      end
       if (!reader_phase && reader_run) begin
         table_index <= table_index + 5'd1;
         table_issue <= table_index;
