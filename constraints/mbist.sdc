@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name core_clk -period 9.645 [get_ports core_clk]
 create_clock -name ing_clk -period 19.29 [get_ports ing_clk]
@@ -70,8 +68,9 @@ set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
 set_output_delay -clock tck -max 20.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
-# trst_n is asynchronous to tck. Bound its path to the TAP registers and drop
-# removal, since the tester releases it with tck stopped.
+# trst_n is asynchronous to tck and resets the TAP registers directly. It must
+# rise at least 20 ns before a rising tck, so its path is bounded to 20 ns and
+# removal is left to the tester.
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

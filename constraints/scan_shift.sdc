@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 # The tester drives core_clk and ing_clk from one 20 MHz shift clock, in
 # phase, so the two are timed together here.
