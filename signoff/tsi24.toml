@@ -61,8 +61,8 @@ reason = "output pads drive the 5 pF board load, which their delay tables cover"
 # crossings, ingress to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_pointer_gray"]
-reason = "Gray-coded write pointers, one bit changes per byte written"
+from = ["*u_sync_pointer.d"]
+reason = "Gray-coded write pointers (synthesis names their registers after the synchroniser input), one bit changes per byte written"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,8 +102,8 @@ reason = "CONTROL INGRESS_RESET, a level synchronised into the ingress reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*writer_stop_request"]
-reason = "MBIST writer stop request, a level held until rst_n"
+from = ["*datapath_hold"]
+reason = "MBIST writer stop request, the same register as the datapath hold, a level held until rst_n"
 
 # crossings, tap and core
 [[crossing]]
