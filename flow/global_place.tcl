@@ -1,0 +1,26 @@
+source flow/common.tcl
+open_stage scan
+source $platform_dir/setRC.tcl
+read_sdc $sdc_dir/func.sdc
+
+# The global router's capacity is cut on the lower layers, which the placer reads
+# too. Metal2 is left a third of its tracks because cell pins crowd it.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+set place_density 0.62
+set routability_driven 0
+set placement_options [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
+if {$routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+global_connect
+estimate_parasitics -placement
+
+save_stage gpl
+report_design_area

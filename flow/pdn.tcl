@@ -1,0 +1,190 @@
+source flow/common.tcl
+open_stage floorplan
+set block [ord::get_db_block]
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+  -core_offsets 20.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# macros: Metal5 across the Metal4 supply pins, up to the TopMetal1 straps
+define_pdn_grid -name deskew -macro -cells RM_IHPSG13_2P_1024x32_c2_bm_bist -halo 5.0 \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid deskew -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid deskew -layers {Metal4 Metal5}
+add_pdn_connect -grid deskew -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name map -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -halo 5.0 \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid map -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
+add_pdn_connect -grid map -layers {Metal4 Metal5}
+add_pdn_connect -grid map -layers {Metal5 TopMetal1}
+
+# TopMetal2 stays off the macros, so their grid is Metal5 and TopMetal1 only
+set keep_off {}
+foreach inst [master_insts RM_IHPSG13_*] {
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu 5.0]
+  lappend keep_off [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal2] \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+pdngen
+
+foreach obstruction $keep_off {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# pad feeds
+# Each core supply pad is joined to its own ring by a strap across the gap. The strap
+# takes the top layer on which it crosses no shape of the other net, and drops vias
+# wherever it lies over its own ring or pad rail on the other layer.
+set tech [ord::get_db_tech]
+set top_via [$tech findVia TopVia2EWNS]
+set feed_width 60.0
+set via_pitch 2.86
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x0 >= $x1 || $y0 >= $y1} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# ring segments and pad rails by net and layer
+foreach net_name {VDD VSS} {
+  foreach layer {TopMetal1 TopMetal2} {
+    set shapes($net_name,$layer) {}
+  }
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] == "RING"} {
+        lappend shapes($net_name,[[$box getTechLayer] getName]) [box_of $box]
+        lappend rings($net_name) [box_of $box]
+      }
+    }
+  }
+}
+
+# Rails of the pad ring lie at fixed depths from the pads' core edge: vss on TopMetal1
+# from 2 to 20 um, vdd on TopMetal1 from 22 to 40 um, and on a vdd pad also on TopMetal2
+# from 23.5 to 38.5 um.
+set die [$block getDieArea]
+proc pad_band {inst near far {inset 0.0}} {
+  set box [$inst getBBox]
+  set near [ord::microns_to_dbu $near]
+  set far [ord::microns_to_dbu $far]
+  set inset [ord::microns_to_dbu $inset]
+  set die $::die
+  set gaps [list \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}] \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  if {$side == "south"} {
+    return [list south [list [expr {[$box xMin] + $inset}] [expr {[$box yMax] - $far}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $near}]]]
+  } elseif {$side == "north"} {
+    return [list north [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $near}] [expr {[$box xMax] - $inset}] [expr {[$box yMin] + $far}]]]
+  } elseif {$side == "west"} {
+    return [list west [list [expr {[$box xMax] - $far}] [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $near}] [expr {[$box yMax] - $inset}]]]
+  }
+  return [list east [list [expr {[$box xMin] + $near}] [expr {[$box yMin] + $inset}] [expr {[$box xMin] + $far}] [expr {[$box yMax] - $inset}]]]
+}
+
+foreach inst [master_insts sg13g2_IOPadVdd] {
+  lappend shapes(VDD,TopMetal1) [lindex [pad_band $inst 22 40] 1]
+  lappend shapes(VDD,TopMetal2) [lindex [pad_band $inst 23.5 38.5 7.5] 1]
+}
+foreach inst [master_insts sg13g2_IOPad*] {
+  lappend shapes(VSS,TopMetal1) [lindex [pad_band $inst 2 20] 1]
+  lappend shapes(VDD,TopMetal1) [lindex [pad_band $inst 22 40] 1]
+}
+
+proc add_vias {wire area} {
+  lassign $area x0 y0 x1 y1
+  set pitch [ord::microns_to_dbu $::via_pitch]
+  set margin [ord::microns_to_dbu 1.5]
+  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
+    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+      odb::dbSBox_create $wire $::top_via $x $y STRIPE
+    }
+  }
+}
+
+set feeds 0
+foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg13g2_IOPadVss 20} {
+  set net [$block findNet $net_name]
+  foreach inst [master_insts $pad_master] {
+    lassign [pad_band $inst 0 0 [expr {(80.0 - $feed_width) / 2}]] side edge
+    lassign $edge ex0 ey0 ex1 ey1
+    set half_x [expr {[$::die xMax] / 2}]
+    set half_y [expr {[$::die yMax] / 2}]
+    set across {}
+    set along {}
+    foreach box $rings($net_name) {
+      lassign $box x0 y0 x1 y1
+      if {$x1 - $x0 > $y1 - $y0} {
+        if {$side == "south" && $y1 < $half_y || $side == "north" && $y0 > $half_y} {
+          lappend along $box
+        }
+      } elseif {$side == "west" && $x1 < $half_x || $side == "east" && $x0 > $half_x} {
+        lappend along $box
+      }
+    }
+    set segment [lindex $along 0]
+    lassign $segment sx0 sy0 sx1 sy1
+    switch $side {
+      south { set strap [list $ex0 [expr {$ey0 - [ord::microns_to_dbu $depth]}] $ex1 $sy1] }
+      north { set strap [list $ex0 $sy0 $ex1 [expr {$ey1 + [ord::microns_to_dbu $depth]}]] }
+      west  { set strap [list [expr {$ex0 - [ord::microns_to_dbu $depth]}] $ey0 $sx1 $ey1] }
+      east  { set strap [list $sx0 $ey0 [expr {$ex1 + [ord::microns_to_dbu $depth]}] $ey1] }
+    }
+    set layer {}
+    foreach candidate {TopMetal2 TopMetal1} {
+      set clear 1
+      foreach box $shapes($other,$candidate) {
+        if {[overlap $strap $box] != {}} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set layer $candidate
+        break
+      }
+    }
+    if {$layer == {}} {
+      utl::error FLW 11 "no clear layer for the feed of [$inst getName]"
+    }
+    set cross [expr {$layer == "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer $layer] {*}$strap STRIPE
+    foreach box $shapes($net_name,$cross) {
+      set area [overlap $strap $box]
+      if {$area != {}} {
+        add_vias $wire $area
+      }
+    }
+    incr feeds
+    utl::info FLW 12 "[$inst getName] feeds $net_name on $layer from the $side side"
+  }
+}
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+save_stage pdn

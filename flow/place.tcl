@@ -1,0 +1,43 @@
+source flow/common.tcl
+open_stage gpl
+source $platform_dir/setRC.tcl
+read_sdc $sdc_dir/func.sdc
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# electrical repair
+set cells_before [llength [$block getInsts]]
+repair_design -match_cell_footprint
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+# legal placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+save_stage place
+write_def $build_dir/place/$design.def
+
+# utilization: cells with scan and repair, plus macros, over the core
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] == "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set report [open $build_dir/place/place.rpt w]
+puts $report [format "repair_design added %d cells" $added]
+puts $report [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+puts $report [format "utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
