@@ -1,0 +1,28 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+GROUP_CONTEXTS ?= 8
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/tsi24.toml
+
+.PHONY: all ci check-lock check-bench check-early check-floorplan signoff
+
+all: place
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+
+check-lock:
+	signoff lock
+
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
+
+ci: model check-bench flow-ci check-early check-floorplan
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
