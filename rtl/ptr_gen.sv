@@ -373,9 +373,10 @@ module ptr_gen (
 
   assign strobe = e_valid && phase;
 
+  // the egress starts at row 0, which holds offsets 522 onwards
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      offset <= '0;
+      offset <= 10'd522;
     end else if (strobe) begin
       if (e_row2_end) begin
         offset <= '0;
