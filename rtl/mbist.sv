@@ -272,7 +272,7 @@ module mbist (
       expected_1 <= expected;
       expected_2 <= expected_1;
 
-      if (state == IDLE && start && mbist_algorithm == MARCH_C_MINUS) begin
+      if (state == IDLE && start) begin
         mbist_fail <= '0;
       end else begin
         for (int m = 0; m < 4; m++) begin

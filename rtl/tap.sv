@@ -84,10 +84,11 @@ module tap (
     .q       ({acknowledge_sync, done_sync})
   );
 
-  // pass and fail bits are stable once done is set, so they are read only
-  // when the synchronised done says so
+  // Pass and fail bits change with the acknowledge, which reaches this domain
+  // by the edge on which the request falls, so they are read only once the
+  // request is down and the synchronised done is set.
   assign busy = mbist_request || acknowledge_sync;
-  assign status_ready = done_sync && !busy;
+  assign status_ready = done_sync && !mbist_request;
 
   // instruction register
   logic [3:0] instruction;
@@ -108,6 +109,9 @@ module tap (
     end
   end
 
+  // Update-IR and Update-DR act on the rising edge that enters them, half a
+  // cycle ahead of the standard's falling edge, so a status capture right
+  // after an MBIST start already sees the core's answer.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= 4'b0001;
@@ -118,7 +122,7 @@ module tap (
       if (state == TEST_LOGIC_RESET) begin
         instruction <= IR_IDCODE;
         test_mode <= 1'b0;
-      end else if (state == UPDATE_IR) begin
+      end else if (state_next == UPDATE_IR) begin
         instruction <= instruction_shift;
         test_mode <= instruction_shift == IR_SCAN_MODE;
       end
@@ -174,7 +178,7 @@ module tap (
       mbist_request <= 1'b0;
       mbist_algorithm <= '0;
     end else begin
-      if (state == UPDATE_DR && select_mbist && data_shift[2] && !busy) begin
+      if (state_next == UPDATE_DR && select_mbist && data_shift[2] && !busy) begin
         mbist_request <= 1'b1;
         mbist_algorithm <= data_shift[5:3];
       end else if (acknowledge_sync) begin
