@@ -73,7 +73,8 @@ module ptr_gen (
   assign reader_run = run;
   assign frame_start = run && !phase && row == 4'd0 && word == 10'd0;
   assign swap_point = run && phase && row == 4'd8 && word == 10'd718;
-  assign decision_start = run && !phase && row == 4'd8 && word == 10'd560;
+  // one pass over the map's 32 table words fits between this word and the swap point
+  assign decision_start = run && !phase && row == 4'd8 && word == 10'd672;
   assign round_prepare = run && !phase && word[2:0] == 3'd7;
 
   // class of the egress round two rounds ahead
