@@ -27,7 +27,7 @@ unset_dont_touch $scan_enable
 # core size from the netlist, with every flop counted at its scan twin's area
 # Repair and the timing-driven placer's buffers add this share to the scan netlist's
 # cell area by the end of placement, so the core is sized for it.
-set repair_allowance 0.14
+set repair_allowance 0.06
 set core_gap 100
 set cell_area 0.0
 set macro_area 0.0

@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= $(THREADS)
+FLOW_THREADS ?= $(or $(THREADS),8)
 FLOW_SDC_DIR ?= constraints
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := func scan_shift mbist

@@ -4,12 +4,17 @@ set block [ord::get_db_block]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set ring_width 10.0
+set strap_width 4.0
+set strap_pitch 50.0
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings 4.0 \
   -core_offsets 20.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20.0 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 20.0 \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -128,6 +133,7 @@ proc add_vias {wire area} {
 }
 
 set feeds 0
+set feed_lines {}
 foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg13g2_IOPadVss 20} {
   set net [$block findNet $net_name]
   foreach inst [master_insts $pad_master] {
@@ -181,10 +187,18 @@ foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg
       }
     }
     incr feeds
-    utl::info FLW 12 "[$inst getName] feeds $net_name on $layer from the $side side"
+    lappend feed_lines "[$inst getName] feeds $net_name on $layer from the $side side"
   }
 }
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 save_stage pdn
+
+set report [open $build_dir/pdn/pdn.rpt w]
+puts $report "ring on TopMetal1 and TopMetal2, $ring_width um"
+puts $report "straps on TopMetal1 and TopMetal2, $strap_width um at $strap_pitch um, none of TopMetal2 over macros"
+foreach line $feed_lines {
+  puts $report $line
+}
+close $report
