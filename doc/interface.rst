@@ -360,10 +360,10 @@ synchronisers, so the port has the timing limits below rather than setup and hol
 
    * - parameter
      - limit
-   * - ``spi_sck`` high time
-     - at least 35 ns
-   * - ``spi_sck`` low time
-     - at least 65 ns
+   * - ``spi_sck`` period
+     - at least 100 ns (10 MHz)
+   * - ``spi_sck`` high time and low time
+     - at least 30 ns each
    * - ``spi_mosi`` stable around a rising ``spi_sck``
      - from 10 ns before to 25 ns after
    * - ``spi_cs_n`` fall to first rising ``spi_sck``
@@ -372,21 +372,23 @@ synchronisers, so the port has the timing limits below rather than setup and hol
      - at least 20 ns
    * - ``spi_cs_n`` high between frames
      - at least 100 ns
-   * - falling ``spi_sck`` to ``spi_miso`` valid
-     - at most 63 ns
-   * - falling ``spi_sck`` to ``spi_miso`` change
+   * - rising ``spi_sck`` to ``spi_miso`` valid
+     - at most 73 ns
+   * - rising ``spi_sck`` to ``spi_miso`` change
      - at least 29 ns
 
-``spi_miso`` is valid at most five core cycles plus its 14.5 ns output path after a falling
-``spi_sck``, because the edge passes two synchronisers, an edge register, the shift register and an
-output register that loads on alternate cycles. The low time of 65 ns covers this, so a 10 MHz
-``spi_sck`` needs a duty cycle of 35 high to 65 low.
+``spi_miso`` moves to the next bit after the rising ``spi_sck`` edge on which the master sampled
+the current one, not after the falling edge. The edge passes two synchronisers, an edge register,
+the shift register and an output register that loads on alternate cycles, so the bit is valid at
+most six core cycles plus its 14.5 ns output path (73 ns) after that rising edge. A 10 MHz
+``spi_sck`` at equal high and low times therefore leaves the master 27 ns of setup before its next
+rising edge. The first data bit follows the eighth rising edge in the same way.
 
 A frame starts when ``spi_cs_n`` falls and carries 8 command bits and then 16 data bits, MSB first,
 sampled on the rising edge of ``spi_sck``. Command bit 7 is 1 for a read and 0 for a write. Bits 6
 to 0 are the register address. A write takes effect after the 24th bit. For a read, the register is
-copied when the 8th bit is sampled and ``spi_miso`` presents its bit 15 from the following falling
-edge of ``spi_sck``, then one bit per falling edge. ``spi_miso`` is low during the command bits, in
+copied when the 8th bit is sampled and ``spi_miso`` presents its bit 15 before the 9th rising
+edge of ``spi_sck``, then the next bit after each rising edge. ``spi_miso`` is low during the command bits, in
 write frames and while ``spi_cs_n`` is high, and after bit 0 of a read it holds that bit until
 ``spi_cs_n`` rises. A frame accesses one register. A frame that ends before
 its 24th bit is discarded, and bits after the 24th are ignored. A read frame still clears a

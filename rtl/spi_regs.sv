@@ -63,11 +63,9 @@ module spi_regs (
   logic [4:0]  bit_count;
   logic [14:0] shift_in;
   logic        sck_rise;
-  logic        sck_fall;
   logic        selected;
 
   assign sck_rise = sck_sync && !sck_previous;
-  assign sck_fall = !sck_sync && sck_previous;
 
   // a frame counts only after chip select was seen high, so a transfer that
   // began during reset is never decoded from its middle
@@ -388,6 +386,12 @@ module spi_regs (
   logic [15:0] read_shift;
   logic        miso_next;
   logic        miso_phase;
+  logic        next_bit;
+
+  // the next bit is launched once the master has sampled the current one on
+  // a rising edge, not on the falling edge, so that the synchroniser delay
+  // fits a 10 MHz clock at equal high and low times
+  assign next_bit = selected && sck_rise && read_command && bit_count >= 5'd8 && bit_count <= 5'd22;
 
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -397,14 +401,16 @@ module spi_regs (
       spi_miso <= 1'b0;
     end else begin
       if (copy_strobe) begin
-        read_shift <= read_value;
-      end else if (selected && sck_fall && read_command && bit_count >= 5'd8 && bit_count != 5'd24) begin
+        read_shift <= {read_value[14:0], 1'b0};
+      end else if (next_bit) begin
         read_shift <= {read_shift[14:0], 1'b0};
       end
 
       if (!selected) begin
         miso_next <= 1'b0;
-      end else if (sck_fall && read_command && bit_count >= 5'd8 && bit_count != 5'd24) begin
+      end else if (copy_strobe) begin
+        miso_next <= read_value[15];
+      end else if (next_bit) begin
         miso_next <= read_shift[15];
       end
 
