@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 GROUP_CONTEXTS ?= 8
+export GROUP_CONTEXTS
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tsi24.toml
 
