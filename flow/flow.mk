@@ -65,6 +65,7 @@ $(FLOW_BUILD)/scan/tsi24.odb: $(FLOW_BUILD)/scan/inputs.sha
 floorplan: $(FLOW_BUILD)/floorplan/tsi24.odb
 pdn: $(FLOW_BUILD)/pdn/tsi24.odb
 scan: $(FLOW_BUILD)/scan/tsi24.odb
+gpl: $(FLOW_BUILD)/gpl/tsi24.odb
 
 # placement
 $(FLOW_BUILD)/gpl/inputs.sha: $(FLOW_BUILD)/scan/tsi24.odb FORCE

@@ -14,7 +14,11 @@ set_dont_use $dont_use_cells
 
 set place_density 0.62
 set routability_driven 0
-set placement_options [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
+# Timing-driven buffering is only estimated here and left to repair_design: keeping the
+# placer's own buffers stopped it in rebuffering on the integrated netlist (an assertion
+# in the required-time search), and repair_design follows anyway.
+set placement_options [list -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+  -pad_left 1 -pad_right 1]
 if {$routability_driven} {
   lappend placement_options -routability_driven
 }

@@ -11,6 +11,12 @@ set cells_before [llength [$block getInsts]]
 repair_design -match_cell_footprint
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
+# Mapping leaves minimum-size drivers on nets that placement made long, and
+# repair_design buffers them for slew alone. Setup repair sizes those drivers up;
+# on the integrated netlist it took the worst core_clk slack from -7.7 ns to 0.0 ns
+# with about 110 resized cells and 60 buffers.
+repair_timing -setup -setup_margin 0.2
+
 # legal placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement
