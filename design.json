@@ -74,12 +74,11 @@
       "+test=alignment",
       "+test=skew",
       "+test=absence",
-      "+test=fresh",
       "+test=soft_resets",
       "+test=hard_resets",
       "+test=tap",
-      "+test=mbist_stuck",
-      "+test=registers"
+      "+test=registers",
+      "+test=ingress_events"
     ]
   },
   "spec": "doc/specification.rst",
