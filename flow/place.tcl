@@ -6,10 +6,29 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# The mode holds test_mode by case analysis, which leaves the scan enable and test_mode
+# nets constant and unbuffered at their full fanout. Their cone, up to the registers and
+# pads, is set free for repair_design, and the constraints are read again for timing.
+set nets [get_nets $scan_enable_net]
+for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  set drivers [get_pins -of_objects $nets -filter "direction == output"]
+  set nets {}
+  foreach driver $drivers {
+    catch {unset_case_analysis $driver}
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {sg13g2_(s?df|IOPad)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    lappend nets {*}[get_nets -quiet -of_objects $inputs]
+  }
+}
+
 # electrical repair
 set cells_before [llength [$block getInsts]]
 repair_design -match_cell_footprint
 set added [expr {[llength [$block getInsts]] - $cells_before}]
+read_sdc $sdc_dir/func.sdc
 
 # Mapping leaves minimum-size drivers on nets that placement made long, and
 # repair_design buffers them for slew alone. Setup repair sizes those drivers up;

@@ -42,7 +42,7 @@ set liberty(fast) [list \
 # mapping
 # Pads are kept out of mapping, or ABC takes input pads for buffers.
 set dont_use_cells {
-  sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+  sg13g2_IOPad*
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 }
 set tie_high {sg13g2_tiehi L_HI}
