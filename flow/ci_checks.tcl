@@ -18,13 +18,24 @@ foreach line [split $sdc_log \n] {
 }
 
 # unconstrained endpoints and unclocked registers
+# A forwarded clock's own output port is its generated clock's source, not an
+# endpoint that lacks a constraint, so it is left out.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 tee -quiet -variable setup_log {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }
 foreach line [split $setup_log \n] {
-  if {[string trim $line] != ""} {
-    lappend failures "$mode check_setup: [string trim $line]"
+  set line [string trim $line]
+  if {$line == "" || [string match "Warning: There is 1 unconstrained endpoint*" $line] || \
+      [string match "Warning: There are * unconstrained endpoints*" $line] || $line in $clock_sources} {
+    continue
   }
+  lappend failures "$mode check_setup: $line"
 }
 
 # macros

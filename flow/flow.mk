@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
 SDC_FILES = $(foreach mode,$(MODES),$(FLOW_SDC_DIR)/$(mode).sdc)
 
-.PHONY: synth floorplan pdn scan gpl place flow-ci check-floorplan flow-clean
+.PHONY: synth floorplan pdn scan gpl place congestion flow-ci check-floorplan flow-clean
 .PHONY: FORCE
 FORCE:
 
@@ -94,6 +94,14 @@ $(FLOW_BUILD)/place/floorplan.png: $(PLACED_ODB) flow/image.py
 	  > $(FLOW_BUILD)/place/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/place/image.log; rm -f $@; exit 1; }
 
 place: $(PLACED_ODB) $(foreach mode,$(MODES),$(FLOW_BUILD)/place/timing_$(mode).rpt) $(FLOW_BUILD)/place/floorplan.png
+
+# Global routing of the placed design, for its congestion; outside CI for its run time
+$(FLOW_BUILD)/place/congestion.log: $(PLACED_ODB) flow/congestion.tcl
+	@echo "flow: congestion"
+	@$(OPENROAD) flow/congestion.tcl > $@.tmp 2>&1 && mv $@.tmp $@ || { tail -25 $@.tmp; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $@
+
+congestion: $(FLOW_BUILD)/place/congestion.log
 
 # Through global placement only, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply in any mode.

@@ -3,10 +3,7 @@ open_stage scan
 source $platform_dir/setRC.tcl
 read_sdc $sdc_dir/func.sdc
 
-# The global router's capacity is cut on the lower layers, which the placer reads
-# too. Metal2 is left a third of its tracks because cell pins crowd it.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

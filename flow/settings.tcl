@@ -67,6 +67,10 @@ set max_signal_layer Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
+# The global router's capacity is cut on the lower layers, which the placer reads
+# too. Metal2 is left a third of its tracks because cell pins crowd it.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 # scan
 set scan_enable_net *scan_enable
 set scan_flop_map {
