@@ -25,8 +25,8 @@ remove_buffers
 unset_dont_touch $scan_enable
 
 # core size from the netlist, with every flop counted at its scan twin's area
-# Repair and the timing-driven placer's buffers add this share to the scan netlist's
-# cell area by the end of placement, so the core is sized for it.
+# Repair buffers and resized drivers added 6% to the scan netlist's cell area by the
+# end of placement on the integrated netlist, so the core is sized for that share.
 set repair_allowance 0.06
 set core_gap 100
 set cell_area 0.0
