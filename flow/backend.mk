@@ -1,0 +1,98 @@
+BACKEND_SETTINGS := $(FLOW_SETTINGS) flow/backend.tcl
+CORNERS := slow fast
+FINAL_ODB := $(FLOW_BUILD)/finish/tsi24.odb
+FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
+
+# The tree starts from the stitched scan netlist once the stitching stage exists.
+CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
+
+.PHONY: cts route route-global gds signoff-full
+
+# stage_timing STAGE: every mode at both corners, one mode at a time
+define stage_timing
+	@echo "flow: timing $(1)"
+	@for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	      openroad -no_init -no_splash -exit -threads 2 flow/stage_timing.tcl \
+	      > $(FLOW_BUILD)/$(1)/timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@grep -h "^stage\|^worst slack\|^tns" $(FLOW_BUILD)/$(1)/timing_*_*.rpt > $(FLOW_BUILD)/$(1)/timing.rpt
+endef
+
+# clock trees and repair
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/$(CTS_SOURCE)/tsi24.odb FORCE
+	$(call stamp,flow/cts.tcl flow/shift_hold.tcl flow/egress_hold.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/$(CTS_SOURCE)/inputs.sha,$(CTS_SOURCE))
+
+$(FLOW_BUILD)/cts/tsi24.odb: $(FLOW_BUILD)/cts/inputs.sha
+	$(call run,cts,sh -c 'FLOW_CTS_SOURCE=$(CTS_SOURCE) $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl && $(OPENROAD) flow/egress_hold.tcl')
+
+$(FLOW_BUILD)/cts/timing.rpt: $(FLOW_BUILD)/cts/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,cts)
+
+cts: $(FLOW_BUILD)/cts/tsi24.odb $(FLOW_BUILD)/cts/timing.rpt
+
+# global routing with antenna repair
+$(FLOW_BUILD)/route_global/inputs.sha: $(FLOW_BUILD)/cts/tsi24.odb FORCE
+	$(call stamp,flow/route_global.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/cts/inputs.sha)
+
+$(FLOW_BUILD)/route_global/tsi24.odb: $(FLOW_BUILD)/route_global/inputs.sha
+	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
+
+$(FLOW_BUILD)/route_global/timing.rpt: $(FLOW_BUILD)/route_global/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,route_global)
+
+route-global: $(FLOW_BUILD)/route_global/tsi24.odb $(FLOW_BUILD)/route_global/timing.rpt
+
+# detailed routing
+$(FLOW_BUILD)/route_detail/inputs.sha: $(FLOW_BUILD)/route_global/tsi24.odb FORCE
+	$(call stamp,flow/route_detail.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/route_global/inputs.sha)
+
+$(FLOW_BUILD)/route_detail/tsi24.odb: $(FLOW_BUILD)/route_detail/inputs.sha
+	$(call run,route_detail,$(OPENROAD) flow/route_detail.tcl)
+
+$(FLOW_BUILD)/route_detail/timing.rpt: $(FLOW_BUILD)/route_detail/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,route_detail)
+
+route: $(FLOW_BUILD)/route_detail/tsi24.odb $(FLOW_BUILD)/route_detail/timing.rpt
+
+# fill cells, final views, GDS with seal ring and metal fill
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/route_detail/inputs.sha)
+
+$(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
+	$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+# The kit's seal ring and metal fill run in its own KLayout setup. Metal fill
+# only, since its Activ and poly fill takes over half an hour on this die.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+$(FLOW_BUILD)/finish/merged.gds: $(FINAL_ODB) flow/stream.py
+	@echo "flow: stream"
+	@klayout -b -r flow/stream.py -rd def_file=$(FLOW_BUILD)/finish/tsi24.def -rd gds_file=$@ \
+	  > $(FLOW_BUILD)/finish/stream.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/stream.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/merged.gds
+	@echo "flow: seal ring"
+	@die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW_BUILD)/finish/tsi24.def); \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/finish/sealring.log 2>&1 \
+	  || { tail -25 $(FLOW_BUILD)/finish/sealring.log; rm -f $@; exit 1; }
+
+$(FINAL_GDS): $(FLOW_BUILD)/finish/sealed.gds
+	@echo "flow: metal fill"
+	@$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(FLOW_BUILD)/finish/fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/fill.log; rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
+	@echo "flow: image"
+	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
+	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
+
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png
+
+signoff-full: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full

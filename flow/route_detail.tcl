@@ -1,0 +1,35 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+open_corners route_global
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+file mkdir $build_dir/route_detail
+
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer \
+  -output_drc $build_dir/route_detail/drc.rpt \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1
+
+# Long nets that the router moved can break the antenna rule again.
+if {[check_antennas -report_file $build_dir/route_detail/antenna.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -output_drc $build_dir/route_detail/drc.rpt \
+    -verbose 1
+  check_antennas -report_file $build_dir/route_detail/antenna.rpt
+}
+global_connect
+save_stage route_detail
+
+# parasitics for the stage timing
+# The flow's extraction rules hold one corner, which both timing corners read.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/route_detail/slow.spef
+file copy -force $build_dir/route_detail/slow.spef $build_dir/route_detail/fast.spef
