@@ -223,11 +223,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tee -quiet -file $build_dir/cts/before_repair.rpt slack_summary
 
-# With both corners loaded, egr_clk takes its slow latency against fast data and
-# reads 7 ns of false hold. Egress hold is repaired in a fast-only session after this.
+# The scan inputs stay timed in the functional mode, where the chain from each
+# ing_data pad into core_clk flops reads as a 6 ns crossing and blocks repair.
+# They are left to the shift session. With both corners loaded, egr_clk takes its
+# slow latency against fast data and reads 7 ns of false hold, so egress hold is
+# repaired in a fast-only session.
+set_false_path -to [get_pins */SCD]
+set_false_path -hold -to [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
-set_false_path -hold -to [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+
+# scan inputs and egress hold are judged apart, as in the tree stage
+set_false_path -to [get_pins */SCD]
+set_false_path -hold -to [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 set block [ord::get_db_block]
 file mkdir $build_dir/route_global
 

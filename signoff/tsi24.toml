@@ -1,10 +1,13 @@
 include = "signoff/tsi24.limits.toml"
 design = "design.json"
 
+# The 2.8 mm die takes the decks well past their default time-outs.
+patience = 3
+
 [files]
 synth = "build/flow/synth/tsi24.v"
-odb = "build/flow/final/tsi24.odb"
-gds = "build/flow/final/tsi24.gds"
+odb = "build/flow/finish/tsi24.odb"
+gds = "build/flow/finish/tsi24.gds"
 
 # pad views beside the kit's cells
 [[corner]]
