@@ -16,6 +16,8 @@ stitch: $(STITCHED_ODB)
 check-chains: $(STITCHED_ODB)
 	FLOW_THREADS=$(DFT_THREADS) openroad -no_init -no_splash -exit -threads $(DFT_THREADS) scripts/check_chains.tcl
 
+$(FLOW_BUILD)/stitch/tsi24.v $(FLOW_BUILD)/stitch/chains.txt: $(STITCHED_ODB) ;
+
 # kit simulation models
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -37,3 +39,38 @@ xprop-sim: $(XPROP_NETLIST) tests/xprop/xprop_tb.sv
 	  > $(DFT_BUILD)/xprop/compile.log 2>&1 || { grep -v "ifnone" $(DFT_BUILD)/xprop/compile.log | head -20; exit 1; }
 	vvp -n $(DFT_BUILD)/xprop/xprop.vvp $(XPROP_ARGS) | tee $(DFT_BUILD)/xprop/xprop.log
 	@grep -q "^xprop: pass" $(DFT_BUILD)/xprop/xprop.log
+
+# Scan shift through every chain of the latest netlist, two-state in Verilator.
+# Cells come from the kit's Liberty functions, macros are empty shells, and the
+# pads and the clock gate have models of their own in the bench.
+SCAN_NETLIST ?= $(or $(wildcard $(FLOW_BUILD)/finish/tsi24.v),$(FLOW_BUILD)/stitch/tsi24.v)
+SCAN_CHAINS ?= $(FLOW_BUILD)/stitch/chains.txt
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SCAN_BENCH := tests/scan_shift/scan_shift_tb.sv tests/scan_shift/kit_models.v
+
+$(DFT_BUILD)/scan/cells.v:
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@"
+
+$(DFT_BUILD)/scan/macros.v:
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(SRAM_LIBERTY)/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+	  $(SRAM_LIBERTY)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $@"
+
+$(DFT_BUILD)/scan/lengths.hex: $(SCAN_CHAINS)
+	@mkdir -p $(dir $@)
+	awk '/^chain/ {printf "%x\n", $$4}' $< > $@
+
+$(DFT_BUILD)/scan/inputs.sha: $(SCAN_NETLIST) FORCE
+	$(call stamp,$(SCAN_BENCH) $(SCAN_NETLIST),$(SCAN_NETLIST))
+
+$(DFT_BUILD)/scan/obj/scan_shift: $(DFT_BUILD)/scan/inputs.sha $(DFT_BUILD)/scan/cells.v $(DFT_BUILD)/scan/macros.v
+	@echo "dft: verilating $(SCAN_NETLIST)"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -j $(DFT_THREADS) \
+	  --Mdir $(DFT_BUILD)/scan/obj -o scan_shift $(SCAN_BENCH) $(DFT_BUILD)/scan/cells.v $(DFT_BUILD)/scan/macros.v \
+	  $(SCAN_NETLIST) > $(DFT_BUILD)/scan/build.log 2>&1 || { tail -20 $(DFT_BUILD)/scan/build.log; exit 1; }
+
+scan-sim: $(DFT_BUILD)/scan/obj/scan_shift $(DFT_BUILD)/scan/lengths.hex
+	$< +lengths=$(DFT_BUILD)/scan/lengths.hex | tee $(DFT_BUILD)/scan/scan.log
+	@grep -q "^scan: pass" $(DFT_BUILD)/scan/scan.log

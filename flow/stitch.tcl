@@ -63,35 +63,61 @@ foreach domain [dict keys $domains] {
   utl::info FLW 40 "scan flops on $domain: [llength [dict get $domains $domain]]"
 }
 
+proc restore_plain {inst} {
+  set connections {}
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term getNet] != "NULL" && ![$term isSpecial] && $pin != "SCD" && $pin != "SCE"} {
+      lappend connections $pin [$term getNet]
+    }
+  }
+  set name [$inst getName]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set twin [[ord::get_db] findMaster [dict get $::plain_twin [[$inst getMaster] getName]]]
+  odb::dbInst_destroy $inst
+  set plain [odb::dbInst_create [ord::get_db_block] $twin $name]
+  $plain setOrient $orient
+  $plain setLocation {*}$location
+  $plain setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$plain findITerm $pin] connect $net
+  }
+}
+
 # The TAP must keep working while the chains shift, so its flops go back to
 # their plain twins and take no part in a chain.
 set tap_flops 0
 if {[dict exists $domains tck]} {
   foreach inst [dict get $domains tck] {
-    set connections {}
-    foreach term [$inst getITerms] {
-      set pin [[$term getMTerm] getName]
-      if {[$term getNet] != "NULL" && ![$term isSpecial] && $pin != "SCD" && $pin != "SCE"} {
-        lappend connections $pin [$term getNet]
-      }
-    }
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set orient [$inst getOrient]
-    set twin [$db findMaster [dict get $plain_twin [[$inst getMaster] getName]]]
-    odb::dbInst_destroy $inst
-    set plain [odb::dbInst_create $block $twin $name]
-    $plain setOrient $orient
-    $plain setLocation {*}$location
-    $plain setPlacementStatus PLACED
-    foreach {pin net} $connections {
-      [$plain findITerm $pin] connect $net
-    }
+    restore_plain $inst
     incr tap_flops
   }
   dict unset domains tck
 }
 utl::info FLW 41 "$tap_flops tck flops restored to plain flops"
+
+# A flop whose reset follows other flops would be cleared while the chains
+# shift, so it is left out. Resets are judged under the shift mode's case analysis.
+read_sdc $sdc_dir/scan_shift.sdc
+set reset_by_logic {}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  if {[sta::pin_sim_logic_value $pin] != "1"} {
+    dict set reset_by_logic [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+}
+foreach domain [dict keys $domains] {
+  set kept {}
+  foreach inst [dict get $domains $domain] {
+    if {[dict exists $reset_by_logic $inst]} {
+      utl::warn FLW 50 "[$inst getName] is reset by logic in shift and is left out of the chains"
+      restore_plain $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  dict set domains $domain $kept
+}
 
 set chain_count {core_clk 18 ing_clk 6}
 foreach domain [dict keys $domains] {

@@ -5,7 +5,12 @@ set odb_file $build_dir/stitch/$design.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_file $::env(CHECK_ODB)
 }
+define_corners slow
+foreach lib $liberty(slow) {
+  read_liberty -corner slow $lib
+}
 read_db $odb_file
+read_sdc $sdc_dir/scan_shift.sdc
 set block [ord::get_db_block]
 set failures {}
 
@@ -88,6 +93,19 @@ foreach flop [dict keys $scan_flops] {
   }
   if {[clock_root $flop] == "tck"} {
     fail "tck flop [$flop getName] is a scan flop"
+  }
+}
+
+# In shift, every scan flop must see its enable asserted and its reset released.
+foreach pin [get_pins -hierarchical */SCE] {
+  if {[sta::pin_sim_logic_value $pin] != "1"} {
+    fail "[get_full_name $pin] is not held high in shift"
+  }
+}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[dict exists $scan_flops $flop] && [sta::pin_sim_logic_value $pin] != "1"} {
+    fail "[$flop getName] is reset by logic in shift"
   }
 }
 
