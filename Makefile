@@ -6,13 +6,15 @@ export GROUP_CONTEXTS
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tsi24.toml
 
-.PHONY: all ci check-lock check-bench check-early check-floorplan signoff
+.PHONY: all ci check-lock check-bench check-early signoff
 
-all: place
+all: gds
 
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/dft.mk
+include flow/backend.mk
 
 check-lock:
 	signoff lock
@@ -25,5 +27,5 @@ check-early: place
 
 ci: model check-bench flow-ci check-early check-floorplan
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# the whole level from a clean checkout: layout, the sign-off command and the own scripts
+signoff: signoff-full scan-sim xprop-sim
