@@ -247,7 +247,8 @@ for {set k 0} {$k < 24} {incr k} {
 }
 
 # Chains go to bands by the least total distance from the input pad to the
-# band's first flop and from its last flop to the output mux, greedily.
+# band's first flop and from its last flop to the output mux, greedily first
+# and then by exchanging the bands of two chains while that shortens the sum.
 proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
@@ -255,6 +256,7 @@ proc distance {a b} {
 }
 
 set costs {}
+set cost_of {}
 for {set k 0} {$k < 24} {incr k} {
   set input_pad [[driver_of [lindex $scan_in $k]] getInst]
   set start [centre $input_pad]
@@ -263,6 +265,7 @@ for {set k 0} {$k < 24} {incr k} {
     set flops [lindex $ordered_bands $b 1]
     set cost [expr {[distance $start [centre [lindex $flops 0]]] + [distance [centre [lindex $flops end]] $end]}]
     lappend costs [list $cost $k $b]
+    dict set cost_of $k $b $cost
   }
 }
 set band_of {}
@@ -272,6 +275,23 @@ foreach entry [lsort -integer -index 0 $costs] {
   if {![dict exists $band_of $k] && ![dict exists $chain_of $b]} {
     dict set band_of $k $b
     dict set chain_of $b $k
+  }
+}
+set improved 1
+while {$improved} {
+  set improved 0
+  for {set i 0} {$i < 24} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < 24} {incr j} {
+      set band_i [dict get $band_of $i]
+      set band_j [dict get $band_of $j]
+      set kept [expr {[dict get $cost_of $i $band_i] + [dict get $cost_of $j $band_j]}]
+      set swapped [expr {[dict get $cost_of $i $band_j] + [dict get $cost_of $j $band_i]}]
+      if {$swapped < $kept} {
+        dict set band_of $i $band_j
+        dict set band_of $j $band_i
+        set improved 1
+      }
+    }
   }
 }
 
