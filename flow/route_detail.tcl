@@ -6,9 +6,8 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/route_detail
 
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 detailed_route \
-  -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/route_detail/drc.rpt \
   -drc_report_iter_step 5 \
   -save_guide_updates \
@@ -18,8 +17,6 @@ detailed_route \
 if {[check_antennas -report_file $build_dir/route_detail/antenna.rpt] > 0} {
   repair_antennas sg13g2_antennanp -iterations 3
   detailed_route \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
     -output_drc $build_dir/route_detail/drc.rpt \
     -verbose 1
   check_antennas -report_file $build_dir/route_detail/antenna.rpt
