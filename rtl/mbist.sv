@@ -294,11 +294,11 @@ module mbist (
   // read data is compared two cycles after the read, so no read may follow
   // in the next cycle
   dsk_read_spacing : assert property (
-    @(posedge core_clk) !(dsk_bist_b_read && $past(dsk_bist_b_read))
+    @(posedge core_clk) disable iff (!reset_n) !(dsk_bist_b_read && $past(dsk_bist_b_read))
   );
 
   map_read_spacing : assert property (
-    @(posedge core_clk) !(map_read && $past(map_read))
+    @(posedge core_clk) disable iff (!reset_n) !(map_read && $past(map_read))
   );
 
 endmodule

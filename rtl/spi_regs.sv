@@ -424,7 +424,7 @@ module spi_regs (
   // spi_miso is launched only on alternate cycles, which backs the two-cycle
   // multicycle on its output path
   miso_two_cycle : assert property (
-    @(posedge core_clk)
+    @(posedge core_clk) disable iff (!reset_n)
       !(spi_miso != $past(spi_miso) && $past(spi_miso) != $past(spi_miso, 2))
   );
 
