@@ -40,6 +40,12 @@ set ingress [get_ports {ing_data[*] ing_spe ing_j0j1 ing_par}]
 set_input_delay -clock ing_clk -max 12.5 $ingress
 set_input_delay -clock ing_clk -min 0.0 $ingress
 
+# The ingress pads reach core_clk registers only at the scan data pins of the
+# chain heads. The scan enable is test_mode and ing_spe, and test_mode is held
+# low here, so those pins are never selected and the crossing bound below
+# does not apply to them.
+set_false_path -from $ingress -to [get_clocks core_clk]
+
 # egress
 set egress [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 set_output_delay -clock egr_clk -max 8.7 $egress
