@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is the worst setup (WNS) and hold at
+the slow corner in ``func`` unless the row says otherwise, in ns. Area is standard-cell area
+without macros. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - synth-1
+     - c4449c4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 834,000 (45,258 logic cells)
+   * - place-1
+     - 9dd859c
+     - placement
+     - -7.7
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - place-2
+     - 61136d9
+     - placement
+     - +0.118
+     - 0
+     - -0.474
+     - 0 (global route, 9373475)
+     - -
+     - 930,613
+   * - cts-1
+     - 40ace78
+     - global route
+     - -9.225
+     - -155.2
+     - -0.006
+     - 0
+     - -
+     - -
+   * - cts-2
+     - 8702e63
+     - global route (constraints only)
+     - +0.090
+     - 0
+     - -
+     - 0
+     - -
+     - -
+
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`.
