@@ -6,7 +6,7 @@ export GROUP_CONTEXTS
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/tsi24.toml
 
-.PHONY: all ci check-lock check-bench check-early signoff
+.PHONY: all ci check-lock check-bench check-early signoff picture
 
 all: gds
 
@@ -29,3 +29,9 @@ ci: model check-bench flow-ci check-early check-floorplan
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
 signoff: signoff-full scan-sim xprop-sim
+
+# the README's picture, from the finished layout where there is one
+LAYOUT_DEF = $(or $(wildcard $(FLOW_BUILD)/finish/tsi24.def),$(FLOW_BUILD)/place/tsi24.def)
+
+picture:
+	klayout -b -r flow/image.py -rd layout=$(LAYOUT_DEF) -rd image=doc/images/tsi24_layout.png -rd size=560

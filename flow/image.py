@@ -29,4 +29,5 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
-view.save_image(image, 1600, 1600)
+pixels = int(size) if "size" in globals() else 1600
+view.save_image(image, pixels, pixels)
