@@ -100,16 +100,22 @@ module dsk_read (
   logic [23:0]      toggle_previous;
   logic [23:0]      j1_capture;
   logic [23:0][8:0] j1_held;
+  logic [2:0][23:0] j1_delay;
 
   assign j1_capture = (toggle_sync ^ toggle_previous) & {24{ingress_ready}};
 
+  // The event is delayed until the first visit that ages the new address. An earlier event
+  // would mark the slot fresh while the visits in flight still carry the previous J1, which
+  // is 783 bytes old and aliases to a young age in the ring.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       toggle_previous <= '0;
+      j1_delay <= '0;
       j1_event <= '0;
     end else begin
       toggle_previous <= toggle_sync;
-      j1_event <= j1_capture;
+      j1_delay <= {j1_delay[1:0], j1_capture};
+      j1_event <= j1_delay[2];
     end
   end
 
