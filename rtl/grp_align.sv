@@ -553,15 +553,22 @@ module grp_align #(
           if (!(swap_done && path_changed[h]) && state[h] == RUN) begin
             justify_increment[h] <= next_increment[h];
             justify_decrement[h] <= next_decrement[h];
-            positive_justification[h] <= next_increment[h];
-            negative_justification[h] <= next_decrement[h];
             if (next_increment[h] || next_decrement[h]) begin
               spacing[h] <= '0;
             end
           end
         end
+
+        // A justification is counted only once a first member has sent it in H1/H2. The flags
+        // are therefore kept through a restart until the next frame, and cleared on entry to RUN.
         if (ndf_sent[h]) begin
           spacing[h] <= '0;
+          positive_justification[h] <= justify_increment[h];
+          negative_justification[h] <= justify_decrement[h];
+        end
+        if (visit_last && state[h] == HOLD && hold_armed[h] && next_middle[h] && next_member[h]) begin
+          justify_increment[h] <= 1'b0;
+          justify_decrement[h] <= 1'b0;
         end
 
         // alarms, emitted at the head slot's own visit
@@ -602,8 +609,6 @@ module grp_align #(
           state[h] <= WAIT;
           restart_request[h] <= 1'b1;
           path_wanted[h] <= 1'b0;
-          justify_increment[h] <= 1'b0;
-          justify_decrement[h] <= 1'b0;
         end else begin
           if (visit_last) begin
             restart_request[h] <= 1'b0;

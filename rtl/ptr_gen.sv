@@ -109,8 +109,9 @@ module ptr_gen (
   logic [2:0]     a_enable;
   logic [7:0]     a_class;
 
-  // word class {h3_end, h1_end, row2_end, round_end, j0j1, stuff, row3, row0}
+  // word class {h3_end, h2_end, row2_end, round_end, j0j1, stuff, row3, row0}
   logic [1:0] a_group;
+  logic [2:0] a_column;
   logic       a_toh;
   logic       a_half;
 
@@ -122,6 +123,7 @@ module ptr_gen (
       a_enable <= '0;
       a_class <= '0;
       a_group <= '0;
+      a_column <= '0;
       a_toh <= 1'b1;
       a_half <= 1'b0;
     end else begin
@@ -135,13 +137,18 @@ module ptr_gen (
       a_class[3] <= row == 4'd0 && word == 10'd16;
       a_class[4] <= word >= 10'd24 && word[2:0] == 3'd7;
       a_class[5] <= row == 4'd2 && word == 10'd719;
-      a_class[6] <= row == 4'd3 && word == 10'd7;
+      a_class[6] <= row == 4'd3 && word == 10'd15;
       a_class[7] <= row == 4'd3 && word == 10'd23;
       a_group <= word[4:3];
+      a_column <= word[2:0];
       a_toh <= word < 10'd24;
       a_half <= !word[3];
     end
   end
+
+  // egress entries of the last pass; a difference can only come from a swap
+  logic [23:0][5:0] entry_copy;
+  logic [23:0]      entry_ndf;
 
   // stage b: head lookup, first half of the select
   logic            b_valid;
@@ -150,6 +157,7 @@ module ptr_gen (
   logic [2:0]      b_enable;
   logic [7:0]      b_class;
   logic [1:0]      b_group;
+  logic [2:0]      b_column;
   logic            b_toh;
   logic            b_half;
   logic [2:0][2:0][4:0] b_head_candidate;
@@ -163,6 +171,7 @@ module ptr_gen (
       b_enable <= '0;
       b_class <= '0;
       b_group <= '0;
+      b_column <= '0;
       b_toh <= 1'b1;
       b_half <= 1'b0;
       b_head_candidate <= '0;
@@ -174,6 +183,7 @@ module ptr_gen (
       b_enable <= a_enable;
       b_class <= a_class;
       b_group <= a_group;
+      b_column <= a_column;
       b_toh <= a_toh;
       b_half <= a_half;
       for (int i = 0; i < 3; i++) begin
@@ -222,6 +232,7 @@ module ptr_gen (
   logic [2:0]      c_enable;
   logic [7:0]      c_class;
   logic [1:0]      c_group;
+  logic [2:0]      c_column;
   logic            c_toh;
   logic            c_half;
   logic [2:0][4:0] c_head;
@@ -235,6 +246,7 @@ module ptr_gen (
       c_enable <= '0;
       c_class <= '0;
       c_group <= '0;
+      c_column <= '0;
       c_toh <= 1'b1;
       c_half <= 1'b0;
       c_head <= '0;
@@ -246,6 +258,7 @@ module ptr_gen (
       c_enable <= b_enable;
       c_class <= b_class;
       c_group <= b_group;
+      c_column <= b_column;
       c_toh <= b_toh;
       c_half <= b_half;
       for (int i = 0; i < 3; i++) begin
@@ -269,6 +282,7 @@ module ptr_gen (
   logic [2:0]      d_enable;
   logic [7:0]      d_class;
   logic [1:0]      d_group;
+  logic [2:0]      d_column;
   logic            d_toh;
   logic [2:0][4:0] d_head;
   logic [2:0]      d_member;
@@ -281,6 +295,7 @@ module ptr_gen (
       d_enable <= '0;
       d_class <= '0;
       d_group <= '0;
+      d_column <= '0;
       d_toh <= 1'b1;
       d_head <= '0;
       d_member <= '0;
@@ -291,6 +306,7 @@ module ptr_gen (
       d_enable <= c_enable;
       d_class <= c_class;
       d_group <= c_group;
+      d_column <= c_column;
       d_toh <= c_toh;
       d_head <= c_head;
       d_member <= c_member;
@@ -324,6 +340,7 @@ module ptr_gen (
   logic [2:0]      e_increment;
   logic [2:0]      e_decrement;
   logic [2:0][9:0] e_pointer;
+  logic [2:0]      e_entry_ndf;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -341,6 +358,7 @@ module ptr_gen (
       e_increment <= '0;
       e_decrement <= '0;
       e_pointer <= '0;
+      e_entry_ndf <= '0;
     end else begin
       e_valid <= d_valid;
       e_first <= d_first;
@@ -353,6 +371,7 @@ module ptr_gen (
       for (int i = 0; i < 3; i++) begin
         {e_running[i], e_captured[i], e_ndf[i], e_increment[i], e_decrement[i], e_pointer[i]} <=
           d_state_candidate[i][d_head[i][4:3] == 2'd3 ? 0 : int'(d_head[i][4:3])];
+        e_entry_ndf[i] <= entry_ndf[3 * int'(d_column) + i];
       end
     end
   end
@@ -363,10 +382,10 @@ module ptr_gen (
   logic e_j0j1;
   logic e_round_end;
   logic e_row2_end;
-  logic e_h1_end;
+  logic e_h2_end;
   logic e_h3_end;
 
-  assign {e_h3_end, e_h1_end, e_row2_end, e_round_end, e_j0j1, e_stuff_round, e_row3, e_row0} = e_class;
+  assign {e_h3_end, e_h2_end, e_row2_end, e_round_end, e_j0j1, e_stuff_round, e_row3, e_row0} = e_class;
 
   // offset of the current egress round, counted from H3 of row 3
   logic [9:0] offset;
@@ -387,16 +406,40 @@ module ptr_gen (
     end
   end
 
+  // entry changes at a swap, sent as NDF in the next row 3
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      entry_copy <= '0;
+      entry_ndf <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          if (a_valid && phase && a_column == 3'(k)) begin
+            entry_copy[3 * k + i] <= {a_first[i], a_source[i]};
+            if (entry_copy[3 * k + i] != {a_first[i], a_source[i]}) begin
+              entry_ndf[3 * k + i] <= 1'b1;
+            end
+          end
+        end
+      end
+      if (strobe && e_h3_end) begin
+        entry_ndf <= '0;
+      end
+    end
+  end
+
   // byte compose and j1 check
   logic [2:0]      lane_ais;
   logic [2:0]      lane_pointer_ais;
   logic [2:0][7:0] lane_byte;
   logic [2:0]      lane_capture;
   logic [2:0]      lane_mismatch;
+  logic [2:0]      lane_event;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [9:0] value;
+      logic [9:0] adjusted;
       logic       payload;
       logic       expected;
       logic       j1;
@@ -409,6 +452,18 @@ module ptr_gen (
       end
       if (e_decrement[i]) begin
         value = value ^ 10'h155;
+      end
+
+      // a slot whose entry changed announces the pointer as it stands after this frame
+      adjusted = e_pointer[i];
+      if (e_increment[i]) begin
+        adjusted = (e_pointer[i] == 10'd782) ? 10'd0 : e_pointer[i] + 10'd1;
+      end
+      if (e_decrement[i]) begin
+        adjusted = (e_pointer[i] == 10'd0) ? 10'd782 : e_pointer[i] - 10'd1;
+      end
+      if (e_entry_ndf[i]) begin
+        value = adjusted;
       end
       j1 = page_read_data[i][8];
 
@@ -423,7 +478,7 @@ module ptr_gen (
           if (lane_pointer_ais[i]) begin
             lane_byte[i] = 8'hff;
           end else if (e_group == GROUP_H1) begin
-            lane_byte[i] = e_first[i] ? {e_ndf[i] ? 4'b1001 : 4'b0110, 2'b00, value[9:8]} : 8'h93;
+            lane_byte[i] = e_first[i] ? {e_ndf[i] || e_entry_ndf[i] ? 4'b1001 : 4'b0110, 2'b00, value[9:8]} : 8'h93;
           end else if (e_group == GROUP_H2) begin
             lane_byte[i] = e_first[i] ? value[7:0] : 8'hff;
           end else begin
@@ -449,18 +504,28 @@ module ptr_gen (
       lane_capture[i] = strobe && map_valid && e_enable[i] && e_member[i] && !e_toh && j1
                      && path_running[e_head[i]] && !path_captured[e_head[i]];
       lane_mismatch[i] = strobe && !lane_pointer_ais[i] && payload && j1 != expected;
+
+      // a first member completes a pointer word with NDF or a justification
+      lane_event[i] = strobe && e_toh && e_row3 && e_group == GROUP_H2 && e_first[i] && !lane_pointer_ais[i]
+                   && (e_ndf[i] || e_entry_ndf[i] || e_increment[i] || e_decrement[i]);
     end
   end
 
   // path state update
   logic [23:0] path_capture;
   logic [23:0] path_mismatch;
+  logic [23:0] path_event;
+  logic [23:0] event_seen;
 
   always_comb begin
     for (int h = 0; h < 24; h++) begin
       path_capture[h] = 1'b0;
       path_mismatch[h] = 1'b0;
+      path_event[h] = event_seen[h];
       for (int i = 0; i < 3; i++) begin
+        if (lane_event[i] && e_head[i] == 5'(h)) begin
+          path_event[h] = 1'b1;
+        end
         if (lane_capture[i] && e_head[i] == 5'(h)) begin
           path_capture[h] = 1'b1;
         end
@@ -477,11 +542,21 @@ module ptr_gen (
       path_ndf <= '0;
       path_pointer <= '0;
       path_j1_mismatch <= '0;
+      event_seen <= '0;
       ndf_sent <= '0;
     end else begin
       path_j1_mismatch <= path_mismatch & path_running & path_captured;
+
+      // one pulse per path once the last H2 of the row is out, whichever member carried it
+      if (strobe && e_h2_end) begin
+        ndf_sent <= path_event;
+        event_seen <= '0;
+      end else begin
+        ndf_sent <= '0;
+        event_seen <= path_event;
+      end
+
       for (int h = 0; h < 24; h++) begin
-        ndf_sent[h] <= strobe && e_h1_end && path_ndf[h];
 
         if (!path_running[h]) begin
           path_captured[h] <= 1'b0;
@@ -490,7 +565,7 @@ module ptr_gen (
           path_captured[h] <= 1'b1;
           path_ndf[h] <= 1'b1;
           path_pointer[h] <= offset;
-        end else if (strobe && e_h1_end) begin
+        end else if (strobe && e_h2_end) begin
           path_ndf[h] <= 1'b0;
         end else if (strobe && e_h3_end && path_captured[h]) begin
           if (justify_increment[h]) begin
