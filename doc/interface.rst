@@ -493,8 +493,9 @@ reset no register.
      - EGRESS_JUSTIFICATIONS
      - RO, clear on read
      - 0x0000
-     - [7:0] positive and [15:8] negative justifications of the path headed by slot ``h``, each
-       saturating at 0xFF
+     - [7:0] positive and [15:8] negative justifications sent on the line by the path headed by
+       slot ``h``, each saturating at 0xFF. A justification counts once its H1 and H2 have left
+       a first member, and a path that stops before then counts none.
 
 INGRESS_IN_RESET reads 1 until the ingress has left reset, which takes a few ``ing_clk`` cycles
 after ``rst_n`` rises while ``ing_clk`` runs. While the ingress is in reset every slot reads as LOP,
