@@ -50,6 +50,6 @@ module egr_out (
   end
 
   // the egress ports are timed as a two-cycle path, so a load only ever starts an egr_clk high phase
-  egress_load_phase : assert property (@(posedge clock) disable iff (!chip_reset_n) !(load && clock_toggle));
+  egress_load_phase : assert property (@(posedge clock) !(load && clock_toggle));
 
 endmodule
