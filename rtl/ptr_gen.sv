@@ -41,9 +41,12 @@ module ptr_gen (
   localparam logic [1:0] GROUP_H1 = 2'd0;
   localparam logic [1:0] GROUP_H2 = 2'd1;
 
-  // frame counter, phase taken from the egr_clk toggle
+  // Frame counter, phase taken from the egr_clk toggle. column follows word[2:0], since a row
+  // holds 90 rounds of eight words, and keeps added loads off reader_word, which starts the
+  // slot map's tightest paths.
   logic [3:0] row;
   logic [9:0] word;
+  logic [2:0] column;
   logic       run;
   logic       phase;
 
@@ -53,10 +56,12 @@ module ptr_gen (
     if (!reset_n) begin
       row <= '0;
       word <= '0;
+      column <= '0;
       run <= 1'b0;
     end else if (phase) begin
       run <= 1'b1;
       if (run) begin
+        column <= column + 3'd1;
         if (word == 10'd719) begin
           word <= '0;
           row <= (row == 4'd8) ? 4'd0 : row + 4'd1;
@@ -140,7 +145,7 @@ module ptr_gen (
       a_class[6] <= row == 4'd3 && word == 10'd15;
       a_class[7] <= row == 4'd3 && word == 10'd23;
       a_group <= word[4:3];
-      a_column <= word[2:0];
+      a_column <= column;
       a_toh <= word < 10'd24;
       a_half <= !word[3];
     end
