@@ -75,6 +75,23 @@ proc through_buffers {net} {
   return $net
 }
 
+# cells that a net feeds, looking through buffers and hold delay cells
+proc cells_fed {net} {
+  set cells {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[regexp {sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+      set cells [dict merge $cells [cells_fed [[$inst findITerm X] getNet]]]
+    } else {
+      dict set cells $inst 1
+    }
+  }
+  return $cells
+}
+
 proc is_first_stage {flop} {
   return [regexp {\.stage(\\\[[0-9]+\\\])?\$} [$flop getName]]
 }
@@ -130,7 +147,7 @@ for {set k 0} {$k < 24} {incr k} {
     fail "chain $k output mux does not reach egr_data\[$k\]"
   }
 
-  set net [[$mux findITerm A1] getNet]
+  set net [through_buffers [[$mux findITerm A1] getNet]]
   set length 0
   set domains {}
   set last 1
@@ -161,7 +178,7 @@ for {set k 0} {$k < 24} {incr k} {
     set last 0
     dict set domains [clock_root $inst] 1
     incr length
-    set net [[$inst findITerm SCD] getNet]
+    set net [through_buffers [[$inst findITerm SCD] getNet]]
   }
   if {$start != "ing_data\[$k\]"} {
     fail "chain $k starts at $start, not ing_data\[$k\]"
@@ -201,12 +218,7 @@ foreach flop [dict keys $scan_flops] {
   if {![is_first_stage $flop]} {
     continue
   }
-  set loads {}
-  foreach term [[[$flop findITerm Q] getNet] getITerms] {
-    if {[$term isInputSignal]} {
-      dict set loads [$term getInst] 1
-    }
-  }
+  set loads [cells_fed [[$flop findITerm Q] getNet]]
   if {[dict size $loads] != 1} {
     fail "synchroniser stage [$flop getName] feeds [dict size $loads] cells"
   }
