@@ -25,7 +25,7 @@ check-bench:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: model check-bench flow-ci check-early check-floorplan
+ci: model check-bench flow-ci check-early check-floorplan check-chains
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
 signoff: signoff-full scan-sim xprop-sim
