@@ -77,7 +77,7 @@ for {set i 0} {$i < $stages} {incr i} {
   if {$i == $stages - 1} {
     set output_net [odb::dbNet_create $block core_clk_tap]
   } else {
-    set output_net [odb::dbNet_create $block core_clk_trunk_$i]
+    set output_net [odb::dbNet_create $block core_clk_trunk_net_$i]
   }
   $output_net setSigType CLOCK
   [$buffer findITerm X] connect $output_net

@@ -32,7 +32,7 @@ foreach port $egress_ports {
   set name [string map {[ _ ] {}} [get_full_name $port]]
   set pad_input [get_pins u_pad_$name/c2p]
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_input] \
-    -load_pins $pad_input -buffer_name ${name}_hold -net_name ${name}_hold
+    -load_pins $pad_input -buffer_name ${name}_hold -net_name ${name}_hold_net
 }
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,13 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# A net named like an instance makes the Verilog netlist unreadable.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    utl::error FLW 60 "net [$net getName] has the name of an instance"
+  }
+}
+
 save_stage finish
 write_def $build_dir/finish/$design.def
 write_verilog $build_dir/finish/$design.v
