@@ -76,11 +76,21 @@ module ptr_gen (
   assign reader_word = word;
   assign reader_phase = phase;
   assign reader_run = run;
-  assign frame_start = run && !phase && row == 4'd0 && word == 10'd0;
   assign swap_point = run && phase && row == 4'd8 && word == 10'd718;
   // one pass over the map's 32 table words fits between this word and the swap point
   assign decision_start = run && !phase && row == 4'd8 && word == 10'd672;
   assign round_prepare = run && !phase && word[2:0] == 3'd7;
+
+  // Frame start is registered from the last word of row 8, which keeps the word decode out of
+  // grp_align's justification cone. Only the first boundary after reset is lost, where no path
+  // can be running.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= run && phase && row == 4'd8 && word == 10'd719;
+    end
+  end
 
   // class of the egress round two rounds ahead
   logic [6:0] round_ahead;
