@@ -532,13 +532,30 @@ module ptr_gen (
   logic [23:0] path_event;
   logic [23:0] event_seen;
 
+  // pointer word events, registered ahead of the per-path merge for timing
+  logic [2:0]      event_lane;
+  logic [2:0][4:0] event_head;
+  logic            event_end;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      event_lane <= '0;
+      event_head <= '0;
+      event_end <= 1'b0;
+    end else begin
+      event_lane <= lane_event;
+      event_head <= e_head;
+      event_end <= strobe && e_h2_end;
+    end
+  end
+
   always_comb begin
     for (int h = 0; h < 24; h++) begin
       path_capture[h] = 1'b0;
       path_mismatch[h] = 1'b0;
       path_event[h] = event_seen[h];
       for (int i = 0; i < 3; i++) begin
-        if (lane_event[i] && e_head[i] == 5'(h)) begin
+        if (event_lane[i] && event_head[i] == 5'(h)) begin
           path_event[h] = 1'b1;
         end
         if (lane_capture[i] && e_head[i] == 5'(h)) begin
@@ -563,7 +580,7 @@ module ptr_gen (
       path_j1_mismatch <= path_mismatch & path_running & path_captured;
 
       // one pulse per path once the last H2 of the row is out, whichever member carried it
-      if (strobe && e_h2_end) begin
+      if (event_end) begin
         ndf_sent <= path_event;
         event_seen <= '0;
       end else begin
