@@ -42,9 +42,11 @@ set_input_delay -clock ing_clk -min 0.0 $ingress
 
 # The ingress pads reach core_clk registers only at the scan data pins of the
 # chain heads. The scan enable is test_mode and ing_spe, and test_mode is held
-# low here, so those pins are never selected and the crossing bound below
-# does not apply to them.
-set_false_path -from $ingress -to [get_clocks core_clk]
+# low here, so those pins are never selected. They keep a crossing bound of
+# one ingress period from the pad's clock edge, which the 12.5 ns input delay
+# and the shift-mode hold delay fit, in place of the core_clk period below.
+set_max_delay -ignore_clock_latency 19.29 -from $ingress -to [get_clocks core_clk]
+set_false_path -hold -from $ingress -to [get_clocks core_clk]
 
 # egress
 set egress [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
