@@ -100,7 +100,7 @@ the row says so.
      - minor
      - Done is set one core cycle after the last fail bit settles, and the status crosses as data
        qualified by the synchronised done.
-     - ``+test=mbist_stuck`` (a stuck bit in ``u_dsk2`` and in ``u_map1``, each of which must
+     - ``+test=registers`` (a stuck bit in ``u_dsk2`` and in ``u_map1``, each of which must
        show as that macro failing)
    * - B1
      - A 2,550 um die leaves 23 pad sites per side, while the west side was given 24 pads and supply
@@ -143,15 +143,16 @@ the row says so.
      - Each word holds three consecutive bytes of one slot, in a ring of 510 bytes (170 words per
        slot). A slot's read and write never share a word while its fill is between 4 and 506, which
        the read gate and the fill alarm at 500 ensure.
-     - bench run with two slots of one macro drifting 20 bytes apart by ingress increments, checking
-       their payload
+     - ``+test=ingress_events`` (slot 0 takes increments while slot 4 of the same macro takes
+       none, checking their payload). In every run the deskew macro models flag a read and a write
+       of one word within 40 ns as an error.
    * - C3
      - J1 addresses were held for a frame in a 512-byte ring. A swap that created a group could
        start from a member J1 600 bytes old, already overwritten.
      - serious
      - A J1 toggle per slot. After any swap, recovery, realignment or reset a path aligns only from
        J1 addresses received since then, each at most 384 bytes old.
-     - ``+test=fresh`` (a swap that forms a group from running slots when the latest J1 is 300
+     - ``+test=alignment`` (a swap that forms a group from running slots when the latest J1 is 300
        bytes old and the other 300 bytes older)
    * - C4
      - Member A led B by 395 bytes, within the 400-byte alarm. Selection within half a frame (391.5
