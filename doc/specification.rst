@@ -682,6 +682,12 @@ Budgets
        and the 16 mA output pad at 5 pF (3.40 ns) take at least 4.35 ns at the slow corner. ``tdo``
        is therefore launched on the rising edge of ``tck``, which leaves 50 - 20 - 1.5 = 28.5 ns, and
        holds for at least the fast-corner pad delay.
+   * - scan shift ports
+     - In ``scan_shift`` the tester drives ``core_clk`` and ``ing_clk`` at 50 ns and samples the
+       chain outputs once a period. The scan inputs (``ing_data``) and outputs (``egr_data``) take
+       20 ns (40% of the period) at their pins, as the TAP does, which leaves 50 - 20 - 20 - 1.5 =
+       8.5 ns for the input pad and wire before the chain head and for the chain end, the
+       ``scan_out_mux`` and the output pad.
    * - core paths
      - 9.645 - 0.29 = 9.355 ns, with 5% derate
    * - deskew read
