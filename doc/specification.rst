@@ -685,9 +685,9 @@ Budgets
    * - scan shift ports
      - In ``scan_shift`` the tester drives ``core_clk`` and ``ing_clk`` at 50 ns and samples the
        chain outputs once a period. The scan inputs (``ing_data``) and outputs (``egr_data``) take
-       20 ns (40% of the period) at their pins, as the TAP does, which leaves 50 - 20 - 20 - 1.5 =
-       8.5 ns for the input pad and wire before the chain head and for the chain end, the
-       ``scan_out_mux`` and the output pad.
+       20 ns (40% of the period) at their pins, as the TAP does. That leaves 50 - 20 - 1.5 =
+       28.5 ns from the input pin to the chain head, and the same from the chain end through the
+       ``scan_out_mux`` to the output pin.
    * - core paths
      - 9.645 - 0.29 = 9.355 ns, with 5% derate
    * - deskew read
