@@ -144,7 +144,8 @@ foreach inst [master_insts sg13g2_slgcp_1] {
 set detached {}
 foreach name [lrange $clock_nets 0 1] {
   foreach term [[$block findNet $name] getITerms] {
-    if {[$term isInputSignal] && ![string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && ([$master getType] == "BLOCK" || [string match *lgcp* [$master getName]])} {
       lappend detached $name $term
       $term disconnect
     }
@@ -194,8 +195,52 @@ foreach {root term} $detached {
       set best_distance $distance
     }
   }
-  $term connect [[$best findITerm X] getNet]
+  # A pin far from every such buffer gets a buffer of its own beside it, to keep
+  # the long wire off the slew of the leaves.
+  set net [[$best findITerm X] getNet]
+  if {[um $best_distance] > 150} {
+    set name [$best getName]_hang_[llength $hung]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lassign [$term getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $term connect $net
   lappend hung [list [[$term getInst] getName]/[[$term getMTerm] getName] [$best getName] [um $best_distance]]
+}
+# The builder lets the root of a small tree drive every leaf of it (16 on tck),
+# over the kit's fanout limit, so such loads are split under new buffers.
+set split 0
+foreach net [$block getNets] {
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[$net getSigType] != "CLOCK" || [llength $loads] <= 8} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] [$net getName]_split_$first]
+    set group_net [odb::dbNet_create $block [$net getName]_split_net_$first]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    lassign [[lindex $group 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach term $group {
+      $term disconnect
+      $term connect $group_net
+    }
+    incr split
+  }
 }
 repair_clock_nets
 set_placement_padding -global -left 0 -right 0
@@ -208,6 +253,7 @@ foreach entry $trunk {
   puts $tree [format "%-20s %8.2f %8.2f" {*}$entry]
 }
 puts $tree "tree roots: $clock_nets"
+puts $tree "split buffers on clock nets over fanout 8: $split"
 puts $tree "macro and clock gate pins, buffer, distance (um)"
 foreach entry $hung {
   puts $tree [format "%-60s %-40s %8.1f" {*}$entry]
