@@ -242,6 +242,40 @@ foreach net [$block getNets] {
     incr split
   }
 }
+# The builder also ties a few flops straight to an upper tree net, some 500 um
+# from its buffer (294 ps of clock slew at the typical corner), so each such flop
+# gets a buffer beside it.
+set rescued 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {[$net getSigType] != "CLOCK" || $driver == "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {![string match clkbuf_* [$source getName]] || [string match clkbuf_leaf_* [$source getName]]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || ![string match sg13g2_*df* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[um [term_distance $term $source]] <= 100} {
+      continue
+    }
+    set name [$source getName]_near_$rescued
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    set local_net [odb::dbNet_create $block ${name}_net]
+    $local_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local_net
+    lassign [$term getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $term disconnect
+    $term connect $local_net
+    incr rescued
+  }
+}
 repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -254,6 +288,7 @@ foreach entry $trunk {
 }
 puts $tree "tree roots: $clock_nets"
 puts $tree "split buffers on clock nets over fanout 8: $split"
+puts $tree "flops on upper tree nets given a buffer: $rescued"
 puts $tree "macro and clock gate pins, buffer, distance (um)"
 foreach entry $hung {
   puts $tree [format "%-60s %-40s %8.1f" {*}$entry]
