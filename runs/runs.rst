@@ -63,4 +63,23 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`.
+   * - route-1
+     - 40ace78 (RTL ac1cc5a)
+     - detailed route, GDS
+     - -1.464 (flow), -2.412 (sign-off)
+     - -9.86 (flow), -150 (sign-off)
+     - -0.159 (fast)
+     - 0
+     - 0 (router); decks not finished
+     - -
+   * - place-3
+     - faab824
+     - placement
+     - +0.095
+     - 0
+     - -0.475
+     - -
+     - -
+     - - (46,795 logic cells)
+
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`.
