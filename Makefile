@@ -22,8 +22,8 @@ check-lock:
 check-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
 
-check-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
+check-early: stitch
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(STITCHED_ODB) --out build/signoff/early
 
 ci: model check-bench flow-ci check-early check-floorplan check-chains
 
