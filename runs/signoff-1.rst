@@ -91,6 +91,12 @@ Causes and what followed:
   because the netlist predates the RTL fixes of a9f0f90 and later. The layout is to be rebuilt.
 - One VDD-VSS short on TopMetal1 in the grid near the south core edge shows in routing and LVS.
 
+The mutation check of this run read the bench of commit 7770714 and caught 22 of 30 mutants
+(the bar is 26). New checks in the bench (commits 9ad00b4 and 9f49e58: pointer words with two
+inverted I or D bits, decrement counters, the MBIST run time) caught three more survivors, and a
+separate run (``--only lock,design,bench,mutants``) then caught 26 of 30, and 15 of 20 in control
+logic. The run was stopped during the DRC decks, after the lines above.
+
 Not checked in this run: the scan shift simulation on this netlist (two chains of the first stitch
 are broken by reset synchroniser flops; the current stitch leaves them out and shifts clean on the
 stitched netlist), and the four-state simulation on the final netlist (it passes on the
