@@ -81,5 +81,18 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - - (46,795 logic cells)
+   * - cts-3
+     - 249f749
+     - clock tree and repair; global route started
+     - +0.122 after the tree; -1.194 at global route before repair
+     - 0 after the tree; -130.5 at global route before repair
+     - -0.025 after the tree; -0.269 at global route before repair
+     - 0
+     - -
+     - -
+
+cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
+with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
+of setup after the tree. Repair at global route was still running at the end of the session.
 
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`.
