@@ -144,8 +144,9 @@ the row says so.
        slot). A slot's read and write never share a word while its fill is between 4 and 506, which
        the read gate and the fill alarm at 500 ensure.
      - ``+test=ingress_events`` (slot 0 takes increments while slot 4 of the same macro takes
-       none, checking their payload). In every run the deskew macro models flag a read and a write
-       of one word within 40 ns as an error.
+       none, checking their payload) and ``+test=singles`` (``ing_clk`` stopped, so that every
+       path must stop at the read gate with no wrong byte). In every run the deskew macro models
+       flag a read and a write of one word within 40 ns as an error.
    * - C3
      - J1 addresses were held for a frame in a 512-byte ring. A swap that created a group could
        start from a member J1 600 bytes old, already overwritten.
