@@ -51,7 +51,7 @@ $(FLOW_BUILD)/floorplan/tsi24.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(FLOW_BUILD)/pdn/inputs.sha: $(FLOW_BUILD)/floorplan/tsi24.odb FORCE
-	$(call stamp,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan/inputs.sha)
+	$(call stamp,flow/pdn.tcl flow/grid_check.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan/inputs.sha)
 
 $(FLOW_BUILD)/pdn/tsi24.odb: $(FLOW_BUILD)/pdn/inputs.sha
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)

@@ -49,12 +49,14 @@ foreach obstruction $keep_off {
 
 # pad feeds
 # Each core supply pad is joined to its own ring by a strap across the gap. The strap
-# takes the top layer on which it crosses no shape of the other net, and drops vias
-# wherever it lies over its own ring or pad rail on the other layer.
+# takes the top layer and the stretch of the pad's width that stay 2 um clear of every
+# stripe and of the other net, and drops vias wherever it lies over its own ring or pad
+# rail on the other layer, away from the vias that pdngen has put there.
 set tech [ord::get_db_tech]
 set top_via [$tech findVia TopVia2EWNS]
-set feed_width 60.0
 set via_pitch 2.86
+set clearance [ord::microns_to_dbu 2.0]
+set min_feed [ord::microns_to_dbu 20.0]
 
 proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -73,16 +75,36 @@ proc overlap {a b} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# ring segments and pad rails by net and layer
+# grid shapes by net and layer
 foreach net_name {VDD VSS} {
   foreach layer {TopMetal1 TopMetal2} {
     set shapes($net_name,$layer) {}
+    set stripes($net_name,$layer) {}
   }
+}
+set grid_vias {}
+foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getWireShapeType] == "RING"} {
-        lappend shapes($net_name,[[$box getTechLayer] getName]) [box_of $box]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] == "TopMetal2"} {
+          lappend grid_vias [box_of $box]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {![info exists shapes($net_name,$layer)]} {
+        continue
+      }
+      if {[$box getWireShapeType] == "RING"} {
+        lappend shapes($net_name,$layer) [box_of $box]
         lappend rings($net_name) [box_of $box]
+      } else {
+        lappend stripes($net_name,$layer) [box_of $box]
       }
     }
   }
@@ -125,11 +147,39 @@ proc add_vias {wire area} {
   lassign $area x0 y0 x1 y1
   set pitch [ord::microns_to_dbu $::via_pitch]
   set margin [ord::microns_to_dbu 1.5]
+  set keep [ord::microns_to_dbu 1.2]
+  set cut [ord::microns_to_dbu 0.9]
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $wire $::top_via $x $y STRIPE
+      set near [list [expr {$x - $cut / 2 - $keep}] [expr {$y - $cut / 2 - $keep}] \
+        [expr {$x + $cut / 2 + $keep}] [expr {$y + $cut / 2 + $keep}]]
+      set free 1
+      foreach via $::grid_vias {
+        if {[overlap $near $via] != {}} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $wire $::top_via $x $y STRIPE
+      }
     }
   }
+}
+
+# widest stretch of lo..hi clear of the blocked intervals
+proc widest_gap {lo hi blocked} {
+  set best {}
+  set from $lo
+  foreach span [concat [lsort -integer -index 0 $blocked] [list [list $hi $hi]]] {
+    lassign $span b0 b1
+    set to [expr {min($b0, $hi)}]
+    if {$to > $from && ($best == {} || $to - $from > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $from $to]
+    }
+    set from [expr {max($from, $b1)}]
+  }
+  return $best
 }
 
 set feeds 0
@@ -137,11 +187,10 @@ set feed_lines {}
 foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg13g2_IOPadVss 20} {
   set net [$block findNet $net_name]
   foreach inst [master_insts $pad_master] {
-    lassign [pad_band $inst 0 0 [expr {(80.0 - $feed_width) / 2}]] side edge
+    lassign [pad_band $inst 0 0 5.0] side edge
     lassign $edge ex0 ey0 ex1 ey1
     set half_x [expr {[$::die xMax] / 2}]
     set half_y [expr {[$::die yMax] / 2}]
-    set across {}
     set along {}
     foreach box $rings($net_name) {
       lassign $box x0 y0 x1 y1
@@ -153,29 +202,70 @@ foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg
         lappend along $box
       }
     }
-    set segment [lindex $along 0]
-    lassign $segment sx0 sy0 sx1 sy1
+    lassign [lindex $along 0] sx0 sy0 sx1 sy1
     switch $side {
-      south { set strap [list $ex0 [expr {$ey0 - [ord::microns_to_dbu $depth]}] $ex1 $sy1] }
-      north { set strap [list $ex0 $sy0 $ex1 [expr {$ey1 + [ord::microns_to_dbu $depth]}]] }
-      west  { set strap [list [expr {$ex0 - [ord::microns_to_dbu $depth]}] $ey0 $sx1 $ey1] }
-      east  { set strap [list $sx0 $ey0 [expr {$ex1 + [ord::microns_to_dbu $depth]}] $ey1] }
+      south { set span [list $ex0 [expr {$ey0 - [ord::microns_to_dbu $depth]}] $ex1 $sy1] }
+      north { set span [list $ex0 $sy0 $ex1 [expr {$ey1 + [ord::microns_to_dbu $depth]}]] }
+      west  { set span [list [expr {$ex0 - [ord::microns_to_dbu $depth]}] $ey0 $sx1 $ey1] }
+      east  { set span [list $sx0 $ey0 [expr {$ex1 + [ord::microns_to_dbu $depth]}] $ey1] }
     }
+    lassign $span px0 py0 px1 py1
+    set vertical [expr {$side == "south" || $side == "north"}]
+
+    # widest clear stretch on each layer
     set layer {}
+    set strap {}
     foreach candidate {TopMetal2 TopMetal1} {
-      set clear 1
-      foreach box $shapes($other,$candidate) {
-        if {[overlap $strap $box] != {}} {
-          set clear 0
+      set blocked {}
+      set reach [list [expr {$px0 - $clearance}] [expr {$py0 - $clearance}] \
+        [expr {$px1 + $clearance}] [expr {$py1 + $clearance}]]
+      foreach box [concat $shapes($other,$candidate) $stripes($other,$candidate)] {
+        if {[overlap $reach $box] != {}} {
+          lassign $box bx0 by0 bx1 by1
+          if {$vertical} {
+            lappend blocked [list [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
+          } else {
+            lappend blocked [list [expr {$by0 - $clearance}] [expr {$by1 + $clearance}]]
+          }
         }
       }
-      if {$clear} {
+      set gap [expr {$vertical ? [widest_gap $px0 $px1 $blocked] : [widest_gap $py0 $py1 $blocked]}]
+
+      # an edge just short of a stripe of the own net is moved onto it
+      if {$gap != {}} {
+        lassign $gap a0 a1
+        set overlap_margin [ord::microns_to_dbu 0.5]
+        foreach box $stripes($net_name,$candidate) {
+          if {[overlap $reach $box] == {}} {
+            continue
+          }
+          lassign $box bx0 by0 bx1 by1
+          set s0 [expr {$vertical ? $bx0 : $by0}]
+          set s1 [expr {$vertical ? $bx1 : $by1}]
+          if {$a0 > $s1 - $overlap_margin && $a0 < $s1 + $clearance} {
+            set a0 [expr {$s1 - $overlap_margin}]
+          }
+          if {$a1 < $s0 + $overlap_margin && $a1 > $s0 - $clearance} {
+            set a1 [expr {$s0 + $overlap_margin}]
+          }
+        }
+        set gap [list $a0 $a1]
+      }
+      if {$gap != {} && [lindex $gap 1] - [lindex $gap 0] >= $min_feed &&
+          ($strap == {} || [lindex $gap 1] - [lindex $gap 0] > [lindex $strap 1] - [lindex $strap 0])} {
         set layer $candidate
-        break
+        set strap $gap
       }
     }
     if {$layer == {}} {
+      puts "feed span [lmap v $span {um $v}] blocked [lmap b $blocked {lmap v $b {um $v}}]"
       utl::error FLW 11 "no clear layer for the feed of [$inst getName]"
+    }
+    lassign $strap a0 a1
+    if {$vertical} {
+      set strap [list $a0 $py0 $a1 $py1]
+    } else {
+      set strap [list $px0 $a0 $px1 $a1]
     }
     set cross [expr {$layer == "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
     set wire [odb::dbSWire_create $net ROUTED]
@@ -187,12 +277,13 @@ foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg
       }
     }
     incr feeds
-    lappend feed_lines "[$inst getName] feeds $net_name on $layer from the $side side"
+    lappend feed_lines "[$inst getName] feeds $net_name on $layer from the $side side, [format %.1f [um [expr {$a1 - $a0}]]] um wide"
   }
 }
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+source flow/grid_check.tcl
 save_stage pdn
 
 set report [open $build_dir/pdn/pdn.rpt w]
