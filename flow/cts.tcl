@@ -6,7 +6,7 @@ if {[info exists ::env(FLOW_CTS_SOURCE)]} {
   set source_stage $::env(FLOW_CTS_SOURCE)
 }
 open_corners $source_stage
-source $platform_dir/setRC.tcl
+load_rc
 read_sdc $sdc_dir/func.sdc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

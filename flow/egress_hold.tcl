@@ -4,7 +4,7 @@ foreach lib $liberty(fast) {
   read_liberty $lib
 }
 read_db $build_dir/cts_shift/$design.odb
-source $platform_dir/setRC.tcl
+load_rc
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 open_corners route_global
-source $platform_dir/setRC.tcl
+load_rc
 set block [ord::get_db_block]
 file mkdir $build_dir/route_detail
 
@@ -25,8 +25,11 @@ global_connect
 save_stage route_detail
 
 # parasitics for the stage timing
-# The flow's extraction rules hold one corner, which both timing corners read.
+# The extraction rules are nominal only, so the slow corner takes 1.12 times
+# their capacitance and the fast corner 0.88 times, as sign-off does.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build_dir/route_detail/slow.spef
-file copy -force $build_dir/route_detail/slow.spef $build_dir/route_detail/fast.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build_dir/route_detail/fast.spef

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 open_corners cts
-source $platform_dir/setRC.tcl
+load_rc
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 open_corners cts_repair
-source $platform_dir/setRC.tcl
+load_rc
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $sdc_dir/scan_shift.sdc
