@@ -20,7 +20,7 @@ check-lock:
 	signoff lock
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 check-early: stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(STITCHED_ODB) --out build/signoff/early

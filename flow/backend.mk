@@ -6,7 +6,7 @@ FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
 # The tree starts from the stitched scan netlist once the stitching stage exists.
 CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route route-global gds signoff-full
+.PHONY: cts route route-global eco gds signoff-full
 
 # stage_timing STAGE: every mode at both corners, one mode at a time
 define stage_timing
@@ -58,9 +58,22 @@ $(FLOW_BUILD)/route_detail/timing.rpt: $(FLOW_BUILD)/route_detail/tsi24.odb flow
 
 route: $(FLOW_BUILD)/route_detail/tsi24.odb $(FLOW_BUILD)/route_detail/timing.rpt
 
+# post-route ECO on the extracted database: egress delay cells counted at the
+# fast corner, then drivers, setup, hold and shift hold, and an incremental route
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
+	$(call stamp,flow/eco_egress.tcl flow/eco.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
+
+$(FLOW_BUILD)/eco/tsi24.odb: $(FLOW_BUILD)/eco/inputs.sha
+	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl')
+
+$(FLOW_BUILD)/eco/timing.rpt: $(FLOW_BUILD)/eco/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco)
+
+eco: $(FLOW_BUILD)/eco/tsi24.odb $(FLOW_BUILD)/eco/timing.rpt
+
 # fill cells, final views, GDS with seal ring and metal fill
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/route_detail/inputs.sha)
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -82,9 +95,15 @@ $(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/merged.gds
 	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/finish/sealring.log 2>&1 \
 	  || { tail -25 $(FLOW_BUILD)/finish/sealring.log; rm -f $@; exit 1; }
 
-$(FINAL_GDS): $(FLOW_BUILD)/finish/sealed.gds
+$(FLOW_BUILD)/finish/metal_fill.gds: $(FLOW_BUILD)/finish/sealed.gds
 	@echo "flow: metal fill"
 	@$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(FLOW_BUILD)/finish/metal_fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/metal_fill.log; rm -f $@; exit 1; }
+
+# Activ and GatPoly fill outside the cells
+$(FINAL_GDS): $(FLOW_BUILD)/finish/metal_fill.gds flow/fill.py
+	@echo "flow: fill"
+	@klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ \
 	  > $(FLOW_BUILD)/finish/fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/fill.log; rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
