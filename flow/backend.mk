@@ -59,12 +59,13 @@ $(FLOW_BUILD)/route_detail/timing.rpt: $(FLOW_BUILD)/route_detail/tsi24.odb flow
 route: $(FLOW_BUILD)/route_detail/tsi24.odb $(FLOW_BUILD)/route_detail/timing.rpt
 
 # post-route ECO on the extracted database: egress delay cells counted at the
-# fast corner, then drivers, setup, hold and shift hold, and an incremental route
+# fast corner, then drivers, setup, hold and shift hold, and an incremental route,
+# then the nets left in a violation
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
-	$(call stamp,flow/eco_egress.tcl flow/eco.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
+	$(call stamp,flow/eco_egress.tcl flow/eco.tcl flow/eco_fix.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
 
 $(FLOW_BUILD)/eco/tsi24.odb: $(FLOW_BUILD)/eco/inputs.sha
-	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl')
+	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_fix.tcl')
 
 $(FLOW_BUILD)/eco/timing.rpt: $(FLOW_BUILD)/eco/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco)

@@ -23,6 +23,19 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
+# nets that the router left in a violation are routed again
+set drc_nets {}
+set drc_report [open $build_dir/route_detail/drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+  set net [$block findNet $name]
+  if {$net != "NULL" && ![$net isSpecial] && [lsearch $drc_nets $name] < 0} {
+    lappend drc_nets $name
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $drc_report
+puts "routed again: $drc_nets"
+
 # egress delay cells, counted at the fast corner by eco_egress.tcl
 set plan [open $build_dir/eco/egress.txt]
 while {[gets $plan line] >= 0} {
