@@ -707,3 +707,13 @@ Size
 ----
 
 The planned size is 31,000 cells with eight group contexts. The locked ceiling is 62,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f8a6ab8, the RTL from which the routed database is built. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit
+and listed in this section. Line and branch coverage (at least 90%) runs in CI from the freeze on,
+together with the bench and the mutation score.
+
+No RTL change has been made since the freeze.
