@@ -96,11 +96,10 @@ $(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/merged.gds
 	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/finish/sealring.log 2>&1 \
 	  || { tail -25 $(FLOW_BUILD)/finish/sealring.log; rm -f $@; exit 1; }
 
-# Activ and GatPoly fill outside the cells, and metal bars in the density reserves,
-# ahead of the kit's metal fill, which keeps its distance from them
+# Activ and GatPoly fill outside the cells
 $(FLOW_BUILD)/finish/own_fill.gds: $(FLOW_BUILD)/finish/sealed.gds flow/fill.py
 	@echo "flow: fill"
-	@klayout -b -r flow/fill.py -rd input_file=$< -rd def_file=$(FLOW_BUILD)/finish/tsi24.def -rd output_file=$@ \
+	@klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ \
 	  > $(FLOW_BUILD)/finish/fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/fill.log; rm -f $@; exit 1; }
 
 $(FINAL_GDS): $(FLOW_BUILD)/finish/own_fill.gds

@@ -1,14 +1,11 @@
-import re
 import time
 
 import pya
 
-# Activ and GatPoly fill, and Metal2 and Metal5 fill in the density reserves
+# Activ and GatPoly fill
 # The kit's Activ and GatPoly fill works on the flattened device layers and takes
 # over half an hour on this die, so fill goes wherever no cell stands, with the
-# cell outlines as the keep-out. The reserves are the routing blockages that the
-# grid stage leaves free of wires. This runs before the kit's metal fill, which
-# then keeps its distance from these bars.
+# cell outlines as the keep-out.
 layout = pya.Layout()
 layout.read(input_file)
 start = time.time()
@@ -66,38 +63,8 @@ fill(free, activ_cell, activ_box)
 fill(free, gatpoly_cell, gatpoly_box)
 progress("Activ and GatPoly")
 
-# bars of at most 4.5 um, 0.5 um inside each reserve
-reserve = re.compile(r"-\s+LAYER\s+(Metal2|Metal5)\b.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-units = None
-bars = {"Metal2": 0, "Metal5": 0}
-with open(def_file) as design:
-    for line in design:
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = int(line.split()[3])
-        match = reserve.search(line)
-        if not match:
-            continue
-        name = match.group(1)
-        x0, y0, x1, y1 = (int(v) / units for v in match.groups()[1:])
-        shapes = top.shapes(layer(10 if name == "Metal2" else 67, 22))
-        along_y = (y1 - y0) > (x1 - x0)
-        first, last = (y0, y1) if along_y else (x0, x1)
-        side_low, side_high = (x0 + 0.5, x1 - 0.5) if along_y else (y0 + 0.5, y1 - 0.5)
-        position = first + 0.5
-        while position + 1.0 <= last - 0.5:
-            stop = min(position + 4.5, last - 0.5)
-            if along_y:
-                shapes.insert(pya.DBox(side_low, position, side_high, stop))
-            else:
-                shapes.insert(pya.DBox(position, side_low, stop, side_high))
-            bars[name] += 1
-            position = stop + 0.6
-progress("Metal2 and Metal5 reserves")
-
 die = top.bbox().area() / um / um
 print(f"free area {free.area() / um / um / 1e6:.3f} mm2 outside the cells")
-for name, number in (("Metal2", 10), ("Metal5", 67)):
-    print(f"{name} reserve bars {bars[name]}")
 for name, number in (("Activ", 1), ("GatPoly", 5)):
     drawn = flat(number, 22).area() / um / um
     print(f"{name} fill {drawn / 1e6:.3f} mm2, {100 * drawn / die:.1f}% of the die")
