@@ -60,12 +60,12 @@ route: $(FLOW_BUILD)/route_detail/tsi24.odb $(FLOW_BUILD)/route_detail/timing.rp
 
 # post-route ECO on the extracted database: egress delay cells counted at the
 # fast corner, then drivers, setup, hold and shift hold, and an incremental route,
-# then the nets left in a violation
+# then the nets left in a violation, and a round of sizing on the extracted loads
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
-	$(call stamp,flow/eco_egress.tcl flow/eco.tcl flow/eco_fix.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
+	$(call stamp,flow/eco_egress.tcl flow/eco.tcl flow/eco_fix.tcl flow/eco_size.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
 
 $(FLOW_BUILD)/eco/tsi24.odb: $(FLOW_BUILD)/eco/inputs.sha
-	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_fix.tcl')
+	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_fix.tcl && $(OPENROAD) flow/eco_size.tcl')
 
 $(FLOW_BUILD)/eco/timing.rpt: $(FLOW_BUILD)/eco/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco)
