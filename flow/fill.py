@@ -44,11 +44,11 @@ seal = flat(39, 0)
 inside = seal.holes()
 inside.merge()
 
-# every placed cell's outline, 2 um wider
+# every placed cell's outline, filler cells included, 2 um wider
 keep_out = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("VIA") or "FILL" in name.upper() or "seal" in name.lower():
+    if name.startswith(("VIA", "tsi24_")) or name.endswith("_FILL_CELL") or "seal" in name.lower():
         continue
     keep_out.insert(instance.bbox())
 keep_out.merge()
@@ -56,11 +56,24 @@ keep_out.size(int(2.0 * um))
 free = inside - keep_out
 progress("keep-out")
 
-# Activ 3.4 um squares at 5 um, GatPoly 5 x 1.4 um bars at 6 x 2.5 um
-activ_cell, activ_box = pattern("tsi24_activ_fill", 1, (0.8, 0.8, 4.2, 4.2), (5.0, 5.0))
-gatpoly_cell, gatpoly_box = pattern("tsi24_gatpoly_fill", 5, (0.5, 0.55, 5.5, 1.95), (6.0, 2.5))
-fill(free, activ_cell, activ_box)
-fill(free, gatpoly_cell, gatpoly_box)
+# Activ 3.4 um squares at 4.6 x 4.8 um, GatPoly 5 x 1.4 um bars at 5.8 x 2.2 um
+# The two must not overlap, or they form transistors that LVS extracts, so the
+# free area is split in 40 um tiles, 9 in 20 for GatPoly, and GatPoly keeps
+# 1.1 um from the Activ fill.
+activ_cell, activ_box = pattern("tsi24_activ_fill", 1, (0.6, 0.7, 4.0, 4.1), (4.6, 4.8))
+gatpoly_cell, gatpoly_box = pattern("tsi24_gatpoly_fill", 5, (0.4, 0.4, 5.4, 1.8), (5.8, 2.2))
+tile = int(40 * um)
+extent = top.bbox()
+gatpoly_tiles = pya.Region()
+for i in range(extent.width() // tile + 1):
+    for j in range(extent.height() // tile + 1):
+        if (i + 2 * j) % 20 < 9:
+            gatpoly_tiles.insert(pya.Box(extent.left + i * tile, extent.bottom + j * tile,
+                                         extent.left + (i + 1) * tile, extent.bottom + (j + 1) * tile))
+gatpoly_tiles.merge()
+fill(free - gatpoly_tiles, activ_cell, activ_box)
+activ_fill = flat(1, 22)
+fill((free & gatpoly_tiles) - activ_fill.sized(int(1.1 * um)), gatpoly_cell, gatpoly_box)
 progress("Activ and GatPoly")
 
 die = top.bbox().area() / um / um
