@@ -91,8 +91,39 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
 
+   * - density-2
+     - copy of 61baa32
+     - global route
+     - -10.268 before repair, -7.673 after
+     - -2,755 before repair
+     - -2.006 before repair, -1.379 after
+     - 0
+     - -
+     - -
+   * - signoff-2
+     - c415f49
+     - GDS, whole sign-off run
+     - -2.965 (flow and sign-off)
+     - -76.9
+     - +0.046 (fast), -0.400 scan_shift
+     - 0
+     - 0 (router); LVS 34,749 devices and 6,333 shorts from the fill; DRC not finished at the record
+     - -
+   * - density-3
+     - copy of a5fe821
+     - global route
+     - -1.296 before repair, -0.068 after
+     - -150.1 before repair, -0.141 after
+     - -0.595 before repair, -0.046 after
+     - 0
+     - -
+     - -
+
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
 of setup after the tree. Repair at global route was still running at the end of the session.
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`.
+density-2 reserved Metal2 and Metal5 stripes for fill (wire +16%), and density-3 gave global
+routing more of Metal2 and Metal5 (demand +29% and +57%); both are described in :doc:`signoff-2`.
+
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`.

@@ -8,59 +8,83 @@ SRAM macros and a ring of 83 pads, and is placed and routed flat as one level.
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the first routed database (`make picture`): the pad ring, the two slot-map macros
-on the north edge and the four deskew macros around the central channel, with the signal routing
-in yellow.
+The picture is the routed database of commit c415f49 (`make picture`): the pad ring, the two
+slot-map macros on the north edge and the four deskew macros around the central channel, with the
+signal routing in yellow.
 
-**Status: not signed off.** The first whole `signoff run` failed on a layout built from the RTL
-of commit ac1cc5a with the flow of commit 40ace78. Its open items stand in `signoff/pending`, and
-the status below says what is closed.
+<img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
+
+The second picture is the static drop of VDD (left) and VSS (right) at the virus power of
+signoff-2, from blue at no drop to red at 7.47 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages.
+
+**Status: not signed off.** The second whole `signoff run` (runs/signoff-2.rst) was made on the
+layout of commit c415f49, built by `make gds` from the frozen RTL of commit f8a6ab8. Its open items
+stand in `signoff/pending`, and the status below says what is closed.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per egress word | 2.000 | bench `+test=virus`, 9f49e58 |
-| bench | every run passes, under 40 s together | 11 of 11 pass; 30 to 39 s on a quiet machine, 45 to 48 s under load | `signoff --only bench`, 9f49e58 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 15 of 20 | `signoff --only mutants`, 9f49e58 |
-| coverage | 90% of lines and branches | passed | signoff-1 (RTL of 7770714) |
+| throughput | at most 2.0 core cycles per egress word | 2.000 | signoff-2, c415f49 |
+| bench | every run passes, under 40 s together | 11 of 11 pass; 43 to 47 s under load | signoff-2, c415f49 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff-2, c415f49 |
+| coverage | 90% of lines and branches | passed | signoff-2, c415f49 |
 | size | about 31,000 cells, ceiling 62,000 | 46,795 logic cells | synthesis, faab824 |
 | utilization | 53% | 53.28% | placement, faab824 |
 | pads per side | at most 22 | west 22, east 22, north 19, south 20 | floorplan check, 9373475 |
-| placed setup, `core_clk` (func, mbist) | WNS at least -0.48 ns | +0.095 ns | placement, faab824 |
-| placed setup, `ing_clk` (func, mbist) | WNS at least -0.96 ns | +3.73 ns | placement, faab824 |
-| placed setup, `scan_shift` | WNS at least -0.48 ns | +7.85 ns | placement, faab824 |
-| routed setup, all modes | met at slow | -2.412 ns (func, mbist) | signoff-1, layout of ac1cc5a |
-| routed hold, all modes | met at slow and fast | -0.055 ns func, -0.199 ns egress outputs, -0.358 ns scan_shift | signoff-1, layout of ac1cc5a |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.45% | signoff-1, layout of ac1cc5a |
-| MBIST on all six macros | passes on the final netlist | passes on RTL (`+test=tap`, `+test=registers`); the final netlist of signoff-1 predates two RTL fixes | bench |
-| DRC and LVS | clean | LVS: one VDD-VSS short in the grid; DRC: density and TopVia2 markers, run not finished | signoff-1 |
+| routed setup, all modes | met at slow | -2.965 ns in func and mbist (74 endpoints), met in scan_shift | signoff-2, c415f49 |
+| routed hold, all modes | met at slow and fast | met in func and mbist, egress outputs included; -0.400 ns in scan_shift | signoff-2, c415f49 |
+| electrical | slew 2.5 ns, 300 fF, fanout 8 | 83 pins over the slew limit, 78 over the capacitance limit, fanout met | signoff-2, c415f49 |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.62% (map: `doc/images/tsi24_ir.png`) | signoff-2, c415f49 |
+| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-2, c415f49 |
+| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: not finished at this writing | signoff-2, c415f49 |
 
 ## Status
 
 Closed: the specification, interface and review documents (`doc/`), the reference model
-(`model/`), the full RTL (`rtl/`), the testbench with the mutation bar (`tb/`), the constraints for
-the three modes (`constraints/`), the flow through placement with early sign-off clean on the
-placed database, and the scan stitching with its shift simulation.
+(`model/`), the full RTL (`rtl/`, frozen at commit f8a6ab8), the testbench with the mutation bar
+(`tb/`), the constraints for the three modes (`constraints/`), the flow from synthesis to GDS with
+its post-route ECO, early sign-off clean on the placed database, and the scan stitching with its
+shift simulation. In signoff-2 the grid, IR, crossings, equivalence, gate simulations, RTL
+comparison, clock tree, port constraints, antennas and hold in the functional modes pass on the
+layout; some of those groups failed only on rows of the old pending list, which are now removed.
+
+The project's own scripts passed on the same layout: the scan shift simulation through all 24
+chains of the final netlist (`make scan-sim`, 470 cycles) and the four-state simulation of the
+synthesized netlist, in which no control output is unknown from 110 ns after reset to the end at
+14,250 ns (`make xprop-sim`). tsi24 is one flat level, so sign-off's own timing is its flat timing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routed timing. The first routed database misses setup by 2.41 ns in `func` and `mbist` on long
-  routed nets with weak drivers, and hold at the fast corner. A post-route ECO script
-  (`flow/eco.tcl`) took setup to +0.28 ns on global-route parasitics; it is not yet judged by
+- Routed setup. The ECO of signoff-2 sized its new buffers on estimated wires, and a few of them
+  drive long routed nets from a weak cell (`reader_word[1]` to `u_slot_map.macro_address[3]`,
+  -2.965 ns). A second ECO round that upsizes the drivers of the nets over the slew or
+  capacitance limit and resizes for setup on the extracted loads (`flow/eco_size.tcl`) reached
+  +0.080 ns on a copy of that database, in the flow's extraction, which had matched sign-off to the
+  picosecond. It is part of `make gds` from commit add8e10 and has not yet been judged by
   sign-off.
-- Electrical limits (slew and capacitance on long nets), clock-pin slew on ten flops and two tree
-  buffers at fanout 16. The clock tree script was changed after the run; the new tree is not yet
+- Hold in `scan_shift` (-0.400 ns). The ECO repaired shift hold under the functional clocks, where
+  `ing_clk` and `core_clk` are unrelated, so the paths from `j1_address` into the J1 registers
+  behind their clock gates were not seen. A trial repair with the `scan_shift` constraints on the
+  routed database stopped with RSZ-0064 after one buffer; the cause is not yet found.
+- Slew and capacitance on about 80 nets, most driven by buffers of the first ECO round. The
+  second round brings the violating pins outside the pads from 161 to 95 in the flow's check;
+  the rest are gates with no larger size.
+- LVS. The first Activ and GatPoly fill of `flow/fill.py` was drawn over the rows' filler cells
+  and overlapped itself, which made transistors and VDD-VSS shorts in LVS. From commit c647dee the
+  fill keeps 2 um off every cell and the GatPoly fill off the Activ fill (6.2% and 5.3% of the die
+  on this layout), which LVS has not yet read. The DRC decks of signoff-2 had not finished at this
+  writing.
+- DRC density: some 800 um windows stay just under the 25% Metal2 and Metal5 minimum, because
+  the rows carry sparse routing that no fill can reach. Global routing with more of Metal2 and
+  Metal5 (runs/signoff-2.rst) raises their demand by 29% and 57% at the same timing; it is not yet
   routed.
-- One VDD-VSS short in the TopMetal1 grid, one antenna violation, the DRC density windows and the
-  TopVia2 markers.
-- The first routed database was built before the last RTL fixes, so sign-off's gate simulations
-  of two runs and its RTL comparison fail on it. The layout must be rebuilt from the current RTL.
 - The port nets reach TopMetal2 at the kit's bond pads, which the locked `top_layer` counts. Every
   routed signal stays on Metal1 to Metal5.
 - The design has 46,795 logic cells, 51% above the planned 31,000. `GROUP_CONTEXTS` moves the size
   by under 500 cells (runs/synth-1.rst), so it stays at 8.
-- RTL freeze is not declared.
+- CI takes about 40 minutes (mutants about 25 under load), against the 20-minute aim.
 
 ## Using the repository
 
@@ -70,11 +94,11 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
 | `make model` | the reference model's own checks |
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
-| `make gds` | clock trees, routing and GDS |
+| `make gds` | clock trees, routing, the post-route ECO, fill and GDS |
 | `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation and the four-state simulation |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
