@@ -107,7 +107,7 @@ without macros. A dash means the stage did not produce the figure.
      - -76.9
      - +0.046 (fast), -0.400 scan_shift
      - 0
-     - 0 (router); LVS 34,749 devices and 6,333 shorts from the fill; DRC not finished at the record
+     - 0 (router); LVS 34,749 devices and 6,333 shorts from the fill; DRC 14 density windows, front end not finished at the record
      - -
    * - density-3
      - copy of a5fe821

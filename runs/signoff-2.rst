@@ -95,7 +95,12 @@ Activ (11 in 20) and GatPoly (9 in 20), and keeps GatPoly 1.1 um off the Activ f
 layout that gives 6.2% Activ and 5.3% GatPoly of the die, against the 5.8% and 4.5% that the
 first run lacked. LVS has not yet read it.
 
-The DRC decks had not finished when this record was written.
+DRC, as far as it had run when this record was written: the back-end deck found only the Pad.fR
+markers of the kit's bond pads against its I/O cells, which sign-off notes and does not count, so
+the TopVia2 and TopMetal2 spacing of signoff-1 is gone. The density deck passed Activ and GatPoly
+and still found six 800 um windows of Metal2 (23.2 to 24.5%) and eight of Metal5 (22.2 to 24.8%)
+under 25%. The front-end and well decks had not finished; they read the GDS whose first fill lay
+over the filler cells.
 
 The worst path of each mode, corner and check is in ``runs/signoff-2-paths.txt``, copied by
 ``scripts/worst_paths.py``.
@@ -164,4 +169,4 @@ above for its first version). For Metal2 and Metal5:
    Its detailed routing was stopped to keep the machine for this sign-off run, so it is not yet
    known whether the windows pass.
 
-Not known at the time of this record: the DRC decks of the run.
+Not known at the time of this record: the front-end and well decks, and the run's verdict.

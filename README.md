@@ -38,7 +38,7 @@ stand in `signoff/pending`, and the status below says what is closed.
 | electrical | slew 2.5 ns, 300 fF, fanout 8 | 83 pins over the slew limit, 78 over the capacitance limit, fanout met | signoff-2, c415f49 |
 | static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.62% (map: `doc/images/tsi24_ir.png`) | signoff-2, c415f49 |
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-2, c415f49 |
-| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: not finished at this writing | signoff-2, c415f49 |
+| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: back end clean, density short in six Metal2 and eight Metal5 windows, front end not finished at this writing | signoff-2, c415f49 |
 
 ## Status
 
@@ -74,8 +74,9 @@ Open, each with its figure in `signoff/pending`:
 - LVS. The first Activ and GatPoly fill of `flow/fill.py` was drawn over the rows' filler cells
   and overlapped itself, which made transistors and VDD-VSS shorts in LVS. From commit c647dee the
   fill keeps 2 um off every cell and the GatPoly fill off the Activ fill (6.2% and 5.3% of the die
-  on this layout), which LVS has not yet read. The DRC decks of signoff-2 had not finished at this
-  writing.
+  on this layout), which LVS has not yet read. The DRC front-end and well decks of signoff-2 had not
+  finished at this writing; the back end is clean apart from the kit's own Pad.fR markers, which
+  sign-off does not count.
 - DRC density: some 800 um windows stay just under the 25% Metal2 and Metal5 minimum, because
   the rows carry sparse routing that no fill can reach. Global routing with more of Metal2 and
   Metal5 (runs/signoff-2.rst) raises their demand by 29% and 57% at the same timing; it is not yet
