@@ -98,7 +98,7 @@ first run lacked. LVS has not yet read it.
 DRC, as far as it had run when this record was written: the back-end deck found only the Pad.fR
 markers of the kit's bond pads against its I/O cells, which sign-off notes and does not count, so
 the TopVia2 and TopMetal2 spacing of signoff-1 is gone. The density deck passed Activ and GatPoly
-and still found six 800 um windows of Metal2 (23.2 to 24.5%) and eight of Metal5 (22.2 to 24.8%)
+(with the first fill, not the redrawn one) and still found six 800 um windows of Metal2 (23.2 to 24.5%) and eight of Metal5 (22.2 to 24.8%)
 under 25%. The front-end and well decks had not finished; they read the GDS whose first fill lay
 over the filler cells.
 

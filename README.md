@@ -38,7 +38,7 @@ stand in `signoff/pending`, and the status below says what is closed.
 | electrical | slew 2.5 ns, 300 fF, fanout 8 | 83 pins over the slew limit, 78 over the capacitance limit, fanout met | signoff-2, c415f49 |
 | static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.62% (map: `doc/images/tsi24_ir.png`) | signoff-2, c415f49 |
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-2, c415f49 |
-| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: back end clean, density short in six Metal2 and eight Metal5 windows, front end not finished at this writing | signoff-2, c415f49 |
+| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: back end clean, Activ and GatPoly density met with the first fill, six Metal2 and eight Metal5 windows short, front end not finished at this writing | signoff-2, c415f49 |
 
 ## Status
 
