@@ -60,21 +60,36 @@ route: $(FLOW_BUILD)/route_detail/tsi24.odb $(FLOW_BUILD)/route_detail/timing.rp
 
 # post-route ECO on the extracted database: egress delay cells counted at the
 # fast corner, then drivers, setup, hold and shift hold, and an incremental route,
-# then the nets left in a violation, and a round of sizing on the extracted loads
+# then the nets left in a violation
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route_detail/tsi24.odb FORCE
-	$(call stamp,flow/eco_egress.tcl flow/eco.tcl flow/eco_fix.tcl flow/eco_size.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
+	$(call stamp,flow/eco_egress.tcl flow/eco.tcl flow/eco_fix.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/route_detail/inputs.sha)
 
 $(FLOW_BUILD)/eco/tsi24.odb: $(FLOW_BUILD)/eco/inputs.sha
-	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_fix.tcl && $(OPENROAD) flow/eco_size.tcl')
+	$(call run,eco,sh -c '$(OPENROAD) flow/eco_egress.tcl && $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_fix.tcl')
 
-$(FLOW_BUILD)/eco/timing.rpt: $(FLOW_BUILD)/eco/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
-	$(call stage_timing,eco)
+# second ECO round on the extracted loads: drivers of the nets over the slew or
+# capacitance limit sized up or buffered, setup by sizing alone
+$(FLOW_BUILD)/eco_size/inputs.sha: $(FLOW_BUILD)/eco/tsi24.odb FORCE
+	$(call stamp,flow/eco_size.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/eco/inputs.sha)
 
-eco: $(FLOW_BUILD)/eco/tsi24.odb $(FLOW_BUILD)/eco/timing.rpt
+$(FLOW_BUILD)/eco_size/tsi24.odb: $(FLOW_BUILD)/eco_size/inputs.sha
+	$(call run,eco_size,$(OPENROAD) flow/eco_size.tcl)
+
+# shift-mode hold: a delay cell in front of each register data pin under the margin
+$(FLOW_BUILD)/eco_shift/inputs.sha: $(FLOW_BUILD)/eco_size/tsi24.odb FORCE
+	$(call stamp,flow/eco_shift.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_size/inputs.sha)
+
+$(FLOW_BUILD)/eco_shift/tsi24.odb: $(FLOW_BUILD)/eco_shift/inputs.sha
+	$(call run,eco_shift,$(OPENROAD) flow/eco_shift.tcl)
+
+$(FLOW_BUILD)/eco_shift/timing.rpt: $(FLOW_BUILD)/eco_shift/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco_shift)
+
+eco: $(FLOW_BUILD)/eco_shift/tsi24.odb $(FLOW_BUILD)/eco_shift/timing.rpt
 
 # fill cells, final views, GDS with seal ring and metal fill
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco/inputs.sha)
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_shift/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_shift/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -112,7 +127,7 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
 	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
 
-gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_shift/timing.rpt
 
 signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
