@@ -75,9 +75,10 @@ $(FLOW_BUILD)/eco_size/inputs.sha: $(FLOW_BUILD)/eco/tsi24.odb FORCE
 $(FLOW_BUILD)/eco_size/tsi24.odb: $(FLOW_BUILD)/eco_size/inputs.sha
 	$(call run,eco_size,$(OPENROAD) flow/eco_size.tcl)
 
-# shift-mode hold: a delay cell in front of each register data pin under the margin
+# nets still over the slew or capacitance limit, then shift-mode hold: a delay
+# cell in front of each register data or scan input under the margin
 $(FLOW_BUILD)/eco_shift/inputs.sha: $(FLOW_BUILD)/eco_size/tsi24.odb FORCE
-	$(call stamp,flow/eco_shift.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_size/inputs.sha)
+	$(call stamp,flow/eco_shift.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_size/inputs.sha)
 
 $(FLOW_BUILD)/eco_shift/tsi24.odb: $(FLOW_BUILD)/eco_shift/inputs.sha
 	$(call run,eco_shift,$(OPENROAD) flow/eco_shift.tcl)

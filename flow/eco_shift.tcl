@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source flow/eco_drivers.tcl
 
 open_corners eco_size
 load_rc
@@ -32,6 +33,14 @@ foreach inst [$block getInsts] {
   set known([$inst getName]) 1
 }
 global_route -start_incremental
+
+# Nets that the sizing stage left over the slew or capacitance limit (their
+# reroute made them longer, or the buffer took all of a long wire) are repaired
+# in the same route.
+foreach name [repair_drivers $build_dir/eco_shift/drivers drivers] {
+  unset known($name)
+}
+tee -quiet -file $build_dir/eco_shift/drivers_after.rpt {report_check_types -max_slew -max_capacitance -violators}
 
 set inserted 0
 set touched_nets {}
