@@ -39,10 +39,12 @@ def fill(region, cell_index, footprint):
     top.fill_region(region, cell_index, footprint, None)
 
 
-# fill area inside the seal ring
+# fill area inside the seal ring, 2 um off its inner edge, where the ring's own
+# Activ and pSD stand (GFil.d wants GatPoly fill 1.1 um off them)
 seal = flat(39, 0)
 inside = seal.holes()
 inside.merge()
+inside.size(int(-2.0 * um))
 
 # every placed cell's outline, filler cells included, 2 um wider
 keep_out = pya.Region()
