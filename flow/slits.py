@@ -8,10 +8,11 @@ import pya
 # and the core ring are that wide (31.36 to 70 um). Each wide part gets rows of
 # slits along its length: 2.8 um wide (Slt.a), 18 um long with 3 um between
 # them (at most 20, Slt.b), at least 1 um inside the metal (Slt.f) and 1 um off
-# every TopVia1 and TopVia2 cut (Slt.h3, Slt.h4), with as many rows as keep
-# each strip of metal between them under 27 um. The slits are drawn on the
-# slit layers of the GDS alone; the database and its extraction keep the full
-# feed.
+# every TopVia1 and TopVia2 cut (Slt.h3, Slt.h4), on the 5 nm grid. The rows
+# keep each strip of metal between them under 12 um, so that a feed wider than
+# 35 um holds the 6% of slit area that Slt.i asks of it, although its via
+# arrays take no slit. The slits are drawn on the slit layers of the GDS
+# alone; the database and its extraction keep the whole feed.
 layout = pya.Layout()
 layout.read(input_file)
 top = layout.cell("tsi24")
@@ -20,9 +21,14 @@ um = 1.0 / layout.dbu
 SLIT_WIDTH = 2.8
 SLIT_LENGTH = 18.0
 SLIT_GAP = 3.0
-MAX_STRIP = 27.0
+MAX_STRIP = 12.0
 ENCLOSURE = 1.0
 VIA_SPACE = 1.0
+GRID = 0.005
+
+
+def snapped(value):
+    return round(value / GRID) * GRID
 
 
 def flat(number, datatype):
@@ -61,12 +67,13 @@ for name, metal_layer, slit_layer in (("TopMetal1", (126, 0), (126, 24)), ("TopM
             offset = strip * (row + 1) + SLIT_WIDTH * row
             position = 2.0
             while position + SLIT_LENGTH <= length - 2.0:
+                across = snapped(offset)
                 if along_x:
-                    slit = pya.DBox(box.left / um + position, box.bottom / um + offset,
-                                    box.left / um + position + SLIT_LENGTH, box.bottom / um + offset + SLIT_WIDTH)
+                    slit = pya.DBox(box.left / um + position, box.bottom / um + across,
+                                    box.left / um + position + SLIT_LENGTH, box.bottom / um + across + SLIT_WIDTH)
                 else:
-                    slit = pya.DBox(box.left / um + offset, box.bottom / um + position,
-                                    box.left / um + offset + SLIT_WIDTH, box.bottom / um + position + SLIT_LENGTH)
+                    slit = pya.DBox(box.left / um + across, box.bottom / um + position,
+                                    box.left / um + across + SLIT_WIDTH, box.bottom / um + position + SLIT_LENGTH)
                 slits.insert(slit.to_itype(layout.dbu))
                 position += SLIT_LENGTH + SLIT_GAP
     # off the vias and inside the metal; pieces narrower than a slit are dropped
