@@ -118,6 +118,24 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - density-3 routed
+     - copy of 2d82266
+     - detailed route, density estimate
+     - -3.221
+     - -382.5
+     - -0.240 (fast)
+     - 0
+     - 0 (router); estimated worst windows Metal2 23.93%, Metal5 23.44%
+     - -
+   * - signoff-3
+     - 2d82266 (sign-off at d2b899b)
+     - GDS, whole sign-off run
+     - +0.024 (flow); met (sign-off)
+     - 0
+     - +0.051 (fast, func and scan_shift)
+     - 0
+     - 0 (router); LVS clean; DRC 1,156 GFil.d, 8 Slt.c, 14 density windows; on the GDS of 31b0c15 (drc6): GFil.d 0, Slt.c 2, Slt.i 5, 72 slits off the grid, 14 density windows
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -125,5 +143,8 @@ of setup after the tree. Repair at global route was still running at the end of 
 
 density-2 reserved Metal2 and Metal5 stripes for fill (wire +16%), and density-3 gave global
 routing more of Metal2 and Metal5 (demand +29% and +57%); both are described in :doc:`signoff-2`.
+density-3 routed is that trial carried through detailed routing and judged by
+``scripts/density_probe.sh``; it is described in :doc:`signoff-3`, as is signoff-3.
 
-Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`.
+Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
+:doc:`signoff-3`.

@@ -8,84 +8,82 @@ SRAM macros and a ring of 83 pads, and is placed and routed flat as one level.
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of commit c415f49 (`make picture`): the pad ring, the two
+The picture is the routed database of commit 2d82266 (`make picture`): the pad ring, the two
 slot-map macros on the north edge and the four deskew macros around the central channel, with the
 signal routing in yellow.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
 The second picture is the static drop of VDD (left) and VSS (right) at the virus power of
-signoff-2, from blue at no drop to red at 7.47 mV, drawn by `flow/ir_map.py` from sign-off's pin
+signoff-3, from blue at no drop to red at 7.46 mV, drawn by `flow/ir_map.py` from sign-off's pin
 voltages.
 
-**Status: not signed off.** The second whole `signoff run` (runs/signoff-2.rst) was made on the
-layout of commit c415f49, built by `make gds` from the frozen RTL of commit f8a6ab8. Its open items
-stand in `signoff/pending`, and the status below says what is closed.
+**Status: not signed off.** The third whole `signoff run` (runs/signoff-3.rst) was made on the
+layout that `make gds` built at commit 2d82266 from the frozen RTL of commit f8a6ab8, and its
+decks were run again on the GDS of commit 31b0c15, which changes only the fill and adds slits.
+Every check passes except the DRC rules and the locked `top_layer` listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per egress word | 2.000 | signoff-2, c415f49 |
-| bench | every run passes, under 40 s together | 11 of 11 pass; 43 to 47 s under load | signoff-2, c415f49 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff-2, c415f49 |
-| coverage | 90% of lines and branches | passed | signoff-2, c415f49 |
+| throughput | at most 2.0 core cycles per egress word | 2.000 | signoff-3, 2d82266 |
+| bench | every run passes, under 40 s together | 11 of 11 pass; 40.6 s summed over the runs under the load of the whole sign-off run, 37.6 s in `make sim` with the extended registers run | signoff-3, 2d82266; 0399673 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 (mutants 0 and 106 proved equivalent) | mutants-s3, 0399673 |
+| coverage | 90% of lines and branches | passed | signoff-3, 2d82266 |
 | size | about 31,000 cells, ceiling 62,000 | 46,795 logic cells | synthesis, faab824 |
 | utilization | 53% | 53.28% | placement, faab824 |
 | pads per side | at most 22 | west 22, east 22, north 19, south 20 | floorplan check, 9373475 |
-| routed setup, all modes | met at slow | -2.965 ns in func and mbist (74 endpoints), met in scan_shift | signoff-2, c415f49 |
-| routed hold, all modes | met at slow and fast | met in func and mbist, egress outputs included; -0.400 ns in scan_shift | signoff-2, c415f49 |
-| electrical | slew 2.5 ns, 300 fF, fanout 8 | 83 pins over the slew limit, 78 over the capacitance limit, fanout met | signoff-2, c415f49 |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.62% (map: `doc/images/tsi24_ir.png`) | signoff-2, c415f49 |
-| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-2, c415f49 |
-| DRC and LVS | clean | LVS: 34,749 devices and 6,333 shorts from the first Activ and GatPoly fill, which lay over the filler cells (fill since redrawn off every cell, not yet re-checked); DRC: back end clean, Activ and GatPoly density met with the first fill, six Metal2 and eight Metal5 windows short, front end not finished at this writing | signoff-2, c415f49 |
+| routed setup, all modes | met at slow | met in every mode; flow +0.024 ns in func and mbist | signoff-3, 2d82266 |
+| routed hold, all modes | met at slow and fast | met in every mode and corner; flow +0.051 ns (func fast, scan_shift fast) | signoff-3, 2d82266 |
+| electrical | slew 2.5 ns, 300 fF, fanout 8 | met (pads judged on their delay tables) | signoff-3, 2d82266 |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 0.51%, VSS 0.62% (map: `doc/images/tsi24_ir.png`) | signoff-3, 2d82266 |
+| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-3, 2d82266 |
+| DRC and LVS | clean | LVS clean; DRC: Metal2 and Metal5 density in 6 and 8 windows, slit density in 5 supply feeds (Slt.i), slits off the 5 nm grid, 2 feed ends without a slit (Slt.c) | drc6, 31b0c15 |
 
 ## Status
 
 Closed: the specification, interface and review documents (`doc/`), the reference model
 (`model/`), the full RTL (`rtl/`, frozen at commit f8a6ab8), the testbench with the mutation bar
 (`tb/`), the constraints for the three modes (`constraints/`), the flow from synthesis to GDS with
-its post-route ECO, early sign-off clean on the placed database, and the scan stitching with its
-shift simulation. In signoff-2 the grid, IR, crossings, equivalence, gate simulations, RTL
-comparison, clock tree, port constraints, antennas and hold in the functional modes pass on the
-layout; some of those groups failed only on rows of the old pending list, which are now removed.
+its three post-route ECO stages, early sign-off clean on the placed database, and the scan
+stitching with its shift simulation. Signoff-3 passes timing in every mode and corner, the
+electrical limits, grid, IR, power, crossings, clocks, equivalence, gate simulations, RTL
+comparison, antennas, coverage and LVS, and every other group apart from the items below.
 
 The project's own scripts passed on the same layout: the scan shift simulation through all 24
 chains of the final netlist (`make scan-sim`, 470 cycles) and the four-state simulation of the
-synthesized netlist, in which no control output is unknown from 110 ns after reset to the end at
-14,250 ns (`make xprop-sim`). tsi24 is one flat level, so sign-off's own timing is its flat timing.
+synthesized netlist, in which no control output is unknown from 110 ns to the end at 14,250 ns
+(`make xprop-sim`). tsi24 is one flat level, so sign-off's own timing is its flat timing.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routed setup. The ECO of signoff-2 sized its new buffers on estimated wires, and a few of them
-  drive long routed nets from a weak cell (`reader_word[1]` to `u_slot_map.macro_address[3]`,
-  -2.965 ns). A second ECO round that upsizes the drivers of the nets over the slew or
-  capacitance limit and resizes for setup on the extracted loads (`flow/eco_size.tcl`) reached
-  +0.080 ns on a copy of that database, in the flow's extraction, which had matched sign-off to the
-  picosecond. It is part of `make gds` from commit add8e10 and has not yet been judged by
-  sign-off.
-- Hold in `scan_shift` (-0.400 ns). The ECO repaired shift hold under the functional clocks, where
-  `ing_clk` and `core_clk` are unrelated, so the paths from `j1_address` into the J1 registers
-  behind their clock gates were not seen. A trial repair with the `scan_shift` constraints on the
-  routed database stopped with RSZ-0064 after one buffer; the cause is not yet found.
-- Slew and capacitance on about 80 nets, most driven by buffers of the first ECO round. The
-  second round brings the violating pins outside the pads from 161 to 95 in the flow's check;
-  the rest are gates with no larger size.
-- LVS. The first Activ and GatPoly fill of `flow/fill.py` was drawn over the rows' filler cells
-  and overlapped itself, which made transistors and VDD-VSS shorts in LVS. From commit c647dee the
-  fill keeps 2 um off every cell and the GatPoly fill off the Activ fill (6.2% and 5.3% of the die
-  on this layout), which LVS has not yet read. The DRC front-end and well decks of signoff-2 had not
-  finished at this writing; the back end is clean apart from the kit's own Pad.fR markers, which
-  sign-off does not count.
-- DRC density: some 800 um windows stay just under the 25% Metal2 and Metal5 minimum, because
-  the rows carry sparse routing that no fill can reach. Global routing with more of Metal2 and
-  Metal5 (runs/signoff-2.rst) raises their demand by 29% and 57% at the same timing; it is not yet
-  routed.
+- Slits in the supply feeds. The feeds between the supply pads and the core ring are 31.36 to
+  70 um wide on TopMetal1 and TopMetal2, and the kit wants a slit in metal over 30 um wide. The
+  slits that `flow/slits.py` now draws leave the five feeds of 42 and 70 um with 3.3 to 4.8% of
+  slit area, against the 6% minimum of a plate that holds slits (Slt.i), put some slits off the
+  5 nm grid, and leave two feed ends over the supply pads' via arrays without a slit (Slt.c).
+  Commit 62db4c3 snaps the slits to the grid and sets denser rows (8.4 to 12.6% by the script's
+  count); the decks have not yet read it. Feeds split into straps of at most 30 um would need no
+  slit at all, with a new layout from the grid stage.
+- DRC density: some 800 um windows stay under the 25% Metal2 and Metal5 minimum, because the
+  rows carry routing too dense for the kit's fill tiles and too sparse to reach 25% by itself.
+  Three attempts missed (runs/signoff-3.rst): fill squares in the gaps (+0.2% at most), reserved
+  stripes (16% more wire, -10 ns), and more routing capacity on those layers (worst windows up by
+  0.7 to 1.2%, others down, 1.2 ns more setup to repair). A Metal5 strap pair in the core grid,
+  with a new layout from the power grid on, is the step not yet tried.
 - The port nets reach TopMetal2 at the kit's bond pads, which the locked `top_layer` counts. Every
-  routed signal stays on Metal1 to Metal5.
+  routed signal stays on Metal1 to Metal5. The limit is listed as misstating the requirements.
+- Setup in func and mbist is met with +0.024 ns in the flow's extraction, which has matched
+  sign-off's to the picosecond: little margin for any later change.
 - The design has 46,795 logic cells, 51% above the planned 31,000. `GROUP_CONTEXTS` moves the size
   by under 500 cells (runs/synth-1.rst), so it stays at 8.
-- CI takes about 40 minutes (mutants about 25 under load), against the 20-minute aim.
+- CI took 1,474 s at the last landing, against the 20-minute aim, and the bench's runs add up to
+  40.6 s under load, against 40 s.
+- The mutation bar is met by one mutant (27 of 30 against 26). Of the survivors of signoff-3,
+  91 is now caught by the registers run; 15, 21 and 96 are argued unobservable at the ports and
+  12 has a case that no run builds (runs/signoff-3.rst, "Mutation survivors"). Mutant 0 was
+  proved equivalent in signoff-3 and timed out in an earlier run.
 
 ## Using the repository
 
