@@ -113,7 +113,7 @@ committed.
 | `model/` | Python reference model |
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
-| `scripts/` | floorplan and chain checks |
+| `scripts/` | floorplan and chain checks, worst paths of a sign-off run, density estimate of a routed database |
 | `tests/` | scan shift and four-state simulations |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
