@@ -4,9 +4,10 @@ export TMPDIR := /tmp
 GROUP_CONTEXTS ?= 8
 export GROUP_CONTEXTS
 THREADS ?= 8
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_CONFIG := signoff/tsi24.toml
 
-.PHONY: all ci check-lock check-bench check-early signoff picture
+.PHONY: all ci ci-flow check-lock check-bench check-early signoff picture
 
 all: gds
 
@@ -20,12 +21,17 @@ check-lock:
 	signoff lock
 
 check-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 check-early: stitch
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(STITCHED_ODB) --out build/signoff/early
 
-ci: model check-bench flow-ci check-early check-floorplan check-chains
+# The bench and mutation runs go beside the flow, each with its own share of the cores.
+ci: model
+	$(MAKE) -j2 check-bench ci-flow
+
+ci-flow:
+	$(MAKE) flow-ci check-early check-floorplan check-chains
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
 signoff: signoff-full scan-sim xprop-sim
