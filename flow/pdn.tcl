@@ -57,6 +57,9 @@ set top_via [$tech findVia TopVia2EWNS]
 set via_pitch 2.86
 set clearance [ord::microns_to_dbu 2.0]
 set min_feed [ord::microns_to_dbu 20.0]
+set max_strap [ord::microns_to_dbu 28.0]
+set strap_gap [ord::microns_to_dbu 4.0]
+set grid [ord::microns_to_dbu 0.005]
 
 proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -261,23 +264,35 @@ foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg
       puts "feed span [lmap v $span {um $v}] blocked [lmap b $blocked {lmap v $b {um $v}}]"
       utl::error FLW 11 "no clear layer for the feed of [$inst getName]"
     }
+    # A feed wider than the kit's 30 um limit for metal without slits (Slt.c) is
+    # drawn as parallel straps of at most 28 um with 4 um between them, so that no
+    # part of it needs a slit, over the pad's via arrays included.
     lassign $strap a0 a1
-    if {$vertical} {
-      set strap [list $a0 $py0 $a1 $py1]
-    } else {
-      set strap [list $px0 $a0 $px1 $a1]
-    }
+    set width [expr {$a1 - $a0}]
+    set pieces [expr {int(ceil(double($width + $strap_gap) / ($max_strap + $strap_gap)))}]
+    set piece [expr {($width - ($pieces - 1) * $strap_gap) / $pieces / $grid * $grid}]
     set cross [expr {$layer == "TopMetal1" ? "TopMetal2" : "TopMetal1"}]
     set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire [$tech findLayer $layer] {*}$strap STRIPE
-    foreach box $shapes($net_name,$cross) {
-      set area [overlap $strap $box]
-      if {$area != {}} {
-        add_vias $wire $area
+    set widths {}
+    for {set i 0} {$i < $pieces} {incr i} {
+      set b0 [expr {$a0 + $i * ($piece + $strap_gap)}]
+      set b1 [expr {$i == $pieces - 1 ? $a1 : $b0 + $piece}]
+      lappend widths [format %.2f [um [expr {$b1 - $b0}]]]
+      if {$vertical} {
+        set box [list $b0 $py0 $b1 $py1]
+      } else {
+        set box [list $px0 $b0 $px1 $b1]
+      }
+      odb::dbSBox_create $wire [$tech findLayer $layer] {*}$box STRIPE
+      foreach shape $shapes($net_name,$cross) {
+        set area [overlap $box $shape]
+        if {$area != {}} {
+          add_vias $wire $area
+        }
       }
     }
     incr feeds
-    lappend feed_lines "[$inst getName] feeds $net_name on $layer from the $side side, [format %.1f [um [expr {$a1 - $a0}]]] um wide"
+    lappend feed_lines "[$inst getName] feeds $net_name on $layer from the $side side, [format %.1f [um $width]] um across, straps of [join $widths {, }] um"
   }
 }
 
