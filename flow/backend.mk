@@ -6,7 +6,7 @@ FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
 # The tree starts from the stitched scan netlist once the stitching stage exists.
 CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route route-global eco gds signoff-full
+.PHONY: cts route route-global eco gds signoff-full handoff
 
 # stage_timing STAGE: every mode at both corners, one mode at a time
 define stage_timing
@@ -138,3 +138,24 @@ gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_shift/timing
 
 signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+
+# hand-off views: GDS, abstract LEF, timing models and SPEF by corner, netlists, SDC by mode
+# and the pad order
+HANDOFF_DIR := build/handoff
+
+$(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl $(SDC_FILES)
+	@echo "flow: handoff"
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
+	@for corner in $(CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in $(CORNERS); do \
+	  test -s $(HANDOFF_DIR)/tsi24_$$corner.lib || { tail -25 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done; \
+	test -s $(HANDOFF_DIR)/pad_order.csv || { tail -25 $(HANDOFF_DIR)/handoff_slow.log; exit 1; }
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/tsi24.gds
+
+handoff: $(HANDOFF_DIR)/tsi24.lef
