@@ -118,13 +118,7 @@ $(FLOW_BUILD)/finish/own_fill.gds: $(FLOW_BUILD)/finish/sealed.gds flow/fill.py
 	@klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ \
 	  > $(FLOW_BUILD)/finish/fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/fill.log; rm -f $@; exit 1; }
 
-# slits in the supply feeds that are wider than 30 um
-$(FLOW_BUILD)/finish/slits.gds: $(FLOW_BUILD)/finish/own_fill.gds flow/slits.py
-	@echo "flow: slits"
-	@klayout -b -r flow/slits.py -rd input_file=$< -rd output_file=$@ \
-	  > $(FLOW_BUILD)/finish/slits.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/slits.log; rm -f $@; exit 1; }
-
-$(FINAL_GDS): $(FLOW_BUILD)/finish/slits.gds
+$(FINAL_GDS): $(FLOW_BUILD)/finish/own_fill.gds
 	@echo "flow: metal fill"
 	@$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
 	  > $(FLOW_BUILD)/finish/metal_fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/metal_fill.log; rm -f $@; exit 1; }
