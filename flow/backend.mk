@@ -134,11 +134,14 @@ signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 
 # hand-off views: GDS, abstract LEF, timing models and SPEF by corner, netlists, SDC by mode
-# and the pad order
+# and the pad order, with the virus activity and IR map of the sign-off run
 HANDOFF_DIR := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff/full
 
-$(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl flow/ir_map.py $(SDC_FILES)
 	@echo "flow: handoff"
+	@test -s $(HANDOFF_SIGNOFF)/activity/activity.tcl -a -s $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv \
+	  || { echo "no virus activity or IR in $(HANDOFF_SIGNOFF): run the sign-off first"; exit 1; }
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_DIR)
 	@for corner in $(CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -151,5 +154,7 @@ $(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl $(SDC_FILES
 	done; \
 	test -s $(HANDOFF_DIR)/pad_order.csv || { tail -25 $(HANDOFF_DIR)/handoff_slow.log; exit 1; }
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/tsi24.gds
+	@cp $(HANDOFF_SIGNOFF)/activity/activity.tcl $(HANDOFF_DIR)/tsi24_virus_activity.tcl
+	@python3 flow/ir_map.py $(HANDOFF_SIGNOFF)/ir 1.2 $(HANDOFF_DIR)/tsi24_ir.png > $(HANDOFF_DIR)/ir_map.log
 
 handoff: $(HANDOFF_DIR)/tsi24.lef
