@@ -35,6 +35,7 @@ ci-flow:
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
 signoff: signoff-full scan-sim xprop-sim
+	$(MAKE) handoff
 
 # the README's picture, from the finished layout where there is one
 LAYOUT_DEF = $(or $(wildcard $(FLOW_BUILD)/finish/tsi24.def),$(FLOW_BUILD)/place/tsi24.def)
