@@ -136,6 +136,15 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0 (router); LVS clean; DRC 1,156 GFil.d, 8 Slt.c, 14 density windows; on the GDS of 31b0c15 (drc6): GFil.d 0, Slt.c 2, Slt.i 5, 72 slits off the grid, 14 density windows
      - -
+   * - signoff-4
+     - 5e3fffe (feeds as straps, e1700ec)
+     - GDS from an empty build folder, whole sign-off run
+     - +0.024 (flow); met (sign-off)
+     - 0
+     - +0.051 (fast, func and scan_shift)
+     - 0
+     - 0 (router); LVS clean; DRC: 6 Metal2 and 8 Metal5 density windows, nothing else
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -146,5 +155,8 @@ routing more of Metal2 and Metal5 (demand +29% and +57%); both are described in 
 density-3 routed is that trial carried through detailed routing and judged by
 ``scripts/density_probe.sh``; it is described in :doc:`signoff-3`, as is signoff-3.
 
+signoff-4 repeats the placement and routing of signoff-3 exactly, with the supply feeds drawn as
+straps; it is described in :doc:`signoff-4`.
+
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
-:doc:`signoff-3`.
+:doc:`signoff-3`, :doc:`signoff-4`.

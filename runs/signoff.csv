@@ -14,4 +14,5 @@ tsi24,period_ns,9.645
 tsi24,power_mw,126.088
 tsi24,setup_slack_ns,0.023904
 tsi24,synth_cells,99993
+tsi24,timed_endpoints,72899
 tsi24,wire_length_um,5.05556e+06
