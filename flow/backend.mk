@@ -86,11 +86,22 @@ $(FLOW_BUILD)/eco_shift/tsi24.odb: $(FLOW_BUILD)/eco_shift/inputs.sha
 $(FLOW_BUILD)/eco_shift/timing.rpt: $(FLOW_BUILD)/eco_shift/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_shift)
 
-eco: $(FLOW_BUILD)/eco_shift/tsi24.odb $(FLOW_BUILD)/eco_shift/timing.rpt
+# setup margin on the extracted loads: slow drivers on the near-critical paths
+# sized up or buffered, with hold kept
+$(FLOW_BUILD)/eco_setup/inputs.sha: $(FLOW_BUILD)/eco_shift/tsi24.odb FORCE
+	$(call stamp,flow/eco_setup.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/eco_shift/inputs.sha)
+
+$(FLOW_BUILD)/eco_setup/tsi24.odb: $(FLOW_BUILD)/eco_setup/inputs.sha
+	$(call run,eco_setup,$(OPENROAD) flow/eco_setup.tcl)
+
+$(FLOW_BUILD)/eco_setup/timing.rpt: $(FLOW_BUILD)/eco_setup/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco_setup)
+
+eco: $(FLOW_BUILD)/eco_setup/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt
 
 # fill cells, final views, GDS with seal ring and metal fill
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_shift/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_shift/inputs.sha)
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_setup/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_setup/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -128,7 +139,7 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
 	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
 
-gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_shift/timing.rpt
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt
 
 signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
