@@ -34,7 +34,7 @@ ci-flow:
 	$(MAKE) flow-ci check-early check-floorplan check-chains
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
-signoff: signoff-full scan-sim xprop-sim
+signoff: signoff-full scan-sim xprop-sim check-layers
 	$(MAKE) handoff
 
 # the README's picture, from the finished layout where there is one

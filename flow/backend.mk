@@ -6,7 +6,7 @@ FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
 # The tree starts from the stitched scan netlist once the stitching stage exists.
 CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route route-global eco gds signoff-full handoff
+.PHONY: cts route route-global eco gds signoff-full check-layers handoff
 
 # stage_timing STAGE: every mode at both corners, one mode at a time
 define stage_timing
@@ -132,6 +132,10 @@ gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_shift/timing
 
 signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+
+# signal and clock wiring on Metal1 to Metal5 only, in the final database or CHECK_ODB
+check-layers: $(FINAL_ODB)
+	openroad -no_init -no_splash -exit scripts/check_layers.tcl
 
 # hand-off views: GDS, abstract LEF, timing models and SPEF by corner, netlists, SDC by mode
 # and the pad order, with the virus activity and IR map of the sign-off run
