@@ -641,7 +641,8 @@ straps. Over the macros the grid uses Metal5 straps across their Metal4 pins and
 without TopMetal2. The channel gets TopMetal2 straps along its length from the west and east rings,
 at a pitch set by the IR budget, because ``grp_align`` and ``reorder`` there draw the densest
 current under a thin grid. The west and east core supply pads are placed at the channel's height.
-Signals use Metal1 to Metal5.
+Signals use Metal1 to Metal5. The project's own layer check holds every signal and clock wire and
+via of the final routed database to these layers.
 
 The IR limit is 2% per rail at 1.25 times the virus power. Static drop is linear in current, so the
 limit at the measured virus power is 2% / 1.25 = 1.6% (19.2 mV on a 1.2 V rail). tsi24 is one flat

@@ -56,9 +56,11 @@ equivalence, gate simulations, RTL comparison, antennas, coverage, mutants and L
 other group apart from the items below.
 
 The project's own scripts passed on the same layout: the scan shift simulation through all 24
-chains of the final netlist (`make scan-sim`, 470 cycles) and the four-state simulation of the
+chains of the final netlist (`make scan-sim`, 470 cycles), the four-state simulation of the
 synthesized netlist, in which no control output is unknown from 110 ns to the end at 14,250 ns
-(`make xprop-sim`). tsi24 is one flat level, so sign-off's own timing is its flat timing.
+(`make xprop-sim`), and the layer check, which found all 456,011 signal and clock segments and
+490,366 vias of the final database on Metal5 or below (`make check-layers`). tsi24 is one flat
+level, so sign-off's own timing is its flat timing.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -98,7 +100,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make gds` | clock trees, routing, the post-route ECO, fill and GDS |
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff` |
-| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation, the four-state simulation and the hand-off views |
+| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation, the four-state simulation, the layer check and the hand-off views |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
