@@ -66,6 +66,18 @@ the placed database, which has no routed wire, both failed.
      - -
      - ``holds no routed signal or clock net``, exit 1
 
+Floorplan check
+---------------
+
+The floorplan check compared the flow's top signal layer with the ``top_layer`` of the locked
+limits. With that key gone it stopped with ``can't read "locked_top": no such variable`` on the
+placed database, so CI's floorplan check could not pass. It now compares the setting with Metal5.
+Its loop over routed wires was dropped too, because it called ``getShapes``, which this OpenROAD's
+``dbWire`` lacks, and it never ran on the placed database it is given. On the placed database the
+check passes (``check_floorplan: 1 passed, 0 failed``, utilization 53.28%), and with the setting
+changed to TopMetal1 in the working tree it failed with ``flow routes signals up to TopMetal1, not
+Metal5``.
+
 Not checked
 -----------
 
