@@ -20,8 +20,9 @@ make from rebuilding it. The check took 56 s on one thread::
    check_layers: pass, no signal or clock wire above Metal5
 
 The 195 signal nets without a wire are the 67 port nets, each of which joins a bond pad to its
-pad cell with no routed wire, and the 128 unloaded ``A_DOUT`` outputs of the four deskew macros. Metal1 carries no segment,
-only the pin points where the router starts a path, so the wiring lies on Metal2 to Metal5.
+pad cell with no routed wire, and the 128 unloaded ``A_DOUT`` outputs of the four deskew macros.
+Metal1 carries no segment, only the pin points where the router starts a path, so the wiring lies
+on Metal2 to Metal5.
 
 Bad copies
 ----------
@@ -36,7 +37,7 @@ down. It wrote the result as a copy, which was then checked with
    check_layers: FAIL net net35151 via on TopVia1 at (2303.920, 1370.460)
    make: *** [flow/backend.mk:138: check-layers] Error 1
 
-Three more inputs were run directly with ``openroad`` and ``CHECK_ODB``. A special wire on
+Four more inputs were run directly with ``openroad`` and ``CHECK_ODB``. A special wire on
 TopMetal2 in the core, added to the same net, failed. The same shape drawn inside the pad cell
 ``u_pad_core_clk`` passed and was counted as one shape inside the pad cells. A missing file and
 the placed database, which has no routed wire, both failed.
