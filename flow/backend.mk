@@ -6,7 +6,7 @@ FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
 # The tree starts from the stitched scan netlist once the stitching stage exists.
 CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route route-global eco gds signoff-full handoff
+.PHONY: cts route route-global eco gds signoff-full handoff pad-table
 
 # stage_timing STAGE: every mode at both corners, one mode at a time
 define stage_timing
@@ -138,7 +138,7 @@ signoff-full: gds
 HANDOFF_DIR := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff/full
 
-$(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl flow/ir_map.py $(SDC_FILES)
+$(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl flow/handoff_sdc.tcl flow/ir_map.py $(SDC_FILES)
 	@echo "flow: handoff"
 	@test -s $(HANDOFF_SIGNOFF)/activity/activity.tcl -a -s $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv \
 	  || { echo "no virus activity or IR in $(HANDOFF_SIGNOFF): run the sign-off first"; exit 1; }
@@ -153,8 +153,52 @@ $(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl flow/ir_map
 	  test -s $(HANDOFF_DIR)/tsi24_$$corner.lib || { tail -25 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done; \
 	test -s $(HANDOFF_DIR)/pad_order.csv || { tail -25 $(HANDOFF_DIR)/handoff_slow.log; exit 1; }
+	@for mode in $(MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -no_init -no_splash -exit -threads 2 flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$mode.log 2>&1 & \
+	done; \
+	wait; \
+	for mode in $(MODES); do \
+	  test -s $(HANDOFF_DIR)/tsi24_$$mode.sdc || { tail -25 $(HANDOFF_DIR)/handoff_$$mode.log; exit 1; }; \
+	done
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/tsi24.gds
 	@cp $(HANDOFF_SIGNOFF)/activity/activity.tcl $(HANDOFF_DIR)/tsi24_virus_activity.tcl
 	@python3 flow/ir_map.py $(HANDOFF_SIGNOFF)/ir 1.2 $(HANDOFF_DIR)/tsi24_ir.png > $(HANDOFF_DIR)/ir_map.log
 
-handoff: $(HANDOFF_DIR)/tsi24.lef
+# Every view is read back by the tool that uses it, one mode and corner per
+# OpenROAD session, and the GDS by KLayout. Any view that cannot be read stops
+# the target.
+$(HANDOFF_DIR)/readback.rpt: $(HANDOFF_DIR)/tsi24.lef flow/handoff_check.tcl flow/handoff_check.py
+	@echo "flow: handoff read-back"
+	@rm -f $@ $(HANDOFF_DIR)/readback_*
+	@failed=0; \
+	for mode in $(MODES); do \
+	  jobs=""; \
+	  for corner in $(CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner FLOW_THREADS=2 \
+	      openroad -no_init -no_splash -exit -threads 2 flow/handoff_check.tcl \
+	      > $(HANDOFF_DIR)/readback_$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || failed=1; done; \
+	done; \
+	klayout -b -r flow/handoff_check.py -rd gds=$(HANDOFF_DIR)/tsi24.gds -rd def_view=$(HANDOFF_DIR)/tsi24.def \
+	  -rd design=tsi24 -rd report=$(HANDOFF_DIR)/readback_gds.rpt > $(HANDOFF_DIR)/readback_gds.log 2>&1 || failed=1; \
+	if [ $$failed = 1 ]; then grep -h "^FAIL\|ERROR\|^Error" $(HANDOFF_DIR)/readback_*.log; exit 1; fi
+	@for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    cat $(HANDOFF_DIR)/readback_$${mode}_$$corner.rpt; \
+	  done; \
+	done > $@.new
+	@cat $(HANDOFF_DIR)/readback_gds.rpt >> $@.new
+	@rm -f $(HANDOFF_DIR)/readback_*.rpt; mv $@.new $@; cat $@
+
+handoff: $(HANDOFF_DIR)/readback.rpt
+
+# the pad table of the integration notes, from the hand-off pad order of the run
+# named by RUN (make pad-table RUN=signoff-4)
+pad-table:
+	@test -n "$(RUN)" || { echo "pad-table: name the run of the hand-off views with RUN="; exit 1; }
+	@test -s $(HANDOFF_DIR)/pad_order.csv || { echo "pad-table: no $(HANDOFF_DIR)/pad_order.csv, run make handoff"; exit 1; }
+	python3 scripts/pad_table.py $(HANDOFF_DIR)/pad_order.csv "$(RUN)" doc/pad_order.inc

@@ -39,11 +39,6 @@ write_abstract_lef $out/$design.lef
 write_verilog $out/$design.v
 write_verilog -include_pwr_gnd $out/${design}_power.v
 write_def $out/$design.def
-foreach mode {func scan_shift mbist} {
-  read_sdc $sdc_dir/$mode.sdc
-  set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $out/${design}_$mode.sdc
-}
 
 # pad order, counted clockwise from the west end of the north side
 set die [$block getDieArea]
