@@ -1,0 +1,413 @@
+tsi24 integration notes
+=======================
+
+tsi24 is a 2,842.56 um square die in IHP SG13G2 with a ring of 83 pads: 67 signal pads of the kit's
+3.3 V I/O cells and 16 supply pads. The core runs at 1.2 V and the I/O ring at 3.3 V. These notes
+give what the package, the board and the test program need, taken from the hand-off views that
+``make handoff`` writes from the final database. The ports, registers and bus formats are defined
+in the tsi24 interface document and are not repeated here.
+
+Unless a figure names another run, it comes from the layout of signoff-4 (commit 5e3fffe), whose
+sign-off run is the source of the power and IR figures, and from the read-back of its views in
+handoff-1.
+
+Pad order
+---------
+
+Pads are numbered clockwise from the west end of the north side, as ``flow/handoff.tcl`` lists
+them in ``pad_order.csv``. The position is the centre of the I/O cell along its side. Every bond
+pad is 70 um square and sits 70 um inside the die edge, outside its I/O cell.
+
+.. include:: pad_order.inc
+
+Each side carries one pad of each supply. The core supply pads of the east and west sides sit at
+the height of the central channel between the deskew macros.
+
+.. list-table:: Supply pads
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - north
+     - 4 ``u_pad_vdd_0``
+     - 16 ``u_pad_vss_0``
+     - 17 ``u_pad_iovdd_0``
+     - 3 ``u_pad_iovss_0``
+   * - east
+     - 32 ``u_pad_vdd_2``
+     - 30 ``u_pad_vss_2``
+     - 33 ``u_pad_iovdd_2``
+     - 29 ``u_pad_iovss_2``
+   * - south
+     - 52 ``u_pad_vdd_1``
+     - 51 ``u_pad_vss_1``
+     - 53 ``u_pad_iovdd_1``
+     - 50 ``u_pad_iovss_1``
+   * - west
+     - 71 ``u_pad_vdd_3``
+     - 73 ``u_pad_vss_3``
+     - 70 ``u_pad_iovdd_3``
+     - 74 ``u_pad_iovss_3``
+
+Power and static drop
+---------------------
+
+The virus workload is the bench run ``+test=virus``, counted from 1,000,516 ns to 1,500,513 ns,
+in which every slot carries payload, every group justifies once, the maps swap every frame and
+every SRAM port is busy whenever it can be. Sign-off's power analysis of signoff-4 (mode ``func``,
+typical corner, 1.2 V, 25 C) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - power (mW)
+   * - total
+     - 126.1
+   * - clock network
+     - 43.9
+   * - sequential cells
+     - 33.7
+   * - combinational cells
+     - 8.6
+   * - macros
+     - 13.7
+   * - I/O pads
+     - 26.2
+
+The static drop was analysed on the core rails at 99.9 mW, the total less the pads' own current,
+with each rail fed only at its four core supply pads. IOVDD and IOVSS were not analysed, because
+they feed no core cell.
+
+.. list-table:: Static drop at virus power (signoff-4)
+   :header-rows: 1
+
+   * - rail
+     - worst
+     - average
+     - where it is worst
+   * - VDD
+     - 6.35 mV (0.53%)
+     - 4.49 mV
+     - (2,181.84, 2,036.91) um, a clock buffer of the ``core_clk`` tree just beyond the north-east
+       corner of ``u_dsk1``
+   * - VSS
+     - 7.69 mV (0.64%)
+     - 6.24 mV
+     - (1,671.60, 1,315.83) um, a clock buffer in the central channel, east of the clock trunk
+
+The limit is 1.6% at virus power, which is 2% at 1.25 times that power. The specification gives
+the whole limit to the die, so the drop in the package and on the board comes on top of these
+figures and is not budgeted here. The IR map of both rails is handed off as ``tsi24_ir.png``.
+
+Clocks at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - clock
+     - frequency
+     - pad
+     - relation
+   * - ``core_clk``
+     - 103.68 MHz (9.645 ns)
+     - 10, north
+     - Source of the core, the SPI sampling, MBIST and ``egr_clk``.
+   * - ``egr_clk``
+     - 51.84 MHz, ``core_clk`` / 2
+     - 31, east
+     - Output. It is the ``core_clk`` toggle register seen through its own pad, and the egress
+       data leave on the same ``core_clk`` edge on which it rises, through the same pad type. Data
+       change with the rising edge of ``egr_clk`` and are stable from 8.7 ns before the next
+       rising edge until that edge, so the line framer captures on the rising edge.
+   * - ``ing_clk``
+     - 51.84 MHz, asynchronous
+     - 72, west
+     - Forwarded with the ingress bus by the fabric. It has no phase relation to ``core_clk``.
+   * - ``tck``
+     - up to 20 MHz, asynchronous
+     - 11, north
+     - TAP clock. ``tdo`` is launched on its rising edge.
+
+The constraints (``constraints/func.sdc`` and the hand-off SDC of each mode) give the board the
+following share of each interface, in ns at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - interface
+     - board's share
+     - meaning
+   * - ingress bus against ``ing_clk``
+     - 12.5 max, 0 min
+     - The fabric's clock-to-out and the backplane skew must place every change between the
+       rising edge of ``ing_clk`` and 12.5 ns after it (65% of the period).
+   * - egress bus against ``egr_clk``
+     - 8.7 max, 0 min
+     - The framer's setup and the board skew between data and clock must fit in the 8.7 ns
+       (45%) before the next rising edge. Data do not change before the edge at the pins, so
+       the framer's hold must be covered by the board skew.
+   * - ``spi_*``, ``rst_n`` against ``core_clk``
+     - 4.8
+     - The SPI inputs are sampled through synchronisers. The budget bounds the path to the first
+       flop and does not require a phase relation.
+   * - ``spi_miso`` against ``core_clk``
+     - 4.8
+     - ``spi_miso`` changes at most every other core cycle, so the path has two cycles.
+   * - ``tms``, ``tdi``, ``tdo`` against ``tck``
+     - 20 (40%)
+     - Inputs change at most 20 ns after the rising edge, and ``tdo`` is valid 20 ns before the
+       next one.
+
+Every output was timed into a 5 pF load. Clock inputs were timed with a 0.5 ns transition and
+every other input with 1.0 ns. A heavier load or a slower edge on the board is outside what was
+signed off.
+
+Resets
+------
+
+``rst_n`` resets every domain but the TAP. It is asserted asynchronously and released through a
+two-stage synchroniser in each of the ``core_clk`` and ``ing_clk`` domains, so ``ing_clk`` must run
+for the ingress to leave reset. ``trst_n`` resets the TAP alone. INGRESS_RESET and DATAPATH_RESET
+are register bits (CONTROL) that hold one domain in reset while they are 1. After the start of an
+MBIST run the datapath stays in reset until the next ``rst_n``.
+
+.. list-table:: Ports while the logic behind them is in reset
+   :header-rows: 1
+   :widths: 18 22 20 20 20
+
+   * - ports
+     - ``rst_n`` low
+     - INGRESS_RESET
+     - DATAPATH_RESET, or after an MBIST start
+     - ``trst_n`` low
+   * - ``egr_data``, ``egr_spe``, ``egr_j0j1``
+     - low
+     - frames continue, path AIS in every slot
+     - low
+     - unaffected
+   * - ``egr_par``
+     - high
+     - as the data
+     - high
+     - unaffected
+   * - ``egr_clk``
+     - low
+     - toggles
+     - toggles
+     - unaffected
+   * - ingress bus and ``ing_clk``
+     - ignored
+     - ignored
+     - tracked, not read out
+     - unaffected
+   * - SPI
+     - ``spi_miso`` low, ``spi_cs_n`` ignored
+     - works
+     - works
+     - unaffected
+   * - TAP
+     - unaffected
+     - unaffected
+     - unaffected
+     - ``tms`` ignored, ``tdo`` low
+
+After ``rst_n`` rises, an SPI frame is accepted only if ``spi_cs_n`` is still high at the third
+rising edge of ``core_clk``, and no slot is sent until the host has written the standby map and
+swapped. ``trst_n`` must rise at least 20 ns before a rising ``tck``.
+
+Test access
+-----------
+
+Scan shift
+~~~~~~~~~~
+
+The flow inserts 24 scan chains, each from ``ing_data[k]`` to ``egr_data[k]``. They are enabled
+through the TAP:
+
+1. Hold ``rst_n`` and ``trst_n`` high, and drive ``core_clk`` and ``ing_clk`` in phase at 20 MHz
+   (50 ns) from the tester.
+2. Load instruction SCAN_MODE (1001) through Shift-IR and Update-IR. ``test_mode`` is 1 while it
+   is the current instruction, which bypasses the reset synchronisers and switches every
+   ``egr_data[k]`` to the end of its chain.
+3. ``ing_spe`` is then the scan enable: 1 shifts, 0 captures.
+4. Drive the scan inputs at most 20 ns after each shift edge and strobe the outputs 20 ns before
+   the next one.
+
+The TAP itself is not scanned. Chains keep to one clock domain:
+
+.. list-table:: Chains of the signoff-4 build (``build/flow/stitch/chains.txt``)
+   :header-rows: 1
+
+   * - chains ``k``
+     - clock
+     - flip-flops per chain
+   * - 0, 1, 6, 8, 9, 11
+     - ``ing_clk``
+     - 346
+   * - 4, 10, 13, 15, 17, 20, 22
+     - ``core_clk``
+     - 370
+   * - 2, 3, 5, 7, 12, 14, 16, 18, 19, 21, 23
+     - ``core_clk``
+     - 369
+
+That is 8,725 scan flip-flops, and the full load takes 370 shift cycles. ``make scan-sim`` shifted
+all 24 chains of the final netlist of signoff-4 for 470 cycles and passed.
+
+Memory BIST
+~~~~~~~~~~~
+
+The March C- controller tests all six macros at once through their BIST ports, at the functional
+``core_clk``. It is run through the TAP:
+
+1. Keep ``rst_n`` high with ``ing_clk`` running and the ingress out of reset, because the run
+   first stops the ingress writer by a handshake.
+2. Load instruction MBIST (1000).
+3. Shift 0x03C into the 12-bit MBIST register (algorithm 111, command 1) and pass Update-DR. The
+   register shifts LSB first.
+4. Wait at least 20,480 ``core_clk`` cycles (198 us at 103.68 MHz).
+5. Capture and shift the register out. 0x03B is a pass: status 11, algorithm 111, no fail bit.
+   Status 01 is a fail, and bits 11 to 6 name the failing macros (``u_dsk0`` to ``u_dsk3``,
+   ``u_map0``, ``u_map1``). Status x0 means the run has not finished.
+6. Pulse ``rst_n`` to resume functional traffic.
+
+.. list-table:: MBIST register
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written
+     - read
+   * - [11:6]
+     - fail, one bit per macro
+     - ignored
+     - fail bits once done, 0 before
+   * - [5:3]
+     - algorithm, 111 March C-
+     - taken with a start
+     - algorithm of the last start
+   * - [2]
+     - command
+     - 1 starts a run
+     - 0
+   * - [1:0]
+     - status
+     - ignored
+     - 00 before a start, x0 running, 11 pass, 01 fail
+
+Every bench run, including the MBIST run, passed on the synthesized and the final netlist in
+signoff-4.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final database and the sign-off
+run in ``build/signoff/full``, then reads each one back with the tool that will use it and stops
+if one cannot be read. The read-back is summarised in ``readback.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 26 34
+
+   * - view
+     - corner
+     - written by
+     - read back by (handoff-1)
+   * - ``tsi24.gds``, with seal ring and fill
+     - 
+     - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
+       ``make handoff``
+     - KLayout: top cell ``tsi24``, 387 cells, 57 layers, bounding box equal to the die
+   * - ``tsi24.lef``, abstract
+     - 
+     - ``flow/handoff.tcl``
+     - OpenROAD, beside the platform's ``sg13g2_tech.lef``: 2,842.56 um square, 67 signal pins
+       as the netlist ports, four supply pins
+   * - ``tsi24.v``, netlist
+     - 
+     - ``flow/handoff.tcl``
+     - OpenROAD, linked against the cell, pad and macro Liberty at each corner
+   * - ``tsi24_power.v``, netlist with supplies
+     - 
+     - ``flow/handoff.tcl``
+     - not read back
+   * - ``tsi24.def``
+     - 
+     - ``flow/handoff.tcl``
+     - only its die area is read, by the read-back scripts
+   * - ``tsi24_slow.spef``, ``tsi24_fast.spef``
+     - slow, fast
+     - ``flow/handoff.tcl``, extraction scaled by 1.12 and 0.88
+     - OpenROAD: every net with a load annotated
+   * - ``tsi24_func.sdc``, ``tsi24_scan_shift.sdc``, ``tsi24_mbist.sdc``
+     - both
+     - ``flow/handoff_sdc.tcl``, one mode per session
+     - OpenROAD, with the SPEF of each corner (slacks below)
+   * - ``tsi24_slow.lib``, ``tsi24_fast.lib``, timing model
+     - slow, fast
+     - ``flow/handoff.tcl``, from the ``func`` constraints
+     - OpenROAD: cell ``tsi24`` with the 67 ports and 4 supply pins
+   * - ``pad_order.csv``
+     - 
+     - ``flow/handoff.tcl``
+     - ``scripts/pad_table.py`` (the pad tables above)
+   * - ``tsi24_virus_activity.tcl``, ``tsi24_ir.png``
+     - typical
+     - sign-off's activity of the virus window, ``flow/ir_map.py``
+     - not read back
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back of handoff-1
+gave these worst slacks, in ns, which are those of signoff-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - ``func``
+     - +0.024
+     - +0.267
+     - +0.053
+   * - ``scan_shift``
+     - +7.864
+     - +0.176
+     - +0.042
+   * - ``mbist``
+     - +0.024
+     - +0.267
+     - +0.053
+
+A tool that reads both corners into one session must time ``egr_clk``, which is generated on its
+own output port, with the latency of each corner. OpenROAD applied the slow latency to the fast
+hold check and reported -3.85 ns on the egress ports, so the read-back uses one session per
+corner. The timing models carry the supplies as plain input pins, and their reader warns twice
+that ``egr_clk`` has a timing group from an output port.
+
+Known limits
+------------
+
+- The metal fill is added to the GDS by the kit's filler after extraction, so neither the SPEF
+  nor sign-off's timing sees its coupling.
+- The kit provides the macros' fast Liberty at 1.32 V and -55 C only. The fast corner uses it with
+  the cells and pads at -40 C.
+- ``tdo`` is launched on the rising edge of ``tck``, not the falling edge that IEEE 1149.1
+  requires, because a falling-edge launch leaves 3.5 ns against the 4.35 ns that the pads and the
+  register take at the slow corner. A board chain that samples ``tdo`` on the rising edge sees the
+  expected bits. No compliance with IEEE 1149.1 is claimed.
+- Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
+  does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
+  layer check (``make check-layers``), not by sign-off. That check was not run for these notes.
+- Two sign-off items stay open in ``signoff/pending``: the Metal2 density in six 800 um windows
+  (23.24 to 24.55% against 25%) and the Metal5 density in eight (22.15 to 24.77%), from signoff-4.
+  The design is not signed off.
+- The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
+  the core and I/O supplies were not analysed, and nothing in the design database specifies them.
