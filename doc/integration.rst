@@ -267,8 +267,8 @@ Memory BIST
 The March C- controller tests all six macros at once through their BIST ports, at the functional
 ``core_clk``. It is run through the TAP:
 
-1. Keep ``rst_n`` high with ``ing_clk`` running and the ingress out of reset, because the run
-   first stops the ingress writer by a handshake.
+1. Keep ``rst_n`` high, ``core_clk`` at 103.68 MHz and ``ing_clk`` running with the ingress out
+   of reset, because the run first stops the ingress writer by a handshake.
 2. Load instruction MBIST (1000).
 3. Shift 0x03C into the 12-bit MBIST register (algorithm 111, command 1) and pass Update-DR. The
    register shifts LSB first.
@@ -347,9 +347,9 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - ``flow/handoff.tcl``, extraction scaled by 1.12 and 0.88
      - OpenROAD: every net with a load annotated
    * - ``tsi24_func.sdc``, ``tsi24_scan_shift.sdc``, ``tsi24_mbist.sdc``
-     - both
+     - 
      - ``flow/handoff_sdc.tcl``, one mode per session
-     - OpenROAD, with the SPEF of each corner (slacks below)
+     - OpenROAD, at each corner with its SPEF (slacks below)
    * - ``tsi24_slow.lib``, ``tsi24_fast.lib``, timing model
      - slow, fast
      - ``flow/handoff.tcl``, from the ``func`` constraints

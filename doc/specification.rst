@@ -6,9 +6,9 @@ behind the switch fabric and ahead of the line framer. Members of an STS-Nc grou
 fabric on different paths arrive skewed. tsi24 writes every slot's payload into a deskew store,
 aligns the members of each group to the one that arrived last, maps ingress slots to egress slots
 through a double-buffered slot map, and rebuilds H1, H2 and H3 for every egress slot. The chip is
-built in IHP SG13G2 with a core clock of 103.68 MHz, about 31,000 standard cells, six SRAM macros
-and a ring of 83 pads. The chip is one level (``tsi24``, with the core module ``tsi24_core``),
-placed and routed flat.
+built in IHP SG13G2 with a core clock of 103.68 MHz, 46,795 logic cells, six SRAM macros and a ring
+of 83 pads on a die of 2,842.56 um a side. The chip is one level (``tsi24``, with the core module
+``tsi24_core``), placed and routed flat.
 
 The ports, bus formats, registers, slot map layout and TAP are given in the tsi24 interface
 document, which this specification does not repeat.
@@ -92,8 +92,7 @@ Units
 
 ``GROUP_CONTEXTS`` (default 8, accepted 4 to 8) sets the number of group contexts. It limits how
 many concatenated groups can be provisioned at once, not the number of paths or the throughput,
-because every slot has its own path entry. It moves the cell count most and is set at the first
-synthesis to come nearest 31,000 cells.
+because every slot has its own path entry. It is 8, and the section on size gives the reason.
 
 Memories
 --------
@@ -598,28 +597,42 @@ Modes
 Floorplan
 ---------
 
-The core is square, sized for 53% utilization of standard cells and macros over the core area.
+The core is square, sized for 53% utilization of standard cells and macros over the core area,
+inside a pad ring of fixed depth. ``flow/floorplan.tcl`` derives the outline from the synthesized
+netlist with the settings of ``flow/settings.tcl``. The figures below are those of its report
+(``floorplan.rpt``) in the signoff-4 build (commit 5e3fffe).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells before scan
-     - 31,000 x 18 um2 = 560,000 um2
-   * - after scan, clock tree and repair (x 1.25)
-     - 700,000 um2
+   * - standard cells of the synthesized netlist, ties added and buffers removed
+     - 769,324 um2
+   * - 8,798 flip-flops counted at the area of their scan versions
+     - 769,324 + 127,705 = 897,029 um2
+   * - repair buffers and resized drivers (6% of cell area, the share seen up to placement)
+     - 897,029 x 1.06 = 950,851 um2
    * - macros (4 x 264,167 + 2 x 50,489)
      - 1,157,647 um2
    * - core area at 53%
-     - (700,000 + 1,157,647) / 0.53 = 3,505,000 um2, a square of 1,872 um, taken as 1,870 um
+     - (950,851 + 1,157,647) / 0.53 = 3,978,298 um2, a square of 1,994.56 um
+   * - core side
+     - 528 rows of 3.78 um = 1,995.84 um, which is also 4,158 sites of 0.48 um
+   * - ring margin
+     - 70 seal ring offset + 70 bond pad + 180 I/O cell + 100 core gap = 420 um, rounded up to
+       14 x 30.24 um = 423.36 um, so that rows and tracks start on the core edge
    * - die
-     - 1,870 + 2 x (100 core ring gap + 180 I/O cell + 70 bond pad + 70 seal ring offset) = 2,710 um
+     - 1,995.84 + 2 x 423.36 = 2,842.56 um, 8,080,147 um2
    * - pad sites per side
-     - (2,710 - 2 x 140 - 2 x 180 corners) / 80 um = 25.9, so 25
+     - (2,842.56 - 2 x (70 seal ring offset + 70 bond pad + 180 corner cell)) / 80 um = 27.5, so 27
+
+The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. After the clock
+tree, routing and the post-route ECO, the cells take 1,117,678 um2 and the core is 57.1% used
+(sign-off's figures in signoff-4).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
-filler beside each supply pad. The outline is recomputed from the first synthesis.
+filler beside each supply pad. The outline follows the netlist at every synthesis.
 
 The four deskew macros form a cluster at the core centre with their pin edges facing a horizontal
 channel of about 300 um: ``u_dsk0`` and ``u_dsk1`` above it in R0 with their pins down, ``u_dsk2``
@@ -706,7 +719,29 @@ Every timing exception above has its reason stated with it.
 Size
 ----
 
-The planned size is 31,000 cells with eight group contexts. The locked ceiling is 62,000 cells.
+The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
+``flow/synth.tcl`` with eight group contexts, from the frozen RTL (the same count in the
+signoff-4 build). Buffers, ties, pads and macros are not counted. This measured size is the
+planned size and replaces the estimate of 31,000 cells. The specification's ceiling is 62,000
+cells.
+
+The flat netlist keeps the module path in the names of its flip-flops but not of its gates, so the
+units are counted in a second synthesis that keeps the hierarchy (``flow/synth_units.tcl``,
+``make size-table``). It cannot optimize across unit boundaries, so its sum is higher than the
+flat count, and it is used for the shares alone. Logic cells include the flip-flops.
+
+.. include:: size_table.inc
+
+``GROUP_CONTEXTS`` moves the size little. ``grp_align`` keeps its alignment state and its alarms
+per head slot, 24 entries for any number of contexts, the members and head of each context are
+words of the slot map macros, and the alarm registers have a bit for each of eight contexts in
+every build. The parameter enters only the two comparisons that treat a context at or above it as not provisioned. With 4
+contexts ``grp_align`` has |grp_align_cells_4| logic cells against |grp_align_cells_8| and the same
+|grp_align_flops_4| flip-flops, and the units together |units_cells_4| against |units_cells_8|. In
+the flat synthesis of synth-1 (commit c4449c4) 8 contexts gave 45,258 cells and 4 gave 45,397, so
+there 8 was the accepted value nearer the estimate. Either way the difference is under 1% and
+within the variation of the mapping, so ``GROUP_CONTEXTS`` stays at 8, which provisions the most
+groups.
 
 RTL freeze
 ----------

@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
 SDC_FILES = $(foreach mode,$(MODES),$(FLOW_SDC_DIR)/$(mode).sdc)
 
-.PHONY: synth floorplan pdn scan gpl place congestion flow-ci check-floorplan flow-clean
+.PHONY: synth size-table floorplan pdn scan gpl place congestion flow-ci check-floorplan flow-clean
 .PHONY: FORCE
 FORCE:
 
@@ -42,6 +42,19 @@ $(FLOW_BUILD)/synth/tsi24.v: $(FLOW_BUILD)/synth/inputs.sha
 	$(call run,synth,yosys -c flow/synth.tcl)
 
 synth: $(FLOW_BUILD)/synth/tsi24.v
+
+# size of each unit for the specification, from a synthesis that keeps the
+# hierarchy, at the built GROUP_CONTEXTS and at 4, the fewest accepted
+$(FLOW_BUILD)/synth_units_%/stat.json: flow/synth_units.tcl flow/abc.script flow/settings.tcl $(RTL_FILES)
+	@echo "flow: synthesis by unit, GROUP_CONTEXTS=$*"
+	@mkdir -p $(dir $@)
+	@GROUP_CONTEXTS=$* yosys -c flow/synth_units.tcl > $(dir $@)synth_units.log 2>&1 \
+	  || { tail -25 $(dir $@)synth_units.log; exit 1; }
+
+size-table: $(FLOW_BUILD)/synth_units_$(GROUP_CONTEXTS)/stat.json $(FLOW_BUILD)/synth_units_4/stat.json synth
+	python3 scripts/size_table.py $(FLOW_BUILD)/synth_units_$(GROUP_CONTEXTS)/stat.json \
+	  $(FLOW_BUILD)/synth_units_4/stat.json $(FLOW_BUILD)/synth/stat.json $(FLOW_BUILD)/synth/cells.rpt \
+	  doc/size_table.inc
 
 # floorplan, grid and scan
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/tsi24.v FORCE
