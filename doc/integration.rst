@@ -151,8 +151,8 @@ following share of each interface, in ns at the pins:
    * - egress bus against ``egr_clk``
      - 8.7 max, 0 min
      - The framer's setup and the board skew between data and clock must fit in the 8.7 ns
-       (45%) before the next rising edge. Data do not change before the edge at the pins, so
-       the framer's hold must be covered by the board skew.
+       (45%) before the next rising edge. Data change no earlier than the edge at the pins, so
+       any hold time that the framer needs must come from the board's routing of clock and data.
    * - ``spi_*``, ``rst_n`` against ``core_clk``
      - 4.8
      - The SPI inputs are sampled through synchronisers. The budget bounds the path to the first
@@ -302,8 +302,9 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - ignored
      - 00 before a start, x0 running, 11 pass, 01 fail
 
-Every bench run, including the MBIST run, passed on the synthesized and the final netlist in
-signoff-4.
+The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
+status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-4, with
+the testbench's behavioural models of the macros.
 
 Hand-off views
 --------------

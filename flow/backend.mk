@@ -154,8 +154,8 @@ $(HANDOFF_DIR)/tsi24.lef: $(FINAL_ODB) $(FINAL_GDS) flow/handoff.tcl flow/handof
 	done; \
 	test -s $(HANDOFF_DIR)/pad_order.csv || { tail -25 $(HANDOFF_DIR)/handoff_slow.log; exit 1; }
 	@for mode in $(MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
-	    openroad -no_init -no_splash -exit -threads 2 flow/handoff_sdc.tcl \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) FLOW_THREADS=1 \
+	    openroad -no_init -no_splash -exit -threads 1 flow/handoff_sdc.tcl \
 	    > $(HANDOFF_DIR)/handoff_$$mode.log 2>&1 & \
 	done; \
 	wait; \

@@ -8,10 +8,14 @@ reports the worst slack, and in the ``func`` runs reads the abstract LEF beside 
 technology LEF and the timing model of the corner. ``flow/handoff_check.py`` reads the GDS in
 KLayout. The lines of every run are gathered in ``build/handoff/readback.rpt``.
 
-The read-back was run with ``make -o build/handoff/tsi24.lef build/handoff/readback.rpt`` on copies
-of the views that ``make handoff`` had written from the database of signoff-4 (layout of commit
-5e3fffe). The layout flow was not run again. Six OpenROAD sessions, two at a time on two threads
-each, and the KLayout run took about two and a half minutes.
+The read-back was first run with ``make -o build/handoff/tsi24.lef build/handoff/readback.rpt`` on
+copies of the views that ``make handoff`` had written from the database of signoff-4 (layout of
+commit 5e3fffe). After the fixes below, the whole target was run on a copy of that build's flow
+folder, with ``make -o build/flow/finish/tsi24.odb -o build/flow/finish/tsi24.gds handoff
+HANDOFF_SIGNOFF=build/signoff/full4 THREADS=2`` so that no stage of the layout ran again. It wrote
+the views in 2.5 minutes and read them back in 2 minutes (six OpenROAD sessions, two at a time on
+two threads each, and KLayout). Its SDC files, pad order, LEF and timing models are identical to
+those of the first run after the fix.
 
 Constraints of a mode written with those of the others
 ------------------------------------------------------
@@ -107,7 +111,6 @@ Each check was seen to fail on a broken copy in a scratch folder:
 Not checked
 -----------
 
-``make handoff`` was not run as a whole, so the SDC writer ran on its own and not inside the
-target. The netlist with supplies (``tsi24_power.v``) is not read back, the DEF is read only for
+The netlist with supplies (``tsi24_power.v``) is not read back, the DEF is read only for
 its die area, and the virus activity and IR map are copied as they are. The timing models were
 read and their pins checked, but no path was timed through them.
