@@ -23,7 +23,7 @@ set_false_path -hold -to [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 # slow_edge is sized up one step, or, where the family has no larger cell, gets
 # a buffer beside it that takes over the whole net. Sizing keeps the routed
 # wires and their extracted parasitics, so each round is timed on them.
-set setup_margin 0.25
+set setup_margin 0.5
 set slow_edge 0.40
 set hold_margin 0.05
 
