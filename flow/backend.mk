@@ -99,6 +99,7 @@ $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 # only, since its Activ and poly fill takes over half an hour on this die.
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+PYTHON_EXE ?= python3
 
 $(FLOW_BUILD)/finish/merged.gds: $(FINAL_ODB) flow/stream.py
 	@echo "flow: stream"
@@ -118,9 +119,15 @@ $(FLOW_BUILD)/finish/own_fill.gds: $(FLOW_BUILD)/finish/sealed.gds flow/fill.py
 	@klayout -b -r flow/fill.py -rd input_file=$< -rd output_file=$@ \
 	  > $(FLOW_BUILD)/finish/fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/fill.log; rm -f $@; exit 1; }
 
-$(FINAL_GDS): $(FLOW_BUILD)/finish/own_fill.gds
-	@echo "flow: metal fill"
+$(FLOW_BUILD)/finish/kit_fill.gds: $(FLOW_BUILD)/finish/own_fill.gds
+	@echo "flow: kit metal fill"
 	@$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(FLOW_BUILD)/finish/kit_fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/kit_fill.log; rm -f $@; exit 1; }
+
+# Metal2 and Metal5 fill redrawn at the filler rules' spacing
+$(FINAL_GDS): $(FLOW_BUILD)/finish/kit_fill.gds flow/metal_fill.py
+	@echo "flow: Metal2 and Metal5 fill"
+	@$(PYTHON_EXE) flow/metal_fill.py $< $@ $(THREADS) \
 	  > $(FLOW_BUILD)/finish/metal_fill.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/metal_fill.log; rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py

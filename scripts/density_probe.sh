@@ -1,11 +1,11 @@
 #!/bin/bash
-# Density estimate of a routed database ahead of fill and sign-off:
-# DEF, GDS with the cells, the kit's seal ring and metal fill as `make gds`
-# draws them, then scripts/window_density.py.
-# usage: scripts/density_probe.sh ODB OUTPUT_FOLDER   (from the repository's top)
+# Density estimate of a routed database ahead of sign-off: DEF, GDS with the
+# cells, seal ring and fill as `make gds` draws them, then scripts/window_density.py.
+# usage: scripts/density_probe.sh ODB OUTPUT_FOLDER [JOBS]   (from the repository's top)
 set -euo pipefail
 odb=$(realpath "$1")
 out=$(realpath -m "$2")
+jobs=${3:-4}
 mkdir -p "$out"
 cat > "$out/def.tcl" <<TCL
 source flow/common.tcl
@@ -21,6 +21,8 @@ kit_klayout() {
 }
 kit_klayout -r "$kit_scripts/sealring.py" -rd width="${die% *}" -rd height="${die#* }" \
   -rd input="$out/merged.gds" -rd output="$out/sealed.gds" > "$out/sealring.log" 2>&1
-kit_klayout -r "$kit_scripts/filler.py" -rd output_file="$out/filled.gds" -rd no_activ "$out/sealed.gds" \
-  > "$out/metal_fill.log" 2>&1
+klayout -b -r flow/fill.py -rd input_file="$out/sealed.gds" -rd output_file="$out/own_fill.gds" > "$out/fill.log" 2>&1
+kit_klayout -r "$kit_scripts/filler.py" -rd output_file="$out/kit_fill.gds" -rd no_activ "$out/own_fill.gds" \
+  > "$out/kit_fill.log" 2>&1
+"$PYTHON_EXE" flow/metal_fill.py "$out/kit_fill.gds" "$out/filled.gds" "$jobs" > "$out/metal_fill.log" 2>&1
 "$PYTHON_EXE" scripts/window_density.py "$out/filled.gds" | tee "$out/density.txt"

@@ -2,46 +2,62 @@
 
 usage: $PYTHON_EXE scripts/window_density.py GDS [COUNT]
 
-Prints, for each layer, the COUNT (default 10) windows of least density as
-PERCENT@X,Y (lower left corner in um), drawn and fill shapes together, the way
-the kit's density deck adds them. It is an estimate to compare layouts ahead of
-sign-off: it does not run the kit's deck, and it leaves out the deck's extra
-windows along the die's upper and right edges. Through scripts/density_probe.sh
-on the detail-routed database of the second sign-off run's layout it read
-Metal2 23.21% at 400,800 and Metal5 22.26% at 1600,1600, where the deck read
-23.24% and 22.19% for the same windows of that run's final GDS.
+Prints, for each layer, the density over the chip, the COUNT (default 6) windows
+of least density and the window of most density as PERCENT@X,Y (lower left
+corner in um), drawn and fill shapes together. The windows and the chip area
+are placed as the kit's density deck places them, with the extra row and column
+of windows that end on the chip's upper and right edges, and the chip is the
+seal ring's boundary. It is an estimate to compare layouts ahead of sign-off
+and does not run the kit's deck. On a GDS of the signoff-4 layout with the kit's
+metal fill it read Metal2 23.24% at 400,800 and Metal5 22.15% at 1600,1600, the
+deck's figures for those windows.
 """
 import sys
 
 import klayout.db as db
 
-LAYERS = {"Metal2": [(10, 0), (10, 22)], "Metal5": [(67, 0), (67, 22)]}
+LAYERS = {"Metal2": 10, "Metal5": 67}
 WINDOW, STEP = 800.0, 400.0
+
+
+def starts(low, high):
+    positions = []
+    position = low
+    while position + WINDOW <= high + 1e-6:
+        positions.append(position)
+        position += STEP
+    if not positions or positions[-1] + WINDOW < high - 1e-6:
+        positions.append(max(low, high - WINDOW))
+    return positions
+
 
 layout = db.Layout()
 layout.read(sys.argv[1])
-count = int(sys.argv[2]) if len(sys.argv) > 2 else 10
+count = int(sys.argv[2]) if len(sys.argv) > 2 else 6
 top = layout.top_cell()
-die = top.dbbox()
-for name, layers in LAYERS.items():
+boundary = layout.find_layer(39, 4)
+chip = db.Region(top.begin_shapes_rec(boundary)) if boundary is not None else db.Region()
+if chip.is_empty():
+    chip = db.Region(top.bbox())
+chip.merge()
+box = chip.bbox().to_dtype(layout.dbu)
+store = db.DeepShapeStore()
+store.threads = 4
+for name, number in LAYERS.items():
     region = db.Region()
-    for layer, datatype in layers:
-        index = layout.find_layer(layer, datatype)
+    for datatype in (0, 22):
+        index = layout.find_layer(number, datatype)
         if index is None:
-            sys.exit(f"window_density: no layer {layer}/{datatype} in {sys.argv[1]}")
-        region.insert(db.Region(top.begin_shapes_rec(index)))
-    region.merge()
+            sys.exit(f"window_density: no layer {number}/{datatype} in {sys.argv[1]}")
+        region += db.Region(top.begin_shapes_rec(index), store)
+    region = region.merged().flatten()
     windows = []
-    x = die.left
-    while x + WINDOW <= die.right + 1e-6:
-        y = die.bottom
-        while y + WINDOW <= die.top + 1e-6:
-            box = db.DBox(x, y, x + WINDOW, y + WINDOW).to_itype(layout.dbu)
-            area = (region & db.Region(box)).area() * layout.dbu ** 2
-            windows.append((100.0 * area / WINDOW ** 2, x, y))
-            y += STEP
-        x += STEP
-    if not windows:
-        sys.exit("window_density: the die is smaller than one window")
+    for x in starts(box.left, box.right):
+        for y in starts(box.bottom, box.top):
+            window = db.DBox(x, y, x + WINDOW, y + WINDOW).to_itype(layout.dbu)
+            windows.append((100.0 * region.area(window) / window.area(), x, y))
     windows.sort()
-    print(name, " ".join(f"{d:.2f}@{x:.0f},{y:.0f}" for d, x, y in windows[:count]))
+    chip_density = 100.0 * (region & chip).area() / chip.area()
+    print(f"{name} chip {chip_density:.2f}%",
+          "lowest", " ".join(f"{d:.2f}@{x:.0f},{y:.0f}" for d, x, y in windows[:count]),
+          "highest", "{:.2f}@{:.0f},{:.0f}".format(*windows[-1]), flush=True)

@@ -1,0 +1,158 @@
+import multiprocessing
+import sys
+import time
+
+import klayout.db as db
+
+# Metal2 and Metal5 fill
+# The kit's metal fill keeps its tiles 1.5 to 2 um apart on a fixed grid, so few
+# fit between the routed wires of the rows. Its Metal2 and Metal5 fill is taken
+# out here and drawn again at the spacing of the filler rules (width 1 to 5 um,
+# 0.42 um to metal and to other fill, 1 um to TRANS): squares in open areas,
+# then bars along the layer's preferred direction in the gaps that are left.
+# Fill placed along a 45 degree edge (the seal ring's corners) can fall off the
+# 5 nm grid and is snapped to it, so every gap between separate arrays and to
+# metal is drawn 5 nm wider than the rule.
+SPACE = 0.42
+GRID = 0.005
+MARGIN = SPACE + GRID
+TILE = 240.0
+LAYERS = {
+    "metal2": {"number": 10, "vertical": True, "square": (3.5, 5.0), "macros": True},
+    "metal5": {"number": 67, "vertical": False, "square": (2.5, 4.3), "macros": False},
+}
+BARS = (5.0, 3.0, 2.0, 1.0)
+
+layout = None
+top = None
+inside = None
+
+
+def start_worker(input_file):
+    global layout, top, inside
+    layout = db.Layout()
+    layout.read(input_file)
+    top = layout.cell("tsi24")
+    seal = flat_region(39, 0, top.dbbox())
+    inside = seal.holes()
+    inside.merge()
+
+
+def flat_region(number, datatype, box):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec_overlapping(index, box))
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def patterns(name, spec):
+    # (key, box, row step, column step) in um, for each pass
+    size, pitch = spec["square"]
+    passes = [(f"{name}_square", (0, 0, size, size), (pitch, 0), (0, pitch))]
+    for length in BARS:
+        width, height = (1.0, length) if spec["vertical"] else (length, 1.0)
+        passes.append((f"{name}_bar{length:.0f}", (0, 0, width, height), (width + SPACE, 0), (0, height + SPACE)))
+    return passes
+
+
+def fill_tile(task):
+    index, box = task
+    dbox = db.DBox(*box)
+    inset = MARGIN / 2 + GRID / 2
+    area = db.Region(dbox.enlarged(-inset, -inset).to_itype(layout.dbu)) & inside
+    search = dbox.enlarged(2.0, 2.0)
+    scratch = db.Layout()
+    scratch.dbu = layout.dbu
+    cell = scratch.create_cell("tile")
+    placed = []
+    for name, spec in LAYERS.items():
+        number = spec["number"]
+        metal = flat_region(number, 0, search) + flat_region(number, 2, search)
+        blocked = metal.sized(um(MARGIN))
+        for datatype in (23, 24):
+            blocked += flat_region(number, datatype, search)
+        blocked += flat_region(160, 0, search)
+        blocked += flat_region(26, 0, search).sized(um(1.0))
+        if spec["macros"]:
+            for instance in top.each_overlapping_inst(search):
+                if instance.cell.name.startswith("RM_IHPSG13_"):
+                    blocked.insert(instance.bbox())
+        free = area - blocked
+        for key, shape, row, column in patterns(name, spec):
+            if free.is_empty():
+                break
+            pattern = scratch.create_cell(key)
+            remaining = db.Region()
+            cell.fill_region(free, pattern.cell_index(), db.DBox(*shape).to_itype(layout.dbu),
+                             db.DVector(*row).to_itype(layout.dbu), db.DVector(*column).to_itype(layout.dbu),
+                             None, remaining, db.Vector(um(MARGIN), um(MARGIN)), None)
+            free = remaining
+        for instance in cell.each_inst():
+            array = instance.cell_inst
+            x, y = (um(GRID) * round(value / um(GRID)) for value in (array.trans.disp.x, array.trans.disp.y))
+            placed.append((instance.cell.name, x, y,
+                           array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+        cell.clear_insts()
+    return index, placed
+
+
+def main():
+    input_file, output_file = sys.argv[1], sys.argv[2]
+    jobs = int(sys.argv[3]) if len(sys.argv) > 3 else 4
+    start = time.time()
+    start_worker(input_file)
+
+    # the kit's Metal2 and Metal5 fill
+    emptied = []
+    for spec in LAYERS.values():
+        index = layout.find_layer(spec["number"], 22)
+        if index is None:
+            continue
+        for cell in layout.each_cell():
+            if not cell.shapes(index).is_empty():
+                cell.shapes(index).clear()
+                if cell.is_empty():
+                    emptied.append(cell.cell_index())
+    layout.delete_cells(emptied)
+    print(f"{time.time() - start:6.0f} s removed the kit's Metal2 and Metal5 fill ({len(emptied)} cells)", flush=True)
+
+    # tiles of the die, filled in parallel
+    die = top.dbbox()
+    count = max(1, int(die.width() // TILE) + 1)
+    step = die.width() / count
+    tasks = []
+    for i in range(count):
+        for j in range(count):
+            tasks.append((len(tasks), (die.left + i * step, die.bottom + j * step,
+                                       die.left + (i + 1) * step, die.bottom + (j + 1) * step)))
+    with multiprocessing.Pool(jobs, start_worker, (input_file,)) as pool:
+        results = sorted(pool.imap_unordered(fill_tile, tasks))
+    print(f"{time.time() - start:6.0f} s filled {len(tasks)} tiles", flush=True)
+
+    cells = {}
+    for name, spec in LAYERS.items():
+        layer = layout.layer(spec["number"], 22)
+        for key, shape, *rest in patterns(name, spec):
+            cell = layout.create_cell(f"tsi24_{key}_fill")
+            cell.shapes(layer).insert(db.DBox(*shape))
+            cells[key] = cell.cell_index()
+    for index, placed in results:
+        for key, x, y, ax, ay, bx, by, na, nb in placed:
+            top.insert(db.CellInstArray(cells[key], db.Trans(db.Vector(x, y)),
+                                        db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+
+    die_area = top.bbox().area()
+    for name, spec in LAYERS.items():
+        fill = db.Region(top.begin_shapes_rec(layout.layer(spec["number"], 22)))
+        print(f"{name}: fill {fill.area() * layout.dbu ** 2 / 1e6:.3f} mm2 in {fill.count()} shapes, "
+              f"{100 * fill.area() / die_area:.1f}% of the die", flush=True)
+    layout.write(output_file)
+    print(f"{time.time() - start:6.0f} s written", flush=True)
+
+
+if __name__ == "__main__":
+    main()
