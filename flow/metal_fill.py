@@ -5,18 +5,19 @@ import time
 import klayout.db as db
 
 # Metal2 and Metal5 fill
-# The kit's metal fill keeps its tiles 1.5 to 2 um apart on a fixed grid, so few
-# fit between the routed wires of the rows. Its Metal2 and Metal5 fill is taken
-# out here and drawn again at the spacing of the filler rules (width 1 to 5 um,
-# 0.42 um to metal and to other fill, 1 um to TRANS): squares in open areas,
-# then bars along the layer's preferred direction in the gaps that are left.
-# Fill placed along a 45 degree edge (the seal ring's corners) can fall off the
-# 5 nm grid and is snapped to it, so every gap between separate arrays and to
-# metal is drawn 5 nm wider than the rule.
+# The kit's fill keeps its tiles 1.5 to 2 um apart on a fixed grid and few of
+# them fit between routed wires, so its Metal2 and Metal5 fill is replaced by
+# shapes at the filler rules' spacing.
 SPACE = 0.42
+
+# Fill along the seal ring's 45 degree corners can fall off the 5 nm grid and is
+# snapped to it, so the gaps between separate arrays and to metal are 5 nm wider.
 GRID = 0.005
 MARGIN = SPACE + GRID
 TILE = 240.0
+
+# squares at a pitch too tight for a bar between them, sparser on Metal5 to keep
+# it under the chip's 60% maximum
 LAYERS = {
     "metal2": {"number": 10, "vertical": True, "square": (3.5, 5.0), "macros": True},
     "metal5": {"number": 67, "vertical": False, "square": (2.5, 4.3), "macros": False},
@@ -62,6 +63,7 @@ def patterns(name, spec):
 def fill_tile(task):
     index, box = task
     dbox = db.DBox(*box)
+    # tiles kept MARGIN apart
     inset = MARGIN / 2 + GRID / 2
     area = db.Region(dbox.enlarged(-inset, -inset).to_itype(layout.dbu)) & inside
     search = dbox.enlarged(2.0, 2.0)
@@ -105,6 +107,8 @@ def main():
     jobs = int(sys.argv[3]) if len(sys.argv) > 3 else 4
     start = time.time()
     start_worker(input_file)
+    if inside.is_empty():
+        sys.exit(f"metal_fill: no seal ring (39/0) in {input_file}")
 
     # the kit's Metal2 and Metal5 fill
     emptied = []
@@ -120,7 +124,7 @@ def main():
     layout.delete_cells(emptied)
     print(f"{time.time() - start:6.0f} s removed the kit's Metal2 and Metal5 fill ({len(emptied)} cells)", flush=True)
 
-    # tiles of the die, filled in parallel
+    # tiles filled in parallel
     die = top.dbbox()
     count = max(1, int(die.width() // TILE) + 1)
     step = die.width() / count
