@@ -92,12 +92,26 @@ def fill_tile(task):
             cell.fill_region(free, pattern.cell_index(), db.DBox(*shape).to_itype(layout.dbu),
                              db.DVector(*row).to_itype(layout.dbu), db.DVector(*column).to_itype(layout.dbu),
                              None, remaining, db.Vector(um(MARGIN), um(MARGIN)), None)
-            free = remaining
+            free = remaining.merged()
+        # Separate gaps get their own pattern origin, and two arrays from gaps that
+        # meet can end up under SPACE apart, so the later array of such a pair is dropped.
+        shapes = {key: db.DBox(*shape).to_itype(layout.dbu) for key, shape, *rest in patterns(name, spec)}
+        arrays = []
         for instance in cell.each_inst():
             array = instance.cell_inst
             x, y = (um(GRID) * round(value / um(GRID)) for value in (array.trans.disp.x, array.trans.disp.y))
-            placed.append((instance.cell.name, x, y,
-                           array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+            arrays.append((instance.cell.name, x, y, array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+        boxes = []
+        for owner, (key, x, y, ax, ay, bx, by, na, nb) in enumerate(arrays):
+            for i in range(max(na, 1)):
+                for j in range(max(nb, 1)):
+                    boxes.append((shapes[key].moved(x + i * ax + j * bx, y + i * ay + j * by), owner))
+        dropped = set()
+        for pair in db.Region([box for box, owner in boxes]).space_check(um(SPACE)).each():
+            touching = sorted({owner for box, owner in boxes
+                               if box.touches(pair.first.bbox()) or box.touches(pair.second.bbox())})
+            dropped.update(touching[1:])
+        placed += [array for k, array in enumerate(arrays) if k not in dropped]
         cell.clear_insts()
     return index, placed
 
