@@ -649,6 +649,49 @@ level, so the whole limit belongs to it. The virus workload is the bench run ``+
 frames after pointer lock with PRBS payload in every slot, every group justifying once, a map swap
 every frame and every SRAM port busy whenever it can be.
 
+Fill
+----
+
+The GDS carries fill on every layer with a density rule. Fill is drawn on the kit's filler datatype
+of its layer, keeps clear of drawn shapes and connects to nothing, so LVS sees it as unconnected
+shapes. All of it lies inside the seal ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - layers
+     - shapes
+     - placed by
+   * - Activ, GatPoly
+     - Activ squares of 3.4 um, GatPoly bars of 5 x 1.4 um, in separate 40 um tiles
+     - ``flow/fill.py``, outside every cell outline and 2 um inside the seal ring
+   * - Metal1, Metal3, Metal4, TopMetal1, TopMetal2
+     - the kit's fill tiles
+     - the kit's fill script
+   * - Metal2, Metal5
+     - squares in open areas (Metal2 3.5 um at a 5 um pitch, Metal5 2.5 um at 4.3 um), then bars
+       1 um wide and 5, 3, 2 or 1 um long along the preferred direction (vertical on Metal2,
+       horizontal on Metal5) in the gaps between wires
+     - ``flow/metal_fill.py``, which replaces the kit's fill on these two layers
+
+The Metal2 and Metal5 fill follows the kit's filler rules (Metal(n):filler, section 5.18 of the
+layout rules). Every shape is 1 to 5 um wide and at least 0.42 um from drawn metal of its layer and
+from other fill. Each 800 um window must hold 25% to 75% of drawn metal and fill together, and the
+whole chip 35% to 60%. The kit's own fill keeps its tiles 1.5 um (Metal2) or 2 um (Metal5) apart
+on a fixed grid, which left the densely routed windows under 25%. The bars are placed from the
+shape of each gap, so a bar fits wherever two wires are about 1.85 um apart. The open-area squares
+are sparser on Metal5 than on Metal2 to keep Metal5 under 60% over the chip, because the pad ring
+and the macro grid already carry much Metal5. Metal2 fill stays out of the SRAM macros, while
+Metal5 fill is placed over them as the kit's fill does. Neither goes where the kit's exclusion
+layers (Metal(n):nofill, NoMetFiller, slits, TRANS) are drawn.
+
+Sign-off's parasitic extraction reads the routed database, which holds no fill, so no timing
+figure includes the capacitance that the fill adds to signal wires. A 0.49 um thick wire 0.42 um
+from fill gains at most about 0.04 fF per um of length on that side if the fill is taken as
+grounded, against 0.17 fF/um for a Metal2 wire and 0.09 fF/um for a Metal5 wire in the flow's
+extraction. Floating fill adds less. Timing with fill has not been checked.
+
 Budgets
 -------
 
