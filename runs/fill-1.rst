@@ -136,7 +136,9 @@ fill area stayed at 2.141 and 1.800 mm2 (``metal_fill.log`` of the rerun, 82 s):
    metal2: fill 2.141 mm2 in 294007 shapes, 26.5% of the die
    metal5: fill 1.800 mm2 in 336007 shapes, 22.3% of the die
 
-MAX2
+The extra-rules deck was run again on the reduced GDS of the rerun's output (817 s). It found
+166 markers, the 83 Slt.c.M2 and 83 Slt.c.M5 markers of the bond pads, and none for M2Fil.a1,
+M2Fil.b, M2Fil.d, M5Fil.a1, M5Fil.b or M5Fil.d.
 
 Not run
 -------
