@@ -7,9 +7,9 @@ give what the package, the board and the test program need, taken from the hand-
 ``make handoff`` writes from the final database. The ports, registers and bus formats are defined
 in the tsi24 interface document and are not repeated here.
 
-Unless a figure names another run, it comes from the layout of signoff-4 (commit 5e3fffe), whose
+Unless a figure names another run, it comes from the layout of signoff-5 (commit d206025), whose
 sign-off run is the source of the power and IR figures, and from the read-back of its views in
-handoff-1.
+handoff-2.
 
 Pad order
 ---------
@@ -57,8 +57,9 @@ Power and static drop
 
 The virus workload is the bench run ``+test=virus``, counted from 1,000,516 ns to 1,500,513 ns,
 in which every slot carries payload, every group justifies once, the maps swap every frame and
-every SRAM port is busy whenever it can be. Sign-off's power analysis of signoff-4 (mode ``func``,
-typical corner, 1.2 V, 25 C) gives:
+every SRAM port is busy whenever it can be. Sign-off's power analysis (mode ``func``, typical
+corner, 1.2 V, 25 C) gives 126.1 mW in signoff-5, as in signoff-4. The shares below are those of
+signoff-4, whose layout differs from that of signoff-5 only by the 231 cells of the setup ECO:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ The static drop was analysed on the core rails at 99.9 mW, the total less the pa
 with each rail fed only at its four core supply pads. IOVDD and IOVSS were not analysed, because
 they feed no core cell.
 
-.. list-table:: Static drop at virus power (signoff-4)
+.. list-table:: Static drop at virus power (signoff-5)
    :header-rows: 1
 
    * - rail
@@ -91,13 +92,13 @@ they feed no core cell.
      - where it is worst
    * - VDD
      - 6.35 mV (0.53%)
-     - 4.49 mV
+     - 4.48 mV
      - (2,181.84, 2,036.91) um, a clock buffer of the ``core_clk`` tree just beyond the north-east
        corner of ``u_dsk1``
    * - VSS
-     - 7.69 mV (0.64%)
-     - 6.24 mV
-     - (1,671.60, 1,315.83) um, a clock buffer in the central channel, east of the clock trunk
+     - 7.70 mV (0.64%)
+     - 6.25 mV
+     - (1,664.88, 1,315.05) um, a clock buffer in the central channel, east of the clock trunk
 
 The limit is 1.6% at virus power, which is 2% at 1.25 times that power. The specification gives
 the whole limit to the die, so the drop in the package and on the board comes on top of these
@@ -242,7 +243,7 @@ through the TAP:
 
 The TAP itself is not scanned. Chains keep to one clock domain:
 
-.. list-table:: Chains of the signoff-4 build (``build/flow/stitch/chains.txt``)
+.. list-table:: Chains of the signoff-5 build (``build/flow/stitch/chains.txt``)
    :header-rows: 1
 
    * - chains ``k``
@@ -259,7 +260,7 @@ The TAP itself is not scanned. Chains keep to one clock domain:
      - 369
 
 That is 8,725 scan flip-flops, and the full load takes 370 shift cycles. ``make scan-sim`` shifted
-all 24 chains of the final netlist of signoff-4 for 470 cycles and passed.
+all 24 chains of the final netlist of signoff-5 for 470 cycles and passed.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -303,7 +304,7 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - 00 before a start, x0 running, 11 pass, 01 fail
 
 The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
-status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-4, with
+status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-5, with
 the testbench's behavioural models of the macros.
 
 Hand-off views
@@ -320,12 +321,12 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
    * - view
      - corner
      - written by
-     - read back by (handoff-1)
+     - read back by (handoff-2)
    * - ``tsi24.gds``, with seal ring and fill
      - 
      - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
        ``make handoff``
-     - KLayout: top cell ``tsi24``, 387 cells, 57 layers, bounding box equal to the die
+     - KLayout: top cell ``tsi24``, 393 cells, 57 layers, bounding box equal to the die
    * - ``tsi24.lef``, abstract
      - 
      - ``flow/handoff.tcl``
@@ -364,8 +365,8 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - sign-off's activity of the virus window, ``flow/ir_map.py``
      - not read back
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back of handoff-1
-gave these worst slacks, in ns, which are those of signoff-4:
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back of handoff-2
+gave these worst slacks, in ns, which are those of signoff-5:
 
 .. list-table::
    :header-rows: 1
@@ -375,17 +376,17 @@ gave these worst slacks, in ns, which are those of signoff-4:
      - hold, slow
      - hold, fast
    * - ``func``
-     - +0.024
-     - +0.267
-     - +0.053
+     - +0.467
+     - +0.256
+     - +0.056
    * - ``scan_shift``
      - +7.864
-     - +0.176
-     - +0.042
+     - +0.182
+     - +0.046
    * - ``mbist``
-     - +0.024
-     - +0.267
-     - +0.053
+     - +0.467
+     - +0.256
+     - +0.056
 
 A tool that reads both corners into one session must time ``egr_clk``, which is generated on its
 own output port, with the latency of each corner. OpenROAD applied the slow latency to the fast
@@ -396,8 +397,11 @@ that ``egr_clk`` has a timing group from an output port.
 Known limits
 ------------
 
-- The metal fill is added to the GDS by the kit's filler after extraction, so neither the SPEF
-  nor sign-off's timing sees its coupling.
+- The metal fill is added to the GDS after extraction (the kit's filler for Metal1, Metal3,
+  Metal4 and the top metals, ``flow/metal_fill.py`` for Metal2 and Metal5), so neither the SPEF nor
+  sign-off's timing sees its coupling. Fill lies at least 0.42 um from any wire and adds at most
+  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.467 ns at
+  the slow corner is the only allowance for it.
 - The kit provides the macros' fast Liberty at 1.32 V and -55 C only. The fast corner uses it with
   the cells and pads at -40 C.
 - ``tdo`` is launched on the rising edge of ``tck``, not the falling edge that IEEE 1149.1
@@ -406,7 +410,8 @@ Known limits
   expected bits. No compliance with IEEE 1149.1 is claimed.
 - Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
-  layer check (``make check-layers``), not by sign-off. That check was not run for these notes.
+  layer check (``make check-layers``), not by sign-off. It passed on the final database of
+  signoff-5, with every signal and clock wire and via on Metal5 or below.
 - Two sign-off items stay open in ``signoff/pending``: the Metal2 density in six 800 um windows
   (23.24 to 24.55% against 25%) and the Metal5 density in eight (22.15 to 24.77%), from signoff-4.
   The design is not signed off.
