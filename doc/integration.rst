@@ -412,8 +412,8 @@ Known limits
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
   layer check (``make check-layers``), not by sign-off. It passed on the final database of
   signoff-5, with every signal and clock wire and via on Metal5 or below.
-- Two sign-off items stay open in ``signoff/pending``: the Metal2 density in six 800 um windows
-  (23.24 to 24.55% against 25%) and the Metal5 density in eight (22.15 to 24.77%), from signoff-4.
-  The design is not signed off.
+- Signoff-5 passed every sign-off group, and ``signoff/pending`` is empty. It was run on the
+  layout that ``make gds`` built on the build folder of signoff-4. Release 1.0, one ``make signoff``
+  from a clean checkout, has not been made yet.
 - The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
   the core and I/O supplies were not analysed, and nothing in the design database specifies them.

@@ -145,6 +145,42 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0 (router); LVS clean; DRC: 6 Metal2 and 8 Metal5 density windows, nothing else
      - -
+   * - eco-setup-1, margin 0.25 ns
+     - 0c8d84c
+     - ``eco_setup`` on the signoff-4 database, stage timing
+     - +0.228 (flow)
+     - 0
+     - +0.052 (fast, func and scan_shift)
+     - 0
+     - 0 (router)
+     - -
+   * - eco-setup-1, margin 0.5 ns
+     - 312633a
+     - ``eco_setup``, stage timing
+     - +0.467 (flow)
+     - 0
+     - +0.060 (fast, scan_shift)
+     - 0
+     - 0 (router)
+     - -
+   * - fill-1
+     - f2dbfc6
+     - Metal2 and Metal5 fill on the signoff-4 database, probe and the kit's decks
+     - -
+     - -
+     - -
+     - -
+     - density, filler and fill spacing rules clean; worst windows Metal2 32.34%, Metal5 40.19%
+     - -
+   * - signoff-5
+     - d206025
+     - whole sign-off run on the ``eco_setup`` database with the own Metal2 and Metal5 fill
+     - +0.467 (sign-off)
+     - 0
+     - +0.046 (fast, scan_shift)
+     - 0
+     - 0 (router); LVS clean; DRC clean (density included); SIGNOFF PASS
+     - 1,119,216
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -158,5 +194,10 @@ density-3 routed is that trial carried through detailed routing and judged by
 signoff-4 repeats the placement and routing of signoff-3 exactly, with the supply feeds drawn as
 straps; it is described in :doc:`signoff-4`.
 
+eco-setup-1 adds the fourth post-route ECO stage, fill-1 the own Metal2 and Metal5 fill, and
+signoff-5 is the whole run on both; check-layers-1 and handoff-1 record the layer check and the
+read-back of the hand-off views.
+
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
-:doc:`signoff-3`, :doc:`signoff-4`.
+:doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
+:doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`.
