@@ -148,8 +148,9 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 
 gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt
 
+# SIGNOFF_FLAGS=--release applies the release bars
 signoff-full: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # signal and clock wiring on Metal1 to Metal5 only, in the final database or CHECK_ODB
 check-layers: $(FINAL_ODB)
