@@ -4,7 +4,8 @@ tsi24 is an STS-24 concatenation aligner and time-slot interchange for a SONET l
 behind the switch fabric, realigns the members of each STS-Nc group that crossed the fabric on
 different paths, reorders the 24 STS-1 slots through a double-buffered slot map and rebuilds
 H1/H2/H3 for the line framer. It is built in IHP SG13G2 at a core clock of 103.68 MHz, with six
-SRAM macros and a ring of 83 pads, and is placed and routed flat as one level.
+SRAM macros and a ring of 83 pads, and is placed and routed flat as one level. The
+specification, the interface and the integration notes for package, board and test are in `doc/`.
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
@@ -120,7 +121,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make check-layers` | the layer check of the final database (`CHECK_ODB` for another) |
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff`, each read back by OpenROAD or KLayout (`readback.rpt`) |
 | `make pad-table RUN=NAME`, `make size-table` | the generated tables of the integration notes and the specification (`doc/pad_order.inc`, `doc/size_table.inc`) |
-| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation, the four-state simulation, the layer check and the hand-off views |
+| `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation, the four-state simulation, the layer check and the hand-off views (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
