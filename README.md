@@ -50,7 +50,7 @@ Every figure below comes from signoff-5, the whole `signoff run` on the layout o
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-5, d206025 |
 | DRC and LVS | clean | LVS clean (24 of 24); DRC clean, density included (worst 800 um window 32.19% on Metal2 and 40.19% on Metal5, `scripts/window_density.py` on the final GDS) | signoff-5, d206025 |
 | signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal5 or below (`make check-layers`) | own check on the signoff-5 database, d206025 |
-| CI time | about 20 minutes | 869 s for `.ci/run` on a clean copy of 312633a with an empty HOME, at 4 threads | CI trial |
+| CI time | about 20 minutes | 702 s for `.ci/run` on a clean copy of 3a9aba6 with an empty HOME | CI trial, 3a9aba6 |
 
 ## Status
 
