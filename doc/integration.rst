@@ -7,9 +7,9 @@ give what the package, the board and the test program need, taken from the hand-
 ``make handoff`` writes from the final database. The ports, registers and bus formats are defined
 in the tsi24 interface document and are not repeated here.
 
-Unless a figure names another run, it comes from the layout of signoff-5 (commit d206025), whose
-sign-off run is the source of the power and IR figures, and from the read-back of its views in
-handoff-2.
+Unless a figure names another run, it comes from release 1.0: run release-1, one ``make signoff``
+from a clean checkout of commit 7e87d8c, whose layout, sign-off run and hand-off views these notes
+describe. That layout is the layout of signoff-5 (commit d206025), rebuilt unchanged.
 
 Pad order
 ---------
@@ -58,8 +58,8 @@ Power and static drop
 The virus workload is the bench run ``+test=virus``, counted from 1,000,516 ns to 1,500,513 ns,
 in which every slot carries payload, every group justifies once, the maps swap every frame and
 every SRAM port is busy whenever it can be. Sign-off's power analysis (mode ``func``, typical
-corner, 1.2 V, 25 C) gives 126.1 mW in signoff-5, as in signoff-4. The shares below are those of
-signoff-4, whose layout differs from that of signoff-5 only by the 231 cells of the setup ECO:
+corner, 1.2 V, 25 C) gives 126.1 mW in release-1, as in signoff-4 and signoff-5. The shares below
+are those of release-1:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ The static drop was analysed on the core rails at 99.9 mW, the total less the pa
 with each rail fed only at its four core supply pads. IOVDD and IOVSS were not analysed, because
 they feed no core cell.
 
-.. list-table:: Static drop at virus power (signoff-5)
+.. list-table:: Static drop at virus power (release-1)
    :header-rows: 1
 
    * - rail
@@ -243,7 +243,7 @@ through the TAP:
 
 The TAP itself is not scanned. Chains keep to one clock domain:
 
-.. list-table:: Chains of the signoff-5 build (``build/flow/stitch/chains.txt``)
+.. list-table:: Chains of the release-1 build (``build/flow/stitch/chains.txt``)
    :header-rows: 1
 
    * - chains ``k``
@@ -260,7 +260,7 @@ The TAP itself is not scanned. Chains keep to one clock domain:
      - 369
 
 That is 8,725 scan flip-flops, and the full load takes 370 shift cycles. ``make scan-sim`` shifted
-all 24 chains of the final netlist of signoff-5 for 470 cycles and passed.
+all 24 chains of the final netlist of release-1 for 470 cycles and passed.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -304,7 +304,7 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - 00 before a start, x0 running, 11 pass, 01 fail
 
 The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
-status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-5, with
+status 11 with no fail bit. It passed on the synthesized and the final netlist in release-1, with
 the testbench's behavioural models of the macros.
 
 Hand-off views
@@ -321,7 +321,7 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
    * - view
      - corner
      - written by
-     - read back by (handoff-2)
+     - read back by (release-1)
    * - ``tsi24.gds``, with seal ring and fill
      - 
      - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
@@ -365,8 +365,8 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - sign-off's activity of the virus window, ``flow/ir_map.py``
      - not read back
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back of handoff-2
-gave these worst slacks, in ns, which are those of signoff-5:
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in release-1
+gave these worst slacks, in ns, which are those of its sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +411,16 @@ Known limits
 - Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
   layer check (``make check-layers``), not by sign-off. It passed on the final database of
-  signoff-5, with every signal and clock wire and via on Metal5 or below.
-- Signoff-5 passed every sign-off group, and ``signoff/pending`` is empty. It was run on the
-  layout that ``make gds`` built on the build folder of signoff-4. Release 1.0, one ``make signoff``
-  from a clean checkout, has not been made yet.
+  release-1, with every signal and clock wire and via on Metal5 or below.
+- Sign-off judges antennas on the routed database with OpenROAD's ``check_antennas``, from the
+  LEF's antenna areas. On the GDS of this layout, the kit's KLayout antenna deck found nothing, but
+  a stricter variant of it, which credits a diode on a layer only if the layers up to that one
+  already join it, found 9 gates over the ratio of 200: 266.5 at an address input of the deskew
+  macro ``u_dsk1``, 233.6 at the clock input of the slot-map macro ``u_map0``, and seven between
+  200.0 and 207.8 (runs/antenna-probe-1.rst, run by hand, not part of make). Release 1.0 has no
+  antenna diodes beside the macros' inputs.
+- Release-1 passed every sign-off group with the release bars, and ``signoff/pending`` is empty.
+  At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules;
+  signoff-5 ran them on the same geometry and found nothing.
 - The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
   the core and I/O supplies were not analysed, and nothing in the design database specifies them.

@@ -600,7 +600,8 @@ Floorplan
 The core is square, sized for 53% utilization of standard cells and macros over the core area,
 inside a pad ring of fixed depth. ``flow/floorplan.tcl`` derives the outline from the synthesized
 netlist with the settings of ``flow/settings.tcl``. The figures below are those of its report
-(``floorplan.rpt``) in the build of signoff-4 (commit 5e3fffe), whose floorplan signoff-5 keeps.
+(``floorplan.rpt``) in the build of signoff-4 (commit 5e3fffe), whose floorplan signoff-5 and
+release 1.0 (release-1) keep.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +630,7 @@ netlist with the settings of ``flow/settings.tcl``. The figures below are those 
 
 The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. After the clock
 tree, routing and the post-route ECO, the cells take 1,119,216 um2 and the core is 57.16% used
-(sign-off's figures in signoff-5).
+(sign-off's figures in signoff-5 and in release-1).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
 filler beside each supply pad. The outline follows the netlist at every synthesis.
@@ -765,8 +766,8 @@ Size
 
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
 ``flow/synth.tcl`` with eight group contexts, from the frozen RTL (the same count in the builds
-of signoff-4 and signoff-5). Buffers, ties, pads and macros are not counted. This measured size is the
-planned size and replaces the estimate of 31,000 cells. The specification's ceiling is 62,000
+of signoff-4, signoff-5 and release-1). Buffers, ties, pads and macros are not counted. This
+measured size is the planned size and replaces the estimate of 31,000 cells. The specification's ceiling is 62,000
 cells.
 
 The flat netlist keeps the module path in the names of its flip-flops but not of its gates, so the

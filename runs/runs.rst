@@ -181,6 +181,24 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0 (router); LVS clean; DRC clean (density included); SIGNOFF PASS
      - 1,119,216
+   * - release-1
+     - 7e87d8c
+     - release 1.0: one ``make signoff`` from a clean checkout, sign-off with ``--release``
+     - +0.467 (sign-off)
+     - 0
+     - +0.046 (fast, scan_shift)
+     - 0
+     - 0 (router); LVS clean; DRC clean (density included, extra rules left out at a release); SIGNOFF PASS
+     - 1,119,216
+   * - antenna-probe-1
+     - d206025
+     - the kit's antenna deck and a stricter variant on the final GDS of signoff-5 (by hand)
+     - -
+     - -
+     - -
+     - -
+     - kit deck 0 markers; variant 9 gates over the ratio of 200, worst 266.5
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -198,6 +216,10 @@ eco-setup-1 adds the fourth post-route ECO stage, fill-1 the own Metal2 and Meta
 signoff-5 is the whole run on both; check-layers-1 and handoff-1 record the layer check and the
 read-back of the hand-off views.
 
+release-1 is release 1.0: one ``make signoff`` from a clean checkout of 7e87d8c, which rebuilt the
+layout of signoff-5 exactly and passed sign-off with the release bars. antenna-probe-1 ran the
+kit's antenna deck and a stricter variant of it on the same geometry.
+
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
-:doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`.
+:doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`.

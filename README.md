@@ -9,48 +9,49 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of commit d206025 (`make picture`): the pad ring, the two
-slot-map macros on the north edge and the four deskew macros around the central channel, with the
-signal routing in yellow.
+The picture is the routed database of release 1.0 (run release-1, commit 7e87d8c, drawn by
+`make picture`): the pad ring, the two slot-map macros on the north edge and the four deskew
+macros around the central channel, with the signal routing in yellow.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
 The second picture is the static drop of VDD (left) and VSS (right) at the virus power of
-signoff-5, from blue at no drop to red at 7.70 mV, drawn by `flow/ir_map.py` from sign-off's pin
-voltages.
+release-1, from blue at no drop to red at 7.70 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages (`make handoff`).
 
-**Status: SIGNOFF PASS on the layout of commit d206025; release 1.0 not yet made.** The fifth
-whole `signoff run` (signoff-5, runs/signoff-5.rst) ended in `SIGNOFF PASS tsi24: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`, and the project's own scripts passed on the
-same database. Its layout was built by `make gds` on the build folder of signoff-4, from which only
-the stages after `eco_shift` changed. The project's definition of signed off is one `make signoff`
-from a clean checkout that gives that verdict, and release 1.0 is to come from such a run: it has
-not been made yet, so the design is not yet released or signed off by that definition.
+**Status: release 1.0, signed off, from commit 7e87d8c.** One `make signoff` from a clean
+checkout of commit 7e87d8c, with `build/` linked to an empty folder and the sign-off command's
+release bars (run release-1, runs/release-1.rst, 4 h 16 min), ended its sign-off run in
+`SIGNOFF PASS tsi24: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and the
+project's own scripts and the read-back of every hand-off view passed after it. The clean build
+rebuilt the layout of signoff-5 (commit d206025) exactly: every stage's reports, netlists, DEF and
+SPEF are equal, and the GDS differs only in its date fields. The command was
+`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release`.
 
 ## Targets and results
 
-Every figure below comes from signoff-5, the whole `signoff run` on the layout of commit d206025
-(runs/signoff-5.rst), unless the row names another run.
+Every figure below comes from release-1, the `make signoff` of release 1.0 from a clean checkout
+of commit 7e87d8c (runs/release-1.rst), unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per egress word | 2.000 | signoff-5, d206025 |
-| bench | every run passes, under 40 s together | every run passes on RTL (bench, 16 of 16 items) and on both netlists (gatesim, 22 of 22); the runs took 44 s in all, over the 40 s aim | signoff-5, d206025 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30, 19 of 20 (mutant 106 proved equivalent; mutant 0 survived, its proof not ending inside the CPU limit) | signoff-5, d206025 |
-| coverage | 90% of lines and branches | 99.19% of lines, 96.24% of branches | signoff-5, d206025 |
-| size | 46,795 logic cells measured (estimate 31,000), ceiling 62,000 | 46,795 logic cells, 8,798 flip-flops (sign-off counts 46,775) | synthesis of the frozen RTL, f8a6ab8; signoff-5 |
-| die area | at most 8,081,000 um2 | 8,080,147 um2, 2,842.56 um a side | signoff-5, d206025 |
-| utilization | 53% at placement | 53.28% at placement; 57.16% of the core after the ECO | placement, faab824; signoff-5 |
+| throughput | at most 2.0 core cycles per egress word | 2.000 | release-1, 7e87d8c |
+| bench | every run passes, under 40 s together | every run passes on RTL (bench, 16 of 16 items) and on both netlists (gatesim, 22 of 22); the RTL runs took 36.7 s together (44.5 s in signoff-5 on the same layout) | release-1, 7e87d8c |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 19 of 20 (mutants 0 and 106 proved equivalent; 15, 21 and 96 survive) | release-1, 7e87d8c |
+| coverage | 90% of lines and branches | 99.19% of lines, 96.24% of branches | release-1, 7e87d8c |
+| size | 46,795 logic cells measured (estimate 31,000), ceiling 62,000 | 46,795 logic cells, 8,798 flip-flops (sign-off counts 46,775) | synthesis of the frozen RTL, f8a6ab8; release-1 |
+| die area | at most 8,081,000 um2 | 8,080,147 um2, 2,842.56 um a side | release-1, 7e87d8c |
+| utilization | 53% at placement | 53.28% at placement; 57.16% of the core after the ECO | placement, faab824; release-1 |
 | pads per side | at most 22 | west 22, east 22, north 19, south 20 | floorplan check, 9373475 |
-| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.467 ns in func and mbist, +7.864 ns in scan_shift | signoff-5, d206025 |
-| routed hold, all modes | met at slow and fast | +0.046 ns (scan_shift fast), +0.056 ns (func and mbist fast) | signoff-5, d206025 |
-| electrical | slew 2.5 ns, 300 fF, fanout 8 | met (pads judged on their delay tables) | signoff-5, d206025 |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 6.35 mV, 0.53%; VSS 7.70 mV, 0.64% (map: `doc/images/tsi24_ir.png`) | signoff-5, d206025 |
-| virus power | | 126.11 mW | signoff-5, d206025 |
-| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | signoff-5, d206025 |
-| DRC and LVS | clean | LVS clean (24 of 24); DRC clean, density included (worst 800 um window 32.19% on Metal2 and 40.19% on Metal5, `scripts/window_density.py` on the final GDS) | signoff-5, d206025 |
-| signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal5 or below (`make check-layers`) | own check on the signoff-5 database, d206025 |
-| CI time | about 20 minutes | 702 s for `.ci/run` on a clean copy of 3a9aba6 with an empty HOME | CI trial, 3a9aba6 |
+| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.467 ns in func and mbist, +7.864 ns in scan_shift | release-1, 7e87d8c |
+| routed hold, all modes | met at slow and fast | +0.046 ns (scan_shift fast), +0.056 ns (func and mbist fast) | release-1, 7e87d8c |
+| electrical | slew 2.5 ns, 300 fF, fanout 8 | met (pads judged on their delay tables) | release-1, 7e87d8c |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 6.35 mV, 0.53%; VSS 7.70 mV, 0.64% (map: `doc/images/tsi24_ir.png`) | release-1, 7e87d8c |
+| virus power | | 126.11 mW | release-1, 7e87d8c |
+| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | release-1, 7e87d8c |
+| DRC and LVS | clean | LVS clean (24 of 24); DRC clean, density included (worst 800 um window 32.19% on Metal2 and 40.19% on Metal5, `scripts/window_density.py` on the final GDS); the kit's extra rules, which sign-off leaves out at a release, clean on the same geometry in signoff-5 | release-1, 7e87d8c; signoff-5, d206025 |
+| signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal5 or below (`make check-layers`) | own check in release-1, 7e87d8c |
+| CI time | about 20 minutes | 779 s for `.ci/run` on 7e87d8c; 702 s on a clean copy of 3a9aba6 with an empty HOME | CI of 7e87d8c; CI trial, 3a9aba6 |
 
 ## Status
 
@@ -59,19 +60,23 @@ model (`model/`), the full RTL (`rtl/`, frozen at commit f8a6ab8), the testbench
 mutation bar (`tb/`), the constraints for the three modes (`constraints/`), the flow from
 synthesis to GDS with its four post-route ECO stages and the Metal2 and Metal5 fill, early
 sign-off clean on the placed database, the scan stitching with its shift simulation, and the
-hand-off views with their read-back (`make handoff`).
+hand-off views with their read-back (`make handoff`). Release 1.0 is made (release-1).
 
-Signoff-5 passes every group: timing in every mode and corner, the electrical limits, grid, IR,
-power, crossings, clocks, equivalence, gate simulations, RTL comparison, antennas, coverage,
-mutants, DRC (density included) and LVS, and the goals on throughput and die area.
-`signoff/pending` is empty. The three items that signoff-4 left open are closed: the setup margin
-by a fourth post-route ECO stage (runs/eco-setup-1.rst), Metal2 and Metal5 density by the project's
+Release-1 passes every group, with the release bars: timing in every mode and corner, the
+electrical limits, grid, IR, power, crossings, clocks, equivalence, gate simulations, RTL
+comparison, antennas, coverage, mutants, DRC (density included) and LVS, and the goals on
+throughput and die area. `signoff/pending` is empty, and the run's `not_run` list is empty. At a
+release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules and says so
+(591 rules ran); signoff-5 ran 863 rules on the same geometry and found nothing. The record group
+compared the release's 19 figures with those of signoff-5 (`runs/signoff.csv`) and passed them
+all. The three items that signoff-4 left open are closed: the setup margin by a fourth post-route
+ECO stage (runs/eco-setup-1.rst), Metal2 and Metal5 density by the project's
 own fill of those layers (runs/fill-1.rst), and the signal layer rule, which the locked limits no
 longer bound because the ports are the bond pads on TopMetal2, by the project's own layer check
 (runs/check-layers-1.rst).
 
-The project's own scripts passed on the same layout: the scan shift simulation through all 24
-chains of the final netlist (`make scan-sim`, 470 cycles), the four-state simulation of the
+The project's own scripts passed on the same layout in release-1: the scan shift simulation
+through all 24 chains of the final netlist (`make scan-sim`, 470 cycles), the four-state simulation of the
 synthesized netlist, in which no control output is unknown from 110 ns to the end at 14,250 ns
 (`make xprop-sim`), and the layer check, which found all 457,275 signal and clock segments and
 490,954 vias of the final database on Metal5 or below (`make check-layers`). tsi24 is one flat
@@ -86,18 +91,24 @@ Not checked, and so not part of any figure above:
 - The hand-off views are read back by OpenROAD and KLayout (`make handoff`), but the netlist with
   supplies is not read back and the DEF only for its die area.
 - The kit provides the macros' fast Liberty at -55 C only, used for the -40 C corner.
+- Sign-off judges antennas with OpenROAD's `check_antennas` on the routed database. The kit's
+  KLayout antenna deck on the GDS was run only as a probe (runs/antenna-probe-1.rst), not by make.
 
 Weaknesses:
 
-- Release 1.0 has not been made: `make signoff` has not been run from a clean checkout with the
-  ECO stage and the fill (it takes about 5.5 hours), and the sign-off command's `--release` bars
-  have not been applied.
+- The stricter antenna variant that the sign-off command's notes give, run as a probe on the
+  release geometry, finds 9 gates over the ratio of 200 where the kit's own deck finds none: 266.5
+  at an address input of the deskew macro `u_dsk1`, 233.6 at the clock input of the slot-map macro
+  `u_map0`, and seven between 200.0 and 207.8 (runs/antenna-probe-1.rst). Release 1.0 has no
+  antenna diodes beside the macros' inputs.
 - Hold at the fast corner is met by +0.046 ns in scan_shift and +0.056 ns in func and mbist.
-- The bench's runs took 44 s in signoff-5, over the 40 s aim, which sign-off notes.
+- The bench's RTL runs took 36.7 s in release-1 and 44.5 s in signoff-5 on the same design, so
+  the 40 s aim is met or missed with the machine's load.
 - Mutants 15, 21 and 96 survive and are argued unobservable at the ports (runs/signoff-3.rst,
   "Mutation survivors"). Mutant 0 is proved equivalent only when its proof ends inside sign-off's
-  CPU limit (it did in signoff-4, not in signoff-5), so the bar holds by one mutant. The case that
-  catches mutant 12 is tied to the reader's present pipeline timing (runs/signoff-4.rst).
+  CPU limit: it did in signoff-4 and release-1, not in signoff-5, when the bar held by one mutant.
+  The case that catches mutant 12 is tied to the reader's present pipeline timing
+  (runs/signoff-4.rst).
 - The measured size, 46,795 logic cells, is 51% above the first estimate of 31,000, and is now the
   specification's planned size. `GROUP_CONTEXTS` moves it by under 1%.
 - The layer check counts a shape as inside a pad cell by one of its points, so a TopMetal segment
