@@ -51,7 +51,7 @@ of commit 7e87d8c (runs/release-1.rst), unless the row names another run.
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | release-1, 7e87d8c |
 | DRC and LVS | clean | LVS clean (24 of 24); DRC clean, density included (worst 800 um window 32.19% on Metal2 and 40.19% on Metal5, `scripts/window_density.py` on the final GDS); the kit's extra rules, which sign-off leaves out at a release, clean on the same geometry in signoff-5 | release-1, 7e87d8c; signoff-5, d206025 |
 | signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal5 or below (`make check-layers`) | own check in release-1, 7e87d8c |
-| CI time | about 20 minutes | 779 s for `.ci/run` on 7e87d8c; 702 s on a clean copy of 3a9aba6 with an empty HOME | CI of 7e87d8c; CI trial, 3a9aba6 |
+| CI time | about 20 minutes | 779 s for `.ci/run` on 7e87d8c; 531 s on a clean copy of 8745b9e with an empty HOME (machine otherwise idle) | CI of 7e87d8c; CI trial, 8745b9e |
 
 ## Status
 
