@@ -181,3 +181,48 @@ the row says so.
      - ``+test=singles`` (path AIS and STATUS before the first swap), ``+test=soft_resets`` (a
        datapath reset with the standby map half written) and ``+test=hard_resets`` (``rst_n`` with
        a swap pending)
+
+Release 1.1, power recovery
+---------------------------
+
+The clock gating of release 1.1 changes the clocking and the RTL of a frozen design, so its plan was
+reviewed in the same way. Rows P come from a review of the job as first stated, before the plan was
+written. Rows G come from a review of the gating plan in the specification, by a reviewer given only
+the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every clock buffer is made in the clock tree stage, so a placed netlist has ideal clocks and
+       no tree. Its clock power would come out below release 1.0's 43.9 mW with no gate added, and
+       no enable path would see the gates' early clock.
+     - serious
+     - The change is judged after the clock tree stage, with power from placement parasitics and
+       the virus activity, against the same stage of release 1.0 with the same activity, corner and
+       estimate. Each gate's clock arrival is recorded against its registers'.
+     - the clock tree stage run record, with both databases side by side
+   * - P2
+     - In scan capture ``test_mode`` is 1 and the scan enable 0. With ``test_mode`` on the test
+       enable every gate is open in capture, so once a hold multiplexer is removed a stuck enable
+       (an ``entry_copy`` that never loads) passes every scan pattern.
+     - serious
+     - Every gate's test enable is the scan enable (``test_mode`` and ``ing_spe``). Shift still
+       opens every gate, and ``func`` and ``mbist`` hold it low through ``test_mode``.
+     - the scan shift simulation (``make scan-sim``) and the specification's modes table
+   * - P3
+     - The job named loads by turn only and misread the release (25 gates with 280 flip-flops, and
+       twelve tree levels below the trunk). ``frame_minimum`` also restarts on a group decision,
+       ``entry_ndf`` has a global clear and ``read_address`` takes the alignment load, so an enable
+       built from the turn alone would drop those loads.
+     - minor
+     - Each enable is the OR of every load condition of its banks. A sequential equivalence of the
+       gated RTL against the RTL of release 1.0, with each gate modelled as a load enable, is one
+       of the project's own checks.
+     - ``make gating-equiv``, seen to fail with one load condition left out, and the bench

@@ -151,3 +151,8 @@ reason = "TAP reset, applied to the TAP registers directly and released while tc
 hold = { "sg13g2_sdf*/SCE" = 0, "*u_scan_out_mux*/A1" = 0 }
 stage = "layout"
 reason = "scan flops replace the functional ones after the floorplan, and each chain end is wired to its output mux"
+
+# release 1.1: virus power, release 1.0 at 126.11 mW, 85 mW aimed for
+[[goal]]
+figure = "power_mw"
+max = 100.0

@@ -28,6 +28,15 @@ rebuilt the layout of signoff-5 (commit d206025) exactly: every stage's reports,
 SPEF are equal, and the GDS differs only in its date fields. The command was
 `make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release`.
 
+**Under way on the main branch: release 1.1, power.** Release 1.0 stays the signed-off design. To
+rebuild it, check out commit 7e87d8c and run `make signoff FLOW_THREADS=8 THREADS=14
+SIGNOFF_FLAGS=--release` with `build/` linked to an empty folder. The main branch works on a
+release 1.1 that recovers virus power with clock gates on the register banks that hold their value
+in most cycles, and with clock tree buffers sized to their loads (release 1.0 gives 126.11 mW, of
+which the clock network takes 43.89 mW and the flip-flops 33.66 mW). Its goal is at most 100 mW,
+with 85 mW aimed for, and every other limit as in release 1.0. The figures below are release
+1.0's until release 1.1 is made; the main branch's progress is given under Status.
+
 ## Targets and results
 
 Every figure below comes from release-1, the `make signoff` of release 1.0 from a clean checkout
