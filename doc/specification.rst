@@ -478,9 +478,253 @@ Clocking
 The setup uncertainty is 3% of each period (0.29 ns for ``core_clk``, 0.58 ns for ``ing_clk`` and
 ``egr_clk``, 1.5 ns for ``tck``) and the hold uncertainty 50 ps. Timing holds at the slow corner
 (1.08 V, 125 C) and hold also at the fast corner. In ``scan_shift`` the tester drives ``core_clk``
-and ``ing_clk`` at 20 MHz (50 ns). In ``mbist`` every clock runs at its functional rate. Clock gates
-are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper and take ``test_mode`` on their test
-enable.
+and ``ing_clk`` at 20 MHz (50 ns). In ``mbist`` every clock runs at its functional rate.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register bank that holds its value in most cycles is clocked through a clock gate, so that its
+clock pins and the clock tree below the gate switch only in the cycles in which the bank loads.
+Release 1.0 had 25 gates with 280 flip-flops behind them, and its clock network and flip-flops
+took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 puts about 6,150 of the 8,798
+flip-flops behind about 300 gates.
+
+Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its latch takes the enable
+while the clock is low, so the gated clock rises exactly on the edges on which a flip-flop with that
+load enable would load, and function and cycle timing are those of release 1.0. The gates follow
+these rules.
+
+* A gate serves flip-flops of one clock domain that share one enable, at least four of them.
+  Per-slot banks have a gate per slot, per pair of slots or per column of three slots, as their
+  turn allows.
+* The enable is true in every cycle in which release 1.0's RTL loads any flip-flop behind the
+  gate. It is the OR of every load condition: the turn, synchronous clears, restarts, alignment
+  loads, decisions and global clears. Where a condition is deep (SRAM read data, an adder, a wide
+  compare), the enable is a coarser condition that contains it, and the finer condition stays as a
+  hold multiplexer behind the gate. Otherwise the hold multiplexer goes.
+* The enable comes from registers through a short decode, because the gate hangs one level above
+  the leaves of the clock tree. Its clock arrives earlier than its registers', which shortens the
+  enable's path by the difference.
+* The test enable of every gate, the 25 of release 1.0 included, is the scan enable
+  (``test_mode`` and ``ing_spe``). In ``func`` and ``mbist`` it is low, so every gate follows its
+  enable. In scan shift every gate is open. In scan capture the gates follow their enables, so the
+  captured state shows a fault in an enable that replaced a hold multiplexer.
+* Every gated flip-flop keeps its asynchronous reset. ``rst_n``, INGRESS_RESET, DATAPATH_RESET and
+  the MBIST datapath hold reach the units as asynchronous resets through ``reset_sync``, so they
+  act while a gate is closed. After a release the enables start from the reset values of their
+  registers, and a gate opens in the first cycle in which its bank would load.
+* Register names and bit positions are those of release 1.0, which lets a sequential equivalence
+  check (``make gating-equiv``) match the two RTLs' states by name. It models each gate as a load
+  enable, with the test enable low.
+
+The gates by unit are listed below. ``reader_phase`` is the inverse of the ``egr_clk`` toggle
+register and is high on every second core cycle. Duties are those of the enable over the virus
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 8 41 16
+
+   * - unit
+     - gates
+     - flops
+     - enable
+     - duty
+   * - ``ing_frame``
+     - ``u_frame_state_gate``
+     - 6
+     - hunting or confirming, the expected J0 word, or a marker
+     - 0.02% in frame
+   * - ``ing_pointer``
+     - ``u_member_ring_gate``
+     - 312
+     - rows 2 and 3, words 8 to 15 (the member ring steps)
+     - 0.25%
+   * - ``ing_pointer``
+     - ``u_history_gate``
+     - 456
+     - the H1/H2 words of row 3
+     - 0.12%
+   * - ``ing_pointer``
+     - 8 x ``u_slot_table_gate``
+     - 408
+     - the column's H2 word in row 3
+     - 0.02%
+   * - ``dsk_write``
+     - 8 x ``u_write_pointer_gate``
+     - 216
+     - the column's write cycle (the per-lane write stays inside)
+     - 12.5%
+   * - ``dsk_write``
+     - 8 x ``u_j1_gate``
+     - 240
+     - the column's write cycle with a J1 byte on one of its lanes
+     - 0.05%
+   * - ``dsk_read``
+     - 24 x ``u_j1_gate`` (release 1.0)
+     - 216
+     - a change of the slot's synchronized J1 toggle while the ingress is ready
+     - 0.01%
+   * - ``dsk_read``
+     - 8 x ``u_read_pointer_gate``
+     - 288
+     - phase 1 of the column's read turn, or a fill visit of one of its slots during an alignment
+       check (the alignment load)
+     - 6.25%
+   * - ``dsk_read``
+     - ``u_phase_one_gate``
+     - 99
+     - ``reader_phase`` (read tags, page write registers, macro read addresses)
+     - 50%
+   * - ``dsk_read``
+     - ``u_captured_gate``
+     - 108
+     - not ``reader_phase`` (the macros' read data)
+     - 50%
+   * - ``grp_align``
+     - 24 x ``u_sweep_flags_gate``
+     - 192
+     - a visit of a member of the path, or the end of the sweep
+     - 8.3%
+   * - ``grp_align``
+     - 24 x ``u_frame_minimum_gate``
+     - 216
+     - a visit of a member of the path (the fill compare stays inside), or the path's decision
+     - 4.2%
+   * - ``grp_align``
+     - 24 x ``u_middle_gate``
+     - 216
+     - the path's threshold word
+     - 1.6%
+   * - ``grp_align``
+     - ``u_sweep_end_gate``
+     - 158
+     - the end of the sweep
+     - 4.2%
+   * - ``grp_align``
+     - ``u_eval_gate``
+     - 21
+     - a visit of the path under alignment check, or the end of the sweep
+     - 4.2%
+   * - ``grp_align``
+     - 24 x ``u_path_state_gate``
+     - 360
+     - any sweep end, alignment result, decision, frame start, swap or ingress event, or the path's
+       own visit, NDF, J1 mismatch, read underflow or loss of provisioning
+     - 8.4%
+   * - ``grp_align``
+     - ``u_path_read_gate``
+     - 24
+     - the round's read preparation
+     - 6.25%
+   * - ``grp_align``
+     - 12 x ``u_fresh_gate``
+     - 96
+     - a visit of either slot of the pair, or a J1 event on either
+     - 8.3%
+   * - ``slot_map``
+     - ``u_read_data_gate`` (release 1.0)
+     - 64
+     - a host read of a map word
+     - near 0
+   * - ``slot_map``
+     - ``u_macro_write_data_gate``
+     - 64
+     - an accepted host map write
+     - 0.2%
+   * - ``slot_map``
+     - ``u_phase_one_gate``
+     - 65
+     - ``reader_phase`` (the entry word and the table index)
+     - 50%
+   * - ``slot_map``
+     - ``u_table_gate``
+     - 41
+     - phase 0 once the reader runs (thresholds and context flags)
+     - 50%
+   * - ``slot_map``
+     - 8 x ``u_source_gate``
+     - 240
+     - phase 0 of the column's egress word time
+     - 6.25%
+   * - ``slot_map``
+     - ``u_path_changed_gate``
+     - 24
+     - the swap and the member compare after it
+     - 0.14%
+   * - ``reorder``
+     - 16 x ``u_page_gate``
+     - 432
+     - a page write of the column into the gate's half
+     - 3.1%
+   * - ``ptr_gen``
+     - ``u_counter_gate``
+     - 18
+     - ``reader_phase`` (egress row and word counter)
+     - 50%
+   * - ``ptr_gen``
+     - ``u_offset_gate``
+     - 10
+     - the egress strobe of a round end or of the end of row 2
+     - 6.0%
+   * - ``ptr_gen``
+     - 8 x ``u_entry_gate``
+     - 168
+     - the column's turn, or the end of H3 in row 3 (the NDF clear)
+     - 6.26%
+   * - ``ptr_gen``
+     - 24 x ``u_path_pointer_gate``
+     - 240
+     - the path runs and has not captured its pointer, or the H3 end of a justification
+     - near 0
+   * - ``ptr_gen``
+     - ``u_event_seen_gate``
+     - 24
+     - a pointer word event on any lane, or the end of the last H2
+     - near 0
+   * - ``egr_out``
+     - ``u_output_gate``
+     - 27
+     - the core edge on which ``egr_clk`` rises, with a valid word
+     - 50%
+   * - ``spi_regs``
+     - 12 gates on the shift, command, value, map, alarm, status and count registers
+     - 181
+     - the bit, command or frame strobe, the register's write or clear, or its event
+     - under 5%
+   * - ``spi_regs``
+     - 24 x ``u_pointer_count_gate``
+     - 384
+     - the slot's read-and-clear, or an increment or decrement event
+     - near 0
+   * - ``spi_regs``
+     - 24 x ``u_justification_count_gate``
+     - 384
+     - the path's read-and-clear, or a justification
+     - near 0
+   * - ``mbist``
+     - ``u_sequence_gate``, ``u_access_gate``
+     - 156
+     - a run in progress or its start, and each macro access
+     - 0 outside a run
+
+Banks that load in every cycle stay on the ungated tree: pipeline stages, synchronizers, pulses
+that clear every cycle, the macro write and read port registers, and the TAP, whose tck gate would
+save about 25 uW. A flop that loads every cycle and takes a value that is never used is not gated
+either, because gating it would change its state in those cycles.
+
+Every gated bank is reset by its unit's reset and never needs a gate cycle to clear. The cases
+that the plan depends on are these.
+
+* Soft resets and the MBIST hold act asynchronously with the gate closed. ``reader_phase`` keeps
+  toggling through a datapath reset, so gates with that enable pulse while their flops are held.
+* In the first cycle after a release every enable is built from reset registers. A gate whose
+  bank loads in that cycle in release 1.0 opens in it (for example ``u_path_state_gate``, where
+  every path leaves for ABSENT because ``provisioned`` is 0).
+* At the map swap ``u_path_changed_gate`` opens for the swap cycle and the compare window.
+  The source copies load in phase 0 only, and the swap is always in phase 1.
+* An enable that is a superset keeps the finer condition inside, so the extra cycles reload the
+  value that the bank holds.
 
 Crossings
 ~~~~~~~~~
@@ -578,14 +822,15 @@ Modes
    * - mode
      - setup
    * - ``func``
-     - all clocks at their functional rates
+     - all clocks at their functional rates, ``test_mode`` 0, every clock gate following its enable
    * - ``scan_shift``
      - IR = SCAN_MODE sets ``test_mode``. Scan enable is ``test_mode`` and ``ing_spe``. The flow
        inserts 24 chains from ``ing_data[k]`` to ``egr_data[k]``, and each ``egr_data[k]`` output
        passes a ``scan_out_mux`` that selects the chain end while ``test_mode`` is 1. Chains do not
        mix clock domains (about 6 on ``ing_clk`` and 18 on ``core_clk``, lengths within 10%). The
        TAP is not scanned. While ``test_mode`` is 1 the reset synchronisers are bypassed, so
-       ``rst_n`` reaches every scanned flip-flop directly.
+       ``rst_n`` reaches every scanned flip-flop directly. The scan enable opens every clock gate
+       during shift. In capture (``ing_spe`` low) the gates follow their functional enables.
    * - ``mbist``
      - IR = MBIST selects the MBIST register. After a start, ``mbist`` raises the writer stop request
        and waits for the acknowledge, leaves two idle cycles of each clock before and after it
@@ -593,6 +838,8 @@ Modes
        ``core_clk``, one operation every two core cycles. Read data is compared two cycles after
        the read, under a multicycle that an assertion backs. Done is set one core cycle after the
        last fail bit settles, so the TAP never sees done ahead of a fail.
+       ``test_mode`` is 0, so the gates follow their enables, and the datapath's gated banks are
+       held in reset with the datapath.
 
 Floorplan
 ---------
