@@ -226,3 +226,45 @@ the requirements and the specification.
        gated RTL against the RTL of release 1.0, with each gate modelled as a load enable, is one
        of the project's own checks.
      - ``make gating-equiv``, seen to fail with one load condition left out, and the bench
+   * - G1
+     - The specification said that every member's J1 toggle is recorded at the alignment event, so
+       a fresh-count gate opened only by the pair's visit or a J1 event would miss an event that
+       falls outside the visit (after INGRESS_RESET, a member's old J1 address would count as
+       fresh).
+     - serious
+     - No change to the gates. The count restarts at each member's own visit in the sweep after
+       the event, which the gate's enable contains. The specification's alignment text now says
+       so.
+     - ``make gating-equiv``, ``+test=soft_resets`` and ``+test=alignment``
+   * - G2
+     - The path state gates listed J1 mismatch, read underflow and the alignment result among their
+       enable terms. Taken from the logic that makes them, these would end at a gate enable whose
+       clock is early, on the fill path that the requirements name as a risk, and a late enable
+       fails silently. Gates beside the deskew macros would span the channel and sit further above
+       the leaves.
+     - serious
+     - Every event term is its registered pulse. The read data and read address registers of the
+       deskew macros have one gate per macro.
+     - clock gating setup of every gate in the clock tree stage run record and in sign-off timing
+   * - G3
+     - The rule removed the hold multiplexer of every flip-flop behind a gate whose enable was not
+       deep, so a flop whose own condition is narrower than the shared enable (a per-slot count
+       behind a column gate) would load in its neighbours' turns.
+     - serious
+     - A flip-flop loses its hold multiplexer only when its own condition in release 1.0 is exactly
+       the gate's enable. Every other keeps its full condition behind the gate.
+     - ``make gating-equiv`` and the bench
+   * - G4
+     - The slot map text placed the member compare for a swap during the pending swap, while the
+       gate table opened the path-changed gate only at and after the swap.
+     - serious
+     - The compare runs after the swap, against the copies of the old map's source entries, as the
+       RTL has it. The slot map text is corrected and the gate opens for the swap and the first
+       pass after it.
+     - ``make gating-equiv``, ``+test=absence`` and ``+test=virus`` (a swap every frame)
+   * - G5
+     - The history gate's duty (0.12%, eight words a frame) did not match its stated enable (all
+       sixteen H1 and H2 words of row 3).
+     - minor
+     - The enable is the H2 words of row 3. The text is corrected.
+     - the enable duties measured in the virus run

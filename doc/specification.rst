@@ -158,8 +158,9 @@ Slot map
 The map word layout is given in the interface document. Words 0 to 7 each cover one egress word
 time ``k`` and hold the three egress entries and the three source entries used in it, so the active
 map is read once per two core cycles. The map macros read in 5.3 ns and keep a single-cycle path.
-The standby map is free for SPI accesses, and during a pending swap it is read by ``slot_map`` to
-compare each path's member set in the two maps.
+The standby map is free for SPI accesses. ``slot_map`` keeps a copy of the active map's source
+entries, and in the first pass over the map after a swap it compares each path's member set in the
+new active map with that copy.
 
 Reorder page
 ~~~~~~~~~~~~
@@ -324,8 +325,9 @@ Alignment
 An alignment starts after each of these events: the release of ``rst_n``, of INGRESS_RESET or of
 DATAPATH_RESET (four core cycles after the synchronised ingress reset flag falls), a swap that gives
 the path a new member set, the last absent member becoming present, and a realignment (skew alarm,
-fill alarm, J1 mismatch or read underflow). At the event every member's synchronised J1 toggle is
-recorded, and only a J1 address whose toggle has changed since is fresh. The path goes to WAIT.
+fill alarm, J1 mismatch or read underflow). The path goes to WAIT, and in the fill sweep
+after the event each member's J1 count restarts at the member's own visit. Only a J1 address whose
+toggle has changed since then is fresh.
 
 The age of a member's latest J1 address is ``(wp_sync - j1_address) mod 510``, the number of its
 bytes written since that J1. Because the age is counted modulo the ring, a J1 address expires once
@@ -487,7 +489,7 @@ A register bank that holds its value in most cycles is clocked through a clock g
 clock pins and the clock tree below the gate switch only in the cycles in which the bank loads.
 Release 1.0 had 25 gates with 280 flip-flops behind them, and its clock network and flip-flops
 took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 puts about 6,150 of the 8,798
-flip-flops behind about 300 gates.
+flip-flops behind about 306 gates.
 
 Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its latch takes the enable
 while the clock is low, so the gated clock rises exactly on the edges on which a flip-flop with that
@@ -500,11 +502,15 @@ these rules.
 * The enable is true in every cycle in which release 1.0's RTL loads any flip-flop behind the
   gate. It is the OR of every load condition: the turn, synchronous clears, restarts, alignment
   loads, decisions and global clears. Where a condition is deep (SRAM read data, an adder, a wide
-  compare), the enable is a coarser condition that contains it, and the finer condition stays as a
-  hold multiplexer behind the gate. Otherwise the hold multiplexer goes.
-* The enable comes from registers through a short decode, because the gate hangs one level above
-  the leaves of the clock tree. Its clock arrives earlier than its registers', which shortens the
-  enable's path by the difference.
+  compare), the enable is a coarser condition that contains it.
+* A flip-flop loses its hold multiplexer only when its own load condition in release 1.0 is
+  exactly the gate's enable. Every other flip-flop behind the gate keeps its own full condition
+  (its slot or column, a state, an event or a compare) as a hold multiplexer.
+* The enable comes from registers through a short decode, because the gate hangs above the leaves
+  of the clock tree. Its clock arrives earlier than its registers', which shortens the enable's path
+  by the difference. Event terms are the registered pulses (the J1 mismatch, the alignment result,
+  the decision), never the logic that makes them. Gates whose flip-flops sit beside the deskew
+  macros have one gate per macro. Timing checks each gate's enable against its own clock.
 * The test enable of every gate, the 25 of release 1.0 included, is the scan enable
   (``test_mode`` and ``ing_spe``). In ``func`` and ``mbist`` it is low, so every gate follows its
   enable. In scan shift every gate is open. In scan capture the gates follow their enables, so the
@@ -543,7 +549,7 @@ window.
    * - ``ing_pointer``
      - ``u_history_gate``
      - 456
-     - the H1/H2 words of row 3
+     - the H2 words of row 3 (words 8 to 15)
      - 0.12%
    * - ``ing_pointer``
      - 8 x ``u_slot_table_gate``
@@ -573,13 +579,18 @@ window.
      - 6.25%
    * - ``dsk_read``
      - ``u_phase_one_gate``
-     - 99
-     - ``reader_phase`` (read tags, page write registers, macro read addresses)
+     - 59
+     - ``reader_phase`` (read tags and page write registers)
      - 50%
    * - ``dsk_read``
-     - ``u_captured_gate``
+     - 4 x ``u_read_address_gate``
+     - 40
+     - ``reader_phase`` (the macro's read address, with the read condition inside)
+     - 50%
+   * - ``dsk_read``
+     - 4 x ``u_captured_gate``
      - 108
-     - not ``reader_phase`` (the macros' read data)
+     - not ``reader_phase`` (the macro's read data)
      - 50%
    * - ``grp_align``
      - 24 x ``u_sweep_flags_gate``
@@ -610,7 +621,7 @@ window.
      - 24 x ``u_path_state_gate``
      - 360
      - any sweep end, alignment result, decision, frame start, swap or ingress event, or the path's
-       own visit, NDF, J1 mismatch, read underflow or loss of provisioning
+       own visit, NDF, J1 mismatch, read underflow or loss of provisioning, each from its register
      - 8.4%
    * - ``grp_align``
      - ``u_path_read_gate``
