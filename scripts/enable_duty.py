@@ -62,6 +62,7 @@ class Module:
                     self.names[bit].append((net_name, index, len(net["bits"])))
         self.made = {}
         self.counter = 0
+        self.logic_hold = False
 
     def new_bit(self):
         bit = self.next_bit
@@ -126,8 +127,31 @@ class Module:
             for case, select in enumerate(conn["S"]):
                 high = self.hold(conn["B"][case * width + index], q, memo, depth + 1)
                 result = self.mux(select, result, high)
+        elif kind in ("$or", "$and", "$xor", "$logic_or", "$logic_and") and self.bitwise(cell):
+            # a sticky bit (q | set), a mask (q & keep) or a toggle (q ^ flip) holds
+            # while the other operand leaves it alone
+            conn = cell["connections"]
+            a = conn["A"][index]
+            b = conn["B"][index]
+            a = a if isinstance(a, int) or a == "1" else "0"
+            b = b if isinstance(b, int) or b == "1" else "0"
+            hold_a = self.hold(a, q, memo, depth + 1)
+            hold_b = self.hold(b, q, memo, depth + 1)
+            if hold_a != "0" or hold_b != "0":
+                self.logic_hold = True
+            if kind in ("$and", "$logic_and"):
+                result = self.either(self.both(hold_a, b), self.both(hold_b, a))
+            else:
+                result = self.either(self.both(hold_a, self.invert(b)),
+                                     self.both(hold_b, self.invert(a)))
         memo[key] = result
         return result
+
+    @staticmethod
+    def bitwise(cell):
+        width = param(cell, "Y_WIDTH")
+        return (param(cell, "A_WIDTH") == width and param(cell, "B_WIDTH") == width
+                and not param(cell, "A_SIGNED") and not param(cell, "B_SIGNED"))
 
     def public_name(self, bit):
         names = self.names.get(bit, [])
@@ -196,6 +220,7 @@ def instrument(args):
             if gate is not None:
                 enable = module.both(gate, enable)
             for index, q in enumerate(conn["Q"]):
+                module.logic_hold = False
                 hold = module.hold(conn["D"][index], q, {})
                 bit_enable = module.both(enable, module.invert(hold))
                 name, offset, width = module.public_name(q)
@@ -203,12 +228,14 @@ def instrument(args):
                     name = cell_name
                 key = (name, clock)
                 entry = grouped.setdefault(key, {
-                    "bits": [], "d": [], "q": [], "enable": [], "opt_dff": set(), "gated": False})
+                    "bits": [], "q": [], "enable": [], "source": set(), "gated": False})
                 entry["bits"].append(offset)
-                entry["d"].append(conn["D"][index])
                 entry["q"].append(q)
                 entry["enable"].append(bit_enable)
-                entry["opt_dff"].add(opt_dff_enable)
+                if opt_dff_enable:
+                    entry["source"].add("opt_dff")
+                if hold != "0":
+                    entry["source"].add("logic feedback" if module.logic_hold else "mux feedback")
                 entry["gated"] |= gate is not None
 
         for (name, clock), entry in grouped.items():
@@ -231,7 +258,7 @@ def instrument(args):
                 "flops": len(entry["q"]),
                 "elements": [sorted(element_bits[e]) for e in range(len(elements))],
                 "constant_enable": [e if e in ("0", "1") else None for e in elements],
-                "opt_dff_enable": sorted(entry["opt_dff"]),
+                "enable_source": sorted(entry["source"]),
                 "gated_clock": entry["gated"],
             })
             module.counter += 1
@@ -247,12 +274,11 @@ def instrument(args):
                 "attributes": {},
                 "port_directions": {
                     "clock": "input", "element_enable": "input", "bit_enable": "input",
-                    "d": "input", "q": "input"},
+                    "q": "input"},
                 "connections": {
                     "clock": [clock],
                     "element_enable": element_bus,
                     "bit_enable": entry["enable"],
-                    "d": entry["d"],
                     "q": entry["q"],
                 },
             }
@@ -307,15 +333,16 @@ def report(args):
     counts = {}
     window = {}
     for line in open(args.log):
-        match = re.match(r"DUTY (\d+) cycles (\d+) any (\d+) changed (\d+) elements ([\d ]*)$",
-                         line.strip())
+        match = re.match(r"DUTY (\d+) cycles (\d+) any (\d+) changed (\d+) missed (\d+) "
+                         r"elements ([\d ]*)$", line.strip())
         if match:
             bank_id = int(match.group(1))
             counts[bank_id] = {
                 "cycles": int(match.group(2)),
                 "any": int(match.group(3)),
                 "changed": int(match.group(4)),
-                "elements": [int(x) for x in match.group(5).split()],
+                "missed": int(match.group(5)),
+                "elements": [int(x) for x in match.group(6).split()],
             }
         match = re.match(r"FIGURE (virus_start_ns|virus_end_ns) (\d+)", line)
         if match:
@@ -323,6 +350,12 @@ def report(args):
     missing = [b["id"] for b in banks if b["id"] not in counts]
     if missing:
         sys.exit(f"no counts for banks {missing[:10]} ({len(missing)} in all)")
+
+    # a flip-flop that changed while its enable was 0 means the enable misses a load condition
+    missed = [f"{b['instance']}.{b['signal']} ({counts[b['id']]['missed']} cycles)"
+              for b in banks if counts[b["id"]]["missed"]]
+    if missed:
+        sys.exit("changed with the enable off: " + ", ".join(missed))
 
     rows = []
     for bank in banks:
@@ -333,21 +366,22 @@ def report(args):
         every_cycle = all(c == "1" for c in bank["constant_enable"])
         element_duty = sum(count["elements"]) / len(count["elements"]) / cycles
         bank_duty = count["any"] / cycles
+        bank_name = bank["signal"]
+        if bank["module"].split("$")[0] in ("sync_2ff", "reset_sync"):
+            bank_name = bank["instance"].rsplit(".", 1)[1] + "." + bank_name
         rows.append({
             "unit": bank["unit"],
             "instance": bank["instance"],
-            "bank": bank["signal"],
+            "bank": bank_name,
             "domain": bank["domain"],
             "flops": bank["flops"],
             "elements": describe(bank),
             "enable_source": "none, loads every cycle" if every_cycle else
-                             ("opt_dff" if bank["opt_dff_enable"] == [True] else
-                              "mux feedback" if bank["opt_dff_enable"] == [False] else
-                              "opt_dff and mux feedback"),
+                             " and ".join(bank["enable_source"]),
             "gated_clock": "yes" if bank["gated_clock"] else "no",
-            "element_duty": f"{element_duty:.4f}",
-            "bank_duty": f"{bank_duty:.4f}",
-            "change_fraction": f"{count['changed'] / cycles:.4f}",
+            "element_duty_percent": f"{100 * element_duty:.3f}",
+            "bank_duty_percent": f"{100 * bank_duty:.3f}",
+            "change_percent": f"{100 * count['changed'] / cycles:.3f}",
             "class": duty_class(bank_duty, every_cycle),
             "cycles": cycles,
         })
@@ -368,9 +402,10 @@ def report(args):
         by_class[row["class"]] += row["flops"]
         by_domain[row["domain"]][row["class"]] += row["flops"]
         by_unit[row["unit"]][0] += row["flops"]
-        if row["class"] != "every cycle" and float(row["bank_duty"]) < 0.25:
+        if row["class"] != "every cycle" and float(row["bank_duty_percent"]) < 25:
             by_unit[row["unit"]][1] += row["flops"]
-        gain.append((row["flops"] * (1 - float(row["element_duty"])), row))
+        gain.append((row["flops"] * (1 - float(row["bank_duty_percent"]) / 100),
+                     row["flops"] * (1 - float(row["element_duty_percent"]) / 100), row))
     with open(args.summary, "w") as out:
         out.write(f"window {window}\n")
         out.write("flops by class: " + ", ".join(f"{c} {by_class[c]}" for c in CLASSES)
@@ -381,10 +416,12 @@ def report(args):
         for unit in UNIT_ORDER:
             total, low = by_unit[unit]
             out.write(f"{unit}: {total} flops, {low} with an enable under 25%\n")
-        out.write("largest flops x (1 - element duty):\n")
-        for value, row in sorted(gain, key=lambda g: -g[0])[:20]:
-            out.write(f"  {value:8.1f} {row['unit']} {row['bank']} {row['flops']} "
-                      f"element {row['element_duty']} bank {row['bank_duty']}\n")
+        for title, which in (("bank", 0), ("element", 1)):
+            out.write(f"largest flops x (1 - {title} duty):\n")
+            for entry in sorted(gain, key=lambda g: -g[which])[:25]:
+                row = entry[2]
+                out.write(f"  {entry[which]:8.1f} {row['unit']} {row['bank']} {row['flops']} "
+                          f"element {row['element_duty_percent']}% bank {row['bank_duty_percent']}%\n")
     print(open(args.summary).read())
 
 
