@@ -153,11 +153,18 @@ class Module:
         return (param(cell, "A_WIDTH") == width and param(cell, "B_WIDTH") == width
                 and not param(cell, "A_SIGNED") and not param(cell, "B_SIGNED"))
 
-    def public_name(self, bit):
+    # the widest name made of flip-flop outputs only, so that a combinational vector that
+    # merely contains the bit (a status word) does not name the register
+    def public_name(self, bit, flop_bits):
         names = self.names.get(bit, [])
         if not names:
             return None, 0, 1
-        names.sort(key=lambda n: (-n[2], n[0]))
+
+        def whole(name):
+            bits = self.body["netnames"][name]["bits"]
+            return all(b in flop_bits for b in bits)
+
+        names.sort(key=lambda n: (not whole(n[0]), -n[2], n[0]))
         return names[0]
 
 
@@ -199,6 +206,7 @@ def instrument(args):
             continue
         module = Module(module_name, body)
         flops = [(n, c) for n, c in list(module.cells.items()) if c["type"] in FLOP_TYPES]
+        flop_bits = {b for _, c in flops for b in c["connections"]["Q"]}
         grouped = collections.OrderedDict()
 
         for cell_name, cell in flops:
@@ -223,7 +231,7 @@ def instrument(args):
                 module.logic_hold = False
                 hold = module.hold(conn["D"][index], q, {})
                 bit_enable = module.both(enable, module.invert(hold))
-                name, offset, width = module.public_name(q)
+                name, offset, width = module.public_name(q, flop_bits)
                 if name is None:
                     name = cell_name
                 key = (name, clock)
