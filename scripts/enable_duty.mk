@@ -1,11 +1,10 @@
 DUTY_BUILD := build/enable_duty
-DUTY_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: enable-duty
 
-$(DUTY_BUILD)/registers.json: scripts/enable_duty.tcl scripts/split_bwmux.v flow/settings.tcl $(DUTY_RTL)
+$(DUTY_BUILD)/registers.json: scripts/enable_duty.tcl scripts/split_bwmux.v flow/settings.tcl $(TB_RTL)
 	mkdir -p $(DUTY_BUILD)
-	DUTY_BUILD=$(DUTY_BUILD) RTL_FILES="$(DUTY_RTL)" yosys -q -l $(DUTY_BUILD)/yosys.log -c scripts/enable_duty.tcl
+	DUTY_BUILD=$(DUTY_BUILD) RTL_FILES="$(TB_RTL)" yosys -q -l $(DUTY_BUILD)/yosys.log -c scripts/enable_duty.tcl
 
 $(DUTY_BUILD)/tsi24_duty.v: $(DUTY_BUILD)/registers.json scripts/enable_duty.py
 	python3 scripts/enable_duty.py instrument --json $< --instrumented $(DUTY_BUILD)/instrumented.json \

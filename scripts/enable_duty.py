@@ -6,23 +6,9 @@ import json
 import re
 import sys
 
-UNITS = {
-    "ing_capture": "ing_capture",
-    "ing_frame": "ing_frame",
-    "ing_pointer": "ing_pointer",
-    "dsk_write": "dsk_write",
-    "dsk_read": "dsk_read",
-    "grp_align": "grp_align",
-    "slot_map": "slot_map",
-    "reorder": "reorder",
-    "ptr_gen": "ptr_gen",
-    "egr_out": "egr_out",
-    "spi_regs": "spi_regs",
-    "tap": "tap",
-    "mbist": "mbist",
-}
-UNIT_ORDER = list(UNITS) + ["tsi24_core"]
-DOMAINS = ("core_clk", "ing_clk", "tck")
+UNITS = ("ing_capture", "ing_frame", "ing_pointer", "dsk_write", "dsk_read", "grp_align",
+         "slot_map", "reorder", "ptr_gen", "egr_out", "spi_regs", "tap", "mbist")
+UNIT_ORDER = UNITS + ("tsi24_core",)
 FLOP_TYPES = ("$dff", "$dffe", "$adff", "$adffe")
 CLASSES = ("<5%", "5-25%", "25-60%", ">60%", "every cycle")
 
@@ -168,7 +154,7 @@ class Module:
         return names[0]
 
 
-def instance_tree(modules, top):
+def instance_tree(modules):
     parent = {}
     for name, module in modules.items():
         for cell_name, cell in module["cells"].items():
@@ -196,7 +182,7 @@ def unit_of(module_name):
 def instrument(args):
     design = json.load(open(args.json))
     modules = design["modules"]
-    parent = instance_tree(modules, "tsi24")
+    parent = instance_tree(modules)
     wrappers = {name for name in modules if name.startswith("clock_gate$")}
     banks = []
 
@@ -269,8 +255,6 @@ def instrument(args):
                 "enable_source": sorted(entry["source"]),
                 "gated_clock": entry["gated"],
             })
-            module.counter += 1
-            element_bus = [e for e in elements]
             module.cells[f"u_duty_{bank_id}"] = {
                 "hide_name": 0,
                 "type": "duty_counter",
@@ -285,7 +269,7 @@ def instrument(args):
                     "q": "input"},
                 "connections": {
                     "clock": [clock],
-                    "element_enable": element_bus,
+                    "element_enable": elements,
                     "bit_enable": entry["enable"],
                     "q": entry["q"],
                 },
