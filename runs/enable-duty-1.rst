@@ -3,9 +3,9 @@ enable-duty-1: register load enables under the virus run
 
 Every register bank of the release 1.0 RTL (the RTL of commit 7e87d8c, unchanged on this branch)
 was listed with its clock domain, its flip-flop count and its load enable, and the duty of that
-enable was counted in the virus run of the testbench. The run was ``make enable-duty`` with the
-scripts of commit 86b029b (Yosys 0.69, Verilator 5.046). The figures are the starting point for
-clock gating and are not a power estimate.
+enable was counted in the virus run of the testbench. The run was ``make enable-duty`` from an
+empty build folder with the scripts of commit 41917b9 (Yosys 0.69, Verilator 5.046), 3 min 7 s
+in all. The figures are the starting point for clock gating and are not a power estimate.
 
 The window is the bench's own: the virus test printed ``FIGURE virus_start_ns 1000516`` and
 ``FIGURE virus_end_ns 1500513``, so the counts cover 499,997 ns, which is 51,840 cycles of
