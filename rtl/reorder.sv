@@ -1,6 +1,7 @@
 module reorder (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_enable,
 
   input  logic            page_write,
   input  logic [2:0]      page_write_group,
@@ -15,14 +16,28 @@ module reorder (
   logic [1:0][23:0][8:0] page;
 
   // source slot 3k+i is only ever written from lane i of group k
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      page <= '0;
-    end else if (page_write) begin
-      for (int k = 0; k < 8; k++) begin
-        for (int i = 0; i < 3; i++) begin
-          if (page_write_group == 3'(k)) begin
-            page[page_write_half][3 * k + i] <= page_write_data[i];
+  for (genvar half = 0; half < 2; half++) begin : g_page
+    for (genvar k = 0; k < 8; k++) begin : g_group
+      logic page_load;
+      logic page_clock;
+
+      assign page_load = page_write && page_write_group == 3'(k) && page_write_half == 1'(half);
+
+      clock_gate u_page_gate (
+        .clock       (clock),
+        .enable      (page_load),
+        .test_enable (scan_enable),
+        .gated_clock (page_clock)
+      );
+
+      always_ff @(posedge page_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          for (int i = 0; i < 3; i++) begin
+            page[half][3 * k + i] <= '0;
+          end
+        end else begin
+          for (int i = 0; i < 3; i++) begin
+            page[half][3 * k + i] <= page_write_data[i];
           end
         end
       end

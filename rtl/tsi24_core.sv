@@ -460,6 +460,7 @@ module tsi24_core #(
   reorder u_reorder (
     .clock            (core_clk),
     .reset_n          (datapath_reset_n),
+    .scan_enable      (scan_enable),
     .page_write       (page_write),
     .page_write_group (page_write_group),
     .page_write_half  (page_write_half),
