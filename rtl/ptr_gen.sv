@@ -1,6 +1,7 @@
 module ptr_gen (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             egress_clock,
 
   output logic [3:0]       reader_row,
@@ -50,17 +51,29 @@ module ptr_gen (
   logic       run;
   logic       phase;
 
-  assign phase = !egress_clock;
+  logic       counter_load;
+  logic       counter_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign phase = !egress_clock;
+  assign counter_load = phase;
+
+  clock_gate u_counter_gate (
+    .clock       (clock),
+    .enable      (counter_load),
+    .test_enable (scan_enable),
+    .gated_clock (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge reset_n) begin
     if (!reset_n) begin
       row <= '0;
       word <= '0;
       column <= '0;
       run <= 1'b0;
-    end else if (phase) begin
+    end else begin
+      // only run loads on phase alone, so the counters keep their full condition as the hold
       run <= 1'b1;
-      if (run) begin
+      if (phase && run) begin
         column <= column + 3'd1;
         if (word == 10'd719) begin
           word <= '0;
@@ -405,40 +418,68 @@ module ptr_gen (
   // offset of the current egress round, counted from H3 of row 3
   logic [9:0] offset;
   logic       strobe;
+  logic       offset_load;
+  logic       offset_clock;
 
   assign strobe = e_valid && phase;
+  assign offset_load = strobe && (e_row2_end || e_round_end);
+
+  clock_gate u_offset_gate (
+    .clock       (clock),
+    .enable      (offset_load),
+    .test_enable (scan_enable),
+    .gated_clock (offset_clock)
+  );
 
   // the egress starts at row 0, which holds offsets 522 onwards
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge offset_clock or negedge reset_n) begin
     if (!reset_n) begin
       offset <= 10'd522;
-    end else if (strobe) begin
-      if (e_row2_end) begin
-        offset <= '0;
-      end else if (e_round_end) begin
-        offset <= offset + 10'd1;
-      end
+    end else if (e_row2_end) begin
+      offset <= '0;
+    end else begin
+      offset <= offset + 10'd1;
     end
   end
 
   // entry changes at a swap, sent as NDF in the next row 3
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      entry_copy <= '0;
-      entry_ndf <= '0;
-    end else begin
-      for (int k = 0; k < 8; k++) begin
+  logic       entry_clear;
+  logic [7:0] entry_turn;
+  logic [7:0] entry_load;
+
+  assign entry_clear = strobe && e_h3_end;
+
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic entry_clock;
+
+    assign entry_turn[k] = a_valid && phase && a_column == 3'(k);
+    assign entry_load[k] = entry_turn[k] || entry_clear;
+
+    clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (entry_load[k]),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
+      if (!reset_n) begin
         for (int i = 0; i < 3; i++) begin
-          if (a_valid && phase && a_column == 3'(k)) begin
+          entry_copy[3 * k + i] <= '0;
+          entry_ndf[3 * k + i] <= 1'b0;
+        end
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          if (entry_turn[k]) begin
             entry_copy[3 * k + i] <= {a_first[i], a_source[i]};
             if (entry_copy[3 * k + i] != {a_first[i], a_source[i]}) begin
               entry_ndf[3 * k + i] <= 1'b1;
             end
           end
+          if (entry_clear) begin
+            entry_ndf[3 * k + i] <= 1'b0;
+          end
         end
-      end
-      if (strobe && e_h3_end) begin
-        entry_ndf <= '0;
       end
     end
   end
@@ -572,9 +613,7 @@ module ptr_gen (
     if (!reset_n) begin
       path_captured <= '0;
       path_ndf <= '0;
-      path_pointer <= '0;
       path_j1_mismatch <= '0;
-      event_seen <= '0;
       ndf_sent <= '0;
     end else begin
       path_j1_mismatch <= path_mismatch & path_running & path_captured;
@@ -582,24 +621,73 @@ module ptr_gen (
       // one pulse per path once the last H2 of the row is out, whichever member carried it
       if (event_end) begin
         ndf_sent <= path_event;
-        event_seen <= '0;
       end else begin
         ndf_sent <= '0;
-        event_seen <= path_event;
       end
 
       for (int h = 0; h < 24; h++) begin
-
         if (!path_running[h]) begin
           path_captured[h] <= 1'b0;
           path_ndf[h] <= 1'b0;
         end else if (path_capture[h]) begin
           path_captured[h] <= 1'b1;
           path_ndf[h] <= 1'b1;
-          path_pointer[h] <= offset;
         end else if (strobe && e_h2_end) begin
           path_ndf[h] <= 1'b0;
-        end else if (strobe && e_h3_end && path_captured[h]) begin
+        end
+      end
+    end
+  end
+
+  // pointer word events of the row
+  logic event_seen_load;
+  logic event_seen_clock;
+
+  assign event_seen_load = event_end || |event_lane;
+
+  clock_gate u_event_seen_gate (
+    .clock       (clock),
+    .enable      (event_seen_load),
+    .test_enable (scan_enable),
+    .gated_clock (event_seen_clock)
+  );
+
+  always_ff @(posedge event_seen_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      event_seen <= '0;
+    end else if (event_end) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= path_event;
+    end
+  end
+
+  // path pointers
+  logic [23:0] path_pointer_load;
+
+  for (genvar h = 0; h < 24; h++) begin : g_path_pointer
+    logic path_pointer_clock;
+
+    // a capture needs a running path that has not captured yet, so that stands in for it
+    assign path_pointer_load[h] = path_running[h]
+                               && (!path_captured[h]
+                                   || (strobe && e_h3_end && (justify_increment[h] || justify_decrement[h])));
+
+    clock_gate u_path_pointer_gate (
+      .clock       (clock),
+      .enable      (path_pointer_load[h]),
+      .test_enable (scan_enable),
+      .gated_clock (path_pointer_clock)
+    );
+
+    // conditions as in the path state chain above
+    always_ff @(posedge path_pointer_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        path_pointer[h] <= '0;
+      end else if (path_running[h]) begin
+        if (path_capture[h]) begin
+          path_pointer[h] <= offset;
+        end else if (strobe && !e_h2_end && e_h3_end && path_captured[h]) begin
           if (justify_increment[h]) begin
             path_pointer[h] <= (path_pointer[h] == 10'd782) ? 10'd0 : path_pointer[h] + 10'd1;
           end else if (justify_decrement[h]) begin
@@ -609,6 +697,10 @@ module ptr_gen (
       end
     end
   end
+
+  capture_on_open_path : assert property (
+    @(posedge clock) disable iff (!reset_n) (path_capture & ~(path_running & ~path_captured)) == '0
+  );
 
   // stage f: output word
   always_ff @(posedge clock or negedge reset_n) begin

@@ -473,6 +473,7 @@ module tsi24_core #(
   ptr_gen u_ptr_gen (
     .clock             (core_clk),
     .reset_n           (datapath_reset_n),
+    .scan_enable       (scan_enable),
     .egress_clock      (egress_clock),
     .reader_row        (reader_row),
     .reader_word       (reader_word),
