@@ -3,6 +3,7 @@ module grp_align #(
 ) (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_enable,
 
   input  logic              ingress_ready,
   input  logic [23:0]       j1_event,
@@ -65,6 +66,19 @@ module grp_align #(
 
   logic [23:0][1:0] state;
 
+  // registers that load only at the end of a fill sweep
+  logic sweep_end_load;
+  logic sweep_end_clock;
+
+  assign sweep_end_load = visit_last;
+
+  clock_gate u_sweep_end_gate (
+    .clock       (clock),
+    .enable      (sweep_end_load),
+    .test_enable (scan_enable),
+    .gated_clock (sweep_end_clock)
+  );
+
   // provisioning from the head slot's own source entry, held while a new map is being read
   logic [23:0] provisioned;
   logic [23:0] provisioned_now;
@@ -118,28 +132,44 @@ module grp_align #(
 
   assign visit_restart = visit_member && |(restart_active & visit_head_onehot);
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      fresh_count <= '0;
-      j1_unseen <= '0;
-      j1_old <= '0;
-    end else begin
-      for (int s = 0; s < 24; s++) begin
-        // an age seen above the skew limit stays marked, since ages alias past the ring
-        if (j1_event[s]) begin
-          j1_old[s] <= 1'b0;
-        end else if (visit_slot == 5'(s) && visit_age > SKEW_LIMIT) begin
-          j1_old[s] <= 1'b1;
-        end
-        if (visit_restart && visit_slot == 5'(s)) begin
-          fresh_count[s] <= j1_event[s] ? 2'd1 : 2'd0;
-        end else if (j1_event[s] && fresh_count[s] != 2'd3) begin
-          fresh_count[s] <= fresh_count[s] + 2'd1;
-        end
-        if (j1_event[s]) begin
-          j1_unseen[s] <= 1'b1;
-        end else if (visit_slot == 5'(s)) begin
+  // one gate per slot pair, open for the pair's visits and its j1 events
+  logic [11:0] fresh_load;
+
+  for (genvar m = 0; m < 12; m++) begin : g_fresh
+    logic fresh_clock;
+
+    assign fresh_load[m] = visit_slot[4:1] == 4'(m) || j1_event[2 * m] || j1_event[2 * m + 1];
+
+    clock_gate u_fresh_gate (
+      .clock       (clock),
+      .enable      (fresh_load[m]),
+      .test_enable (scan_enable),
+      .gated_clock (fresh_clock)
+    );
+
+    for (genvar s = 2 * m; s < 2 * m + 2; s++) begin : g_slot
+      always_ff @(posedge fresh_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          fresh_count[s] <= '0;
           j1_unseen[s] <= 1'b0;
+          j1_old[s] <= 1'b0;
+        end else begin
+          // an age seen above the skew limit stays marked, since ages alias past the ring
+          if (j1_event[s]) begin
+            j1_old[s] <= 1'b0;
+          end else if (visit_slot == 5'(s) && visit_age > SKEW_LIMIT) begin
+            j1_old[s] <= 1'b1;
+          end
+          if (visit_restart && visit_slot == 5'(s)) begin
+            fresh_count[s] <= j1_event[s] ? 2'd1 : 2'd0;
+          end else if (j1_event[s] && fresh_count[s] != 2'd3) begin
+            fresh_count[s] <= fresh_count[s] + 2'd1;
+          end
+          if (j1_event[s]) begin
+            j1_unseen[s] <= 1'b1;
+          end else if (visit_slot == 5'(s)) begin
+            j1_unseen[s] <= 1'b0;
+          end
         end
       end
     end
@@ -164,12 +194,29 @@ module grp_align #(
 
   // per-path thresholds, the middle of the window kept
   logic [23:0][8:0] middle;
+  logic [8:0]       threshold_middle;
+  logic [23:0]      middle_load;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      middle <= '0;
-    end else if (threshold_valid) begin
-      middle[threshold_path] <= 9'(({1'b0, threshold_low} + {1'b0, threshold_high}) >> 1);
+  assign threshold_middle = 9'(({1'b0, threshold_low} + {1'b0, threshold_high}) >> 1);
+
+  for (genvar h = 0; h < 24; h++) begin : g_middle
+    logic middle_clock;
+
+    assign middle_load[h] = threshold_valid && threshold_path == 5'(h);
+
+    clock_gate u_middle_gate (
+      .clock       (clock),
+      .enable      (middle_load[h]),
+      .test_enable (scan_enable),
+      .gated_clock (middle_clock)
+    );
+
+    always_ff @(posedge middle_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        middle[h] <= '0;
+      end else begin
+        middle[h] <= threshold_middle;
+      end
     end
   end
 
@@ -232,42 +279,63 @@ module grp_align #(
   logic [23:0] path_gate;
   logic [23:0] path_wanted;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic [23:0] sweep_flags_load;
+
+  for (genvar h = 0; h < 24; h++) begin : g_sweep_flags
+    logic sweep_flags_clock;
+
+    assign sweep_flags_load[h] = visit_head_onehot[h] || visit_last;
+
+    clock_gate u_sweep_flags_gate (
+      .clock       (clock),
+      .enable      (sweep_flags_load[h]),
+      .test_enable (scan_enable),
+      .gated_clock (sweep_flags_clock)
+    );
+
+    always_ff @(posedge sweep_flags_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        sweep_member[h] <= 1'b0;
+        sweep_fresh[h] <= 1'b1;
+        sweep_absent[h] <= 1'b0;
+        sweep_gate[h] <= 1'b1;
+        sweep_middle[h] <= 1'b1;
+        sweep_over[h] <= 1'b0;
+        sweep_third[h] <= 1'b0;
+        sweep_unseen[h] <= 1'b0;
+      end else if (visit_last) begin
+        sweep_member[h] <= 1'b0;
+        sweep_fresh[h] <= 1'b1;
+        sweep_absent[h] <= 1'b0;
+        sweep_gate[h] <= 1'b1;
+        sweep_middle[h] <= 1'b1;
+        sweep_over[h] <= 1'b0;
+        sweep_third[h] <= 1'b0;
+        sweep_unseen[h] <= 1'b0;
+      end else begin
+        sweep_member[h] <= next_member[h];
+        sweep_fresh[h] <= next_fresh[h];
+        sweep_absent[h] <= next_absent[h];
+        sweep_gate[h] <= next_gate[h];
+        sweep_middle[h] <= next_middle[h];
+        sweep_over[h] <= next_over[h];
+        sweep_third[h] <= next_third[h];
+        sweep_unseen[h] <= next_unseen[h];
+      end
+    end
+  end
+
+  always_ff @(posedge sweep_end_clock or negedge reset_n) begin
     if (!reset_n) begin
-      sweep_member <= '0;
-      sweep_fresh <= '1;
-      sweep_absent <= '0;
-      sweep_gate <= '1;
-      sweep_middle <= '1;
-      sweep_over <= '0;
-      sweep_third <= '0;
-      sweep_unseen <= '0;
       path_member <= '0;
       path_fresh <= '0;
       path_absent <= '0;
       path_gate <= '0;
-    end else if (visit_last) begin
-      sweep_member <= '0;
-      sweep_fresh <= '1;
-      sweep_absent <= '0;
-      sweep_gate <= '1;
-      sweep_middle <= '1;
-      sweep_over <= '0;
-      sweep_third <= '0;
-      sweep_unseen <= '0;
+    end else begin
       path_member <= next_member;
       path_fresh <= next_fresh;
       path_absent <= next_absent;
       path_gate <= next_gate;
-    end else begin
-      sweep_member <= next_member;
-      sweep_fresh <= next_fresh;
-      sweep_absent <= next_absent;
-      sweep_gate <= next_gate;
-      sweep_middle <= next_middle;
-      sweep_over <= next_over;
-      sweep_third <= next_third;
-      sweep_unseen <= next_unseen;
     end
   end
 
@@ -285,16 +353,29 @@ module grp_align #(
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      frame_minimum <= '1;
-    end else begin
-      for (int h = 0; h < 24; h++) begin
-        if (decide && decide_path == 5'(h)) begin
-          frame_minimum[h] <= '1;
-        end else if (visit_head_onehot[h] && visit_fill < visit_minimum) begin
-          frame_minimum[h] <= visit_fill;
-        end
+  // The compare stays inside the gated register, because it closes the one-cycle fill read,
+  // compare and write-back path and would lengthen it as part of the enable.
+  logic [23:0] frame_minimum_load;
+
+  for (genvar h = 0; h < 24; h++) begin : g_frame_minimum
+    logic frame_minimum_clock;
+
+    assign frame_minimum_load[h] = visit_head_onehot[h] || (decide && decide_path == 5'(h));
+
+    clock_gate u_frame_minimum_gate (
+      .clock       (clock),
+      .enable      (frame_minimum_load[h]),
+      .test_enable (scan_enable),
+      .gated_clock (frame_minimum_clock)
+    );
+
+    always_ff @(posedge frame_minimum_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        frame_minimum[h] <= '1;
+      end else if (decide && decide_path == 5'(h)) begin
+        frame_minimum[h] <= '1;
+      end else if (visit_head_onehot[h] && visit_fill < visit_minimum) begin
+        frame_minimum[h] <= visit_fill;
       end
     end
   end
@@ -332,17 +413,47 @@ module grp_align #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      eval_done <= 1'b0;
+    end else begin
+      eval_done <= 1'b0;
+      if (visit_last) begin
+        eval_done <= eval_active;
+      end
+    end
+  end
+
+  always_ff @(posedge sweep_end_clock or negedge reset_n) begin
+    if (!reset_n) begin
       eval_active <= 1'b0;
       eval_path <= '0;
+      eval_done_path <= '0;
+    end else begin
+      eval_done_path <= eval_path;
+      eval_active <= candidate_found;
+      eval_path <= candidate_path;
+    end
+  end
+
+  logic eval_load;
+  logic eval_clock;
+
+  assign eval_load = eval_visit || visit_last;
+
+  clock_gate u_eval_gate (
+    .clock       (clock),
+    .enable      (eval_load),
+    .test_enable (scan_enable),
+    .gated_clock (eval_clock)
+  );
+
+  always_ff @(posedge eval_clock or negedge reset_n) begin
+    if (!reset_n) begin
       eval_member <= 1'b0;
       eval_fresh <= 1'b1;
       eval_absent <= 1'b0;
       eval_minimum_age <= '1;
       eval_maximum_age <= '0;
-      eval_done <= 1'b0;
-      eval_done_path <= '0;
     end else begin
-      eval_done <= 1'b0;
       if (eval_visit) begin
         eval_member <= 1'b1;
         eval_fresh <= eval_fresh && visit_count != 2'd0 && !visit_old && visit_age <= SKEW_LIMIT
@@ -356,10 +467,6 @@ module grp_align #(
         end
       end
       if (visit_last) begin
-        eval_done <= eval_active;
-        eval_done_path <= eval_path;
-        eval_active <= candidate_found;
-        eval_path <= candidate_path;
         eval_member <= 1'b0;
         eval_fresh <= 1'b1;
         eval_absent <= 1'b0;
@@ -398,22 +505,16 @@ module grp_align #(
   logic [8:0] done_minimum;
   logic [8:0] done_maximum;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic eval_final_ok;
+
+  always_ff @(posedge sweep_end_clock or negedge reset_n) begin
     if (!reset_n) begin
       done_minimum <= '0;
       done_maximum <= '0;
-    end else if (visit_last) begin
+      eval_final_ok <= 1'b0;
+    end else begin
       done_minimum <= final_minimum;
       done_maximum <= final_maximum;
-    end
-  end
-
-  logic eval_final_ok;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      eval_final_ok <= 1'b0;
-    end else if (visit_last) begin
       eval_final_ok <= final_ok;
     end
   end
@@ -502,34 +603,62 @@ module grp_align #(
   logic [23:0] alarm_fill;
   logic [23:0] alarm_j1;
 
+  always_ff @(posedge sweep_end_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      restart_active <= '0;
+    end else begin
+      restart_active <= restart_request;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state <= '0;
-      hold_armed <= '0;
-      restart_request <= '0;
-      restart_active <= '0;
-      path_wanted <= '0;
-      alarm_skew <= '0;
-      alarm_fill <= '0;
-      alarm_j1 <= '0;
-      decision_pending <= '0;
-      spacing <= '0;
-      next_increment <= '0;
-      next_decrement <= '0;
-      justify_increment <= '0;
-      justify_decrement <= '0;
       positive_justification <= '0;
       negative_justification <= '0;
-      path_read <= '0;
     end else begin
-      positive_justification <= '0;
-      negative_justification <= '0;
+      positive_justification <= ndf_sent & justify_increment;
+      negative_justification <= ndf_sent & justify_decrement;
+    end
+  end
 
-      if (visit_last) begin
-        restart_active <= restart_request;
-      end
+  // The enable widens some per-path terms to unit events (decide, eval_done for commit,
+  // frame_start and swap_done for apply), which keeps it off the commit compare and the swap flags.
+  logic        path_state_event;
+  logic [23:0] path_state_load;
 
-      for (int h = 0; h < 24; h++) begin
+  assign path_state_event = visit_last || eval_done || decide || decision_start || frame_start
+                         || swap_done || !ingress_ready;
+
+  for (genvar h = 0; h < 24; h++) begin : g_path_state
+    logic path_state_clock;
+
+    assign path_state_load[h] = path_state_event || visit_slot == 5'(h) || ndf_sent[h]
+                             || path_j1_mismatch[h] || (round_prepare && !path_gate[h])
+                             || (state[h] != ABSENT && !provisioned[h]);
+
+    clock_gate u_path_state_gate (
+      .clock       (clock),
+      .enable      (path_state_load[h]),
+      .test_enable (scan_enable),
+      .gated_clock (path_state_clock)
+    );
+
+    always_ff @(posedge path_state_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        state[h] <= WAIT;
+        hold_armed[h] <= 1'b0;
+        restart_request[h] <= 1'b0;
+        path_wanted[h] <= 1'b0;
+        alarm_skew[h] <= 1'b0;
+        alarm_fill[h] <= 1'b0;
+        alarm_j1[h] <= 1'b0;
+        decision_pending[h] <= 1'b0;
+        spacing[h] <= '0;
+        next_increment[h] <= 1'b0;
+        next_decrement[h] <= 1'b0;
+        justify_increment[h] <= 1'b0;
+        justify_decrement[h] <= 1'b0;
+      end else begin
         // frame boundary and decisions
         if (decision_start) begin
           decision_pending[h] <= 1'b1;
@@ -563,8 +692,6 @@ module grp_align #(
         // are therefore kept through a restart until the next frame, and cleared on entry to RUN.
         if (ndf_sent[h]) begin
           spacing[h] <= '0;
-          positive_justification[h] <= justify_increment[h];
-          negative_justification[h] <= justify_decrement[h];
         end
         if (visit_last && state[h] == HOLD && hold_armed[h] && next_middle[h] && next_member[h]) begin
           justify_increment[h] <= 1'b0;
@@ -622,13 +749,40 @@ module grp_align #(
             spacing[h] <= '0;
           end
         end
+      end
+    end
+  end
 
-        if (round_prepare) begin
-          if (prepare_toh) begin
-            path_read[h] <= state[h] == RUN && path_gate[h] && prepare_h3 && justify_decrement[h];
-          end else begin
-            path_read[h] <= state[h] == RUN && path_gate[h] && !(prepare_stuff && justify_increment[h]);
-          end
+  apply_on_event : assert property (
+    @(posedge clock) disable iff (!reset_n) !apply || frame_start || swap_done
+  );
+
+  commit_on_done : assert property (
+    @(posedge clock) disable iff (!reset_n) !commit || eval_done
+  );
+
+  // read requests of the next round
+  logic path_read_load;
+  logic path_read_clock;
+
+  assign path_read_load = round_prepare;
+
+  clock_gate u_path_read_gate (
+    .clock       (clock),
+    .enable      (path_read_load),
+    .test_enable (scan_enable),
+    .gated_clock (path_read_clock)
+  );
+
+  always_ff @(posedge path_read_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      path_read <= '0;
+    end else begin
+      for (int h = 0; h < 24; h++) begin
+        if (prepare_toh) begin
+          path_read[h] <= state[h] == RUN && path_gate[h] && prepare_h3 && justify_decrement[h];
+        end else begin
+          path_read[h] <= state[h] == RUN && path_gate[h] && !(prepare_stuff && justify_increment[h]);
         end
       end
     end
@@ -662,7 +816,6 @@ module grp_align #(
       group_skew_alarm <= '0;
       group_fill_alarm <= '0;
       group_j1_alarm <= '0;
-      group_running <= '0;
       running_sweep <= '0;
     end else begin
       group_skew_alarm <= '0;
@@ -674,12 +827,19 @@ module grp_align #(
         group_j1_alarm[visit_context] <= |(alarm_j1 & visit_onehot);
       end
       if (visit_last) begin
-        group_running <= running_sweep
-                      | ((visit_is_head && |(path_running & visit_onehot)) ? 8'(1) << visit_context : 8'd0);
         running_sweep <= '0;
       end else if (visit_is_head && |(path_running & visit_onehot)) begin
         running_sweep[visit_context] <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge sweep_end_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      group_running <= '0;
+    end else begin
+      group_running <= running_sweep
+                    | ((visit_is_head && |(path_running & visit_onehot)) ? 8'(1) << visit_context : 8'd0);
     end
   end
 

@@ -364,6 +364,7 @@ module tsi24_core #(
   ) u_grp_align (
     .clock                  (core_clk),
     .reset_n                (datapath_reset_n),
+    .scan_enable            (scan_enable),
     .ingress_ready          (ingress_ready),
     .j1_event               (j1_event),
     .visit_last             (visit_last),
