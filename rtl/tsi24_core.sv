@@ -364,6 +364,7 @@ module tsi24_core #(
   ) u_grp_align (
     .clock                  (core_clk),
     .reset_n                (datapath_reset_n),
+    .scan_enable            (scan_enable),
     .ingress_ready          (ingress_ready),
     .j1_event               (j1_event),
     .visit_last             (visit_last),
@@ -460,6 +461,7 @@ module tsi24_core #(
   reorder u_reorder (
     .clock            (core_clk),
     .reset_n          (datapath_reset_n),
+    .scan_enable      (scan_enable),
     .page_write       (page_write),
     .page_write_group (page_write_group),
     .page_write_half  (page_write_half),
@@ -472,6 +474,7 @@ module tsi24_core #(
   ptr_gen u_ptr_gen (
     .clock             (core_clk),
     .reset_n           (datapath_reset_n),
+    .scan_enable       (scan_enable),
     .egress_clock      (egress_clock),
     .reader_row        (reader_row),
     .reader_word       (reader_word),
