@@ -1,7 +1,7 @@
 module dsk_read (
   input  logic              clock,
   input  logic              reset_n,
-  input  logic              test_mode,
+  input  logic              scan_enable,
 
   input  logic [23:0][8:0]  write_pointer_gray,
   input  logic [23:0][8:0]  j1_address,
@@ -126,7 +126,7 @@ module dsk_read (
     clock_gate u_j1_gate (
       .clock       (clock),
       .enable      (j1_capture[s]),
-      .test_enable (test_mode),
+      .test_enable (scan_enable),
       .gated_clock (j1_clock)
     );
 
@@ -212,7 +212,6 @@ module dsk_read (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       dsk_read_enable <= '0;
-      dsk_read_address <= '0;
       dsk_read_phase <= 1'b0;
     end else begin
       dsk_read_phase <= reader_phase && reader_run;
@@ -220,8 +219,64 @@ module dsk_read (
       for (int i = 0; i < 3; i++) begin
         if (lane_read[i]) begin
           dsk_read_enable[issue_macro[i]] <= 1'b1;
-          dsk_read_address[issue_macro[i]] <= r_address[i];
         end
+      end
+    end
+  end
+
+  // phase gates; the address and read data gates sit by their macros
+  logic phase_one_load;
+  logic phase_one_clock;
+  logic captured_load;
+
+  assign phase_one_load = reader_phase;
+  assign captured_load = !reader_phase;
+
+  clock_gate u_phase_one_gate (
+    .clock       (clock),
+    .enable      (phase_one_load),
+    .test_enable (scan_enable),
+    .gated_clock (phase_one_clock)
+  );
+
+  logic [3:0][26:0] captured;
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic read_address_clock;
+    logic captured_clock;
+
+    clock_gate u_read_address_gate (
+      .clock       (clock),
+      .enable      (phase_one_load),
+      .test_enable (scan_enable),
+      .gated_clock (read_address_clock)
+    );
+
+    always_ff @(posedge read_address_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        dsk_read_address[m] <= '0;
+      end else begin
+        for (int i = 0; i < 3; i++) begin
+          if (lane_read[i] && issue_macro[i] == 2'(m)) begin
+            dsk_read_address[m] <= r_address[i];
+          end
+        end
+      end
+    end
+
+    // read data registered beside the macro, two cycles after the read
+    clock_gate u_captured_gate (
+      .clock       (clock),
+      .enable      (captured_load),
+      .test_enable (scan_enable),
+      .gated_clock (captured_clock)
+    );
+
+    always_ff @(posedge captured_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        captured[m] <= '0;
+      end else begin
+        captured[m] <= {dsk_read_data[m][28:20], dsk_read_data[m][18:10], dsk_read_data[m][8:0]};
       end
     end
   end
@@ -238,7 +293,7 @@ module dsk_read (
   logic            t0_valid;
   logic            t1_valid;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge phase_one_clock or negedge reset_n) begin
     if (!reset_n) begin
       t0_read <= '0;
       t0_lane <= '0;
@@ -250,7 +305,7 @@ module dsk_read (
       t1_group <= '0;
       t1_half <= 1'b0;
       t1_valid <= 1'b0;
-    end else if (reader_phase) begin
+    end else begin
       t0_read <= lane_read;
       t0_lane <= r_lane;
       t0_group <= next_word[2:0];
@@ -261,19 +316,6 @@ module dsk_read (
       t1_group <= t0_group;
       t1_half <= t0_half;
       t1_valid <= t0_valid;
-    end
-  end
-
-  // read data registered beside each macro, two cycles after the read
-  logic [3:0][26:0] captured;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      captured <= '0;
-    end else if (!reader_phase) begin
-      for (int m = 0; m < 4; m++) begin
-        captured[m] <= {dsk_read_data[m][28:20], dsk_read_data[m][18:10], dsk_read_data[m][8:0]};
-      end
     end
   end
 
@@ -302,16 +344,20 @@ module dsk_read (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       page_write <= 1'b0;
+    end else begin
+      page_write <= reader_phase && t1_valid;
+    end
+  end
+
+  always_ff @(posedge phase_one_clock or negedge reset_n) begin
+    if (!reset_n) begin
       page_write_group <= '0;
       page_write_half <= 1'b0;
       page_write_data <= '0;
     end else begin
-      page_write <= reader_phase && t1_valid;
-      if (reader_phase) begin
-        page_write_group <= t1_group;
-        page_write_half <= t1_half;
-        page_write_data <= lane_data;
-      end
+      page_write_group <= t1_group;
+      page_write_half <= t1_half;
+      page_write_data <= lane_data;
     end
   end
 
@@ -561,14 +607,32 @@ module dsk_read (
 
   assign load = eval_active && visit_member && visit_head == eval_path;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      for (int s = 0; s < 24; s++) begin
-        read_address[s] <= ring_base(s);
-        read_lane[s] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 8; k++) begin
+  // A column's gate opens in its read turn and, while an alignment check runs, on the visits of
+  // its three slots. The exact per-slot conditions stay inside. It is also open until the reader
+  // runs, because a two-state simulator sees no reset edge at time zero and would otherwise start
+  // every pointer at word 0.
+  for (genvar k = 0; k < 8; k++) begin : g_read_pointer
+    logic read_pointer_load;
+    logic read_pointer_clock;
+
+    assign read_pointer_load = (reader_phase && next_word[2:0] == 3'(k))
+                            || (eval_active && visit_slot >= 5'(3 * k) && visit_slot <= 5'(3 * k + 2))
+                            || !reader_run;
+
+    clock_gate u_read_pointer_gate (
+      .clock       (clock),
+      .enable      (read_pointer_load),
+      .test_enable (scan_enable),
+      .gated_clock (read_pointer_clock)
+    );
+
+    always_ff @(posedge read_pointer_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        for (int i = 0; i < 3; i++) begin
+          read_address[3 * k + i] <= ring_base(3 * k + i);
+          read_lane[3 * k + i] <= '0;
+        end
+      end else begin
         for (int i = 0; i < 3; i++) begin
           if (lane_read[i] && next_word[2:0] == 3'(k)) begin
             if (r_lane[i] != 2'd2) begin
@@ -578,11 +642,11 @@ module dsk_read (
               read_address[3 * k + i] <= r_at_end[i] ? ring_base(3 * k + i) : r_address[i] + 10'd1;
             end
           end
+          if (load && visit_slot == 5'(3 * k + i)) begin
+            read_address[3 * k + i] <= visit_j1_address;
+            read_lane[3 * k + i] <= visit_j1_lane;
+          end
         end
-      end
-      if (load) begin
-        read_address[visit_slot] <= visit_j1_address;
-        read_lane[visit_slot] <= visit_j1_lane;
       end
     end
   end

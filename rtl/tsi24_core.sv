@@ -312,7 +312,7 @@ module tsi24_core #(
   dsk_read u_dsk_read (
     .clock                 (core_clk),
     .reset_n               (datapath_reset_n),
-    .test_mode             (test_mode),
+    .scan_enable           (scan_enable),
     .write_pointer_gray    (write_pointer_gray),
     .j1_address            (j1_address),
     .j1_toggle             (j1_toggle),
