@@ -1,6 +1,7 @@
 module dsk_write (
   input  logic              ing_clk,
   input  logic              ingress_reset_n,
+  input  logic              scan_enable,
   input  logic [23:0]       frame_data,
   input  logic [3:0]        frame_row,
   input  logic [9:0]        frame_word,
@@ -124,6 +125,34 @@ module dsk_write (
     end
   end
 
+  // One gate pair per column of slots 3k, 3k+1 and 3k+2, whose bytes are written together. The
+  // pointer gates are also open while the ingress is in reset: a two-state simulator sees no
+  // reset edge at time zero and would otherwise start the pointers at Gray 0.
+  logic [7:0] write_pointer_clock;
+  logic [7:0] j1_clock;
+
+  for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_column
+    logic write_pointer_load;
+    logic j1_load;
+
+    assign write_pointer_load = first_k == 3'(slot_group) || !ingress_active;
+    assign j1_load = first_k == 3'(slot_group) && |(first_write & first_j1);
+
+    clock_gate u_write_pointer_gate (
+      .clock       (ing_clk),
+      .enable      (write_pointer_load),
+      .test_enable (scan_enable),
+      .gated_clock (write_pointer_clock[slot_group])
+    );
+
+    clock_gate u_j1_gate (
+      .clock       (ing_clk),
+      .enable      (j1_load),
+      .test_enable (scan_enable),
+      .gated_clock (j1_clock[slot_group])
+    );
+  end
+
   // write pointers, kept as the Gray code of wp+1
   for (genvar lane = 0; lane < 3; lane++) begin : g_pointer
     logic [7:0][8:0] lane_gray;
@@ -142,17 +171,21 @@ module dsk_write (
     for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_slot
       localparam int S = 3 * slot_group + lane;
 
-      always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
+      always_ff @(posedge write_pointer_clock[slot_group] or negedge ingress_reset_n) begin
         if (!ingress_reset_n) begin
           write_pointer_gray[S] <= 9'd1;
-          j1_address[S] <= 9'd0;
-          j1_toggle[S] <= 1'b0;
         end else if (first_write[lane] && (first_k == 3'(slot_group))) begin
           write_pointer_gray[S] <= next_count ^ (next_count >> 1);
-          if (first_j1[lane]) begin
-            j1_address[S] <= position;
-            j1_toggle[S] <= ~j1_toggle[S];
-          end
+        end
+      end
+
+      always_ff @(posedge j1_clock[slot_group] or negedge ingress_reset_n) begin
+        if (!ingress_reset_n) begin
+          j1_address[S] <= 9'd0;
+          j1_toggle[S] <= 1'b0;
+        end else if (first_write[lane] && (first_k == 3'(slot_group)) && first_j1[lane]) begin
+          j1_address[S] <= position;
+          j1_toggle[S] <= ~j1_toggle[S];
         end
       end
     end

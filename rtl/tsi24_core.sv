@@ -162,6 +162,7 @@ module tsi24_core #(
   dsk_write u_dsk_write (
     .ing_clk             (ing_clk),
     .ingress_reset_n     (ingress_reset_n),
+    .scan_enable         (scan_enable),
     .frame_data          (frame_data),
     .frame_row           (frame_row),
     .frame_word          (frame_word),
