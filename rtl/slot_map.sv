@@ -2,7 +2,7 @@ module slot_map (
   input  logic             clock,
   input  logic             chip_reset_n,
   input  logic             reset_n,
-  input  logic             test_mode,
+  input  logic             scan_enable,
 
   input  logic [5:0]       map_address,
   input  logic [63:0]      map_write_data,
@@ -136,7 +136,6 @@ module slot_map (
       macro_enable <= '0;
       macro_write <= '0;
       macro_address <= '0;
-      macro_write_data <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
         if (select_next == 1'(m)) begin
@@ -149,9 +148,26 @@ module slot_map (
           macro_address[m] <= map_address;
         end
       end
-      if (host_write) begin
-        macro_write_data <= map_write_data;
-      end
+    end
+  end
+
+  logic macro_write_data_load;
+  logic macro_write_data_clock;
+
+  assign macro_write_data_load = host_write;
+
+  clock_gate u_macro_write_data_gate (
+    .clock       (clock),
+    .enable      (macro_write_data_load),
+    .test_enable (scan_enable),
+    .gated_clock (macro_write_data_clock)
+  );
+
+  always_ff @(posedge macro_write_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      macro_write_data <= '0;
+    end else begin
+      macro_write_data <= map_write_data;
     end
   end
 
@@ -214,7 +230,7 @@ module slot_map (
   clock_gate u_read_data_gate (
     .clock       (clock),
     .enable      (read_capture),
-    .test_enable (test_mode),
+    .test_enable (scan_enable),
     .gated_clock (read_data_clock)
   );
 
@@ -226,14 +242,29 @@ module slot_map (
     end
   end
 
-  // entry word of the current egress word time
+  // entry word of the current egress word time, and the table word in flight
+  logic        phase_one_load;
+  logic        phase_one_clock;
   logic [59:0] entry_word;
+  logic [4:0]  table_issue;
+  logic [4:0]  table_data;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign phase_one_load = reader_phase;
+
+  clock_gate u_phase_one_gate (
+    .clock       (clock),
+    .enable      (phase_one_load),
+    .test_enable (scan_enable),
+    .gated_clock (phase_one_clock)
+  );
+
+  always_ff @(posedge phase_one_clock or negedge reset_n) begin
     if (!reset_n) begin
       entry_word <= '0;
-    end else if (reader_phase) begin
+      table_data <= '0;
+    end else begin
       entry_word <= active_data;
+      table_data <= table_issue;
     end
   end
 
@@ -262,44 +293,19 @@ module slot_map (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      source_head <= '0;
-      source_context <= '0;
-      source_grouped <= '0;
-      source_valid <= '0;
       compare_armed <= 1'b0;
       comparing <= 1'b0;
       swap_taken <= 1'b0;
       swap_done <= 1'b0;
-      path_changed <= '0;
     end else begin
       swap_taken <= flip;
       swap_done <= 1'b0;
       if (flip) begin
         compare_armed <= 1'b1;
-        path_changed <= '0;
       end else if (!reader_phase) begin
         if (compare_armed && reader_group == 3'd0) begin
           compare_armed <= 1'b0;
           comparing <= 1'b1;
-        end
-        for (int k = 0; k < 8; k++) begin
-          for (int i = 0; i < 3; i++) begin
-            if (reader_group == 3'(k)) begin
-              source_head[3 * k + i] <= entry_head[i];
-              source_context[3 * k + i] <= entry_word[30 + 10 * i + 5 +: 3];
-              source_grouped[3 * k + i] <= entry_word[30 + 10 * i + 8];
-              source_valid[3 * k + i] <= entry_valid[i];
-              if (compare_now && (entry_valid[i] != source_valid[3 * k + i]
-                  || (entry_valid[i] && entry_head[i] != source_head[3 * k + i]))) begin
-                if (source_valid[3 * k + i]) begin
-                  path_changed[source_head[3 * k + i]] <= 1'b1;
-                end
-                if (entry_valid[i]) begin
-                  path_changed[entry_head[i]] <= 1'b1;
-                end
-              end
-            end
-          end
         end
         if (compare_now && reader_group == 3'd7) begin
           comparing <= 1'b0;
@@ -309,32 +315,102 @@ module slot_map (
     end
   end
 
-  // thresholds and context words, one per egress word time
-  logic [4:0] table_issue;
-  logic [4:0] table_data;
+  for (genvar k = 0; k < 8; k++) begin : g_source
+    logic source_load;
+    logic source_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+    assign source_load = !reader_phase && reader_group == 3'(k);
+
+    clock_gate u_source_gate (
+      .clock       (clock),
+      .enable      (source_load),
+      .test_enable (scan_enable),
+      .gated_clock (source_clock)
+    );
+
+    always_ff @(posedge source_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        for (int i = 0; i < 3; i++) begin
+          source_head[3 * k + i] <= '0;
+          source_context[3 * k + i] <= '0;
+          source_grouped[3 * k + i] <= 1'b0;
+          source_valid[3 * k + i] <= 1'b0;
+        end
+      end else if (!flip && !reader_phase && reader_group == 3'(k)) begin
+        for (int i = 0; i < 3; i++) begin
+          source_head[3 * k + i] <= entry_head[i];
+          source_context[3 * k + i] <= entry_word[30 + 10 * i + 5 +: 3];
+          source_grouped[3 * k + i] <= entry_word[30 + 10 * i + 8];
+          source_valid[3 * k + i] <= entry_valid[i];
+        end
+      end
+    end
+  end
+
+  // a member set that differs marks the paths on both sides
+  logic path_changed_load;
+  logic path_changed_clock;
+
+  assign path_changed_load = flip || compare_armed || comparing;
+
+  clock_gate u_path_changed_gate (
+    .clock       (clock),
+    .enable      (path_changed_load),
+    .test_enable (scan_enable),
+    .gated_clock (path_changed_clock)
+  );
+
+  always_ff @(posedge path_changed_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      path_changed <= '0;
+    end else if (flip) begin
+      path_changed <= '0;
+    end else if (!reader_phase) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          if (reader_group == 3'(k) && compare_now && (entry_valid[i] != source_valid[3 * k + i]
+              || (entry_valid[i] && entry_head[i] != source_head[3 * k + i]))) begin
+            if (source_valid[3 * k + i]) begin
+              path_changed[source_head[3 * k + i]] <= 1'b1;
+            end
+            if (entry_valid[i]) begin
+              path_changed[entry_head[i]] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // the source copies load in phase 0 and the swap is always in phase 1
+  swap_in_phase_one : assert property (@(posedge clock) !(swap_point && !reader_phase));
+
+  // thresholds and context words, one per egress word time
+  logic table_load;
+  logic table_clock;
+
+  assign table_load = !reader_phase && reader_run;
+
+  clock_gate u_table_gate (
+    .clock       (clock),
+    .enable      (table_load),
+    .test_enable (scan_enable),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge reset_n) begin
     if (!reset_n) begin
       table_index <= '0;
       table_issue <= '0;
-      table_data <= '0;
-      threshold_valid <= 1'b0;
       threshold_path <= '0;
       threshold_low <= '0;
       threshold_high <= '0;
       context_in_use <= '0;
     end else begin
-      threshold_valid <= 1'b0;
-      if (!reader_phase && reader_run) begin
-        table_index <= table_index + 5'd1;
-        table_issue <= table_index;
-      end
-      if (reader_phase) begin
-        table_data <= table_issue;
-      end
+      table_index <= table_index + 5'd1;
+      table_issue <= table_index;
       if (!reader_phase && reader_run) begin
         if (table_data < 5'd24) begin
-          threshold_valid <= 1'b1;
           threshold_path <= table_data;
           threshold_low <= active_data[8:0];
           threshold_high <= active_data[17:9];
@@ -342,6 +418,14 @@ module slot_map (
           context_in_use[table_data[2:0]] <= active_data[29];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      threshold_valid <= 1'b0;
+    end else begin
+      threshold_valid <= !reader_phase && reader_run && table_data < 5'd24;
     end
   end
 

@@ -416,7 +416,7 @@ module tsi24_core #(
     .clock              (core_clk),
     .chip_reset_n       (chip_reset_n),
     .reset_n            (datapath_reset_n),
-    .test_mode          (test_mode),
+    .scan_enable        (scan_enable),
     .map_address        (map_address),
     .map_write_data     (map_write_data),
     .map_write          (map_write),
