@@ -2,6 +2,7 @@ module egr_out (
   input  logic        clock,
   input  logic        chip_reset_n,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        egress_valid,
   input  logic [23:0] egress_data,
@@ -30,18 +31,28 @@ module egr_out (
   assign egress_clock = clock_toggle;
   assign egr_clk_out = clock_toggle;
 
-  // outputs load on the edge on which egr_clk rises
-  logic load;
+  // Outputs load on the edge on which egr_clk rises. The gate opens on every such edge, so it is
+  // also open while rst_n holds the toggle low: a two-state simulator sees no reset edge at time
+  // zero and would otherwise leave egr_par_out at 0.
+  logic output_load;
+  logic output_clock;
 
-  assign load = !clock_toggle && egress_valid;
+  assign output_load = !clock_toggle;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_output_gate (
+    .clock       (clock),
+    .enable      (output_load),
+    .test_enable (scan_enable),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
     if (!reset_n) begin
       egr_data_out <= '0;
       egr_spe_out <= 1'b0;
       egr_j0j1_out <= 1'b0;
       egr_par_out <= 1'b1;
-    end else if (load) begin
+    end else if (egress_valid) begin
       egr_data_out <= egress_data;
       egr_spe_out <= egress_spe;
       egr_j0j1_out <= egress_j0j1;
@@ -50,6 +61,6 @@ module egr_out (
   end
 
   // the egress ports are timed as a two-cycle path, so a load only ever starts an egr_clk high phase
-  egress_load_phase : assert property (@(posedge clock) !(load && clock_toggle));
+  egress_load_phase : assert property (@(posedge clock) !(output_load && clock_toggle));
 
 endmodule

@@ -509,6 +509,7 @@ module tsi24_core #(
     .clock        (core_clk),
     .chip_reset_n (chip_reset_n),
     .reset_n      (datapath_reset_n),
+    .scan_enable  (scan_enable),
     .egress_valid (egress_valid),
     .egress_data  (egress_data),
     .egress_spe   (egress_spe),
