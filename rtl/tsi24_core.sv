@@ -162,6 +162,7 @@ module tsi24_core #(
   dsk_write u_dsk_write (
     .ing_clk             (ing_clk),
     .ingress_reset_n     (ingress_reset_n),
+    .scan_enable         (scan_enable),
     .frame_data          (frame_data),
     .frame_row           (frame_row),
     .frame_word          (frame_word),
@@ -312,7 +313,7 @@ module tsi24_core #(
   dsk_read u_dsk_read (
     .clock                 (core_clk),
     .reset_n               (datapath_reset_n),
-    .test_mode             (test_mode),
+    .scan_enable           (scan_enable),
     .write_pointer_gray    (write_pointer_gray),
     .j1_address            (j1_address),
     .j1_toggle             (j1_toggle),
@@ -416,7 +417,7 @@ module tsi24_core #(
     .clock              (core_clk),
     .chip_reset_n       (chip_reset_n),
     .reset_n            (datapath_reset_n),
-    .test_mode          (test_mode),
+    .scan_enable        (scan_enable),
     .map_address        (map_address),
     .map_write_data     (map_write_data),
     .map_write          (map_write),
@@ -511,6 +512,7 @@ module tsi24_core #(
     .clock        (core_clk),
     .chip_reset_n (chip_reset_n),
     .reset_n      (datapath_reset_n),
+    .scan_enable  (scan_enable),
     .egress_valid (egress_valid),
     .egress_data  (egress_data),
     .egress_spe   (egress_spe),
