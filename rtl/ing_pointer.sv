@@ -1,6 +1,7 @@
 module ing_pointer (
   input  logic             ing_clk,
   input  logic             ingress_reset_n,
+  input  logic             scan_enable,
   input  logic [23:0]      frame_data,
   input  logic [3:0]       frame_row,
   input  logic [9:0]       frame_word,
@@ -35,13 +36,61 @@ module ing_pointer (
 
   logic [2:0] k;
   logic [6:0] group;
-  logic       member_step;
   logic       interpret;
 
   assign k = frame_word[2:0];
   assign group = frame_word[9:3];
   assign interpret = (frame_row == 4'd3) && (group == 7'd1);
-  assign member_step = interpret || ((frame_row == 4'd2) && (group == 7'd1));
+
+  // member ring and history steps
+  logic member_ring_load;
+  logic member_ring_clock;
+  logic history_load;
+  logic history_clock;
+
+  assign member_ring_load = interpret || ((frame_row == 4'd2) && (group == 7'd1));
+  assign history_load = interpret;
+
+  clock_gate u_member_ring_gate (
+    .clock       (ing_clk),
+    .enable      (member_ring_load),
+    .test_enable (scan_enable),
+    .gated_clock (member_ring_clock)
+  );
+
+  clock_gate u_history_gate (
+    .clock       (ing_clk),
+    .enable      (history_load),
+    .test_enable (scan_enable),
+    .gated_clock (history_clock)
+  );
+
+  // slot table turns, one column of three slots per word
+  logic [7:0] slot_table_load;
+  logic [7:0] slot_table_clock;
+
+  for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_slot_table
+    assign slot_table_load[slot_group] = interpret && (k == 3'(slot_group));
+
+    clock_gate u_slot_table_gate (
+      .clock       (ing_clk),
+      .enable      (slot_table_load[slot_group]),
+      .test_enable (scan_enable),
+      .gated_clock (slot_table_clock[slot_group])
+    );
+  end
+
+  slot_turn_onehot : assert property (
+    @(posedge ing_clk) disable iff (!ingress_reset_n) $onehot0(slot_table_load)
+  );
+
+  slot_turn_in_history : assert property (
+    @(posedge ing_clk) disable iff (!ingress_reset_n) !(|slot_table_load) || history_load
+  );
+
+  history_in_member_ring : assert property (
+    @(posedge ing_clk) disable iff (!ingress_reset_n) !history_load || member_ring_load
+  );
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_lane
     logic [7:0]       lane_byte;
@@ -105,10 +154,10 @@ module ing_pointer (
     end
 
     // member pointer, stored at D2 and read out in slot order at H2
-    always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
+    always_ff @(posedge member_ring_clock or negedge ingress_reset_n) begin
       if (!ingress_reset_n) begin
         member_ring <= '0;
-      end else if (member_step) begin
+      end else begin
         member_ring <= {member_ring[6:0], first_delay[7], lane_byte};
       end
     end
@@ -118,10 +167,10 @@ module ing_pointer (
     // every slot passes an out-of-frame H2 position, and is cleared there, before the frame is found.
     assign {candidate, candidate_count, invalid_count, ais_count, ci_count} = history[7];
 
-    always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
+    always_ff @(posedge history_clock or negedge ingress_reset_n) begin
       if (!ingress_reset_n) begin
         history <= '0;
-      end else if (interpret) begin
+      end else begin
         history <= {history[6:0], next_candidate, next_candidate_count, next_invalid_count, next_ais_count, next_ci_count};
       end
     end
@@ -260,7 +309,7 @@ module ing_pointer (
     for (genvar slot_group = 0; slot_group < 8; slot_group++) begin : g_slot
       localparam int S = 3 * slot_group + lane;
 
-      always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
+      always_ff @(posedge slot_table_clock[slot_group] or negedge ingress_reset_n) begin
         if (!ingress_reset_n) begin
           slot_lop[S] <= 1'b1;
           slot_ais[S] <= 1'b0;
@@ -270,7 +319,7 @@ module ing_pointer (
           slot_decrement[S] <= 1'b0;
           increment_toggle[S] <= 1'b0;
           decrement_toggle[S] <= 1'b0;
-        end else if (interpret && (k == 3'(slot_group))) begin
+        end else begin
           slot_lop[S] <= next_lop;
           slot_ais[S] <= next_ais;
           slot_ci[S] <= next_ci;

@@ -144,6 +144,7 @@ module tsi24_core #(
   ing_pointer u_ing_pointer (
     .ing_clk          (ing_clk),
     .ingress_reset_n  (ingress_reset_n),
+    .scan_enable      (scan_enable),
     .frame_data       (frame_data),
     .frame_row        (frame_row),
     .frame_word       (frame_word),
