@@ -1,6 +1,7 @@
 module ing_frame (
   input  logic        ing_clk,
   input  logic        ingress_reset_n,
+  input  logic        scan_enable,
   input  logic [23:0] capture_data,
   input  logic        capture_spe,
   input  logic        capture_j0j1,
@@ -62,7 +63,19 @@ module ing_frame (
   end
 
   // frame state
-  always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
+  logic frame_state_load;
+  logic frame_state_clock;
+
+  assign frame_state_load = (state != LOCKED) || expected_place || marker;
+
+  clock_gate u_frame_state_gate (
+    .clock       (ing_clk),
+    .enable      (frame_state_load),
+    .test_enable (scan_enable),
+    .gated_clock (frame_state_clock)
+  );
+
+  always_ff @(posedge frame_state_clock or negedge ingress_reset_n) begin
     if (!ingress_reset_n) begin
       state <= HUNT;
       miss_count <= 2'd0;

@@ -131,6 +131,7 @@ module tsi24_core #(
   ing_frame u_ing_frame (
     .ing_clk          (ing_clk),
     .ingress_reset_n  (ingress_reset_n),
+    .scan_enable      (scan_enable),
     .capture_data     (capture_data),
     .capture_spe      (capture_spe),
     .capture_j0j1     (capture_j0j1),
