@@ -1,6 +1,7 @@
 module spi_regs (
   input  logic             core_clk,
   input  logic             reset_n,
+  input  logic             scan_enable,
 
   input  logic             spi_sck,
   input  logic             spi_cs_n,
@@ -76,7 +77,6 @@ module spi_regs (
       sck_previous <= 1'b0;
       idle_seen <= 1'b0;
       bit_count <= '0;
-      shift_in <= '0;
     end else begin
       sck_previous <= sck_sync;
       if (cs_n_sync) begin
@@ -86,8 +86,27 @@ module spi_regs (
         bit_count <= '0;
       end else if (sck_rise && bit_count != 5'd24) begin
         bit_count <= bit_count + 5'd1;
-        shift_in <= {shift_in[13:0], mosi_sync};
       end
+    end
+  end
+
+  logic shift_in_load;
+  logic shift_in_clock;
+
+  assign shift_in_load = selected && sck_rise && bit_count != 5'd24;
+
+  clock_gate u_shift_in_gate (
+    .clock       (core_clk),
+    .enable      (shift_in_load),
+    .test_enable (scan_enable),
+    .gated_clock (shift_in_clock)
+  );
+
+  always_ff @(posedge shift_in_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      shift_in <= '0;
+    end else begin
+      shift_in <= {shift_in[13:0], mosi_sync};
     end
   end
 
@@ -107,19 +126,49 @@ module spi_regs (
     if (!reset_n) begin
       copy_strobe <= 1'b0;
       write_strobe <= 1'b0;
-      read_command <= 1'b0;
-      address <= '0;
-      write_value <= '0;
     end else begin
       copy_strobe <= command_done && shift_in[6];
       write_strobe <= frame_done && !read_command;
-      if (command_done) begin
-        read_command <= shift_in[6];
-        address <= {shift_in[5:0], mosi_sync};
-      end
-      if (frame_done) begin
-        write_value <= {shift_in[14:0], mosi_sync};
-      end
+    end
+  end
+
+  logic command_load;
+  logic command_clock;
+  logic write_value_load;
+  logic write_value_clock;
+
+  assign command_load = command_done;
+  assign write_value_load = frame_done;
+
+  clock_gate u_command_gate (
+    .clock       (core_clk),
+    .enable      (command_load),
+    .test_enable (scan_enable),
+    .gated_clock (command_clock)
+  );
+
+  clock_gate u_write_value_gate (
+    .clock       (core_clk),
+    .enable      (write_value_load),
+    .test_enable (scan_enable),
+    .gated_clock (write_value_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_command <= 1'b0;
+      address <= '0;
+    end else begin
+      read_command <= shift_in[6];
+      address <= {shift_in[5:0], mosi_sync};
+    end
+  end
+
+  always_ff @(posedge write_value_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_value <= '0;
+    end else begin
+      write_value <= {shift_in[14:0], mosi_sync};
     end
   end
 
@@ -202,11 +251,6 @@ module spi_regs (
     if (!reset_n) begin
       ingress_soft_reset <= 1'b0;
       datapath_soft_reset <= 1'b0;
-      map_address <= '0;
-      map_data[0] <= '0;
-      map_data[1] <= '0;
-      map_data[2] <= '0;
-      map_data[3] <= '0;
       swap_request <= 1'b0;
       map_write <= 1'b0;
       map_read <= 1'b0;
@@ -219,16 +263,52 @@ module spi_regs (
         ingress_soft_reset <= write_value[0];
         datapath_soft_reset <= write_value[1];
       end
-      if (write_strobe && address == 7'h04) begin
-        map_address <= write_value[5:0];
-      end
+    end
+  end
 
-      for (int w = 0; w < 4; w++) begin
-        if (write_strobe && address == 7'h05 + 7'(w)) begin
-          map_data[w] <= write_value;
-        end else if (map_read_valid) begin
-          map_data[w] <= map_read_data[16*w +: 16];
-        end
+  logic map_address_load;
+  logic map_address_clock;
+
+  assign map_address_load = write_strobe && address == 7'h04;
+
+  clock_gate u_map_address_gate (
+    .clock       (core_clk),
+    .enable      (map_address_load),
+    .test_enable (scan_enable),
+    .gated_clock (map_address_clock)
+  );
+
+  always_ff @(posedge map_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map_address <= '0;
+    end else begin
+      map_address <= write_value[5:0];
+    end
+  end
+
+  // map data, written by the host or loaded by a map read
+  for (genvar w = 0; w < 4; w++) begin : g_map_data
+    logic map_data_write;
+    logic map_data_load;
+    logic map_data_clock;
+
+    assign map_data_write = write_strobe && address == 7'h05 + 7'(w);
+    assign map_data_load = map_data_write || map_read_valid;
+
+    clock_gate u_map_data_gate (
+      .clock       (core_clk),
+      .enable      (map_data_load),
+      .test_enable (scan_enable),
+      .gated_clock (map_data_clock)
+    );
+
+    always_ff @(posedge map_data_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        map_data[w] <= '0;
+      end else if (map_data_write) begin
+        map_data[w] <= write_value;
+      end else begin
+        map_data[w] <= map_read_data[16*w +: 16];
       end
     end
   end
@@ -244,16 +324,43 @@ module spi_regs (
   always_ff @(posedge core_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_refused_sticky <= 1'b0;
-      skew_alarm_sticky <= '0;
-      fill_alarm_sticky <= '0;
-      j1_alarm_sticky <= '0;
     end else begin
       if (clear_status) begin
         write_refused_sticky <= map_write_refused;
       end else if (map_write_refused) begin
         write_refused_sticky <= 1'b1;
       end
+    end
+  end
 
+  // a sticky register changes only on a clear or on an alarm bit
+  logic group_alarm_load;
+  logic group_alarm_clock;
+  logic group_status_load;
+  logic group_status_clock;
+
+  assign group_alarm_load = clear_group_alarm || |group_skew_alarm || |group_fill_alarm;
+  assign group_status_load = clear_group_status || |group_j1_alarm;
+
+  clock_gate u_group_alarm_gate (
+    .clock       (core_clk),
+    .enable      (group_alarm_load),
+    .test_enable (scan_enable),
+    .gated_clock (group_alarm_clock)
+  );
+
+  clock_gate u_group_status_gate (
+    .clock       (core_clk),
+    .enable      (group_status_load),
+    .test_enable (scan_enable),
+    .gated_clock (group_status_clock)
+  );
+
+  always_ff @(posedge group_alarm_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      skew_alarm_sticky <= '0;
+      fill_alarm_sticky <= '0;
+    end else begin
       if (clear_group_alarm) begin
         skew_alarm_sticky <= group_skew_alarm;
         fill_alarm_sticky <= group_fill_alarm;
@@ -261,7 +368,13 @@ module spi_regs (
         skew_alarm_sticky <= skew_alarm_sticky | group_skew_alarm;
         fill_alarm_sticky <= fill_alarm_sticky | group_fill_alarm;
       end
+    end
+  end
 
+  always_ff @(posedge group_status_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      j1_alarm_sticky <= '0;
+    end else begin
       if (clear_group_status) begin
         j1_alarm_sticky <= group_j1_alarm;
       end else begin
@@ -278,55 +391,110 @@ module spi_regs (
   logic [23:0][7:0] positive_count;
   logic [23:0][7:0] negative_count;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // The saturation compares stay inside the gated counters, so that the
+  // enables are only the clear and the event.
+  logic parity_count_load;
+  logic parity_count_clock;
+  logic lof_count_load;
+  logic lof_count_clock;
+
+  assign parity_count_load = clear_parity || parity_event;
+  assign lof_count_load = clear_lof || lof_event;
+
+  clock_gate u_parity_count_gate (
+    .clock       (core_clk),
+    .enable      (parity_count_load),
+    .test_enable (scan_enable),
+    .gated_clock (parity_count_clock)
+  );
+
+  clock_gate u_lof_count_gate (
+    .clock       (core_clk),
+    .enable      (lof_count_load),
+    .test_enable (scan_enable),
+    .gated_clock (lof_count_clock)
+  );
+
+  always_ff @(posedge parity_count_clock or negedge reset_n) begin
     if (!reset_n) begin
       parity_count <= '0;
-      lof_count <= '0;
-    end else begin
-      if (clear_parity) begin
-        parity_count <= {15'd0, parity_event};
-      end else if (parity_event && parity_count != 16'hffff) begin
-        parity_count <= parity_count + 16'd1;
-      end
+    end else if (clear_parity) begin
+      parity_count <= {15'd0, parity_event};
+    end else if (parity_event && parity_count != 16'hffff) begin
+      parity_count <= parity_count + 16'd1;
+    end
+  end
 
-      if (clear_lof) begin
-        lof_count <= {15'd0, lof_event};
-      end else if (lof_event && lof_count != 16'hffff) begin
-        lof_count <= lof_count + 16'd1;
+  always_ff @(posedge lof_count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lof_count <= '0;
+    end else if (clear_lof) begin
+      lof_count <= {15'd0, lof_event};
+    end else if (lof_event && lof_count != 16'hffff) begin
+      lof_count <= lof_count + 16'd1;
+    end
+  end
+
+  // Both counters of a slot share a gate, because they are read and cleared
+  // together, so each keeps its own event inside.
+  for (genvar s = 0; s < 24; s++) begin : g_pointer_count
+    logic pointer_count_load;
+    logic pointer_count_clock;
+
+    assign pointer_count_load = clear_pointer[s] || increment_event[s] || decrement_event[s];
+
+    clock_gate u_pointer_count_gate (
+      .clock       (core_clk),
+      .enable      (pointer_count_load),
+      .test_enable (scan_enable),
+      .gated_clock (pointer_count_clock)
+    );
+
+    always_ff @(posedge pointer_count_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        increment_count[s] <= '0;
+        decrement_count[s] <= '0;
+      end else if (clear_pointer[s]) begin
+        increment_count[s] <= {7'd0, increment_event[s]};
+        decrement_count[s] <= {7'd0, decrement_event[s]};
+      end else begin
+        if (increment_event[s] && increment_count[s] != 8'hff) begin
+          increment_count[s] <= increment_count[s] + 8'd1;
+        end
+        if (decrement_event[s] && decrement_count[s] != 8'hff) begin
+          decrement_count[s] <= decrement_count[s] + 8'd1;
+        end
       end
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      increment_count <= '0;
-      decrement_count <= '0;
-      positive_count <= '0;
-      negative_count <= '0;
-    end else begin
-      for (int s = 0; s < 24; s++) begin
-        if (clear_pointer[s]) begin
-          increment_count[s] <= {7'd0, increment_event[s]};
-          decrement_count[s] <= {7'd0, decrement_event[s]};
-        end else begin
-          if (increment_event[s] && increment_count[s] != 8'hff) begin
-            increment_count[s] <= increment_count[s] + 8'd1;
-          end
-          if (decrement_event[s] && decrement_count[s] != 8'hff) begin
-            decrement_count[s] <= decrement_count[s] + 8'd1;
-          end
-        end
+  for (genvar s = 0; s < 24; s++) begin : g_justification_count
+    logic justification_count_load;
+    logic justification_count_clock;
 
-        if (clear_justification[s]) begin
-          positive_count[s] <= {7'd0, positive_justification[s]};
-          negative_count[s] <= {7'd0, negative_justification[s]};
-        end else begin
-          if (positive_justification[s] && positive_count[s] != 8'hff) begin
-            positive_count[s] <= positive_count[s] + 8'd1;
-          end
-          if (negative_justification[s] && negative_count[s] != 8'hff) begin
-            negative_count[s] <= negative_count[s] + 8'd1;
-          end
+    assign justification_count_load = clear_justification[s] || positive_justification[s]
+                                   || negative_justification[s];
+
+    clock_gate u_justification_count_gate (
+      .clock       (core_clk),
+      .enable      (justification_count_load),
+      .test_enable (scan_enable),
+      .gated_clock (justification_count_clock)
+    );
+
+    always_ff @(posedge justification_count_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        positive_count[s] <= '0;
+        negative_count[s] <= '0;
+      end else if (clear_justification[s]) begin
+        positive_count[s] <= {7'd0, positive_justification[s]};
+        negative_count[s] <= {7'd0, negative_justification[s]};
+      end else begin
+        if (positive_justification[s] && positive_count[s] != 8'hff) begin
+          positive_count[s] <= positive_count[s] + 8'd1;
+        end
+        if (negative_justification[s] && negative_count[s] != 8'hff) begin
+          negative_count[s] <= negative_count[s] + 8'd1;
         end
       end
     end
@@ -393,19 +561,34 @@ module spi_regs (
   // fits a 10 MHz clock at equal high and low times
   assign next_bit = selected && sck_rise && read_command && bit_count >= 5'd8 && bit_count <= 5'd22;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  logic read_shift_load;
+  logic read_shift_clock;
+
+  assign read_shift_load = copy_strobe || next_bit;
+
+  clock_gate u_read_shift_gate (
+    .clock       (core_clk),
+    .enable      (read_shift_load),
+    .test_enable (scan_enable),
+    .gated_clock (read_shift_clock)
+  );
+
+  always_ff @(posedge read_shift_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_shift <= '0;
+    end else if (copy_strobe) begin
+      read_shift <= {read_value[14:0], 1'b0};
+    end else begin
+      read_shift <= {read_shift[14:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       miso_next <= 1'b0;
       miso_phase <= 1'b0;
       spi_miso <= 1'b0;
     end else begin
-      if (copy_strobe) begin
-        read_shift <= {read_value[14:0], 1'b0};
-      end else if (next_bit) begin
-        read_shift <= {read_shift[14:0], 1'b0};
-      end
-
       if (!selected) begin
         miso_next <= 1'b0;
       end else if (copy_strobe) begin

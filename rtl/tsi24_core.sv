@@ -536,6 +536,7 @@ module tsi24_core #(
   spi_regs u_spi_regs (
     .core_clk               (core_clk),
     .reset_n                (chip_reset_n),
+    .scan_enable            (scan_enable),
     .spi_sck                (spi_sck),
     .spi_cs_n               (spi_cs_n),
     .spi_mosi               (spi_mosi),
