@@ -1,6 +1,7 @@
 module mbist (
   input  logic             core_clk,
   input  logic             reset_n,
+  input  logic             scan_enable,
 
   input  logic             mbist_request,
   input  logic [2:0]       mbist_algorithm,
@@ -87,7 +88,23 @@ module mbist (
   assign last_operation = element == 3'd0 || element == 3'd5 || operation;
   assign settled = settle_count == 4'(SETTLE_CYCLES - 1);
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  // mbist_fail shares the sequence gate. Its compares come in RUN and DRAIN
+  // only, but the check terms stay in the enable rather than rely on that.
+  logic dsk_check_2;
+  logic map_check_2;
+  logic sequence_load;
+  logic sequence_clock;
+
+  assign sequence_load = (state != IDLE) || start || dsk_check_2 || map_check_2;
+
+  clock_gate u_sequence_gate (
+    .clock       (core_clk),
+    .enable      (sequence_load),
+    .test_enable (scan_enable),
+    .gated_clock (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
       settle_count <= '0;
@@ -215,14 +232,8 @@ module mbist (
       dsk_bist_a_write <= 1'b0;
       dsk_bist_b_enable <= 1'b0;
       dsk_bist_b_read <= 1'b0;
-      dsk_bist_a_address <= '0;
-      dsk_bist_b_address <= '0;
-      dsk_bist_a_data <= '0;
       map_bist_enable_access <= 1'b0;
       map_bist_write <= 1'b0;
-      map_bist_address <= '0;
-      map_bist_data <= '0;
-      expected <= 1'b0;
     end else begin
       dsk_bist_a_enable <= issue && !read_operation;
       dsk_bist_a_write <= issue && !read_operation;
@@ -230,14 +241,36 @@ module mbist (
       dsk_bist_b_read <= issue && read_operation;
       map_bist_enable_access <= issue && map_in_range;
       map_bist_write <= issue && map_in_range && !read_operation;
-      if (issue) begin
-        dsk_bist_a_address <= address;
-        dsk_bist_b_address <= address;
-        map_bist_address <= address[5:0];
-        dsk_bist_a_data <= {32{data_value}};
-        map_bist_data <= {64{data_value}};
-        expected <= data_value;
-      end
+    end
+  end
+
+  logic access_load;
+  logic access_clock;
+
+  assign access_load = issue;
+
+  clock_gate u_access_gate (
+    .clock       (core_clk),
+    .enable      (access_load),
+    .test_enable (scan_enable),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      dsk_bist_a_address <= '0;
+      dsk_bist_b_address <= '0;
+      dsk_bist_a_data <= '0;
+      map_bist_address <= '0;
+      map_bist_data <= '0;
+      expected <= 1'b0;
+    end else begin
+      dsk_bist_a_address <= address;
+      dsk_bist_b_address <= address;
+      map_bist_address <= address[5:0];
+      dsk_bist_a_data <= {32{data_value}};
+      map_bist_data <= {64{data_value}};
+      expected <= data_value;
     end
   end
 
@@ -247,9 +280,7 @@ module mbist (
   // compare two cycles after the read
   logic map_read;
   logic dsk_check_1;
-  logic dsk_check_2;
   logic map_check_1;
-  logic map_check_2;
   logic expected_1;
   logic expected_2;
 
@@ -263,7 +294,6 @@ module mbist (
       map_check_2 <= 1'b0;
       expected_1 <= 1'b0;
       expected_2 <= 1'b0;
-      mbist_fail <= '0;
     end else begin
       dsk_check_1 <= dsk_bist_b_read;
       dsk_check_2 <= dsk_check_1;
@@ -271,19 +301,23 @@ module mbist (
       map_check_2 <= map_check_1;
       expected_1 <= expected;
       expected_2 <= expected_1;
+    end
+  end
 
-      if (state == IDLE && start) begin
-        mbist_fail <= '0;
-      end else begin
-        for (int m = 0; m < 4; m++) begin
-          if (dsk_check_2 && dsk_read_data[m] != {32{expected_2}}) begin
-            mbist_fail[m] <= 1'b1;
-          end
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      mbist_fail <= '0;
+    end else if (state == IDLE && start) begin
+      mbist_fail <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (dsk_check_2 && dsk_read_data[m] != {32{expected_2}}) begin
+          mbist_fail[m] <= 1'b1;
         end
-        for (int m = 0; m < 2; m++) begin
-          if (map_check_2 && map_read_data[m] != {64{expected_2}}) begin
-            mbist_fail[4 + m] <= 1'b1;
-          end
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (map_check_2 && map_read_data[m] != {64{expected_2}}) begin
+          mbist_fail[4 + m] <= 1'b1;
         end
       end
     end
@@ -295,6 +329,10 @@ module mbist (
   // in the next cycle
   dsk_read_spacing : assert property (
     @(posedge core_clk) disable iff (!reset_n) !(dsk_bist_b_read && $past(dsk_bist_b_read))
+  );
+
+  compare_in_run : assert property (
+    @(posedge core_clk) disable iff (!reset_n) !(dsk_check_2 || map_check_2) || state != IDLE
   );
 
   map_read_spacing : assert property (

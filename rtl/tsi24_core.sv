@@ -598,6 +598,7 @@ module tsi24_core #(
   mbist u_mbist (
     .core_clk               (core_clk),
     .reset_n                (chip_reset_n),
+    .scan_enable            (scan_enable),
     .mbist_request          (mbist_request),
     .mbist_algorithm        (mbist_algorithm),
     .mbist_acknowledge      (mbist_acknowledge),
