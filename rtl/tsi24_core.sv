@@ -131,6 +131,7 @@ module tsi24_core #(
   ing_frame u_ing_frame (
     .ing_clk          (ing_clk),
     .ingress_reset_n  (ingress_reset_n),
+    .scan_enable      (scan_enable),
     .capture_data     (capture_data),
     .capture_spe      (capture_spe),
     .capture_j0j1     (capture_j0j1),
@@ -144,6 +145,7 @@ module tsi24_core #(
   ing_pointer u_ing_pointer (
     .ing_clk          (ing_clk),
     .ingress_reset_n  (ingress_reset_n),
+    .scan_enable      (scan_enable),
     .frame_data       (frame_data),
     .frame_row        (frame_row),
     .frame_word       (frame_word),
@@ -539,6 +541,7 @@ module tsi24_core #(
   spi_regs u_spi_regs (
     .core_clk               (core_clk),
     .reset_n                (chip_reset_n),
+    .scan_enable            (scan_enable),
     .spi_sck                (spi_sck),
     .spi_cs_n               (spi_cs_n),
     .spi_mosi               (spi_mosi),
@@ -600,6 +603,7 @@ module tsi24_core #(
   mbist u_mbist (
     .core_clk               (core_clk),
     .reset_n                (chip_reset_n),
+    .scan_enable            (scan_enable),
     .mbist_request          (mbist_request),
     .mbist_algorithm        (mbist_algorithm),
     .mbist_acknowledge      (mbist_acknowledge),
