@@ -125,6 +125,7 @@ module dsk_read (
 
     clock_gate u_j1_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (j1_capture[s]),
       .test_enable (scan_enable),
       .gated_clock (j1_clock)
@@ -234,6 +235,7 @@ module dsk_read (
 
   clock_gate u_phase_one_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (phase_one_load),
     .test_enable (scan_enable),
     .gated_clock (phase_one_clock)
@@ -247,6 +249,7 @@ module dsk_read (
 
     clock_gate u_read_address_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (phase_one_load),
       .test_enable (scan_enable),
       .gated_clock (read_address_clock)
@@ -267,6 +270,7 @@ module dsk_read (
     // read data registered beside the macro, two cycles after the read
     clock_gate u_captured_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (captured_load),
       .test_enable (scan_enable),
       .gated_clock (captured_clock)
@@ -608,19 +612,17 @@ module dsk_read (
   assign load = eval_active && visit_member && visit_head == eval_path;
 
   // A column's gate opens in its read turn and, while an alignment check runs, on the visits of
-  // its three slots. The exact per-slot conditions stay inside. It is also open until the reader
-  // runs, because a two-state simulator sees no reset edge at time zero and would otherwise start
-  // every pointer at word 0.
+  // its three slots. The exact per-slot conditions stay inside.
   for (genvar k = 0; k < 8; k++) begin : g_read_pointer
     logic read_pointer_load;
     logic read_pointer_clock;
 
     assign read_pointer_load = (reader_phase && next_word[2:0] == 3'(k))
-                            || (eval_active && visit_slot >= 5'(3 * k) && visit_slot <= 5'(3 * k + 2))
-                            || !reader_run;
+                            || (eval_active && visit_slot >= 5'(3 * k) && visit_slot <= 5'(3 * k + 2));
 
     clock_gate u_read_pointer_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (read_pointer_load),
       .test_enable (scan_enable),
       .gated_clock (read_pointer_clock)

@@ -125,9 +125,7 @@ module dsk_write (
     end
   end
 
-  // One gate pair per column of slots 3k, 3k+1 and 3k+2, whose bytes are written together. The
-  // pointer gates are also open while the ingress is in reset: a two-state simulator sees no
-  // reset edge at time zero and would otherwise start the pointers at Gray 0.
+  // one gate pair per column of slots 3k, 3k+1 and 3k+2, whose bytes are written together
   logic [7:0] write_pointer_clock;
   logic [7:0] j1_clock;
 
@@ -135,11 +133,12 @@ module dsk_write (
     logic write_pointer_load;
     logic j1_load;
 
-    assign write_pointer_load = first_k == 3'(slot_group) || !ingress_active;
+    assign write_pointer_load = first_k == 3'(slot_group);
     assign j1_load = first_k == 3'(slot_group) && |(first_write & first_j1);
 
     clock_gate u_write_pointer_gate (
       .clock       (ing_clk),
+      .reset_n     (ingress_reset_n),
       .enable      (write_pointer_load),
       .test_enable (scan_enable),
       .gated_clock (write_pointer_clock[slot_group])
@@ -147,6 +146,7 @@ module dsk_write (
 
     clock_gate u_j1_gate (
       .clock       (ing_clk),
+      .reset_n     (ingress_reset_n),
       .enable      (j1_load),
       .test_enable (scan_enable),
       .gated_clock (j1_clock[slot_group])

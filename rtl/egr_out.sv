@@ -31,16 +31,15 @@ module egr_out (
   assign egress_clock = clock_toggle;
   assign egr_clk_out = clock_toggle;
 
-  // Outputs load on the edge on which egr_clk rises. The gate opens on every such edge, so it is
-  // also open while rst_n holds the toggle low: a two-state simulator sees no reset edge at time
-  // zero and would otherwise leave egr_par_out at 0.
+  // outputs load on the edge on which egr_clk rises
   logic output_load;
   logic output_clock;
 
-  assign output_load = !clock_toggle;
+  assign output_load = !clock_toggle && egress_valid;
 
   clock_gate u_output_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (output_load),
     .test_enable (scan_enable),
     .gated_clock (output_clock)
@@ -52,7 +51,7 @@ module egr_out (
       egr_spe_out <= 1'b0;
       egr_j0j1_out <= 1'b0;
       egr_par_out <= 1'b1;
-    end else if (egress_valid) begin
+    end else begin
       egr_data_out <= egress_data;
       egr_spe_out <= egress_spe;
       egr_j0j1_out <= egress_j0j1;

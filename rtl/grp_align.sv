@@ -74,6 +74,7 @@ module grp_align #(
 
   clock_gate u_sweep_end_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (sweep_end_load),
     .test_enable (scan_enable),
     .gated_clock (sweep_end_clock)
@@ -142,6 +143,7 @@ module grp_align #(
 
     clock_gate u_fresh_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (fresh_load[m]),
       .test_enable (scan_enable),
       .gated_clock (fresh_clock)
@@ -206,6 +208,7 @@ module grp_align #(
 
     clock_gate u_middle_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (middle_load[h]),
       .test_enable (scan_enable),
       .gated_clock (middle_clock)
@@ -288,6 +291,7 @@ module grp_align #(
 
     clock_gate u_sweep_flags_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (sweep_flags_load[h]),
       .test_enable (scan_enable),
       .gated_clock (sweep_flags_clock)
@@ -364,6 +368,7 @@ module grp_align #(
 
     clock_gate u_frame_minimum_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (frame_minimum_load[h]),
       .test_enable (scan_enable),
       .gated_clock (frame_minimum_clock)
@@ -441,6 +446,7 @@ module grp_align #(
 
   clock_gate u_eval_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (eval_load),
     .test_enable (scan_enable),
     .gated_clock (eval_clock)
@@ -638,6 +644,7 @@ module grp_align #(
 
     clock_gate u_path_state_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (path_state_load[h]),
       .test_enable (scan_enable),
       .gated_clock (path_state_clock)
@@ -769,6 +776,7 @@ module grp_align #(
 
   clock_gate u_path_read_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (path_read_load),
     .test_enable (scan_enable),
     .gated_clock (path_read_clock)

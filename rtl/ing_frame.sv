@@ -70,6 +70,7 @@ module ing_frame (
 
   clock_gate u_frame_state_gate (
     .clock       (ing_clk),
+    .reset_n     (ingress_reset_n),
     .enable      (frame_state_load),
     .test_enable (scan_enable),
     .gated_clock (frame_state_clock)

@@ -53,6 +53,7 @@ module ing_pointer (
 
   clock_gate u_member_ring_gate (
     .clock       (ing_clk),
+    .reset_n     (ingress_reset_n),
     .enable      (member_ring_load),
     .test_enable (scan_enable),
     .gated_clock (member_ring_clock)
@@ -60,6 +61,7 @@ module ing_pointer (
 
   clock_gate u_history_gate (
     .clock       (ing_clk),
+    .reset_n     (ingress_reset_n),
     .enable      (history_load),
     .test_enable (scan_enable),
     .gated_clock (history_clock)
@@ -74,6 +76,7 @@ module ing_pointer (
 
     clock_gate u_slot_table_gate (
       .clock       (ing_clk),
+      .reset_n     (ingress_reset_n),
       .enable      (slot_table_load[slot_group]),
       .test_enable (scan_enable),
       .gated_clock (slot_table_clock[slot_group])

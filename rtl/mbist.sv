@@ -99,6 +99,7 @@ module mbist (
 
   clock_gate u_sequence_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (sequence_load),
     .test_enable (scan_enable),
     .gated_clock (sequence_clock)
@@ -251,6 +252,7 @@ module mbist (
 
   clock_gate u_access_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (access_load),
     .test_enable (scan_enable),
     .gated_clock (access_clock)

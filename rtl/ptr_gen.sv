@@ -59,6 +59,7 @@ module ptr_gen (
 
   clock_gate u_counter_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (counter_load),
     .test_enable (scan_enable),
     .gated_clock (counter_clock)
@@ -426,6 +427,7 @@ module ptr_gen (
 
   clock_gate u_offset_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (offset_load),
     .test_enable (scan_enable),
     .gated_clock (offset_clock)
@@ -457,6 +459,7 @@ module ptr_gen (
 
     clock_gate u_entry_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (entry_load[k]),
       .test_enable (scan_enable),
       .gated_clock (entry_clock)
@@ -647,6 +650,7 @@ module ptr_gen (
 
   clock_gate u_event_seen_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (event_seen_load),
     .test_enable (scan_enable),
     .gated_clock (event_seen_clock)
@@ -675,6 +679,7 @@ module ptr_gen (
 
     clock_gate u_path_pointer_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (path_pointer_load[h]),
       .test_enable (scan_enable),
       .gated_clock (path_pointer_clock)

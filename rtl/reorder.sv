@@ -25,6 +25,7 @@ module reorder (
 
       clock_gate u_page_gate (
         .clock       (clock),
+        .reset_n     (reset_n),
         .enable      (page_load),
         .test_enable (scan_enable),
         .gated_clock (page_clock)

@@ -158,6 +158,7 @@ module slot_map (
 
   clock_gate u_macro_write_data_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (macro_write_data_load),
     .test_enable (scan_enable),
     .gated_clock (macro_write_data_clock)
@@ -229,6 +230,7 @@ module slot_map (
 
   clock_gate u_read_data_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (read_capture),
     .test_enable (scan_enable),
     .gated_clock (read_data_clock)
@@ -253,6 +255,7 @@ module slot_map (
 
   clock_gate u_phase_one_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (phase_one_load),
     .test_enable (scan_enable),
     .gated_clock (phase_one_clock)
@@ -323,6 +326,7 @@ module slot_map (
 
     clock_gate u_source_gate (
       .clock       (clock),
+      .reset_n     (reset_n),
       .enable      (source_load),
       .test_enable (scan_enable),
       .gated_clock (source_clock)
@@ -355,6 +359,7 @@ module slot_map (
 
   clock_gate u_path_changed_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (path_changed_load),
     .test_enable (scan_enable),
     .gated_clock (path_changed_clock)
@@ -393,6 +398,7 @@ module slot_map (
 
   clock_gate u_table_gate (
     .clock       (clock),
+    .reset_n     (reset_n),
     .enable      (table_load),
     .test_enable (scan_enable),
     .gated_clock (table_clock)

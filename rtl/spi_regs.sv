@@ -97,6 +97,7 @@ module spi_regs (
 
   clock_gate u_shift_in_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (shift_in_load),
     .test_enable (scan_enable),
     .gated_clock (shift_in_clock)
@@ -142,6 +143,7 @@ module spi_regs (
 
   clock_gate u_command_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (command_load),
     .test_enable (scan_enable),
     .gated_clock (command_clock)
@@ -149,6 +151,7 @@ module spi_regs (
 
   clock_gate u_write_value_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (write_value_load),
     .test_enable (scan_enable),
     .gated_clock (write_value_clock)
@@ -273,6 +276,7 @@ module spi_regs (
 
   clock_gate u_map_address_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (map_address_load),
     .test_enable (scan_enable),
     .gated_clock (map_address_clock)
@@ -297,6 +301,7 @@ module spi_regs (
 
     clock_gate u_map_data_gate (
       .clock       (core_clk),
+      .reset_n     (reset_n),
       .enable      (map_data_load),
       .test_enable (scan_enable),
       .gated_clock (map_data_clock)
@@ -344,6 +349,7 @@ module spi_regs (
 
   clock_gate u_group_alarm_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (group_alarm_load),
     .test_enable (scan_enable),
     .gated_clock (group_alarm_clock)
@@ -351,6 +357,7 @@ module spi_regs (
 
   clock_gate u_group_status_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (group_status_load),
     .test_enable (scan_enable),
     .gated_clock (group_status_clock)
@@ -403,6 +410,7 @@ module spi_regs (
 
   clock_gate u_parity_count_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (parity_count_load),
     .test_enable (scan_enable),
     .gated_clock (parity_count_clock)
@@ -410,6 +418,7 @@ module spi_regs (
 
   clock_gate u_lof_count_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (lof_count_load),
     .test_enable (scan_enable),
     .gated_clock (lof_count_clock)
@@ -445,6 +454,7 @@ module spi_regs (
 
     clock_gate u_pointer_count_gate (
       .clock       (core_clk),
+      .reset_n     (reset_n),
       .enable      (pointer_count_load),
       .test_enable (scan_enable),
       .gated_clock (pointer_count_clock)
@@ -477,6 +487,7 @@ module spi_regs (
 
     clock_gate u_justification_count_gate (
       .clock       (core_clk),
+      .reset_n     (reset_n),
       .enable      (justification_count_load),
       .test_enable (scan_enable),
       .gated_clock (justification_count_clock)
@@ -568,6 +579,7 @@ module spi_regs (
 
   clock_gate u_read_shift_gate (
     .clock       (core_clk),
+    .reset_n     (reset_n),
     .enable      (read_shift_load),
     .test_enable (scan_enable),
     .gated_clock (read_shift_clock)
