@@ -517,8 +517,11 @@ these rules.
   captured state shows a fault in an enable that replaced a hold multiplexer.
 * Every gated flip-flop keeps its asynchronous reset. ``rst_n``, INGRESS_RESET, DATAPATH_RESET and
   the MBIST datapath hold reach the units as asynchronous resets through ``reset_sync``, so they
-  act while a gate is closed. After a release the enables start from the reset values of their
-  registers, and a gate opens in the first cycle in which its bank would load.
+  act while a gate is closed. The wrapper also holds the gate open while the bank's reset is
+  asserted, so the flip-flops take their reset values on clock edges as well. A simulation that
+  starts with the reset already low sees no reset edge and needs these clock edges. After a release
+  the enables start from the reset values of their registers, and a gate opens in the first cycle
+  in which its bank would load.
 * Register names and bit positions are those of release 1.0, which lets a sequential equivalence
   check (``make gating-equiv``) match the two RTLs' states by name. It models each gate as a load
   enable, with the test enable low.
@@ -699,7 +702,7 @@ window.
      - the core edge on which ``egr_clk`` rises, with a valid word
      - 50%
    * - ``spi_regs``
-     - 12 gates on the shift, command, value, map, alarm, status and count registers
+     - 13 gates on the shift, command, value, map, alarm, status and count registers
      - 181
      - the bit, command or frame strobe, the register's write or clear, or its event
      - under 5%
@@ -1054,4 +1057,7 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test, giv
 and listed in this section. Line and branch coverage (at least 90%) runs in CI from the freeze on,
 together with the bench and the mutation score.
 
-No RTL change has been made since the freeze.
+The RTL was reopened once, for release 1.1, because release 1.0's power report gave 126.1 mW at
+the virus workload with 61% of it in the clock network and the flip-flops. The clock gates of
+the Clocking section were added at commit af3c468, with the function, the cycle timing and the
+register names of release 1.0 (reviewed in the design review's rows P and G).
