@@ -16,6 +16,8 @@ foreach lib $liberty(slow) {
 set design_file [open $side_dir/design.json]
 set design_text [read $design_file]
 close $design_file
+set file_list {}
+set include_list {}
 regexp {"files":\s*\[([^\]]*)\]} $design_text -> file_list
 regexp {"inc":\s*\[([^\]]*)\]} $design_text -> include_list
 set rtl_files {}

@@ -130,7 +130,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make gds` | clock trees, routing, the post-route ECO, fill and GDS |
 | `make check-layers` | the layer check of the final database (`CHECK_ODB` for another) |
-| `make gating-equiv` | sequential equivalence of the working tree's RTL with the RTL of release 1.0 (commit 7e87d8c) in func and mbist, each clock gate taken as a load enable, in `build/gating_equiv` (`EQUIV_PATCH` applies patches to the copy first, see `tests/cases/README.md`) |
+| `make gating-equiv` | sequential equivalence of the working tree's RTL with the RTL of release 1.0 (commit 7e87d8c) in func and mbist, each clock gate taken as a load enable, in `build/gating_equiv` (`EQUIV_PATCH` applies patches to its copy of the RTL first) |
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff`, each read back by OpenROAD or KLayout (`readback.rpt`) |
 | `make pad-table RUN=NAME`, `make size-table` | the generated tables of the integration notes and the specification (`doc/pad_order.inc`, `doc/size_table.inc`) |
 | `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the scan shift simulation, the four-state simulation, the layer check and the hand-off views (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
