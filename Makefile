@@ -17,6 +17,7 @@ include scripts/enable_duty.mk
 include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
+include scripts/gating_equiv.mk
 
 check-lock:
 	signoff lock
