@@ -6,7 +6,7 @@ FINAL_GDS := $(FLOW_BUILD)/finish/tsi24.gds
 # The tree starts from the stitched scan netlist once the stitching stage exists.
 CTS_SOURCE := $(if $(wildcard flow/stitch.tcl),stitch,place)
 
-.PHONY: cts route route-global eco gds signoff-full check-layers handoff pad-table
+.PHONY: cts clock-report route route-global eco gds signoff-full check-layers handoff pad-table
 
 # stage_timing STAGE: every mode at both corners, one mode at a time
 define stage_timing
@@ -24,7 +24,7 @@ endef
 
 # clock trees and repair
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/$(CTS_SOURCE)/tsi24.odb FORCE
-	$(call stamp,flow/cts.tcl flow/shift_hold.tcl flow/egress_hold.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/$(CTS_SOURCE)/inputs.sha,$(CTS_SOURCE))
+	$(call stamp,flow/cts.tcl flow/clock_tree.tcl flow/shift_hold.tcl flow/egress_hold.tcl $(BACKEND_SETTINGS) $(SDC_FILES) $(FLOW_BUILD)/$(CTS_SOURCE)/inputs.sha,$(CTS_SOURCE))
 
 $(FLOW_BUILD)/cts/tsi24.odb: $(FLOW_BUILD)/cts/inputs.sha
 	$(call run,cts,sh -c 'FLOW_CTS_SOURCE=$(CTS_SOURCE) $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/shift_hold.tcl && $(OPENROAD) flow/egress_hold.tcl')
@@ -33,6 +33,17 @@ $(FLOW_BUILD)/cts/timing.rpt: $(FLOW_BUILD)/cts/tsi24.odb flow/stage_timing.tcl 
 	$(call stage_timing,cts)
 
 cts: $(FLOW_BUILD)/cts/tsi24.odb $(FLOW_BUILD)/cts/timing.rpt
+
+# clock figures of the tree stage at each corner, beside the database: buffers by
+# size, levels, register arrivals and slew, skew and power (CLOCK_ODB names another)
+CLOCK_ODB ?= $(FLOW_BUILD)/cts/tsi24.odb
+
+clock-report: $(CLOCK_ODB)
+	@for corner in typ slow fast; do \
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	    scripts/clock_report.tcl > $(basename $(CLOCK_ODB))_clock_$$corner.log 2>&1 \
+	    || { tail -25 $(basename $(CLOCK_ODB))_clock_$$corner.log; exit 1; }; \
+	done
 
 # global routing with antenna repair
 $(FLOW_BUILD)/route_global/inputs.sha: $(FLOW_BUILD)/cts/tsi24.odb FORCE
