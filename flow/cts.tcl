@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend.tcl
+source flow/clock_tree.tcl
 
 set source_stage place
 if {[info exists ::env(FLOW_CTS_SOURCE)]} {
@@ -96,14 +97,6 @@ global_connect
 set egress_pad [$block findInst u_pad_egr_clk]
 set egress_term [$egress_pad findITerm c2p]
 set egress_net [$egress_term getNet]
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
 set toggle_output [net_driver $egress_net]
 while {[string match sg13g2_buf_* [[[$toggle_output getInst] getMaster] getName]]} {
   set toggle_output [net_driver [[[$toggle_output getInst] findITerm A] getNet]]
@@ -127,173 +120,168 @@ $driver setLocation [expr {$toggle_x + [[$toggle getMaster] getWidth]}] $toggle_
 $driver setPlacementStatus PLACED
 
 # clock roots
-set clock_nets [list core_clk_tap]
+set roots [list core_clk [$block findNet core_clk_tap]]
 foreach port {ing_clk tck} {
   set port_pad [lindex [lsearch -all -inline -glob \
     [lmap cell [get_cells -of_objects [get_pins -of_objects [get_nets $port]]] {get_full_name $cell}] u_pad_*] 0]
-  lappend clock_nets [[[[$block findInst $port_pad] findITerm p2c] getNet] getName]
-}
-foreach inst [master_insts sg13g2_slgcp_1] {
-  lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  lappend roots $port [[[$block findInst $port_pad] findITerm p2c] getNet]
 }
 
-# The tree builder gives macros and clock gates a tree of their own and, from
-# inner roots, does not balance it against the registers (2 ns early on the first
-# pass). Their clock pins are taken off before the tree and hung one level above
-# its leaves afterwards.
-set detached {}
-foreach name [lrange $clock_nets 0 1] {
-  foreach term [[$block findNet $name] getITerms] {
-    set master [[$term getInst] getMaster]
-    if {[$term isInputSignal] && ([$master getType] == "BLOCK" || [string match *lgcp* [$master getName]])} {
-      lappend detached $name $term
-      $term disconnect
-    }
+# macros and their halos
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
-# The kit's fanout limit of 8 binds the tree, so leaves are clustered by eight.
-clock_tree_synthesis -clk_nets [join $clock_nets " "] \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 \
-  -apply_ndr none \
-  -repair_clock_nets
-
-proc term_distance {term inst} {
-  lassign [$term getAvgXY] found x y
-  set box [$inst getBBox]
-  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+# clock gates beside their registers
+foreach gate [master_insts sg13g2_slgcp_1] {
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  place_cell $gate {*}[centroid [lmap term $loads {term_item $term 0}]]
 }
-set hung {}
-foreach {root term} $detached {
-  set parents {}
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_$root [$inst getName]]} {
-      set input_net [[$inst findITerm A] getNet]
-      foreach driver [$input_net getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set parents [[$driver getInst] getName] 1
-        }
+
+# Parasitics are estimated for clock nets only once clocks are propagated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A gate drives its registers itself where its one size meets the slew limit,
+# and otherwise a tree of its own that ends in one buffer beside it. The gate
+# then counts as many stages as that tree, so that its registers end as far from
+# the root as the ungated ones. Macro pins hang one level above the leaves.
+set gate_trees {}
+set gate_clocks {}
+set ungated {}
+foreach {clock net} $roots {
+  set items {}
+  set index 0
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set loads [net_loads $gated]
+      dict set gate_clocks [$inst getName] $clock
+      if {[llength $loads] <= $clock_fanout && [net_load_ff $gated] <= $gate_budget} {
+        lappend items [term_item $term 1]
+        dict set gate_trees [$inst getName] direct
+      } else {
+        set top [build_levels [lmap load $loads {term_item $load 0}] ${clock}_gate_$index 1 1]
+        hang $gated $top
+        lappend items [term_item $term [expr {[lindex $top 0 3] + 1}]]
+        dict set gate_trees [$inst getName] "[lindex $top 0 3] levels"
       }
+      incr index
+    } elseif {[[$inst getMaster] getType] == "BLOCK"} {
+      lappend items [term_item $term 1]
+    } else {
+      lappend items [term_item $term 0]
+      dict lappend ungated $clock $term
     }
   }
-  set best ""
-  set best_distance 0
-  foreach name [dict keys $parents] {
-    set inst [$block findInst $name]
-    set net [[$inst findITerm X] getNet]
-    if {[llength [$net getITerms]] > 8} {
-      continue
-    }
-    set distance [term_distance $term $inst]
-    if {$best == "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  # A pin far from every such buffer gets a buffer of its own beside it, to keep
-  # the long wire off the slew of the leaves.
-  set net [[$best findITerm X] getNet]
-  if {[um $best_distance] > 150} {
-    set name [$best getName]_hang_[llength $hung]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    lassign [$term getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  $term connect $net
-  lappend hung [list [[$term getInst] getName]/[[$term getMTerm] getName] [$best getName] [um $best_distance]]
+  connect_top $net [build_levels $items ${clock}_tree 0] $clock
 }
-# The builder lets the root of a small tree drive every leaf of it (16 on tck),
-# over the kit's fanout limit, so such loads are split under new buffers.
-set split 0
-foreach net [$block getNets] {
-  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-  if {[$net getSigType] != "CLOCK" || [llength $loads] <= 8} {
-    continue
-  }
-  set driver [net_driver $net]
-  if {$driver == "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] [$net getName]_split_$first]
-    set group_net [odb::dbNet_create $block [$net getName]_split_net_$first]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    lassign [[lindex $group 0] getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach term $group {
-      $term disconnect
-      $term connect $group_net
-    }
-    incr split
-  }
+global_connect
+
+# buffers sized to their loads, leaves first
+set resized 0
+foreach {clock net} $roots {
+  incr resized [size_tree $net]
 }
-# The builder also ties a few flops straight to an upper tree net, some 500 um
-# from its buffer (294 ps of clock slew at the typical corner), so each such flop
-# gets a buffer beside it.
-set rescued 0
-foreach net [$block getNets] {
-  set driver [net_driver $net]
-  if {[$net getSigType] != "CLOCK" || $driver == "NULL"} {
-    continue
-  }
-  set source [$driver getInst]
-  if {![string match clkbuf_* [$source getName]] || [string match clkbuf_leaf_* [$source getName]]} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal] || ![string match sg13g2_*df* [[[$term getInst] getMaster] getName]]} {
-      continue
-    }
-    if {[um [term_distance $term $source]] <= 100} {
-      continue
-    }
-    set name [$source getName]_near_$rescued
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    set local_net [odb::dbNet_create $block ${name}_net]
-    $local_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $local_net
-    lassign [$term getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $term disconnect
-    $term connect $local_net
-    incr rescued
-  }
-}
-repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
+foreach {clock net} $roots {
+  estimate_tree $net
+}
+
+# branch delays matched, in two rounds on fresh estimates
+set balance_count 0
+for {set round 0} {$round < 2} {incr round} {
+  foreach {clock net} $roots {
+    balance $net $clock
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  foreach {clock net} $roots {
+    estimate_tree $net
+  }
+}
 
 set tree [open $build_dir/cts/tree.rpt w]
 puts $tree "core_clk trunk, buffer x y (um)"
 foreach entry $trunk {
   puts $tree [format "%-20s %8.2f %8.2f" {*}$entry]
 }
-puts $tree "tree roots: $clock_nets"
-puts $tree "split buffers on clock nets over fanout 8: $split"
-puts $tree "flops on upper tree nets given a buffer: $rescued"
-puts $tree "macro and clock gate pins, buffer, distance (um)"
-foreach entry $hung {
-  puts $tree [format "%-60s %-40s %8.1f" {*}$entry]
+puts $tree "buffers resized to their loads: $resized"
+puts $tree "buffers added to match branch delays: $balance_count"
+foreach {clock net} $roots {
+  set sizes {}
+  foreach inst [tree_cells $net] {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  puts $tree "$clock from [$net getName]: [lsort -stride 2 $sizes]"
+}
+puts $tree "clock gates, gated tree"
+foreach {name tree_kind} $gate_trees {
+  puts $tree [format "%-60s %s" $name $tree_kind]
 }
 close $tree
+
+# Each gate's registers are compared with the 32 ungated registers of its clock
+# nearest to their middle, by late arrival at the slow corner.
+set near_count 32
+set neighbours {}
+foreach {clock terms} $ungated {
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    dict lappend neighbours $clock [list $term $x $y]
+  }
+}
+set report [open $build_dir/cts/gates.rpt w]
+puts $report "late clock arrival at the slow corner (ns), placement parasitics"
+puts $report "near: the $near_count ungated registers of the gate's clock nearest to its registers, within the given distance (um)"
+puts $report [format "%-58s %5s %6s %6s %6s %6s %6s %6s %6s" gate flops gate min mean max within near offset]
+foreach gate [master_insts sg13g2_slgcp_1] {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {$nets != {}} {
+    set next {}
+    foreach net $nets {
+      foreach term [net_loads $net] {
+        if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+          lappend next [[[$term getInst] findITerm X] getNet]
+        } else {
+          lappend registers $term
+        }
+      }
+    }
+    set nets $next
+  }
+  set arrivals [lmap term $registers {late_arrival $term}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [centroid [lmap term $registers {term_item $term 0}]] middle_x middle_y
+  set clock [dict get $gate_clocks [$gate getName]]
+  set ranked {}
+  foreach entry [expr {[dict exists $neighbours $clock] ? [dict get $neighbours $clock] : {}}] {
+    lassign $entry term x y
+    lappend ranked [list $term [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+  }
+  set ranked [lrange [lsort -integer -index 1 $ranked] 0 [expr {$near_count - 1}]]
+  set near [lmap entry $ranked {late_arrival [lindex $entry 0]}]
+  set radius [expr {$ranked == {} ? 0 : [lindex $ranked end 1] / 1000}]
+  set near_mean [format %6s -]
+  set offset [format %6s -]
+  if {$near != {}} {
+    set value [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    set near_mean [format %6.3f $value]
+    set offset [format %+6.3f [expr {$mean - $value}]]
+  }
+  puts $report [format "%-58s %5d %6.3f %6.3f %6.3f %6.3f %6d %s %s" [$gate getName] [llength $registers] \
+    [late_arrival [$gate findITerm CLK]] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+    $radius $near_mean $offset]
+}
+close $report
 save_stage cts_tree
 
 # repair after the tree
