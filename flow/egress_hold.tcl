@@ -21,18 +21,20 @@ proc egress_hold {} {
 tee -quiet -file $build_dir/cts/egress_before.rpt egress_hold
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 
-# Repair leaves a few outputs short (RSZ-0064), so each gets one more delay cell
-# in front of its pad.
+# Repair leaves a few outputs short (RSZ-0064), so each gets delay cells in
+# front of its pad, up to three, until it has the margin.
 set egress_ports [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 foreach port $egress_ports {
-  set path [find_timing_paths -path_delay min -to $port]
-  if {[llength $path] == 0 || [get_property $path slack] >= 0.05} {
-    continue
-  }
   set name [string map {[ _ ] {}} [get_full_name $port]]
   set pad_input [get_pins u_pad_$name/c2p]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_input] \
-    -load_pins $pad_input -buffer_name ${name}_hold -net_name ${name}_hold_net
+  for {set added 0} {$added < 3} {incr added} {
+    set path [find_timing_paths -path_delay min -to $port]
+    if {[llength $path] == 0 || [get_property $path slack] >= 0.05} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pad_input] \
+      -load_pins $pad_input -buffer_name ${name}_hold -net_name ${name}_hold_net
+  }
 }
 detailed_placement
 check_placement -verbose
