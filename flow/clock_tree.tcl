@@ -264,6 +264,35 @@ proc size_tree {net} {
   return $resized
 }
 
+# Long wires add their own slew, so a driver whose worst load pin is over the
+# slew of its budget at the slow corner is sized up one step.
+set slew_limit 0.15
+
+proc repair_tree_slew {net} {
+  set sizes [dict keys $::clock_budgets]
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [lreverse [tree_cells $net]] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set worst 0
+    foreach term [net_loads $output] {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$term getName]] slew_max])}]
+    }
+    if {$worst > $::slew_limit} {
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+      est::estimate_parasitic_net [sta::find_net [[[$inst findITerm A] getNet] getName]]
+      est::estimate_parasitic_net [sta::find_net [$output getName]]
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Every branch whose latest register is early of the clock's latest register by
 # a buf_2 stage or more is delayed by such stages at its own pin, from the top
 # down, so that a delay serves a whole branch wherever it can. Arrivals are late

@@ -193,6 +193,7 @@ detailed_placement
 estimate_parasitics -placement
 foreach {clock net} $roots {
   estimate_tree $net
+  incr resized [repair_tree_slew $net]
 }
 
 # branch delays matched, in two rounds on fresh estimates
