@@ -199,6 +199,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - kit deck 0 markers; variant 9 gates over the ratio of 200, worst 266.5
      - -
+   * - cts-2
+     - 3e75907
+     - clock trees sized to their loads, with the stage's repair, on release 1.0's placement
+     - +0.001
+     - 0
+     - +0.053 (fast)
+     - -
+     - -
+     - 1,002,202
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -222,4 +231,9 @@ kit's antenna deck and a stricter variant of it on the same geometry.
 
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
-:doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`.
+:doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
+:doc:`cts-2`.
+
+cts-2 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
+their loads, and is judged at the clock tree stage only. The row cts-2 of commit 8702e63 above is
+the timing session that cts-1 records.
