@@ -11,11 +11,11 @@ set_dont_use $dont_use_cells
 
 set place_density 0.62
 set routability_driven 0
-# Timing-driven buffering is only estimated here and left to repair_design: keeping the
-# placer's own buffers stopped it in rebuffering on the integrated netlist (an assertion
-# in the required-time search), and repair_design follows anyway.
-set placement_options [list -timing_driven -keep_resize_below_overflow 0 -density $place_density \
-  -pad_left 1 -pad_right 1]
+# Placement is driven by wirelength alone. On the clock-gated netlist the timing-driven mode
+# stops in the rebuffering of its first iteration (an assertion in OpenSTA's required-time
+# search, RequiredCmp::requiredsSave), also with the gates' timing arcs disabled, so timing is
+# left to repair_design and the repair stages after the clock tree.
+set placement_options [list -density $place_density -pad_left 1 -pad_right 1]
 if {$routability_driven} {
   lappend placement_options -routability_driven
 }
