@@ -16,6 +16,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
+include flow/power.mk
 
 check-lock:
 	signoff lock

@@ -1,0 +1,2 @@
+read_db $::env(STAGE_ODB)
+write_verilog $::env(POWER_DIR)/tsi24.v
