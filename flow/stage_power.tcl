@@ -15,6 +15,19 @@ estimate_parasitics -placement
 # virus activity
 read_saif -scope tsi24_tb/dut $power_dir/virus.saif
 
+# pins annotated from the simulation, against every pin that needs an activity
+with_output_to_variable annotation {
+  report_activity_annotation
+}
+set simulated 0
+set pins 0
+foreach {source count} $annotation {
+  incr pins $count
+  if {$source == "saif"} {
+    set simulated $count
+  }
+}
+
 # registers and clock gates
 set register_masters {}
 foreach cell [all_registers -edge_triggered -cells] {
@@ -80,7 +93,10 @@ proc power_summary {} {
   puts "power by group (mW)"
   power_table
   puts ""
-  report_activity_annotation
+  puts "pin activity by source"
+  puts -nonewline $::annotation
+  puts [format "annotated from simulation %d of %d pins (%.2f%%), %d not" \
+    $::simulated $::pins [expr {100.0 * $::simulated / $::pins}] [expr {$::pins - $::simulated}]]
   puts ""
   puts "flip-flops $::flops"
   puts "clock gates [llength $::clock_gates]"

@@ -1,4 +1,0 @@
-module bondpad_70x70 (
-  input pad
-);
-endmodule
