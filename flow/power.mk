@@ -19,16 +19,23 @@ $(POWER_DIR)/tsi24.v: $(STAGE_ODB) flow/stage_netlist.tcl
 	STAGE_ODB=$< POWER_DIR=$(POWER_DIR) openroad -no_init -no_splash -exit flow/stage_netlist.tcl \
 	  > $(POWER_DIR)/netlist.log 2>&1 || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
 
-# Cells come from the kit's Liberty functions, as in the scan shift simulation,
-# because Verilator leaves the delayed reset of the kit's flip-flop models
-# undriven and so holds every register in reset.
-POWER_CELLS := $(DFT_BUILD)/scan/cells.v tests/scan_shift/kit_models.v
+# Verilator drives the delayed pins of the kit's $setuphold checks but leaves those
+# of $recrem undriven, which holds every register with a reset in reset, so a copy
+# of the cell models takes $setuphold for $recrem. The netlist also ties its input
+# ports straight to the pads' inout pins, which Verilator takes for an assignment to
+# an input (ASSIGNIN) although the pad model only reads them.
+$(POWER_BUILD)/sg13g2_stdcell.v: $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(dir $@)
+	sed 's/\$$recrem *(/$$setuphold (/' $< > $@
+
+POWER_CELLS := $(POWER_BUILD)/sg13g2_stdcell.v $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(TB_KIT)/sg13g2_io/verilog/sg13g2_io.v flow/bondpad.v
 
 $(POWER_DIR)/obj/stage_activity: $(POWER_DIR)/tsi24.v flow/stage_activity.cpp $(POWER_CELLS) $(TB_SOURCES) $(TB_MODELS)
 	@echo "power: verilating $(POWER_DIR)/tsi24.v"
 	@start=$$(date +%s); \
 	verilator --cc --exe --build --timing -O3 --trace-saif -Wno-fatal -Wno-lint -Wno-style \
-	  --threads 1 -j $(POWER_THREADS) --top-module tsi24_tb \
+	  -Wno-SPECIFYIGN -Wno-ASSIGNIN --threads 1 -j $(POWER_THREADS) --top-module tsi24_tb \
 	  --Mdir $(POWER_DIR)/obj -o stage_activity $(TB_SOURCES) $(TB_MODELS) $(POWER_DIR)/tsi24.v \
 	  $(POWER_CELLS) $(CURDIR)/flow/stage_activity.cpp > $(POWER_DIR)/build.log 2>&1 \
 	  || { grep -m 20 "%Error" $(POWER_DIR)/build.log; exit 1; }; \
@@ -57,8 +64,9 @@ $(POWER_DIR)/power.rpt: $(POWER_DIR)/virus.saif flow/stage_power.tcl $(FLOW_SETT
 	  openroad -no_init -no_splash -exit -threads $(POWER_THREADS) flow/stage_power.tcl \
 	  > $(POWER_DIR)/power.log 2>&1 || { tail -20 $(POWER_DIR)/power.log; rm -f $@; exit 1; }; \
 	echo "report $$(( $$(date +%s) - start )) s" > $(POWER_DIR)/power_time.txt
-	@cat $@ $(POWER_DIR)/build_time.txt $(POWER_DIR)/virus_time.txt $(POWER_DIR)/power_time.txt
+	@sed -n '1,/^flip-flops on/p' $@
 	@awk '/^annotated from simulation/ {share = $$4 / $$6} END {exit !(share > 0.95)}' $@ \
 	  || { echo "power: 95% of the pins or fewer annotated"; rm -f $@; exit 1; }
+	@cat $(POWER_DIR)/*_time.txt
 
 stage-power: $(POWER_DIR)/power.rpt
