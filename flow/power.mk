@@ -24,6 +24,8 @@ $(POWER_DIR)/tsi24.v: $(STAGE_ODB) flow/stage_netlist.tcl
 # of the cell models takes $setuphold for $recrem. The netlist also ties its input
 # ports straight to the pads' inout pins, which Verilator takes for an assignment to
 # an input (ASSIGNIN) although the pad model only reads them.
+# Synthesis names most cells and nets with a leading underscore (_091244_), which
+# Verilator leaves out of the trace without --trace-underscore.
 $(POWER_BUILD)/sg13g2_stdcell.v: $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@mkdir -p $(dir $@)
 	sed 's/\$$recrem *(/$$setuphold (/' $< > $@
@@ -34,27 +36,30 @@ POWER_CELLS := $(POWER_BUILD)/sg13g2_stdcell.v $(TB_KIT)/sg13g2_stdcell/verilog/
 $(POWER_DIR)/obj/stage_activity: $(POWER_DIR)/tsi24.v flow/stage_activity.cpp $(POWER_CELLS) $(TB_SOURCES) $(TB_MODELS)
 	@echo "power: verilating $(POWER_DIR)/tsi24.v"
 	@start=$$(date +%s); \
-	verilator --cc --exe --build --timing -O3 --trace-saif -Wno-fatal -Wno-lint -Wno-style \
+	verilator --cc --exe --build --timing -O3 --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-SPECIFYIGN -Wno-ASSIGNIN --threads 1 -j $(POWER_THREADS) --top-module tsi24_tb \
 	  --Mdir $(POWER_DIR)/obj -o stage_activity $(TB_SOURCES) $(TB_MODELS) $(POWER_DIR)/tsi24.v \
 	  $(POWER_CELLS) $(CURDIR)/flow/stage_activity.cpp > $(POWER_DIR)/build.log 2>&1 \
 	  || { grep -m 20 "%Error" $(POWER_DIR)/build.log; exit 1; }; \
 	echo "verilate $$(( $$(date +%s) - start )) s" > $(POWER_DIR)/build_time.txt
 
-# activity inside the virus window only, from a run that must pass the bench
-# with the same window as the RTL
-$(POWER_DIR)/virus.saif: $(POWER_DIR)/obj/stage_activity $(POWER_BUILD)/virus_window.txt
+# Activity inside the virus window only, from a run that must pass the bench.
+# The netlist's own window opens a few core cycles away from the RTL's (20 ns
+# earlier on release 1.0), so the check allows 100 ns.
+$(POWER_DIR)/virus.saif: $(POWER_DIR)/obj/stage_activity $(POWER_BUILD)/virus_window.txt flow/saif_scopes.awk
 	@echo "power: virus run on $(POWER_DIR)/tsi24.v"
 	@start=$$(date +%s); \
-	$< +test=virus +period_ns=9.645 +saif=$@.tmp \
+	$< +test=virus +period_ns=9.645 +saif=$@.raw \
 	  +window_start_ns=$$(awk '/virus_start_ns/ {print $$3}' $(POWER_BUILD)/virus_window.txt) \
 	  +window_end_ns=$$(awk '/virus_end_ns/ {print $$3}' $(POWER_BUILD)/virus_window.txt) \
 	  > $(POWER_DIR)/virus.log 2>&1; \
 	echo "simulation $$(( $$(date +%s) - start )) s" > $(POWER_DIR)/virus_time.txt
 	@grep -q "^BENCH PASS" $(POWER_DIR)/virus.log || { tail -20 $(POWER_DIR)/virus.log; exit 1; }
-	@grep "^FIGURE virus_" $(POWER_DIR)/virus.log | cmp -s - $(POWER_BUILD)/virus_window.txt \
-	  || { echo "power: the virus window differs from the RTL run"; exit 1; }
-	@mv $@.tmp $@
+	@grep "^FIGURE virus_" $(POWER_DIR)/virus.log | tee $(POWER_DIR)/virus_window.txt
+	@awk 'NR == FNR {rtl[$$2] = $$3; next} /^FIGURE virus_/ {d = $$3 - rtl[$$2]; if (d > 100 || d < -100) bad = 1} \
+	  END {exit bad}' $(POWER_BUILD)/virus_window.txt $(POWER_DIR)/virus.log \
+	  || { echo "power: the virus window is over 100 ns from the RTL run's"; exit 1; }
+	@awk -f flow/saif_scopes.awk $@.raw > $@ && rm $@.raw
 
 # Fewer than 95% of the pins annotated from the simulation fails the report.
 $(POWER_DIR)/power.rpt: $(POWER_DIR)/virus.saif flow/stage_power.tcl $(FLOW_SETTINGS) flow/backend.tcl $(FLOW_SDC_DIR)/func.sdc
