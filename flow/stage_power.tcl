@@ -15,18 +15,27 @@ estimate_parasitics -placement
 # virus activity
 read_saif -scope tsi24_tb/dut $power_dir/virus.saif
 
-# pins annotated from the simulation, against every pin that needs an activity
+# Pins annotated from the simulation, against every leaf pin and signal port. The
+# annotation summary is not used for the share because its SAIF count includes
+# pins that need no activity, such as supply ports, and its unannotated count
+# then wraps below zero.
 with_output_to_variable annotation {
-  report_activity_annotation
+  report_activity_annotation -report_unannotated -report_annotated
 }
-set simulated 0
-set pins 0
-foreach {source count} $annotation {
-  incr pins $count
-  if {$source == "saif"} {
-    set simulated $count
+set pins [expr {[llength [get_pins -hierarchical *]] + [llength [all_inputs]] + [llength [all_outputs]]}]
+set not_simulated 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^(Annotated|Unannotated) pins:} $line -> section]} {
+    continue
+  }
+  if {$section == "Unannotated" && [regexp {^ \S+$} $line]} {
+    incr not_simulated
+  } elseif {$section == "Annotated" && [regexp {^ (\S+) \S+$} $line -> origin] && $origin != "saif"} {
+    incr not_simulated
   }
 }
+set simulated [expr {$pins - $not_simulated}]
 
 # registers and clock gates
 set register_masters {}
@@ -93,8 +102,6 @@ proc power_summary {} {
   puts "power by group (mW)"
   power_table
   puts ""
-  puts "pin activity by source"
-  puts -nonewline $::annotation
   puts [format "annotated from simulation %d of %d pins (%.2f%%), %d not" \
     $::simulated $::pins [expr {100.0 * $::simulated / $::pins}] [expr {$::pins - $::simulated}]]
   puts ""
