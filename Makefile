@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
 include scripts/gating_equiv.mk
+include flow/power.mk
 
 check-lock:
 	signoff lock
