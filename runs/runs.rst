@@ -229,6 +229,9 @@ release-1 is release 1.0: one ``make signoff`` from a clean checkout of 7e87d8c,
 layout of signoff-5 exactly and passed sign-off with the release bars. antenna-probe-1 ran the
 kit's antenna deck and a stricter variant of it on the same geometry.
 
+gating-equiv-2 runs that check on the clock-gated RTL, and on it with one load condition left out.
+stage-power-1 measures release 1.0's virus power at the clock tree stage with ``make stage-power``.
+
 gating-equiv-1 is the project's own equivalence check of the RTL against that of release 1.0,
 with each clock gate taken as a load enable, on unchanged RTL, on a trial gating and on bad
 inputs.
@@ -236,7 +239,7 @@ inputs.
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
-:doc:`gating-equiv-1`, :doc:`cts-4`.
+:doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

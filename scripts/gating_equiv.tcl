@@ -28,6 +28,12 @@ foreach side {gold gate} {
   setattr -unset keep $side/w:clock_gate_test_enable
   yosys rename -hide $side/w:clock_gate_test_enable
 }
+
+# The wrappers' own test enable wires differ by design (test_mode in release 1.0,
+# the scan enable now) and are 0 on both sides by the proof above.
+foreach side {gold gate} {
+  yosys rename -hide $side/w:*.test_enable
+}
 opt_clean
 
 equiv_make gold gate equiv

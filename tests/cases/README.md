@@ -14,8 +14,6 @@ apply stops the check.
 make gating-equiv EQUIV_PATCH=tests/cases/gating_equiv_missing_load.patch
 ```
 
-The bad input for the gated RTL leaves one load condition out of the enable of one clock gate, for
-example the synchronous clear of a bank, and keeps the hold multiplexer as it is. The check must
-fail with the registers behind that gate among the unproven `$equiv` cells. The patch is written
-against the gated RTL and so cannot exist before that RTL is in `rtl/`. The check's failure on a
-trial gating of `ptr_gen` is recorded in the run record gating-equiv-1.
+The bad input `gating_equiv_missing_load.patch` leaves the NDF clear (`entry_clear`) out of the
+enable of the eight entry gates of `ptr_gen` and keeps the hold multiplexer as it is. The check
+must fail with the 24 `entry_ndf` bits among the unproven `$equiv` cells (record gating-equiv-2).
