@@ -144,7 +144,13 @@ proc build_levels {items prefix minimum {top 8}} {
     if {$waiting == {} && [llength $ready] <= $top && $level > $minimum} {
       return $ready
     }
-    set span [lindex $::cluster_spans [expr {min($level, [llength $::cluster_spans]) - 1}]]
+    # Past the listed spans clusters are bounded by count alone, so that registers
+    # spread over the core still end under one buffer.
+    if {$level <= [llength $::cluster_spans]} {
+      set span [lindex $::cluster_spans [expr {$level - 1}]]
+    } else {
+      set span 1000000
+    }
     set items $waiting
     set index 0
     if {$ready != {}} {
