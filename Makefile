@@ -37,7 +37,7 @@ ci-flow:
 	$(MAKE) flow-ci check-early check-floorplan check-chains
 
 # the whole level from a clean checkout: layout, the sign-off command and the own scripts
-signoff: signoff-full scan-sim xprop-sim check-layers
+signoff: signoff-full scan-sim xprop-sim check-layers gating-equiv
 	$(MAKE) handoff
 
 # the README's picture, from the finished layout where there is one

@@ -6,8 +6,8 @@ behind the switch fabric and ahead of the line framer. Members of an STS-Nc grou
 fabric on different paths arrive skewed. tsi24 writes every slot's payload into a deskew store,
 aligns the members of each group to the one that arrived last, maps ingress slots to egress slots
 through a double-buffered slot map, and rebuilds H1, H2 and H3 for every egress slot. The chip is
-built in IHP SG13G2 with a core clock of 103.68 MHz, 46,795 logic cells, six SRAM macros and a ring
-of 83 pads on a die of 2,842.56 um a side. The chip is one level (``tsi24``, with the core module
+built in IHP SG13G2 with a core clock of 103.68 MHz, 43,263 logic cells, six SRAM macros and a ring
+of 83 pads on a die of 2,827.68 um by 2,827.44 um. The chip is one level (``tsi24``, with the core module
 ``tsi24_core``), placed and routed flat.
 
 The ports, bus formats, registers, slot map layout and TAP are given in the tsi24 interface
@@ -861,8 +861,10 @@ Floorplan
 The core is square, sized for 53% utilization of standard cells and macros over the core area,
 inside a pad ring of fixed depth. ``flow/floorplan.tcl`` derives the outline from the synthesized
 netlist with the settings of ``flow/settings.tcl``. The figures below are those of its report
-(``floorplan.rpt``) in the build of signoff-4 (commit 5e3fffe), whose floorplan signoff-5 and
-release 1.0 (release-1) keep.
+(``floorplan.rpt``) for the clock-gated RTL of release 1.1 (commit af3c468). Release 1.0 had a
+core of 1,995.84 um and a die of 2,842.56 um a side (8,080,147 um2) from the same derivation,
+because its netlist had 31,150 um2 more cell area, mostly the hold multiplexers that the gates
+replace.
 
 .. list-table::
    :header-rows: 1
@@ -870,28 +872,29 @@ release 1.0 (release-1) keep.
    * - item
      - value
    * - standard cells of the synthesized netlist, ties added and buffers removed
-     - 769,324 um2
-   * - 8,798 flip-flops counted at the area of their scan versions
-     - 769,324 + 127,705 = 897,029 um2
+     - 738,174 um2
+   * - 8,794 flip-flops counted at the area of their scan versions
+     - 738,174 + 127,647 = 865,821 um2
    * - repair buffers and resized drivers (6% of cell area, the share seen up to placement)
-     - 897,029 x 1.06 = 950,851 um2
+     - 865,821 x 1.06 = 917,770 um2
    * - macros (4 x 264,167 + 2 x 50,489)
      - 1,157,647 um2
    * - core area at 53%
-     - (950,851 + 1,157,647) / 0.53 = 3,978,298 um2, a square of 1,994.56 um
-   * - core side
-     - 528 rows of 3.78 um = 1,995.84 um, which is also 4,158 sites of 0.48 um
+     - (917,770 + 1,157,647) / 0.53 = 3,915,882 um2, a square of 1,978.86 um
+   * - core
+     - 524 rows of 3.78 um = 1,980.72 um high, and 4,127 sites of 0.48 um = 1,980.96 um wide
    * - ring margin
      - 70 seal ring offset + 70 bond pad + 180 I/O cell + 100 core gap = 420 um, rounded up to
        14 x 30.24 um = 423.36 um, so that rows and tracks start on the core edge
    * - die
-     - 1,995.84 + 2 x 423.36 = 2,842.56 um, 8,080,147 um2
+     - 1,980.96 + 2 x 423.36 = 2,827.68 um wide and 1,980.72 + 2 x 423.36 = 2,827.44 um high,
+       7,995,096 um2
    * - pad sites per side
-     - (2,842.56 - 2 x (70 seal ring offset + 70 bond pad + 180 corner cell)) / 80 um = 27.5, so 27
+     - (2,827.44 - 2 x (70 seal ring offset + 70 bond pad + 180 corner cell)) / 80 um = 27.3, so 27
 
-The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. After the clock
-tree, routing and the post-route ECO, the cells take 1,119,216 um2 and the core is 57.16% used
-(sign-off's figures in signoff-5 and in release-1).
+The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. In release 1.0,
+after the clock tree, routing and the post-route ECO, the cells took 1,119,216 um2 and the core was
+57.16% used (sign-off's figures in release-1).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
 filler beside each supply pad. The outline follows the netlist at every synthesis.
@@ -1026,8 +1029,9 @@ Size
 ----
 
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
-``flow/synth.tcl`` with eight group contexts, from the frozen RTL (the same count in the builds
-of signoff-4, signoff-5 and release-1). Buffers, ties, pads and macros are not counted. This
+``flow/synth.tcl`` with eight group contexts, from the clock-gated RTL of release 1.1 (commit
+af3c468), of which 307 are clock gates. Release 1.0 had 46,795 logic cells and 8,798 flip-flops
+(signoff-4, signoff-5 and release-1). Buffers, ties, pads and macros are not counted. This
 measured size is the planned size and replaces the estimate of 31,000 cells. The specification's ceiling is 62,000
 cells.
 
