@@ -488,8 +488,9 @@ Clock gating
 A register bank that holds its value in most cycles is clocked through a clock gate, so that its
 clock pins and the clock tree below the gate switch only in the cycles in which the bank loads.
 Release 1.0 had 25 gates with 280 flip-flops behind them, and its clock network and flip-flops
-took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 puts about 6,150 of the 8,798
-flip-flops behind about 306 gates.
+took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 puts 6,143 of the 9,125 register
+bits of its RTL behind 307 gates, as ``make gating-equiv`` counts them before synthesis merges
+equal bits (8,794 flip-flops after it).
 
 Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its latch takes the enable
 while the clock is low, so the gated clock rises exactly on the edges on which a flip-flop with that
