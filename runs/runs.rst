@@ -208,6 +208,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - 1,002,202
+   * - cts-5
+     - a79cdd7
+     - clock tree stage of the clock-gated RTL (virus power 71.54 mW at this stage, placement estimate)
+     - +0.093
+     - 0
+     - +0.042 (fast)
+     - -
+     - -
+     - 1,023,465
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -230,7 +239,8 @@ layout of signoff-5 exactly and passed sign-off with the release bars. antenna-p
 kit's antenna deck and a stricter variant of it on the same geometry.
 
 gating-equiv-2 runs that check on the clock-gated RTL, and on it with one load condition left out.
-stage-power-1 measures release 1.0's virus power at the clock tree stage with ``make stage-power``.
+stage-power-1 measures release 1.0's virus power at the clock tree stage with ``make stage-power``,
+and cts-5 the clock-gated design's at the same stage (124.34 against 71.54 mW).
 
 gating-equiv-1 is the project's own equivalence check of the RTL against that of release 1.0,
 with each clock gate taken as a load enable, on unchanged RTL, on a trial gating and on bad
@@ -239,7 +249,7 @@ inputs.
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
-:doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`.
+:doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
