@@ -64,6 +64,18 @@ of commit 7e87d8c (runs/release-1.rst), unless the row names another run.
 
 ## Status
 
+Main branch, release 1.1 under way (the figures in this paragraph name their runs; the table above
+stays release 1.0's). The RTL is clock gated at commit af3c468: 307 gates with 6,143 register bits
+behind them, planned and reviewed in the specification's Clocking section and the design review's
+rows P and G. `make gating-equiv` proves the gated RTL sequentially equivalent to release 1.0's in
+`func` and `mbist` (21,595 of 21,595 cells, runs/gating-equiv-2.rst), and fails when one load
+condition is left out of an enable. The locked bench passes all 16 runs on the gated RTL under the
+sign-off command (`--only design,bench`), but the runs take 110 s together against the 40 s aim. The
+clock trees are the flow's own, with buffers sized to their loads (runs/cts-4.rst). At the clock
+tree stage the virus power is 71.54 mW against release 1.0's 124.34 mW at the same stage
+(runs/cts-5.rst). Routing and the post-route ECO of the gated design are running, and no sign-off
+run of it exists yet, so release 1.1 has no signed-off figure.
+
 Closed: the specification, interface, review and integration documents (`doc/`), the reference
 model (`model/`), the full RTL (`rtl/`, frozen at commit f8a6ab8), the testbench with the
 mutation bar (`tb/`), the constraints for the three modes (`constraints/`), the flow from
