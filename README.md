@@ -69,8 +69,8 @@ stays release 1.0's). The RTL is clock gated at commit af3c468: 307 gates with 6
 behind them, planned and reviewed in the specification's Clocking section and the design review's
 rows P and G. `make gating-equiv` proves the gated RTL sequentially equivalent to release 1.0's in
 `func` and `mbist` (21,595 of 21,595 cells, runs/gating-equiv-2.rst), and fails when one load
-condition is left out of an enable. The locked bench passes all 16 runs on the gated RTL under the
-sign-off command (`--only design,bench`), but the runs take 110 s together against the 40 s aim. The
+condition is left out of an enable. The locked bench passes on the gated RTL under the sign-off command
+(`--only design,bench`, 16 of 16 items), but its runs take 110 s together against the 40 s aim. The
 clock trees are the flow's own, with buffers sized to their loads (runs/cts-4.rst). At the clock
 tree stage the virus power is 71.54 mW against release 1.0's 124.34 mW at the same stage
 (runs/cts-5.rst). Routing and the post-route ECO of the gated design are running, and no sign-off
