@@ -217,6 +217,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - 1,023,465
+   * - cts-5 routed
+     - a79cdd7
+     - global and detailed routing of cts-5, before the post-route ECO (extracted, slow)
+     - -2.993
+     - -297.399
+     - -0.123 (slow), -0.086 (fast)
+     - 0
+     - 0 (router)
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
