@@ -150,6 +150,8 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make gds` | clock trees, routing, the post-route ECO, fill and GDS |
+| `make clock-report` | buffers by size, levels, register arrival spread, clock-pin slew, skew and clock power of the clock tree stage database at each corner (`CLOCK_ODB` for another) |
+| `make enable-duty` | every register bank of the RTL with its load enable and that enable's duty over the bench's virus window (runs/enable-duty-1.rst) |
 | `make stage-power STAGE=cts` | power at the typical corner of a stage database (`STAGE_ODB` for another, `POWER_DIR` for the output folder) under the virus workload, with activity from a gate-level simulation of its own netlist inside the virus window, by group and with the share of pins annotated (over 95% required), in `build/power/STAGE` |
 | `make check-layers` | the layer check of the final database (`CHECK_ODB` for another) |
 | `make gating-equiv` | sequential equivalence of the working tree's RTL with the RTL of release 1.0 (commit 7e87d8c) in func and mbist, each clock gate taken as a load enable, in `build/gating_equiv` (`EQUIV_PATCH` applies patches to its copy of the RTL first) |
