@@ -137,6 +137,25 @@ Weaknesses:
 - A tool that loads both corners in one session times `egr_clk` at the fast corner with the slow
   latency (runs/handoff-1.rst), so the hand-off views must be timed one corner at a time.
 
+Open on the main branch (release 1.1 work, not part of release 1.0's figures):
+
+- The locked bench's runs take 110 s together on the gated RTL (76 s in the CI trial of b78da46),
+  against the 40 s aim and release 1.0's 36.7 s, because every clock gate is a clock of its own in
+  the simulator. Mutants and gate simulations slow down with it.
+- Mutants on the gated RTL: 25 of 30 caught with the locked bench, against 26 (survivors 1, 15, 23,
+  31 and 32; control 17 of 20). The RTL's new text moved the draw, and the locked bench takes no
+  new case. It stands in `signoff/pending`.
+- Global placement is driven by wirelength, because OpenSTA stops in its required-time search
+  (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist. The first routed
+  database read -2.993 ns of setup before the post-route ECO (release 1.0: -2.412 ns).
+- `make gating-equiv` covers `func` and `mbist`. Scan capture, where release 1.0's gates were open
+  and the gated RTL's follow their enables, is compared with nothing, and the scan shift
+  simulation checks shift only.
+- The stage power figures come from a zero-delay simulation (no glitches) and the placement
+  estimate. They read 1.2% below sign-off on release 1.0's final database.
+- The CI trial of b78da46 on a clean clone with an empty HOME passed in 1,346 s, over the
+  20-minute aim; the mutation check took 1,330 s of it.
+
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the sign-off command), Yosys with
