@@ -13,6 +13,7 @@ all: gds
 
 include model/model.mk
 include tb/tb.mk
+include tests/extra/extra.mk
 include scripts/enable_duty.mk
 include flow/flow.mk
 include flow/dft.mk

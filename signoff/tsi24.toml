@@ -9,6 +9,15 @@ synth = "build/flow/synth/tsi24.v"
 odb = "build/flow/finish/tsi24.odb"
 gds = "build/flow/finish/tsi24.gds"
 
+# The extra bench drives the justification and alignment cases that the locked bench leaves
+# out: low above high, a realignment ahead of row 3 in a justification frame, and a path that
+# waits beside paths that can never align.
+[[extra_bench]]
+top = "tsi24_extra_tb"
+files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
+         "tests/extra/tsi24_extra_tb.sv"]
+plusargs = ["+test=justification", "+test=waiting"]
+
 # pad views beside the kit's cells
 [[corner]]
 name = "slow_1p08V_125C"

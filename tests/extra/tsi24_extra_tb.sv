@@ -1,0 +1,416 @@
+`timescale 1ns / 1ps
+
+module tsi24_extra_tb;
+  import tsi24_tb_pkg::*;
+
+  logic core_clk = 1'b0;
+  logic ing_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+
+  wire [23:0] ing_data;
+  wire        ing_spe;
+  wire        ing_j0j1;
+  wire        ing_par;
+  wire        egr_clk;
+  wire [23:0] egr_data;
+  wire        egr_spe;
+  wire        egr_j0j1;
+  wire        egr_par;
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        tdo;
+
+  tsi24 dut (
+    .ing_clk  (ing_clk),
+    .ing_data (ing_data),
+    .ing_spe  (ing_spe),
+    .ing_j0j1 (ing_j0j1),
+    .ing_par  (ing_par),
+    .egr_clk  (egr_clk),
+    .egr_data (egr_data),
+    .egr_spe  (egr_spe),
+    .egr_j0j1 (egr_j0j1),
+    .egr_par  (egr_par),
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .tck      (tck),
+    .tms      (tms),
+    .tdi      (tdi),
+    .tdo      (tdo),
+    .trst_n   (trst_n),
+    .core_clk (core_clk),
+    .rst_n    (rst_n)
+  );
+
+  fabric_source u_source (
+    .ing_clk  (ing_clk),
+    .ing_data (ing_data),
+    .ing_spe  (ing_spe),
+    .ing_j0j1 (ing_j0j1),
+    .ing_par  (ing_par)
+  );
+
+  egress_monitor u_monitor (
+    .egr_clk  (egr_clk),
+    .egr_data (egr_data),
+    .egr_spe  (egr_spe),
+    .egr_j0j1 (egr_j0j1),
+    .egr_par  (egr_par)
+  );
+
+  spi_master u_spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  // The ingress runs at exactly half the core rate, so the phase between the ingress and egress
+  // frames stays where it was measured and J1 bytes can be placed in the egress frame.
+  realtime core_period_ns = 9.645;
+  realtime core_high_ns;
+
+  initial begin
+    #1.3ns;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns * 1ns);
+      core_clk = 1'b0;
+      #((core_period_ns - core_high_ns) * 1ns);
+    end
+  end
+
+  initial begin
+    #4.1ns;
+    forever begin
+      ing_clk = 1'b1;
+      #(core_period_ns * 1ns);
+      ing_clk = 1'b0;
+      #(core_period_ns * 1ns);
+    end
+  end
+
+  // The TAP is left in Test-Logic-Reset. Its registers start from random values in some runs and
+  // trst_n is low from the start, so tck gives the reset a few edges to act on before it stops.
+  initial begin
+    #7ns;
+    repeat (4) begin
+      #25ns tck = 1'b1;
+      #25ns tck = 1'b0;
+    end
+  end
+
+  string test_name = "justification";
+  realtime watchdog_us = 1600;
+  int delays [SLOTS];
+
+  task automatic finish_run();
+    note($sformatf("%0d egress words and %0d payload bytes checked, %0d errors",
+                   u_monitor.checked_words, u_monitor.spe_bytes_checked, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // byte times count one byte of every slot, eight bus words, and a frame holds 810 of them
+  localparam int FRAME_BYTES = 9 * 90;
+
+  function automatic int egress_byte_time();
+    return 90 * u_monitor.row + u_monitor.word / 8;
+  endfunction
+
+  task automatic wait_frame_time(longint frame, int byte_time);
+    while (!u_monitor.synced || u_monitor.frame < frame
+           || (u_monitor.frame == frame && egress_byte_time() < byte_time))
+      @(posedge egr_clk);
+  endtask
+
+  task automatic wait_mid_frame();
+    while (!u_monitor.synced || u_monitor.row < 4 || u_monitor.row > 6)
+      @(posedge egr_clk);
+  endtask
+
+  // ingress byte time at the egress frame boundary
+  int ingress_phase;
+
+  task automatic measure_phase();
+    while (!u_monitor.synced || u_monitor.row != 8)
+      @(posedge egr_clk);
+    while (u_monitor.row != 0)
+      @(posedge egr_clk);
+    ingress_phase = 90 * u_source.row + u_source.word / 8;
+    note($sformatf("ingress byte time %0d at the egress frame boundary", ingress_phase));
+  endtask
+
+  // J1 of a slot with this delay, in byte times after the ingress frame start (273 to 1079)
+  function automatic int j1_ingress_time(int delay);
+    int offset = delay % SPE_BYTES;
+    return 90 * (3 + offset / 87) + 3 + offset % 87;
+  endfunction
+
+  // the same, after the egress frame boundary
+  function automatic int j1_egress_time(int delay);
+    return (j1_ingress_time(delay) - ingress_phase + 2 * FRAME_BYTES) % FRAME_BYTES;
+  endfunction
+
+  // a delay whose J1 leaves the fabric at this egress byte time, or at the first SPE byte after it
+  function automatic int delay_for(int egress_time);
+    int time_in_frame = (egress_time + ingress_phase + 2 * FRAME_BYTES) % FRAME_BYTES;
+    int row = time_in_frame / 90;
+    int column = time_in_frame % 90;
+    if (column < 3)
+      column = 3;
+    return SPE_BYTES + ((row + 6) % 9) * 87 + column - 3;
+  endfunction
+
+  // egress byte time at which a path with this pointer sends J1, in rows 0 to 2 for 522 and above
+  function automatic int offset_time(int offset);
+    if (offset >= 522)
+      return 90 * ((offset - 522) / 87) + 3 + (offset - 522) % 87;
+    return 270 + 90 * (offset / 87) + 3 + offset % 87;
+  endfunction
+
+  // rst_n is asserted at once and released just after a rising core_clk
+  task automatic chip_reset();
+    rst_n = 1'b0;
+    u_monitor.restart(1'b1);
+    u_monitor.enabled = 1'b1;
+    #200ns;
+    @(posedge core_clk);
+    #1ns;
+    rst_n = 1'b1;
+    u_spi.registers_reset();
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic start_sources();
+    for (int s = 0; s < slot_count; s++) begin
+      u_source.mode[s] = u_source.SEND_POINTER;
+      u_source.set_delay(s, delays[s], 4);
+    end
+    u_source.active = 1'b1;
+  endtask
+
+  // Only the entry words and the thresholds of the paths in use are written, to keep the
+  // bring-up short. No group context is in use.
+  task automatic load_standby(slot_map_t m, logic [23:0] heads);
+    for (int address = 0; address < 8; address++)
+      u_spi.write_map_word(address, map_word(m, address));
+    for (int h = 0; h < slot_count; h++)
+      if (heads[h])
+        u_spi.write_map_word(8 + h, map_word(m, 8 + h));
+    u_spi.expect_register(3, 16'h0000, 16'h0010, "MAP_WRITE_REFUSED after the map writes");
+  endtask
+
+  // the swap takes effect at the next egress frame boundary, which is returned
+  task automatic swap_to(slot_map_t m, output longint boundary);
+    wait_mid_frame();
+    boundary = u_monitor.frame + 1;
+    u_spi.swap();
+    u_monitor.schedule_swap(m, boundary);
+  endtask
+
+  task automatic bring_up();
+    start_sources();
+    #200ns;
+    trst_n = 1'b1;
+    chip_reset();
+  endtask
+
+  task automatic expect_justifications(int h, int positive, int negative);
+    logic [15:0] value;
+    u_spi.read_register(8'h40 + h, value);
+    if (value[7:0] != positive || value[15:8] != negative)
+      fail($sformatf("EGRESS_JUSTIFICATIONS %0d reads %04h, the line carried %0d positive %0d negative",
+                     h, value, positive, negative));
+  endtask
+
+  function automatic bit all_started();
+    for (int h = 0; h < slot_count; h++)
+      if (u_monitor.path_starts[h] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every slot is a single path with low 40 above high 8. Its J1 arrives in egress row 0, after the
+  // swap and two bytes after that of the slot before, so every path reaches its hold point of 24
+  // and runs from row 0 of the swap frame. Its fill stays between high and low, so every
+  // decision is negative. The first, four frames after the NDF, must be sent and counted.
+  // In the frame of the second the fabric moves every J1 80 bytes on with an NDF. The J1 that a
+  // path expects in row 0 is then missing, the path realigns on the moved J1 and runs again ahead
+  // of row 3. It must send NDF 1001 with its new pointer and H3 00, and count nothing.
+  localparam int MOVE = 80;
+
+  task automatic test_justification();
+    slot_map_t m = single_map();
+    longint boundary;
+    longint started;
+    longint realign_frame;
+    int arrival;
+    int read_time;
+    int write_time;
+    longint request_at [SLOTS];
+    watchdog_us = 2100;
+
+    for (int h = 0; h < slot_count; h++) begin
+      m.low[h] = 40;
+      m.high[h] = 8;
+      u_monitor.allow_disrupt[h] = 1'b1;
+    end
+    bring_up();
+    fork
+      begin
+        measure_phase();
+        arrival = 20;
+        for (int s = 0; s < slot_count; s++) begin
+          delays[s] = delay_for(arrival);
+          u_source.set_delay(s, delays[s], 2);
+          arrival = j1_egress_time(delays[s]) + 2;
+        end
+      end
+      load_standby(m, 24'hFFFFFF);
+    join
+    swap_to(m, boundary);
+
+    // first start and first justification
+    while (!all_started()) begin
+      if (u_monitor.frame > boundary + 2) begin
+        fail("not every path started within two frames of the swap");
+        return;
+      end
+      @(posedge egr_clk);
+    end
+    started = u_monitor.path_last_adjust[0];
+    for (int h = 1; h < slot_count; h++)
+      if (u_monitor.path_last_adjust[h] != started)
+        fail($sformatf("path %0d started in frame %0d, path 0 in frame %0d", h, u_monitor.path_last_adjust[h], started));
+    wait_frame_time(started + 4, 4 * 90);
+    for (int h = 0; h < slot_count; h++)
+      if (u_monitor.path_negative[h] != 1 || u_monitor.path_positive[h] != 0)
+        fail($sformatf("path %0d with its fill between high and low made %0d positive %0d negative justifications",
+                       h, u_monitor.path_positive[h], u_monitor.path_negative[h]));
+
+    // The J1 that a path would read in the next decision frame left the fabric at the last J1
+    // time of its slot before then. The fabric takes a new pointer at its frame start, so each
+    // request goes in half a frame before the start of the fabric frame that carries that J1.
+    realign_frame = started + 8;
+    for (int h = 0; h < slot_count; h++) begin
+      read_time = offset_time(u_monitor.path_pointer[h]);
+      if (u_monitor.path_pointer[h] < 522 || read_time > 150)
+        fail($sformatf("path %0d pointer %0d, outside the start of egress row 0", h, u_monitor.path_pointer[h]));
+      write_time = j1_egress_time(delays[h]);
+      request_at[h] = realign_frame * FRAME_BYTES + write_time - (write_time >= read_time ? FRAME_BYTES : 0)
+                    - j1_ingress_time(delays[h]) - FRAME_BYTES / 2;
+      delays[h] += MOVE;
+      if (j1_egress_time(delays[h]) < read_time + 10 || j1_egress_time(delays[h]) > 200)
+        fail($sformatf("the moved J1 of slot %0d arrives at egress byte time %0d", h, j1_egress_time(delays[h])));
+    end
+    note($sformatf("J1 bytes moved for frame %0d", realign_frame));
+    for (int h = 0; h < slot_count; h++) begin
+      fork
+        automatic int slot = h;
+        begin
+          wait_frame_time(request_at[slot] / FRAME_BYTES, int'(request_at[slot] % FRAME_BYTES));
+          if (u_monitor.frame != request_at[slot] / FRAME_BYTES)
+            fail($sformatf("the J1 move of slot %0d was requested late", slot));
+          u_source.set_delay(slot, delays[slot], 1);
+        end
+      join_none
+    end
+
+    // every path starts again in the frame of its second decision and does not justify
+    wait_frame_time(realign_frame, 4 * 90);
+    for (int h = 0; h < slot_count; h++)
+      if (u_monitor.path_starts[h] != 2 || u_monitor.path_last_adjust[h] != realign_frame)
+        fail($sformatf("path %0d did not start again with an NDF in frame %0d (starts %0d, last %0d)",
+                       h, realign_frame, u_monitor.path_starts[h], u_monitor.path_last_adjust[h]));
+    wait_frame_time(realign_frame + 1, 5 * 90);
+    for (int h = 0; h < slot_count; h++) begin
+      if (u_monitor.path_state[h] != u_monitor.PATH_RUN)
+        fail($sformatf("path %0d does not run after its realignment", h));
+      if (u_monitor.path_positive[h] != 0 || u_monitor.path_negative[h] != 1)
+        fail($sformatf("path %0d justified in the frame of its realignment", h));
+      expect_justifications(h, u_monitor.path_positive[h], u_monitor.path_negative[h]);
+    end
+  endtask
+
+  // Paths 0 and 1 have low and high 0, so their hold point is 0 and they never align. Each takes
+  // a third J1 and starts its wait again every three frames. Their J1 bytes arrive 60 bytes
+  // before and 100 bytes after the egress frame boundary at which the swap provisions them, so
+  // outside that stretch one of them always waits with fresh J1 addresses. Path 2, with low 16
+  // and high 48, gets its J1 at byte 420 and must run within the one extra frame that the check
+  // of one waiting path per fill sweep allows.
+  localparam int ALIGNING = 2;
+
+  task automatic test_waiting();
+    slot_map_t m = empty_map();
+    logic [23:0] heads = 24'h000007;
+    longint boundary;
+    watchdog_us = 1200;
+
+    for (int s = 0; s < 3; s++)
+      add_single(m, s, s);
+    for (int h = 0; h < 2; h++) begin
+      m.low[h] = 0;
+      m.high[h] = 0;
+    end
+    bring_up();
+    measure_phase();
+
+    delays[0] = delay_for(100);
+    delays[1] = delay_for(FRAME_BYTES - 60);
+    delays[ALIGNING] = delay_for(420);
+    for (int s = 0; s < 3; s++)
+      u_source.set_delay(s, delays[s], 2);
+    load_standby(m, heads);
+    swap_to(m, boundary);
+
+    wait_frame_time(boundary + 2, 5 * 90);
+    if (u_monitor.path_state[ALIGNING] != u_monitor.PATH_RUN)
+      fail($sformatf("path 2 not running two frames after the swap of frame %0d", boundary));
+    wait_frame_time(boundary + 3, 5 * 90);
+    for (int h = 0; h < 2; h++)
+      if (u_monitor.path_starts[h] != 0)
+        fail($sformatf("path %0d started with a hold point of 0", h));
+  endtask
+
+  initial begin
+    realtime period;
+    build_payload();
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      if (period > 9.0 && period < 10.3)
+        core_period_ns = period;
+    end
+    core_high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    u_monitor.egress_period_ns = 2 * core_period_ns;
+    for (int s = 0; s < slot_count; s++)
+      delays[s] = 120 + 27 * s;
+    note($sformatf("test %s", test_name));
+    case (test_name)
+      "justification": test_justification();
+      "waiting":       test_waiting();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1ns;
+    #(watchdog_us * 1us);
+    fail($sformatf("watchdog after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+endmodule

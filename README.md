@@ -148,6 +148,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make ci` | the test command: model checks, then side by side `signoff run --only lock,design,bench,mutants,coverage` (`SIGNOFF_JOBS` jobs) and the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
 | `make model` | the reference model's own checks |
 | `make sim` | every bench run under Verilator, with its verdict and time |
+| `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make gds` | clock trees, routing, the post-route ECO, fill and GDS |
 | `make clock-report` | buffers by size, levels, register arrival spread, clock-pin slew, skew and clock power of the clock tree stage database at each corner (`CLOCK_ODB` for another) |
@@ -173,6 +174,6 @@ committed.
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
 | `scripts/` | floorplan, chain and layer checks, worst paths of a sign-off run, density estimate of a routed database, generators of the pad and size tables |
-| `tests/` | scan shift and four-state simulations |
+| `tests/` | extra bench, scan shift and four-state simulations |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
