@@ -1066,3 +1066,5 @@ The RTL was reopened once, for release 1.1, because release 1.0's power report g
 the virus workload with 61% of it in the clock network and the flip-flops. The clock gates of
 the Clocking section were added at commit af3c468, with the function, the cycle timing and the
 register names of release 1.0 (reviewed in the design review's rows P and G).
+The RTL is frozen again at af3c468: release 1.1's routed database is built from the RTL of that
+commit, and a later change to ``rtl/`` takes a reason as above.
