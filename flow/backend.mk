@@ -108,11 +108,23 @@ $(FLOW_BUILD)/eco_setup/tsi24.odb: $(FLOW_BUILD)/eco_setup/inputs.sha
 $(FLOW_BUILD)/eco_setup/timing.rpt: $(FLOW_BUILD)/eco_setup/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_setup)
 
-eco: $(FLOW_BUILD)/eco_setup/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt
+# scan inputs from the ingress pins over the functional crossing bound: their
+# shift-hold delay chains shortened with shift hold kept, and the nets left over
+# sign-off's slew or capacitance limits repaired
+$(FLOW_BUILD)/eco_scan_in/inputs.sha: $(FLOW_BUILD)/eco_setup/tsi24.odb FORCE
+	$(call stamp,flow/eco_scan_in_list.tcl flow/eco_scan_in.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_setup/inputs.sha)
+
+$(FLOW_BUILD)/eco_scan_in/tsi24.odb: $(FLOW_BUILD)/eco_scan_in/inputs.sha
+	$(call run,eco_scan_in,sh -c '$(OPENROAD) flow/eco_scan_in_list.tcl && $(OPENROAD) flow/eco_scan_in.tcl')
+
+$(FLOW_BUILD)/eco_scan_in/timing.rpt: $(FLOW_BUILD)/eco_scan_in/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco_scan_in)
+
+eco: $(FLOW_BUILD)/eco_scan_in/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt
 
 # fill cells, final views, GDS with seal ring and metal fill
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_setup/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_setup/inputs.sha)
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_scan_in/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_scan_in/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -157,7 +169,7 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
 	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
 
-gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt
 
 # SIGNOFF_FLAGS=--release applies the release bars
 signoff-full: gds

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-open_corners eco_setup
+open_corners eco_scan_in
 set block [ord::get_db_block]
 file mkdir $build_dir/finish
 
