@@ -140,7 +140,14 @@ $(FLOW_BUILD)/finish/merged.gds: $(FINAL_ODB) flow/stream.py
 	@klayout -b -r flow/stream.py -rd def_file=$(FLOW_BUILD)/finish/tsi24.def -rd gds_file=$@ \
 	  > $(FLOW_BUILD)/finish/stream.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/stream.log; rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/merged.gds
+# TopMetal2 pockets between a feed's end and its supply pad's slots, filled
+$(FLOW_BUILD)/finish/patched.gds: $(FLOW_BUILD)/finish/merged.gds flow/pad_notch.py
+	@echo "flow: pad notches"
+	@klayout -b -r flow/pad_notch.py -rd input_file=$< -rd output_file=$@ \
+	  > $(FLOW_BUILD)/finish/pad_notch.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/pad_notch.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW_BUILD)/finish/pad_notch.log
+
+$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/patched.gds
 	@echo "flow: seal ring"
 	@die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW_BUILD)/finish/tsi24.def); \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
