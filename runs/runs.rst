@@ -226,6 +226,33 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0 (router)
      - -
+   * - signoff-6
+     - f5fe6f3
+     - whole sign-off run of the gated design, clean clone: FAIL on slack, electrical and drc (TM2.b)
+     - -0.149
+     - -0.266
+     - +0.040 (fast)
+     - -
+     - 4 (TM2.b)
+     - 1,036,050
+   * - signoff-7
+     - 4926104
+     - whole sign-off run after ``eco_scan_in``: 28 groups pass, FAIL on drc (the same TM2.b)
+     - +0.249
+     - 0
+     - +0.049 (fast)
+     - -
+     - 4 (TM2.b)
+     - 1,036,060
+   * - drc8
+     - 116224a
+     - ``--only drc,lvs`` on signoff-7's layout with the pad pockets filled: both pass
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
    * - mutants-gated-1
      - 0abfba3
      - mutation check on the clock-gated RTL: 25 of 30 with the locked bench, 26 of 30 with the extra bench
@@ -267,7 +294,8 @@ inputs.
 Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`signoff-2`,
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
-:doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`.
+:doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
+(signoff-6 and signoff-7).
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

@@ -9,9 +9,10 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of release 1.0 (run release-1, commit 7e87d8c, drawn by
-`make picture`): the pad ring, the two slot-map macros on the north edge and the four deskew
-macros around the central channel, with the signal routing in yellow.
+The picture is the routed database of the clock-gated design judged by signoff-7 (commit
+4926104, drawn by `make picture`; release 1.0's layout looks the same on a die 15 um wider): the
+pad ring, the two slot-map macros on the north edge and the four deskew macros around the central
+channel, with the signal routing in yellow.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
@@ -73,10 +74,21 @@ condition is left out of an enable. The locked bench passes on the gated RTL und
 (`--only design,bench`, 16 of 16 items), but its runs take 110 s together against the 40 s aim. The
 clock trees are the flow's own, with buffers sized to their loads (runs/cts-4.rst). At the clock
 tree stage the virus power is 71.54 mW against release 1.0's 124.34 mW at the same stage
-(runs/cts-5.rst). The RTL is frozen again at af3c468. The whole level is being rebuilt from a
-clean checkout of commit f5fe6f3 for the next sign-off run, signoff-6 (`make signoff
-FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record`); until that run is recorded, release 1.1 has no
-sign-off figure.
+(runs/cts-5.rst). The RTL is frozen again at af3c468.
+
+The gated layout has been built and judged twice (runs/signoff-6.rst). signoff-6, a clean clone
+of f5fe6f3, failed on setup (-0.149 ns on four scan inputs behind shift-hold delay chains),
+electrical (three pins) and DRC (four TopMetal2 pockets where the west and east VDD feeds end in
+their pads' slots). The post-route stage `eco_scan_in` (4926104) fixed the first two: signoff-7
+passed 28 groups, with setup +0.249 ns at slow in func and mbist, hold +0.049 ns at fast, the
+electrical limits, IR (0.31%), LVS and the goals, and failed only on the same four DRC markers.
+The GDS step `flow/pad_notch.py` (116224a) fills those pockets, and a run of the drc and lvs
+groups on that GDS passed both. Virus power is **72.78 mW** against release 1.0's 126.11 mW
+(clock network 10.17 against 43.89, flip-flops 14.89 against 33.66), so the 100 mW goal and the
+85 mW aim are met. Not yet done: one whole sign-off run on one database with the pocket boxes,
+release 1.1 itself (a clean `make signoff ... SIGNOFF_FLAGS=--release`, which compares with the
+`runs/signoff.csv` of signoff-7), the hand-off views and IR map of the gated design, and the
+antenna probe on its GDS. Until then release 1.0 is the signed-off design.
 
 Closed: the specification, interface, review and integration documents (`doc/`), the reference
 model (`model/`), the full RTL (`rtl/`, frozen at commit f8a6ab8), the testbench with the
@@ -161,6 +173,13 @@ Open on the main branch (release 1.1 work, not part of release 1.0's figures):
   simulation checks shift only.
 - The stage power figures come from a zero-delay simulation (no glitches) and the placement
   estimate. They read 1.2% below sign-off on release 1.0's final database.
+- The west and east VDD feeds end inside their pads' slotted TopMetal2; the four pockets that this
+  leaves are filled in the GDS alone (`flow/pad_notch.py`), since the pads' LEF does not draw the
+  slots, so the database and DEF lack those four boxes (1.5 um by 1.2 and 1.53 um, on VDD). A
+  grid stage whose feeds end clear of the slots would remove the step; it needs a new layout.
+- The shift-mode hold repair and the functional crossing bound pull the same scan-in paths both
+  ways; `eco_scan_in` settles them after the fact, at +0.249 ns of functional setup with at least
+  0.1 ns of shift hold on each shortened cell.
 - The CI trial of b78da46 on a clean clone with an empty HOME passed in 1,346 s, over the
   20-minute aim; the mutation check took 1,330 s of it. The trial of f5fe6f3 (clean clone, empty
   HOME, at lower priority beside an 8-thread layout run) passed in 732 s, its mutation check in
