@@ -183,7 +183,8 @@ Open on the main branch (release 1.1 work, not part of release 1.0's figures):
 - The CI trial of b78da46 on a clean clone with an empty HOME passed in 1,346 s, over the
   20-minute aim; the mutation check took 1,330 s of it. The trial of f5fe6f3 (clean clone, empty
   HOME, at lower priority beside an 8-thread layout run) passed in 732 s, its mutation check in
-  721 s and its bench runs in 52 s together.
+  721 s and its bench runs in 52 s together; the trial of a6152dc (clean clone, empty HOME, beside
+  two 4-thread antenna deck runs) passed in 761 s.
 
 ## Using the repository
 
