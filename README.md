@@ -135,7 +135,9 @@ Weaknesses:
   release geometry, finds 9 gates over the ratio of 200 where the kit's own deck finds none: 266.5
   at an address input of the deskew macro `u_dsk1`, 233.6 at the clock input of the slot-map macro
   `u_map0`, and seven between 200.0 and 207.8 (runs/antenna-probe-1.rst). Release 1.0 has no
-  antenna diodes beside the macros' inputs.
+  antenna diodes beside the macros' inputs. On the clock-gated design's GDS (116224a, runs/antenna-probe-2.rst)
+  the kit's deck again finds none and the variant finds 5 gates over 200: 277.6, 232.4, 226.3,
+  218.7 and 202.2, not yet matched to instances.
 - Hold at the fast corner is met by +0.046 ns in scan_shift and +0.056 ns in func and mbist.
 - The bench's RTL runs took 36.7 s in release-1 and 44.5 s in signoff-5 on the same design, so
   the 40 s aim is met or missed with the machine's load.
