@@ -18,6 +18,7 @@ include scripts/enable_duty.mk
 include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
+include scripts/antenna_probe.mk
 include scripts/gating_equiv.mk
 include flow/power.mk
 
@@ -37,9 +38,16 @@ ci: model
 ci-flow:
 	$(MAKE) flow-ci check-early check-floorplan check-chains
 
-# the whole level from a clean checkout: layout, the sign-off command and the own scripts
-signoff: signoff-full scan-sim xprop-sim check-layers gating-equiv
-	$(MAKE) handoff
+# the whole level from a clean checkout: the layout, then the sign-off command beside the
+# strict antenna probe, the own scripts and the hand-off views. Each part runs even when one
+# before it failed, and the target fails if any part did.
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	$(MAKE) -k -j2 signoff-full antenna-probe || status=1; \
+	$(MAKE) -k scan-sim xprop-sim check-layers gating-equiv || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # the README's picture, from the finished layout where there is one
 LAYOUT_DEF = $(or $(wildcard $(FLOW_BUILD)/finish/tsi24.def),$(FLOW_BUILD)/place/tsi24.def)

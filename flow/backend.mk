@@ -120,11 +120,23 @@ $(FLOW_BUILD)/eco_scan_in/tsi24.odb: $(FLOW_BUILD)/eco_scan_in/inputs.sha
 $(FLOW_BUILD)/eco_scan_in/timing.rpt: $(FLOW_BUILD)/eco_scan_in/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_scan_in)
 
-eco: $(FLOW_BUILD)/eco_scan_in/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt
+# protection diodes beside the gates that the strict antenna probe listed
+# (flow/antenna_gates.txt, written by scripts/antenna_gates.py)
+$(FLOW_BUILD)/eco_antenna/inputs.sha: $(FLOW_BUILD)/eco_scan_in/tsi24.odb FORCE
+	$(call stamp,flow/eco_antenna.tcl flow/antenna_gates.txt $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_scan_in/inputs.sha)
+
+$(FLOW_BUILD)/eco_antenna/tsi24.odb: $(FLOW_BUILD)/eco_antenna/inputs.sha
+	$(call run,eco_antenna,$(OPENROAD) flow/eco_antenna.tcl)
+
+$(FLOW_BUILD)/eco_antenna/timing.rpt: $(FLOW_BUILD)/eco_antenna/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco_antenna)
+
+eco: $(FLOW_BUILD)/eco_antenna/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
+     $(FLOW_BUILD)/eco_antenna/timing.rpt
 
 # fill cells, final views, GDS with seal ring and metal fill
-$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_scan_in/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_scan_in/inputs.sha)
+$(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_antenna/tsi24.odb FORCE
+	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_antenna/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)
@@ -176,7 +188,8 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
 	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
 
-gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
+     $(FLOW_BUILD)/eco_antenna/timing.rpt
 
 # SIGNOFF_FLAGS=--release applies the release bars
 signoff-full: gds

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-open_corners eco_scan_in
+open_corners eco_antenna
 set block [ord::get_db_block]
 file mkdir $build_dir/finish
 
