@@ -159,12 +159,17 @@ $(FLOW_BUILD)/finish/patched.gds: $(FLOW_BUILD)/finish/merged.gds flow/pad_notch
 	  > $(FLOW_BUILD)/finish/pad_notch.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/pad_notch.log; rm -f $@; exit 1; }
 	@tail -1 $(FLOW_BUILD)/finish/pad_notch.log
 
-$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/patched.gds
+# The kit's sealring.py hands its width to the seal ring cell's parameter 'w', which that cell
+# draws along Y, and its height to 'l', drawn along X; so the die's height goes in as width.
+# The sealed layout must span the die exactly.
+$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/patched.gds flow/die_box_check.py
 	@echo "flow: seal ring"
 	@die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW_BUILD)/finish/tsi24.def); \
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
 	  -rd input=$< -rd output=$@ > $(FLOW_BUILD)/finish/sealring.log 2>&1 \
 	  || { tail -25 $(FLOW_BUILD)/finish/sealring.log; rm -f $@; exit 1; }
+	@$(PYTHON_EXE) flow/die_box_check.py $@ $(FLOW_BUILD)/finish/tsi24.def | tee -a $(FLOW_BUILD)/finish/sealring.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 # Activ and GatPoly fill outside the cells
 $(FLOW_BUILD)/finish/own_fill.gds: $(FLOW_BUILD)/finish/sealed.gds flow/fill.py
