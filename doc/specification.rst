@@ -911,6 +911,14 @@ gap of about 150 um for the north pads' signals, with SPI, TAP, MBIST and map co
 The ingress capture registers sit by their pads, and the egress output registers by theirs. Macro
 halos are at least 40 um, and a spare strip lies along the south edge.
 
+A macro input whose net reaches the macro's gate through a long run of Metal2 or Metal3 before it
+joins its driver's diffusion can break the antenna ratio of 200 in the GDS even where sign-off's
+``check_antennas``, which works from the LEF's antenna areas, passes it. The
+project's strict antenna probe (``make antenna-probe``) finds such gates in the GDS, and the
+post-route stage ``eco_antenna`` puts an ``sg13g2_antennanp`` diode beside each pin that
+``flow/antenna_gates.txt`` lists, at the nearest free site outside the halo. A probe ratio of up to
+220 may stand.
+
 Power
 -----
 
