@@ -130,8 +130,12 @@ class_report $build_dir/eco_setup/class_after.rpt
 # Faster drivers shorten some short paths too. A register data input that
 # falls under the hold margin at either corner gets its own delay cell, as in
 # the shift-mode stage, unless its setup slack cannot carry it.
+# The pins are chosen from one timing of the sized design, before any cell goes
+# in: a path end does not outlive an edit of the netlist (OpenSTA stopped on an
+# assertion when the loop read the next path end after an insertion).
 set delay_cell sg13g2_dlygate4sd3_1
 set hold_cells 0
+set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
                     -endpoint_path_count 1 -slack_max $hold_margin] {
   set pin [$path_end pin]
@@ -142,6 +146,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
     puts [format "  hold under the margin, setup too short for a delay cell: %s" [get_full_name $pin]]
     continue
   }
+  lappend hold_pins [get_full_name $pin]
+}
+foreach pin_name $hold_pins {
+  set pin [get_pins $pin_name]
   set iterm [sta::sta_to_db_pin $pin]
   lassign [[$iterm getInst] getLocation] x y
   incr hold_cells
