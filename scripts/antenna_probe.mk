@@ -7,6 +7,7 @@
 # streamed layout before fill (fill and seal ring join no net), matches each gate it reports
 # to its instance and pin (scripts/antenna_gates.py), and fails if a gate's cumulative ratio
 # exceeds ANTENNA_LIMIT, the ratio that those notes allow to stand against the rule's 200.
+# The deck opens a relative report path from the GDS's folder, so both paths go in absolute.
 ANTENNA_DIR ?= build/antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_LIMIT ?= 220
@@ -29,8 +30,8 @@ $(ANTENNA_DIR)/strict.drc: $(KIT_DECKS)/antenna.drc scripts/antenna_probe.mk
 $(ANTENNA_DIR)/strict.lyrdb: $(ANTENNA_GDS) $(ANTENNA_DIR)/strict.drc
 	@echo "antenna-probe: strict deck on $(ANTENNA_GDS), $(ANTENNA_THREADS) threads"
 	@start=$$(date +%s); \
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=tsi24 \
-	  -rd report=$@.part -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=tsi24 \
+	  -rd report=$(abspath $@).part -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/strict.log 2>&1 \
 	  || { tail -20 $(ANTENNA_DIR)/strict.log; exit 1; }; \
 	echo "strict deck $$(( $$(date +%s) - start )) s" > $(ANTENNA_DIR)/runtime.txt
 	@mv $@.part $@
