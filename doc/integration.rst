@@ -1,15 +1,17 @@
 tsi24 integration notes
 =======================
 
-tsi24 is a 2,842.56 um square die in IHP SG13G2 with a ring of 83 pads: 67 signal pads of the kit's
+tsi24 is a 2,827.68 by 2,827.44 um die in IHP SG13G2 with a ring of 83 pads: 67 signal pads of the kit's
 3.3 V I/O cells and 16 supply pads. The core runs at 1.2 V and the I/O ring at 3.3 V. These notes
 give what the package, the board and the test program need, taken from the hand-off views that
 ``make handoff`` writes from the final database. The ports, registers and bus formats are defined
 in the tsi24 interface document and are not repeated here.
 
-Unless a figure names another run, it comes from release 1.0: run release-1, one ``make signoff``
-from a clean checkout of commit 7e87d8c, whose layout, sign-off run and hand-off views these notes
-describe. That layout is the layout of signoff-5 (commit d206025), rebuilt unchanged.
+Unless a figure names another run, it comes from release 1.1: run release-3, one ``make signoff``
+from a clean checkout of commit cdc1f67, whose layout, sign-off run and hand-off views these notes
+describe. Release 1.1 is release 1.0's function and limits with clock gates on the register banks
+and a clock tree sized to its loads; release 1.0 (run release-1, commit 7e87d8c) had a die of
+2,842.56 um a side and drew 126.1 mW at the virus workload.
 
 Pad order
 ---------
@@ -58,47 +60,54 @@ Power and static drop
 The virus workload is the bench run ``+test=virus``, counted from 1,000,516 ns to 1,500,513 ns,
 in which every slot carries payload, every group justifies once, the maps swap every frame and
 every SRAM port is busy whenever it can be. Sign-off's power analysis (mode ``func``, typical
-corner, 1.2 V, 25 C) gives 126.1 mW in release-1, as in signoff-4 and signoff-5. The shares below
-are those of release-1:
+corner, 1.2 V, 25 C) gives 72.79 mW in release-3, against 126.1 mW in release 1.0:
 
 .. list-table::
    :header-rows: 1
 
    * - share
-     - power (mW)
+     - release 1.1 (mW)
+     - release 1.0 (mW)
    * - total
+     - 72.79
      - 126.1
    * - clock network
+     - 10.18
      - 43.9
    * - sequential cells
+     - 14.89
      - 33.7
    * - combinational cells
+     - 7.81
      - 8.6
    * - macros
+     - 13.69
      - 13.7
    * - I/O pads
+     - 26.21
      - 26.2
 
-The static drop was analysed on the core rails at 99.9 mW, the total less the pads' own current,
-with each rail fed only at its four core supply pads. IOVDD and IOVSS were not analysed, because
-they feed no core cell.
+The static drop was analysed on the core rails at the total less the pads' own current
+(46.57 mW), with each rail fed only at its four core supply pads. IOVDD and IOVSS were not
+analysed, because they feed no core cell. The mean is over every supply pin in sign-off's
+voltage report, filler cells included.
 
-.. list-table:: Static drop at virus power (release-1)
+.. list-table:: Static drop at virus power (release-3)
    :header-rows: 1
 
    * - rail
      - worst
-     - average
+     - mean
      - where it is worst
    * - VDD
-     - 6.35 mV (0.53%)
-     - 4.48 mV
-     - (2,181.84, 2,036.91) um, a clock buffer of the ``core_clk`` tree just beyond the north-east
-       corner of ``u_dsk1``
+     - 3.37 mV (0.28%)
+     - 2.10 mV
+     - (1,417.20, 1,727.97) um, ``core_clk_tree_6_1``, a buffer of the ``core_clk`` trunk in
+       the gap between ``u_dsk0`` and ``u_dsk1``
    * - VSS
-     - 7.70 mV (0.64%)
-     - 6.25 mV
-     - (1,664.88, 1,315.05) um, a clock buffer in the central channel, east of the clock trunk
+     - 3.75 mV (0.31%)
+     - 2.55 mV
+     - (1,417.20, 1,730.85) um, the same buffer
 
 The limit is 1.6% at virus power, which is 2% at 1.25 times that power. The specification gives
 the whole limit to the die, so the drop in the package and on the board comes on top of these
@@ -169,6 +178,46 @@ following share of each interface, in ns at the pins:
 Every output was timed into a 5 pF load. Clock inputs were timed with a 0.5 ns transition and
 every other input with 1.0 ns. A heavier load or a slower edge on the board is outside what was
 signed off.
+
+Clock trees
+-----------
+
+Each clock has a tree of its own from its pad, built by the flow with buffers sized to their
+loads. Behind the trees sit 307 clock gates (``sg13g2_slgcp_1`` through the ``clock_gate``
+wrapper), 280 on ``core_clk`` and 27 on ``ing_clk``. They clock 6,036 of the 8,812 flip-flops that
+the report below counts only in the cycles in which their bank loads. Every gate is open while
+``test_mode`` and the scan enable are both 1, so scan shift clocks every flip-flop. From ``make clock-report`` on the final
+database (placement estimate of the wires, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - buffers (``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``)
+     - flip-flops, ungated and gated
+     - levels from the pad
+     - mean register arrival, slow (ns)
+   * - ``core_clk``
+     - 22, 53, 331, 3,025
+     - 2,262 and 4,396
+     - 7 to 24
+     - 3.70
+   * - ``ing_clk``
+     - 2, 23, 115, 942
+     - 444 and 1,640
+     - 2 to 12
+     - 2.24
+   * - ``tck``
+     - 0, 0, 1, 11
+     - 70
+     - 0 to 2
+     - 0.78
+
+Sign-off's figures (release-3, with extracted wires): the mean ``core_clk`` insertion at the
+registers is 3.54 ns at slow, 2.24 ns at typical and 1.50 ns at fast; the clock
+skew figure is 0.61 ns, and the port registers of each clock lie within 0.29 ns of one
+another. The I/O budgets of the previous section already include these latencies, so the board
+sees only the pin figures given there.
 
 Resets
 ------
@@ -243,24 +292,31 @@ through the TAP:
 
 The TAP itself is not scanned. Chains keep to one clock domain:
 
-.. list-table:: Chains of the release-1 build (``build/flow/stitch/chains.txt``)
+.. list-table:: Chains of the release-3 build (``build/flow/stitch/chains.txt``)
    :header-rows: 1
 
    * - chains ``k``
      - clock
      - flip-flops per chain
-   * - 0, 1, 6, 8, 9, 11
+   * - 0, 4, 5, 10, 12, 17
      - ``ing_clk``
      - 346
-   * - 4, 10, 13, 15, 17, 20, 22
+   * - 1
+     - ``core_clk``
+     - 371
+   * - 6, 8, 21
      - ``core_clk``
      - 370
-   * - 2, 3, 5, 7, 12, 14, 16, 18, 19, 21, 23
+   * - 2, 3, 11, 13, 14, 15, 16, 18, 19, 20, 22, 23
      - ``core_clk``
      - 369
+   * - 7, 9
+     - ``core_clk``
+     - 368
 
-That is 8,725 scan flip-flops, and the full load takes 370 shift cycles. ``make scan-sim`` shifted
-all 24 chains of the final netlist of release-1 for 470 cycles and passed.
+That is 8,721 scan flip-flops, and the full load takes 371 shift cycles. ``make scan-sim`` shifted
+all 24 chains of the final netlist of release-3 for 471 cycles and passed. The clock gates are
+open throughout the shift.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -304,7 +360,7 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - 00 before a start, x0 running, 11 pass, 01 fail
 
 The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
-status 11 with no fail bit. It passed on the synthesized and the final netlist in release-1, with
+status 11 with no fail bit. It passed on the synthesized and the final netlist in release-3, with
 the testbench's behavioural models of the macros.
 
 Hand-off views
@@ -321,17 +377,17 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
    * - view
      - corner
      - written by
-     - read back by (release-1)
+     - read back by (release-3)
    * - ``tsi24.gds``, with seal ring and fill
      - 
      - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
        ``make handoff``
-     - KLayout: top cell ``tsi24``, 393 cells, 57 layers, bounding box equal to the die
+     - KLayout: top cell ``tsi24``, 395 cells, 57 layers, bounding box equal to the die
    * - ``tsi24.lef``, abstract
      - 
      - ``flow/handoff.tcl``
-     - OpenROAD, beside the platform's ``sg13g2_tech.lef``: 2,842.56 um square, 67 signal pins
-       as the netlist ports, four supply pins
+     - OpenROAD, beside the platform's ``sg13g2_tech.lef``: 2,827.68 by 2,827.44 um as the die,
+       67 signal pins as the netlist ports, four supply pins
    * - ``tsi24.v``, netlist
      - 
      - ``flow/handoff.tcl``
@@ -365,8 +421,8 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - sign-off's activity of the virus window, ``flow/ir_map.py``
      - not read back
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in release-1
-gave these worst slacks, in ns, which are those of its sign-off run:
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in release-3
+gave these worst slacks, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -376,17 +432,19 @@ gave these worst slacks, in ns, which are those of its sign-off run:
      - hold, slow
      - hold, fast
    * - ``func``
-     - +0.467
-     - +0.256
-     - +0.056
+     - +0.249
+     - +0.022
+     - +0.043
    * - ``scan_shift``
-     - +7.864
-     - +0.182
-     - +0.046
+     - +6.254
+     - +0.022
+     - +0.043
    * - ``mbist``
-     - +0.467
-     - +0.256
-     - +0.056
+     - +0.249
+     - +0.022
+     - +0.043
+
+They are those of release-3's sign-off run.
 
 A tool that reads both corners into one session must time ``egr_clk``, which is generated on its
 own output port, with the latency of each corner. OpenROAD applied the slow latency to the fast
@@ -400,7 +458,7 @@ Known limits
 - The metal fill is added to the GDS after extraction (the kit's filler for Metal1, Metal3,
   Metal4 and the top metals, ``flow/metal_fill.py`` for Metal2 and Metal5), so neither the SPEF nor
   sign-off's timing sees its coupling. Fill lies at least 0.42 um from any wire and adds at most
-  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.467 ns at
+  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.249 ns at
   the slow corner is the only allowance for it.
 - The kit provides the macros' fast Liberty at 1.32 V and -55 C only. The fast corner uses it with
   the cells and pads at -40 C.
@@ -411,16 +469,20 @@ Known limits
 - Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
   layer check (``make check-layers``), not by sign-off. It passed on the final database of
-  release-1, with every signal and clock wire and via on Metal5 or below.
+  release-3, with every signal and clock wire and via on Metal5 or below.
 - Sign-off judges antennas on the routed database with OpenROAD's ``check_antennas``, from the
-  LEF's antenna areas. On the GDS of this layout, the kit's KLayout antenna deck found nothing, but
-  a stricter variant of it, which credits a diode on a layer only if the layers up to that one
-  already join it, found 9 gates over the ratio of 200: 266.5 at an address input of the deskew
-  macro ``u_dsk1``, 233.6 at the clock input of the slot-map macro ``u_map0``, and seven between
-  200.0 and 207.8 (runs/antenna-probe-1.rst, run by hand, not part of make). Release 1.0 has no
-  antenna diodes beside the macros' inputs.
-- Release-1 passed every sign-off group with the release bars, and ``signoff/pending`` is empty.
-  At a release of over 10,000 cells the sign-off command leaves out the kit's extra DRC rules;
-  signoff-5 ran them on the same geometry and found nothing.
+  LEF's antenna areas, and the kit's KLayout antenna deck finds nothing on the GDS. A stricter
+  variant of that deck, which credits a diode on a layer only if the layers up to that one
+  already join it, is the project's ``make antenna-probe``. Before release 1.1 it found 5 gates
+  over the ratio of 200 at macro address and data inputs (worst 277.6, runs/antenna-probe-3.rst);
+  the post-route stage ``eco_antenna`` puts an ``sg13g2_antennanp`` diode beside each of those
+  five pins. On release-3's layout the probe found no gate over 200.
+- Release-3 passed every sign-off group with the release bars. ``signoff/pending`` holds one row
+  under a key of the project's own, which binds no run: at a release the locked bench alone must
+  catch 26 of 30 mutants, and it does only when the sign-off command's equivalence proof of
+  mutant 1 ends inside its CPU limit, as it did in release-2 and release-3. At a release of over
+  10,000 cells the sign-off command leaves out the kit's extra DRC rules; signoff-7 ran them on the
+  same routing (before the diodes) and found only four TopMetal2 pockets that the GDS step
+  ``flow/pad_notch.py`` fills.
 - The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
   the core and I/O supplies were not analysed, and nothing in the design database specifies them.

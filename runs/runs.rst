@@ -280,6 +280,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - release-3
+     - e6d5ca8 (7ed29f3 for the probe)
+     - release 1.1: ``make signoff`` with the release bars, clean clone of cdc1f67 resumed at e6d5ca8: SIGNOFF PASS, 30 groups; own scripts, hand-off read-back and strict antenna probe (0 gates over 200) pass
+     - +0.249
+     - 0
+     - +0.022 (slow)
+     - -
+     - 0
+     - 1,036,111
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -303,7 +312,9 @@ kit's antenna deck and a stricter variant of it on the same geometry.
 
 release-2 is the first ``make signoff`` with the release bars of the clock-gated design; its
 sign-off run passed, but the hand-off read-back and the strict antenna probe failed, so it is not
-release 1.1. antenna-probe-3 makes that probe a make target and tries the diode stage.
+release 1.1. antenna-probe-3 makes that probe a make target and tries the diode stage. release-3
+is release 1.1: the same build with the diodes, the seal ring on the die and a fixed
+``eco_setup``, signed off with the release bars.
 
 gating-equiv-2 runs that check on the clock-gated RTL, and on it with one load condition left out.
 stage-power-1 measures release 1.0's virus power at the clock tree stage with ``make stage-power``,
@@ -317,7 +328,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
-(signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`.
+(signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
