@@ -8,8 +8,8 @@ give what the package, the board and the test program need, taken from the hand-
 in the tsi24 interface document and are not repeated here.
 
 Unless a figure names another run, it comes from release 1.1: run release-3, one ``make signoff``
-from a clean checkout of commit cdc1f67, whose layout, sign-off run and hand-off views these notes
-describe. Release 1.1 is release 1.0's function and limits with clock gates on the register banks
+from a clean checkout of commit cdc1f67, resumed at e6d5ca8 after a fix to one post-route stage
+(runs/release-3.rst), whose layout, sign-off run and hand-off views these notes describe. Release 1.1 is release 1.0's function and limits with clock gates on the register banks
 and a clock tree sized to its loads; release 1.0 (run release-1, commit 7e87d8c) had a die of
 2,842.56 um a side and drew 126.1 mW at the virus workload.
 
