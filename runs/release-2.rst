@@ -36,7 +36,7 @@ As printed (``build/signoff/full``)::
          electrical (28 of 28), corners, slack (63 of 63), crossings, macros, equiv, clocks,
          constrained, sdc, exceptions, coverage, routing (5 of 5), power, rtl, ir, gatesim (22 of 22),
          drc (3 of 3), mutants, lvs (24 of 24), goals (3 of 3), record (19 of 19)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the command found no locked limits beside the clone, so nothing was compared)
    SIGNOFF PASS tsi24: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 ``report.json`` has ``"release": true`` and an empty ``not_run``. The lock group had nothing to
