@@ -3,7 +3,10 @@ tsi24 design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working
 concrete cases through it. Rows R, L and B come from that review (ordinary operation, limits and
-mode changes, budgets). Rows C come from a second review of the fixed plan. Every fix below is in
+mode changes, budgets). Rows C come from a second review of the fixed plan. Rows E cover release
+1.2 (ECO 1): E1 to E8 from the review of the change's plan, and E9 to E18 from a review of the
+specification text of the change, made by a reviewer who had no part in it and worked the cases
+from the requirements, the specification and the change alone. Every fix below is in
 the tsi24 specification and the tsi24 interface document. Where a later fix changed an earlier one,
 the row says so.
 
@@ -268,3 +271,134 @@ the requirements and the specification.
      - minor
      - The enable is the H2 words of row 3. The text is corrected.
      - the enable duties measured in the virus run
+   * - E1
+     - With the NDF count cleared on entry into LOP and one NDF still leaving LOP, a slot with NDF
+       in every frame enters LOP at frame 8, returns to NORM at frame 9 and enters LOP again at
+       frame 16, so it passes seven moving frames in eight and its group restarts alignment each
+       time.
+     - serious
+     - LOP is left only on the third consecutive NEW with the same value or the third AIS, as the
+       LOP-P defect is defined. An NDF no longer takes a slot out of LOP, and still takes one out
+       of AIS.
+     - ``+test=ndf`` of the patched bench (NDF in every frame from NORM, from LOP after an ingress
+       reset and from AIS, seven NDFs then an EQUAL, one NDF then normal pointers after a reset)
+   * - E2
+     - Three more bits per entry of ``history[7:0][18:0]`` move bit b of entry j from 19j+b to
+       22j+b, so synthesis gives 399 flip-flops the names of other bits and an ECO that matches
+       registers by name copies every cone that reads the ring.
+     - serious
+     - The NDF counts are a ring of their own (``ndf_history``) behind the same gate. The ECO's
+       netlist step stops if a register of release 1.1 is missing from the patched synthesis.
+     - the ECO's difference report (``build/eco1/flow/diff/diff.rpt``: registers matched, added and
+       removed)
+   * - E3
+     - The release run would be the first sign-off of ``tsi24-eco1``, and the record check fails
+       without a row for it, which CI cannot write.
+     - serious
+     - One whole ECO sign-off with ``--record`` is committed before the release run.
+     - the record group of the release run
+   * - E4
+     - The four-state simulation checks IDCODE 0x15424001 and the scan shift simulation reads
+       release 1.1's chains file, so both fail on the ECO's netlist.
+     - serious
+     - The four-state check's IDCODE is in the ECO's patches, and the ECO writes its own chains
+       file for the scan shift simulation and the chain check.
+     - ``make eco1-xprop``, ``make eco1-scan-sim`` and ``make eco1-check-chains`` in ``make signoff``
+   * - E5
+     - The new flip-flops join a gated tree whose leaves drive eight loads each, so leaf buffers,
+       hold, slew and reset buffers and diodes add cells, and rerouted neighbours raise
+       ``nets_rerouted``. Goals set from the logic count alone would fail and cannot be relaxed.
+     - serious
+     - The ECO's cells carry the prefix ``eco1_`` and are excepted by pattern. Start cells are
+       never moved or resized. The goals are bounded from a trial ECO on a full build.
+     - the frozen and goals groups of the ECO's sign-off run
+   * - E6
+     - Release 1.1's diodes already exist under their names, and its list covers none of the
+       ECO's nets, so its antenna stage cannot run again on the start database.
+     - minor
+     - The ECO's own diodes, under the ECO's prefix, from a strict probe of its own layout.
+     - the strict probe on the ECO's GDS (``make eco1-antenna-probe``)
+   * - E7
+     - CI would not see the release bars on the patched RTL.
+     - minor
+     - CI runs the bench, mutants and coverage on the ECO's configuration in place of the frozen
+       one, whose RTL and locked bench cannot change.
+     - CI
+   * - E8
+     - INGRESS_LOP follows the ingress state through the status registers' synchroniser, so a
+       test that expects the new LOP at once fails.
+     - minor
+     - The interface states the lag (two to three core cycles after the ``ing_clk`` edge that
+       ends the slot's interpretation).
+     - ``+test=ndf``
+   * - E9
+     - The interface restated the entry and exit rules with other frame counts: after a reset it
+       said a slot reads present three frames after its first normal pointer (frame 5 where the
+       specification gives frame 4), and counted eight NDFs from NORM where an NDF that ends AIS
+       is the first of the run.
+     - serious
+     - The interface keeps only the difference between releases and refers to the specification
+       for the rule.
+     - ``+test=ndf`` (one NDF then normal pointers after a reset, NDF in every frame from AIS)
+   * - E10
+     - An NDF whose value is out of range is INVALID and ends an NDF run, so valid and
+       out-of-range NDFs alternating keep a slot in NORM, where a count of NDF-enabled words
+       would reach LOP.
+     - minor
+     - None. The change counts frames of class NDF, and the specification now says that an
+       out-of-range NDF is INVALID and ends a run.
+     - ``+test=ndf`` (an out-of-range NDF in a run) and the model's checks
+   * - E11
+     - The text did not say under which state a frame that changes the state is counted, so three
+       NEW frames from LOP followed by seven INVALID frames end in NORM or in LOP depending on the
+       reading.
+     - minor
+     - Every frame is counted under the state in which it arrives.
+     - the model's checks
+   * - E12
+     - In NORM the third NEW with the same value can also be the eighth INVALID or NEW frame, and
+       the table gave no precedence (release 1.1's text).
+     - minor
+     - The third NEW takes precedence, sets the pointer and clears the invalid count, as the RTL
+       already does.
+     - the model's checks
+   * - E13
+     - The status registers' synchronisers are reset with the datapath, so during DATAPATH_RESET
+       or an MBIST run INGRESS_LOP reads 0, which the text did not say (release 1.1's behaviour).
+     - minor
+     - The interface states it.
+     - not covered by a test
+   * - E14
+     - A swap every frame that changes a running egress slot's entry makes that slot send an NDF
+       in every frame, which a framer following the LOP-P definition takes as loss of pointer.
+     - minor
+     - A host rule in the interface: a running egress slot's entry must not change in eight
+       consecutive frames.
+     - not covered by a test (a rule for the host)
+   * - E15
+     - The LOP row's wording, the unbounded NDF count, "enters LOP" for a slot already in LOP and
+       "three AIS frames" without "consecutive".
+     - minor
+     - Reworded. The NDF count stops at seven.
+     - ``+test=ndf`` and the model's checks
+   * - E16
+     - The standard is cited without a section number.
+     - minor
+     - None. It is cited by title and by its definition of the LOP-P defect.
+     - none needed
+   * - E17
+     - The clock gating text, the gate table and the RTL freeze section described release 1.1
+       only, and ``make gating-equiv`` has no release 1.0 counterpart for the NDF ring.
+     - minor
+     - The specification gives the ring's 72 flip-flops behind ``u_history_gate`` (528 in all),
+       says that ``make gating-equiv`` compares releases 1.0 and 1.1 only, and lists ECO 1 under RTL
+       freeze.
+     - ``make gating-equiv`` on release 1.1
+   * - E18
+     - One bit error in H1 of a member's CI word makes it a valid NDF (value 511 or 767), which
+       moves the member's pointer for four frames and counts a decrement (release 1.1's
+       behaviour).
+     - minor
+     - None in ECO 1. The change is limited to the LOP rule and the IDCODE, and this case is
+       release 1.1's interpretation of a damaged CI.
+     - not covered by a test

@@ -500,8 +500,17 @@ reset no register.
 INGRESS_IN_RESET reads 1 until the ingress has left reset, which takes a few ``ing_clk`` cycles
 after ``rst_n`` rises while ``ing_clk`` runs. While the ingress is in reset every slot reads as LOP,
 and once it leaves reset the pointer states follow the rules in the tsi24 specification, so
-INGRESS_LOP reads 0xFFFF and 0x00FF until pointers are found. The status registers 0x10 to 0x15 and
-INGRESS_IN_FRAME are synchronised copies of the ingress state and lag it by a few core cycles.
+INGRESS_LOP reads 0xFFFF and 0x00FF until pointers are found. In release 1.2 an NDF no longer ends
+LOP, and eight consecutive NDF frames cause it, counting an NDF that ends AIS (tsi24 specification,
+Pointer interpretation). In release 1.1 one NDF ended LOP, so a slot after a reset now needs three
+frames of equal normal pointers where one NDF was enough.
+
+The status registers 0x10 to 0x15 and INGRESS_IN_FRAME are copies of the ingress state through a
+two-stage synchroniser in the core clock. A slot's state changes on the ``ing_clk`` edge after its
+H2 is received, and the registers show the change two to three core cycles later (at most 29 ns).
+The synchronisers are reset with the datapath, so while DATAPATH_RESET or an MBIST run holds it
+these registers and INGRESS_IN_FRAME read 0, and they follow the ingress again two to three core
+cycles after the release.
 
 The clear-on-read registers are copied when the 8th bit of the read frame is sampled and cleared in
 the same core cycle. An event in that cycle is not in the copy and leaves the register at 1 (a count
@@ -569,6 +578,10 @@ first of them.
 A path whose member set is the same in both maps keeps running through a swap, with its alignment,
 pointer and justification spacing, even if its group context number or thresholds change. A path
 whose member set changes is aligned again from new J1 bytes and sends path AIS until it runs.
+An egress slot whose entry changes at a swap while its new path runs sends an NDF in its first row 3
+after the swap. A line framer that follows the LOP-P definition of release 1.2's ingress takes eight
+such frames in a row as loss of pointer, so a host must not change a running egress slot's entry in
+eight consecutive frames.
 
 TAP
 ---
@@ -599,8 +612,9 @@ entering at the MSB.
      - 
      - as BYPASS
 
-Capture-IR loads 0001. The IDCODE value is 0x15424001 (version 1, part number 0x5424, manufacturer
-field 0 until one is assigned, bit 0 set).
+Capture-IR loads 0001. The IDCODE value is 0x25424001 in release 1.2 (version 2, part number
+0x5424, manufacturer field 0 until one is assigned, bit 0 set). Release 1.1 reads 0x15424001
+(version 1).
 
 .. list-table:: MBIST register
    :header-rows: 1

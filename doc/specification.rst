@@ -219,9 +219,16 @@ is the 10-bit value of ``E``.
 
 The classes are tested in the order of the table. In LOP and AIS there is no
 active pointer, so EQUAL, INC and DEC do not occur there, and a normal word with a valid value is
-NEW. Three counters track consecutive frames: an AIS count, an invalid count (INVALID frames, and in
-NORM also NEW frames) and a new-value count (NEW frames with the same ``v`` as the NEW frame
-before). Each counter is cleared by a frame that does not count towards it.
+NEW. Four counters track consecutive frames: an AIS count, an invalid count (INVALID frames, and in
+NORM also NEW frames), a new-value count (NEW frames with the same ``v`` as the NEW frame before) and
+an NDF count (NDF frames, in every state, stopping at seven). Each counter is cleared by a frame
+that does not count towards it, by an ingress reset and by an entry into out of frame. Every frame
+is counted under the state in which it arrives, so the NDF that takes a slot from AIS to NORM is the
+first of a run, and the NEW frame that takes a slot from LOP to NORM is not an invalid frame. A CI
+in H1/H2 is not a class of its own. The member pointer that replaces it is classified, and counts,
+like any other word. An NDF whose value is out of range is INVALID, so it ends an NDF run.
+
+The state table below is that of release 1.2 (IDCODE version 2).
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +248,18 @@ before). Each counter is cleared by a frame that does not count towards it.
      - DEC
      - ``p = (p + 782) mod 783``. H3 of this frame is a payload byte and is written before offset 0.
        The decrement toggle flips.
-   * - NORM, LOP, AIS
+   * - NORM
+     - NDF, the first to seventh consecutive
+     - ``p = v``
+   * - NORM
+     - NDF, the eighth consecutive
+     - go to LOP
+   * - AIS
      - NDF
      - ``p = v``, go to NORM
+   * - LOP
+     - NDF
+     - stay in LOP
    * - NORM
      - third consecutive NEW with the same ``v``
      - ``p = v``
@@ -262,6 +278,21 @@ before). Each counter is cleared by a frame that does not count towards it.
    * - any
      - ingress reset or entry into out of frame
      - go to LOP, counters cleared, CI flag cleared (out of frame at the slot's H2 position)
+
+Where the third NEW with the same ``v`` is also the eighth INVALID or NEW frame in NORM, the third
+NEW takes precedence. It sets ``p`` and clears the invalid count.
+
+A slot in NORM or AIS that receives NDF in every frame goes to LOP on the eighth, and a slot in LOP
+stays there. Its payload is not written, and its path goes to ABSENT and sends path AIS. It leaves
+LOP only on the third consecutive NEW frame with the same ``v`` (to NORM) or the third consecutive
+AIS frame (to AIS), as Telcordia GR-253-CORE (SONET Transport Systems: Common Generic Criteria)
+defines the LOP-P defect. Only the NDF count's value in NORM is acted on. The rest of the state table is unchanged: an INVALID run
+still ends in LOP from NORM and AIS, and the member of a group that goes to LOP on NDFs makes the
+group absent as any other absent member does (Alignment, Path AIS).
+
+Release 1.1 (IDCODE version 1) kept no NDF count, and an NDF in any state set ``p = v`` and took
+the slot to NORM. One NDF after an ingress reset was then enough to leave LOP, where release 1.2
+needs three frames of equal normal pointers.
 
 An increment or decrement is accepted in every frame, whatever the spacing of earlier ones.
 Separately, a CI flag per slot is set after three consecutive frames whose H1/H2 hold CI and cleared
@@ -526,6 +557,11 @@ these rules.
 * Register names and bit positions are those of release 1.0, which lets a sequential equivalence
   check (``make gating-equiv``) match the two RTLs' states by name. It models each gate as a load
   enable, with the test enable low.
+
+Release 1.2 (ECO 1) adds the NDF count ring of ``ing_pointer`` (72 flip-flops, ``ndf_history``)
+behind ``u_history_gate``, which then clocks 528. The ring steps on every H2 word of row 3, which is
+exactly the gate's enable, so it has no hold multiplexer. It has no counterpart in release 1.0, and
+``make gating-equiv`` compares the RTL of releases 1.0 and 1.1 only.
 
 The gates by unit are listed below. ``reader_phase`` is the inverse of the ``egr_clk`` toggle
 register and is high on every second core cycle. Duties are those of the enable over the virus
@@ -1076,3 +1112,10 @@ the Clocking section were added at commit af3c468, with the function, the cycle 
 register names of release 1.0 (reviewed in the design review's rows P and G).
 The RTL is frozen again at af3c468: release 1.1's routed database is built from the RTL of that
 commit, and a later change to ``rtl/`` takes a reason as above.
+
+Release 1.2 changes the function after sign-off, as ECO 1: loss of pointer on eight consecutive
+NDFs and IDCODE version 2 (Pointer interpretation, reviewed in the design review's rows E). ``rtl/``,
+the testbench and the flow keep release 1.1's content, so that ``make`` rebuilds release 1.1's
+database. The change is a set of patches in ``eco/`` that ``make`` applies to a copy, and the ECO is a
+scripted stage on release 1.1's routed database that copies the changed logic cones of the patched
+RTL's synthesis into it.
