@@ -147,7 +147,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, then side by side `signoff run --only lock,design,bench,mutants,coverage` (`SIGNOFF_JOBS` jobs) and the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
+| `make ci` | the test command: model checks of release 1.1 and of the patched model, then side by side `signoff run --only lock,design,bench,mutants,coverage` on release 1.2's configuration `signoff/tsi24_eco1.toml` (`SIGNOFF_JOBS` jobs) and the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
 | `make model` | the reference model's own checks |
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
@@ -161,7 +161,12 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff`, each read back by OpenROAD or KLayout (`readback.rpt`) |
 | `make pad-table RUN=NAME`, `make size-table` | the generated tables of the integration notes and the specification (`doc/pad_order.inc`, `doc/size_table.inc`) |
 | `make antenna-probe` | the strict antenna variant of the sign-off command's notes, made at run time from the kit's deck, on the streamed layout before fill (`ANTENNA_THREADS`, 4); each gate over the ratio of 200 matched to its instance and pin (`scripts/antenna_gates.py`) in `build/antenna/gates.txt`; fails over 220 (`ANTENNA_LIMIT`) |
-| `make signoff` | the whole level from a clean checkout: GDS, then the sign-off command beside the strict antenna probe, the scan shift simulation, the four-state simulation, the layer check, the gating equivalence and the hand-off views, each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
+| `make eco1-src` | release 1.2's sources: `rtl/`, `tb/`, `model/`, `tests/` and `design.json` copied to `build/eco1/src` with the patches of `eco/` applied |
+| `make eco1-gds` | ECO 1 on release 1.1's final database: the patched RTL synthesised by `flow/synth.tcl`, the netlist difference (`eco/netlist_diff.py`), the stages `eco1` (changed cones, new flip-flops with their clock, reset and scan enable buffers, scan stitching, electrical repair, incremental routing), `eco1_fix` (hold), the strict antenna probe on the ECO's layout and `eco1_antenna` (diodes), fill cells, then the GDS by release 1.1's recipes, in `build/eco1` |
+| `make eco1-signoff` | the sign-off command on the ECO's database with `signoff/tsi24_eco1.toml` |
+| `make eco1-scan-sim`, `eco1-xprop`, `eco1-check-chains`, `eco1-check-layers`, `eco1-antenna-probe`, `eco1-handoff` | the project's own scripts on the ECO's database, with its chains file and the patched four-state check |
+| `make eco1-locked-bench` | release 1.1's locked bench on release 1.2's RTL; fails unless the verdicts are those of `eco/locked_bench.txt` |
+| `make signoff` | the whole level from a clean checkout: release 1.1's GDS, then its sign-off beside the strict antenna probe while ECO 1 runs, release 1.1's own scripts (scan shift, four-state, layer check, gating equivalence), the ECO's sign-off beside its probe, the own scripts on the ECO's database, and the hand-off views of release 1.1 (`build/handoff_1.1`) and of the ECO (`build/handoff`), each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
@@ -178,5 +183,6 @@ committed.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
 | `scripts/` | floorplan, chain and layer checks, worst paths of a sign-off run, density estimate of a routed database, generators of the pad and size tables |
 | `tests/` | extra bench, scan shift and four-state simulations |
+| `eco/` | ECO 1 (release 1.2): patches to the RTL, model, bench and four-state check, and the ECO's scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
