@@ -13,6 +13,26 @@ from a clean checkout of commit cdc1f67, resumed at e6d5ca8 after a fix to one p
 and a clock tree sized to its loads; release 1.0 (run release-1, commit 7e87d8c) had a die of
 2,842.56 um a side and drew 126.1 mW at the virus workload.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed database: pads, pins, outline,
+placement of every release 1.1 cell and the clock tree stay as they were, and the change adds its
+own cells beside them. Two things differ at the pins.
+
+- IDCODE reads 0x25424001 (version 2). Release 1.1 reads 0x15424001, so a tester or the line
+  card's software tells the two apart by the version field.
+- A slot that receives an NDF in eight consecutive frames goes to loss of pointer and stays there
+  while the NDFs go on, and an NDF no longer ends loss of pointer. After a reset or a loss of
+  pointer, a slot is present again on the third consecutive frame of equal normal pointers, where
+  one NDF was enough in release 1.1. The rule is given in the tsi24 specification (Pointer
+  interpretation), and the host's spacing of map swaps that change a running egress slot's entry
+  in the interface document (Map access).
+
+The scan chains keep their ports and order. Four ``ing_clk`` chains and one more take the 72 new
+flip-flops of the NDF count, eight at a time, so their lengths change as the table of the scan
+section gives for release 1.2.
+
 Pad order
 ---------
 

@@ -78,6 +78,19 @@ foreach net [$block getNets] {
 
 # Setup is only reported: its repair would size start cells on paths that the ECO shares.
 repair_design -slew_margin 20 -cap_margin 20
+
+# The routing of the ECO's nets can lengthen a start net beside them past the capacitance or
+# slew limit, so the violations left anywhere are repaired before any hold buffer goes in.
+# The check below stops the step if that resized a start cell.
+# OpenROAD counts a protection diode as a load, so this pass also splits start nets with eight
+# loads and a diode, which sign-off does not count as over the fanout limit.
+foreach net $frozen {
+  $net setDoNotTouch 0
+}
+repair_design
+foreach net $frozen {
+  $net setDoNotTouch 1
+}
 repair_timing -hold -hold_margin 0.08
 tee -quiet -file $stage_dir/functional.rpt slack_summary
 
@@ -99,11 +112,6 @@ unset_case_analysis [get_pins -of_objects $test_mode_register -filter "direction
 unset_case_analysis [get_ports ing_spe]
 set_false_path -to [get_pins */SCD]
 repair_timing -hold -hold_margin 0.02
-
-# The routing of the ECO's nets can lengthen a start net beside them past the capacitance or
-# slew limit, so the violations left anywhere are repaired. The check below stops the step
-# if that resized a start cell.
-repair_design
 tee -quiet -file $stage_dir/shift.rpt slack_summary
 dict for {name master} $start_masters {
   set inst [$block findInst $name]
