@@ -100,7 +100,8 @@ $(ECO_ODB): $(ECO_FLOW)/eco1_antenna/tsi24.odb eco/eco1_finish.tcl
 	@echo "eco: finish"
 	@mkdir -p $(@D)
 	@$(ECO_OPENROAD) eco/eco1_finish.tcl > $(@D)/finish.log 2>&1 || { tail -25 $(@D)/finish.log; rm -f $@; exit 1; }
-	@rm -f $(@D)/merged.gds $(@D)/patched.gds $(@D)/sealed.gds $(@D)/own_fill.gds $(@D)/kit_fill.gds $(ECO_GDS)
+	@rm -f $(@D)/merged.gds $(@D)/patched.gds $(@D)/sealed.gds $(@D)/own_fill.gds $(@D)/kit_fill.gds $(ECO_GDS) \
+	  $(@D)/layout.png
 
 $(ECO_BUILD)/gds.done: $(ECO_ODB)
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_ODB) $(ECO_GDS) $(ECO_FLOW)/finish/layout.png

@@ -380,9 +380,12 @@ proc most_common {names} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
 }
 
-# groups of at most size cells, by halving the set along its longer side
+# Groups of at most size cells, as few as the count allows. The set is cut along its longer side
+# at the widest gap between neighbouring cells among the cuts that need no extra group, so that
+# cells far apart (the new flops sit in two areas) never share a buffer.
 proc cluster {insts size} {
-  if {[llength $insts] <= $size} {
+  set count [llength $insts]
+  if {$count <= $size} {
     return [list $insts]
   }
   set xs {}
@@ -400,10 +403,21 @@ proc cluster {insts size} {
     set pb [lindex [center_of $b] $axis]
     expr {$pa < $pb ? -1 : $pa > $pb}
   }} $axis] $insts]
-  set groups [expr {([llength $insts] + $size - 1) / $size}]
-  set half [expr {(($groups + 1) / 2) * $size}]
-  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [cluster [lrange $sorted $half end] $size]]
+  set groups [expr {($count + $size - 1) / $size}]
+  set cut 0
+  set widest -1
+  for {set i 1} {$i < $count} {incr i} {
+    if {($i + $size - 1) / $size + ($count - $i + $size - 1) / $size != $groups} {
+      continue
+    }
+    set gap [expr {[lindex [center_of [lindex $sorted $i]] $axis] - [lindex [center_of [lindex $sorted [expr {$i - 1}]]] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [cluster [lrange $sorted $cut end] $size]]
 }
 
 proc place_at_center {inst members} {

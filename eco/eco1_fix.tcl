@@ -82,13 +82,24 @@ repair_design -slew_margin 20 -cap_margin 20
 # The routing of the ECO's nets can lengthen a start net beside them past the capacitance or
 # slew limit, so the violations left anywhere are repaired before any hold buffer goes in.
 # The check below stops the step if that resized a start cell.
-# OpenROAD counts a protection diode as a load, so this pass also splits start nets with eight
-# loads and a diode, which sign-off does not count as over the fanout limit.
+# OpenROAD counts a protection diode as a load and would split a start net with eight loads and
+# a diode, which sign-off does not count as over the fanout limit (in eco1-2 such splits on
+# core nets cost 2.18 ns of setup), so nets with a diode stay dont_touch in this pass.
+set freed {}
 foreach net $frozen {
-  $net setDoNotTouch 0
+  set diode 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] == "sg13g2_antennanp"} {
+      set diode 1
+    }
+  }
+  if {!$diode} {
+    $net setDoNotTouch 0
+    lappend freed $net
+  }
 }
 repair_design
-foreach net $frozen {
+foreach net $freed {
   $net setDoNotTouch 1
 }
 repair_timing -hold -hold_margin 0.08

@@ -20,7 +20,7 @@ gds = "build/eco1/flow/finish/tsi24.gds"
 start = "build/flow/finish/tsi24.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The start cells that the ECO removes, written by eco/frozen_except.py from the ECO's
-# report of run eco1-1.
+# report of run eco1-2.
 except = ["eco1_*", "_45287_", "_45300_", "_45301_", "_45309_", "_45679_", "_45693_", "_45699_",
   "_45700_", "_47120_", "_47121_", "_47131_", "_47132_", "_47286_", "_47287_", "_65844_",
   "_65845_", "_65846_", "_65848_", "_65853_", "_65854_"]
