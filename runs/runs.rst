@@ -289,6 +289,33 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - 0
      - 1,036,111
+   * - signoff-8
+     - 1b4c1c5
+     - release 1.1 rebuilt from a clean clone at 8 threads (``make gds``, 5,958 s) and signed off with ``signoff/tsi24.toml``: SIGNOFF PASS, 30 groups, record 19 of 19; the start database of eco1-1 and eco1-2
+     - +0.249
+     - 0
+     - +0.022 (slow)
+     - -
+     - 0
+     - 1.0361e6 (sign-off figure)
+   * - eco1-1
+     - e05f6fd to c2d22a9
+     - trials of ECO 1 on release-3's and signoff-8's databases; first whole ECO sign-off failed hold (-0.41 ns), clock slew, one capacitance and the extra bench
+     - -
+     - -
+     - -0.410 (slow)
+     - -
+     - 0
+     - -
+   * - eco1-2
+     - c2d22a9
+     - ``make eco1-gds`` on signoff-8's database and ``signoff run signoff/tsi24_eco1.toml``: equiv, frozen, lvs, ir, gatesim pass; setup, clock slew, capacitance, antenna fail
+     - -2.183
+     - -
+     - +0.024 (OpenROAD, slow)
+     - -
+     - 0
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -328,7 +355,8 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`signoff-3`, :doc:`signoff-4`, :doc:`eco-setup-1`, :doc:`fill-1`, :doc:`check-layers-1`,
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
-(signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`.
+(signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
+:doc:`eco1-2`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

@@ -35,6 +35,27 @@ stages before it are unchanged between the two commits). The antenna probe that 
 sign-off command could not write its report there; it passed when run again on the same GDS with
 the fix of 7ed29f3. Release 1.0 (commit 7e87d8c, run release-1) stays as it was signed off.
 
+**Under way on the main branch: release 1.2 (ECO 1), not yet released.** Release 1.2 is release
+1.1 with its first functional change after sign-off, made as an ECO on release 1.1's routed
+database: loss of pointer on the eighth consecutive NDF frame, no exit from loss of pointer on an
+NDF, and IDCODE version 2 (0x25424001), as the specification, the interface and the design review's
+rows E give them. `rtl/`, `tb/`, `model/`, `tests/` and the flow keep release 1.1's content, so that
+`make` still rebuilds release 1.1's database; the change is the patches in `eco/`, applied to a
+copy in `build/eco1/src`, and the ECO is the scripted stages of `eco/eco1.mk`, signed off with
+`signoff/tsi24_eco1.toml`. Release 1.1 stays the signed-off design.
+
+The ECO is not closed. On a clean build of 1b4c1c5 (whose release 1.1 sign-off printed
+`SIGNOFF PASS tsi24: 30 passed`), the ECO's netlist step matched every register of release 1.1 by
+name, found 26 changed endpoints and 72 new flip-flops, copied 209 gates and removed 20 dead ones,
+with no start cell moved or resized; its sign-off run (runs/eco1-2.rst) passed lock, bench (17 of
+17), equivalence with the patched synthesis, frozen, gate simulation, rtl, lvs, IR (0.31%),
+coverage and routing, and failed setup (-2.18 ns), clock slew at 16 new flip-flops (254 ps),
+capacitance and one antenna net. The causes are found and fixed in the scripts (a repair pass that
+split diode-carrying core nets, and one clock buffer shared by two areas), and the rerun was not
+signed off in this work. `runs/signoff.csv` has no row for `tsi24-eco1` yet. The patched bench
+alone catches 25 of 30 mutants, one short of the release bar (`signoff/pending`). The trials and
+their fixes are in runs/eco1-1.rst and runs/eco1-2.rst; release 1.2 has not been made.
+
 ## Targets and results
 
 Release 1.1's figures come from release-3, the `make signoff` of commit e6d5ca8
@@ -112,6 +133,13 @@ Not checked, and so not part of any figure above:
   the kit's rules; the kit's own deck was last run in antenna-probe-2.
 
 Weaknesses:
+
+- Release 1.2 (ECO 1) is open: see the status above. Its patched bench runs 81 s together (the
+  run `+test=ndf` alone about 20 s), and every release 1.2 run takes three more frames to find
+  the pointers after a reset.
+- The ECO's netlist step finds changed registers by proof, since flat synthesis restructures
+  cones far from a change (161 endpoints moved for an IDCODE change alone); a cone it cannot
+  prove equal within ABC's limits is copied, which only enlarges the ECO.
 
 - Hold is met by +0.022 ns at slow and +0.043 ns at fast (release 1.0: +0.046 ns).
 - Two clean builds at 8 threads (release-2 and release-3) routed differently from the same global
