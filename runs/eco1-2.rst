@@ -69,3 +69,30 @@ Causes and fixes
 
 Not run or not finished: the mutants, drc, goals and record groups had not ended when the work
 had to land; the strict antenna probe on the final GDS of this run was left running.
+
+Rerun with the fixes (eco1-3, timing and logic groups only)
+-----------------------------------------------------------
+
+``make eco1-gds`` of commit 4abab36 on the same database, from the stage ``eco1`` (the netlist
+difference is unchanged): 376 cells added in ``eco1``, 4 hold delay cells and no start-net buffer
+in ``eco1_fix``, 4 diodes from the strict probe before fill. ``signoff run signoff/tsi24_eco1.toml
+--only timing,frozen,antenna,goals,equiv`` gave:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed      setup_slack_ns=0.24853 hold_slack_ns=0.022067
+   FAIL  clocks       slew/func/typ_1p20V_25C: 248.4 ps (at most 150),
+                      eco1_u_core.u_ing_pointer.g_lane[0].ndf_history[11]$_DFF_PN0_/CLK; 8 of 8866 pins over
+   ERROR goals        5 of 8 items passed (the ECO's five goals pass; power, die area and the
+                      bench figure are measured only by a whole run)
+
+Setup and hold equal release 1.1's worst paths. The one fault left is the leaf buffer
+``eco1_clock_leaf_6``: the 24 new flops of the northern area fill three groups of eight exactly,
+so the cut at the widest gap has no freedom, and two flops placed about 150 um south-west of the
+rest (at 610 and 621 um, y 1,833 to 1,840 um) share that leaf with six others. The next step is to
+allow one more leaf where the widest gap is large, or a stronger leaf buffer for a wide group.
+The power, IR, DRC, LVS, mutants and record groups were not run on this database.
