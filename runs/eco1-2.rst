@@ -67,8 +67,10 @@ Causes and fixes
   needs no extra group: a trial of the netlist step on the same database puts 6 leaves under the
   middle buffer at y 1,421 um and 3 under the one at y 2,018 um.
 
-Not run or not finished: the mutants, drc, goals and record groups had not ended when the work
-had to land; the strict antenna probe on the final GDS of this run was left running.
+The strict antenna probe on this run's final GDS found one gate over 220, ``_72523_/A1`` at
+274.3, on the net that the sign-off's antenna check names. The mutants group passed (2 of 2, with
+the extra bench; 25 of 30 by the patched bench alone), and the drc, goals and record groups had not
+ended when the run was stopped so that the work could land.
 
 Rerun with the fixes (eco1-3, timing and logic groups only)
 -----------------------------------------------------------
