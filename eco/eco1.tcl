@@ -403,18 +403,28 @@ proc cluster {insts size} {
     set pb [lindex [center_of $b] $axis]
     expr {$pa < $pb ? -1 : $pa > $pb}
   }} $axis] $insts]
+  # A gap of over 50 um may cost one more group, so that outlying cells get a buffer of their own.
   set groups [expr {($count + $size - 1) / $size}]
   set cut 0
   set widest -1
+  set free_cut 0
+  set free_widest -1
   for {set i 1} {$i < $count} {incr i} {
+    set gap [expr {[lindex [center_of [lindex $sorted $i]] $axis] - [lindex [center_of [lindex $sorted [expr {$i - 1}]]] $axis]}]
+    if {$gap > $free_widest} {
+      set free_widest $gap
+      set free_cut $i
+    }
     if {($i + $size - 1) / $size + ($count - $i + $size - 1) / $size != $groups} {
       continue
     }
-    set gap [expr {[lindex [center_of [lindex $sorted $i]] $axis] - [lindex [center_of [lindex $sorted [expr {$i - 1}]]] $axis]}]
     if {$gap > $widest} {
       set widest $gap
       set cut $i
     }
+  }
+  if {$free_widest > [ord::microns_to_dbu 50.0] && $free_widest > 2 * $widest} {
+    set cut $free_cut
   }
   return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $size] \
     [cluster [lrange $sorted $cut end] $size]]

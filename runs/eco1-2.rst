@@ -98,3 +98,21 @@ so the cut at the widest gap has no freedom, and two flops placed about 150 um s
 rest (at 610 and 621 um, y 1,833 to 1,840 um) share that leaf with six others. The next step is to
 allow one more leaf where the widest gap is large, or a stronger leaf buffer for a wide group.
 The power, IR, DRC, LVS, mutants and record groups were not run on this database.
+
+Clock leaf for outlying flops (eco1-4, routed database before the probe)
+------------------------------------------------------------------------
+
+``eco/eco1.tcl`` now allows one more group where the widest gap along the cut side exceeds 50 um
+and twice the widest gap that needs no extra group. On the same start database the netlist step
+made 10 clock leaves, one of them (``eco1_clock_leaf_6``, at 624, 1,845 um) for the outlying
+flops, and ``eco1_fix`` added 2 hold delay cells. ``signoff run --only clocks,slack,electrical`` on
+the ``eco1_fix`` database (before the probe, the diodes and fill) gave:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed      setup_slack_ns=0.24853 hold_slack_ns=0.022067
+   PASS  clocks       33 of 33 items passed
+
+No other group was run on it, and the GDS, the probe and the whole sign-off run of this version
+are still to be made.

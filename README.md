@@ -53,8 +53,10 @@ coverage and routing, and failed setup (-2.18 ns), clock slew at 16 new flip-flo
 capacitance and one antenna net. The causes are found and fixed in the scripts (a repair pass that
 split diode-carrying core nets, and one clock buffer shared by two areas). A rerun with those
 fixes (eco1-3, timing and logic groups only) met setup (+0.249 ns) and hold (+0.022 ns) in every
-mode and corner and passed electrical, antenna, equivalence, frozen and the ECO's goals; one clock
-leaf of 8 new flip-flops is still over the clock slew limit (248 ps). `runs/signoff.csv` has no row for `tsi24-eco1` yet. The patched bench
+mode and corner and passed electrical, antenna, equivalence, frozen and the ECO's goals, with one
+clock leaf of 8 new flip-flops over the clock slew limit (248 ps); with a leaf of its own for the
+outlying flops (eco1-4) clocks, slack and electrical pass on the routed ECO database, whose GDS and
+whole sign-off run are still to be made. `runs/signoff.csv` has no row for `tsi24-eco1` yet. The patched bench
 alone catches 25 of 30 mutants, one short of the release bar (`signoff/pending`). The trials and
 their fixes are in runs/eco1-1.rst and runs/eco1-2.rst; release 1.2 has not been made.
 
