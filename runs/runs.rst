@@ -316,6 +316,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - 0
      - -
+   * - eco1-4
+     - ec41eff
+     - ECO 1 with the fixes of eco1-2 and eco1-3 through ``eco1_fix`` on signoff-8's database; clocks, slack and electrical pass (no other group run)
+     - +0.249
+     - 0
+     - +0.022 (slow)
+     - -
+     - 0
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
