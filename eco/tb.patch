@@ -32,7 +32,242 @@
      end
      u_source.active = 1'b1;
    endtask
-@@ -765,8 +765,6 @@
+@@ -623,13 +623,14 @@
+                      group_alarm, group_status));
+   endtask
+ 
+-  // 100-byte skews at several frame phases, 380 bytes that must align, 388 that must not
++  // 100-byte skews at several frame phases, 380 bytes that must align, 388 that must not, then
++  // single paths realigned in a justification frame
+   task automatic test_skew();
+     slot_map_t a = empty_map();
+     int phase [8] = '{10, 140, 290, 430, 570, 700, 100, 200};
+     int skew [8] = '{100, -100, 100, 100, 100, 100, 380, 388};
+     logic [23:0] heads;
+-    watchdog_us = 3000;
++    watchdog_us = 5600;
+     for (int g = 0; g < group_count; g++) begin
+       add_group(a, g, '{2*g, 2*g + 1}, '{2*g, 2*g + 1});
+       delays[2*g] = phase[g];
+@@ -648,6 +649,217 @@
+     u_spi.expect_register(8'h17, 16'h7F00, 16'hFFFF, "GROUP_STATUS");
+     if (u_monitor.path_starts[14] != 0)
+       fail("the group with 388 bytes of skew started");
++
++    note("single paths with low above high, realigned in the frame of a justification");
++    test_realignment();
++  endtask
++
++  // byte times count one byte of every slot, eight bus words, and a frame holds 810 of them
++  localparam int FRAME_BYTES = 9 * 90;
++
++  function automatic int egress_byte_time();
++    return 90 * u_monitor.row + u_monitor.word / 8;
++  endfunction
++
++  task automatic wait_frame_time(longint frame, int byte_time);
++    while (!u_monitor.synced || u_monitor.frame < frame
++           || (u_monitor.frame == frame && egress_byte_time() < byte_time))
++      @(posedge egr_clk);
++  endtask
++
++  // ingress byte time at the egress frame boundary, fixed while the ingress runs at half the
++  // core rate
++  int ingress_phase;
++
++  task automatic measure_phase();
++    while (!u_monitor.synced || u_monitor.row != 8)
++      @(posedge egr_clk);
++    while (u_monitor.row != 0)
++      @(posedge egr_clk);
++    ingress_phase = 90 * u_source.row + u_source.word / 8;
++    note($sformatf("ingress byte time %0d at the egress frame boundary", ingress_phase));
++  endtask
++
++  // J1 of a slot with this delay, in byte times after the ingress frame start (273 to 1079)
++  function automatic int j1_ingress_time(int delay);
++    int offset = delay % SPE_BYTES;
++    return 90 * (3 + offset / 87) + 3 + offset % 87;
++  endfunction
++
++  function automatic int j1_egress_time(int delay);
++    return (j1_ingress_time(delay) - ingress_phase + 2 * FRAME_BYTES) % FRAME_BYTES;
++  endfunction
++
++  // a delay whose J1 leaves the fabric at this egress byte time, or at the first SPE byte after it
++  function automatic int delay_for(int egress_time);
++    int time_in_frame = (egress_time + ingress_phase + 2 * FRAME_BYTES) % FRAME_BYTES;
++    int row = time_in_frame / 90;
++    int column = time_in_frame % 90;
++    if (column < 3)
++      column = 3;
++    return SPE_BYTES + ((row + 6) % 9) * 87 + column - 3;
++  endfunction
++
++  // egress byte time at which a path with this pointer sends J1, in rows 0 to 2 for 522 and above
++  function automatic int offset_time(int offset);
++    if (offset >= 522)
++      return 90 * ((offset - 522) / 87) + 3 + (offset - 522) % 87;
++    return 270 + 90 * (offset / 87) + 3 + offset % 87;
++  endfunction
++
++  // the monitor's counts run on through a chip reset, so the case counts from its own start
++  int starts_before [SLOTS];
++  int positive_before [SLOTS];
++  int negative_before [SLOTS];
++
++  function automatic int starts_since(int h);
++    return u_monitor.path_starts[h] - starts_before[h];
++  endfunction
++
++  function automatic int positive_since(int h);
++    return u_monitor.path_positive[h] - positive_before[h];
++  endfunction
++
++  function automatic int negative_since(int h);
++    return u_monitor.path_negative[h] - negative_before[h];
++  endfunction
++
++  function automatic bit all_started();
++    for (int h = 0; h < slot_count; h++)
++      if (starts_since(h) == 0)
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // Every slot is a single path with low 40 above high 8. Its J1 arrives in egress row 0, after
++  // the swap and two bytes after that of the slot before, so every path runs from row 0 of the
++  // swap frame and every decision is negative. In the frame of the second decision the fabric
++  // moves every J1 80 bytes on with one NDF. The path misses the J1 that it expects in row 0,
++  // realigns on the moved J1 and runs again ahead of row 3, where it must send NDF 1001 with
++  // its new pointer and H3 00 and count no justification.
++  localparam int MOVE = 80;
++
++  task automatic test_realignment();
++    slot_map_t m = single_map();
++    logic [15:0] low;
++    logic [15:0] high;
++    logic [15:0] value;
++    longint boundary;
++    longint started;
++    longint realign_frame;
++    int arrival;
++    int read_time;
++    int write_time;
++    longint request_at [SLOTS];
++
++    for (int h = 0; h < slot_count; h++) begin
++      m.low[h] = 40;
++      m.high[h] = 8;
++    end
++    default_delays();
++    for (int s = 0; s < slot_count; s++) begin
++      u_source.mode[s] = u_source.SEND_POINTER;
++      u_source.set_delay(s, delays[s], 0);
++    end
++    chip_reset();
++    for (int h = 0; h < slot_count; h++) begin
++      u_monitor.allow_disrupt[h] = 1'b1;
++      starts_before[h] = u_monitor.path_starts[h];
++    end
++    snapshot(positive_before, negative_before);
++
++    // every slot present before the swap is timed
++    do begin
++      #20us;
++      u_spi.read_register(8'h12, low);
++      u_spi.read_register(8'h13, high);
++    end while (({high[7:0], low} & ((24'd1 << slot_count) - 24'd1)) != 24'd0);
++
++    // only the entry words and the thresholds are written, to keep the bring-up short
++    fork
++      begin
++        measure_phase();
++        arrival = 20;
++        for (int s = 0; s < slot_count; s++) begin
++          delays[s] = delay_for(arrival);
++          u_source.set_delay(s, delays[s], 2);
++          arrival = j1_egress_time(delays[s]) + 2;
++        end
++      end
++      begin
++        for (int address = 0; address < 8 + slot_count; address++)
++          u_spi.write_map_word(address, map_word(m, address));
++        u_spi.expect_register(3, 16'h0000, 16'h0010, "MAP_WRITE_REFUSED after the map writes");
++      end
++    join
++    wait_mid_frame();
++    boundary = u_monitor.frame + 1;
++    swap_to(m);
++
++    // first start and first justification
++    while (!all_started()) begin
++      if (u_monitor.frame > boundary + 2) begin
++        fail("not every path started within two frames of the swap");
++        return;
++      end
++      @(posedge egr_clk);
++    end
++    started = u_monitor.path_last_adjust[0];
++    for (int h = 1; h < slot_count; h++)
++      if (u_monitor.path_last_adjust[h] != started)
++        fail($sformatf("path %0d started in frame %0d, path 0 in frame %0d", h, u_monitor.path_last_adjust[h],
++                       started));
++    wait_frame_time(started + 4, 4 * 90);
++    for (int h = 0; h < slot_count; h++)
++      if (negative_since(h) != 1 || positive_since(h) != 0)
++        fail($sformatf("path %0d with its fill between high and low made %0d positive %0d negative justifications",
++                       h, positive_since(h), negative_since(h)));
++
++    // The J1 that a path would read in the next decision frame left the fabric at the last J1
++    // time of its slot before then. The fabric takes a new pointer at its frame start, so each
++    // request goes in half a frame before the start of the fabric frame that carries that J1.
++    realign_frame = started + 8;
++    for (int h = 0; h < slot_count; h++) begin
++      read_time = offset_time(u_monitor.path_pointer[h]);
++      if (u_monitor.path_pointer[h] < 522 || read_time > 150)
++        fail($sformatf("path %0d pointer %0d, outside the start of egress row 0", h, u_monitor.path_pointer[h]));
++      write_time = j1_egress_time(delays[h]);
++      request_at[h] = realign_frame * FRAME_BYTES + write_time - (write_time >= read_time ? FRAME_BYTES : 0)
++                    - j1_ingress_time(delays[h]) - FRAME_BYTES / 2;
++      delays[h] += MOVE;
++      if (j1_egress_time(delays[h]) < read_time + 10 || j1_egress_time(delays[h]) > 200)
++        fail($sformatf("the moved J1 of slot %0d arrives at egress byte time %0d", h, j1_egress_time(delays[h])));
++    end
++    note($sformatf("J1 bytes moved for frame %0d", realign_frame));
++    for (int h = 0; h < slot_count; h++) begin
++      fork
++        automatic int slot = h;
++        begin
++          wait_frame_time(request_at[slot] / FRAME_BYTES, int'(request_at[slot] % FRAME_BYTES));
++          if (u_monitor.frame != request_at[slot] / FRAME_BYTES)
++            fail($sformatf("the J1 move of slot %0d was requested late", slot));
++          u_source.set_delay(slot, delays[slot], 1);
++        end
++      join_none
++    end
++
++    // every path starts again in the frame of its second decision and does not justify
++    wait_frame_time(realign_frame, 4 * 90);
++    for (int h = 0; h < slot_count; h++)
++      if (starts_since(h) != 2 || u_monitor.path_last_adjust[h] != realign_frame)
++        fail($sformatf("path %0d did not start again with an NDF in frame %0d (starts %0d, last %0d)",
++                       h, realign_frame, starts_since(h), u_monitor.path_last_adjust[h]));
++    wait_frame_time(realign_frame + 1, 5 * 90);
++    for (int h = 0; h < slot_count; h++) begin
++      if (u_monitor.path_state[h] != u_monitor.PATH_RUN)
++        fail($sformatf("path %0d does not run after its realignment", h));
++      if (positive_since(h) != 0 || negative_since(h) != 1)
++        fail($sformatf("path %0d justified in the frame of its realignment", h));
++      u_spi.read_register(8'h40 + h, value);
++      if (value[7:0] != positive_since(h) || value[15:8] != negative_since(h))
++        fail($sformatf("EGRESS_JUSTIFICATIONS %0d reads %04h, the line carried %0d positive %0d negative",
++                       h, value, positive_since(h), negative_since(h)));
++    end
+   endtask
+ 
+   // a member lost and found again from three equal pointers, while another group is
+@@ -765,8 +977,6 @@
      release_time = u_spi.last_bit_time;
      u_spi.expect_register(0, 16'h5424, 16'hFFFF, "CHIP_ID after the ingress reset");
      u_source.parity_faults = 0;
@@ -41,7 +276,7 @@
      #100ns;
      u_spi.read_register(8'h18, value);
      sent = u_source.faults_after(release_time);
-@@ -843,7 +841,7 @@
+@@ -843,7 +1053,7 @@
      trst_n = 1'b1;
      u_tap.abort = 1'b0;
      u_tap.read_idcode(idcode);
@@ -50,7 +285,7 @@
        fail($sformatf("IDCODE %08h after trst_n", idcode));
  
      // the standby map holds whatever it held at power-up; the swap must not happen
-@@ -907,7 +905,7 @@
+@@ -907,7 +1117,7 @@
  
      u_tap.reset_tap();
      u_tap.read_idcode(idcode);
@@ -59,7 +294,7 @@
        fail($sformatf("IDCODE %08h", idcode));
      u_tap.instruction(4'b1111);
      u_tap.shift_dr(16, 64'h0000_0000_0000_B5C3, out);
-@@ -919,7 +917,7 @@
+@@ -919,7 +1129,7 @@
        fail($sformatf("code 0101 as BYPASS returned %04h", out[15:0]));
      u_tap.instruction(4'b0001);
      u_tap.read_idcode(idcode);
@@ -68,7 +303,7 @@
        fail($sformatf("IDCODE %08h after IR 0001", idcode));
      u_tap.instruction(4'b1000);
      u_tap.mbist_command(3'b111, 1'b0, captured);
-@@ -1193,6 +1191,190 @@
+@@ -1193,6 +1403,190 @@
      u_spi.expect_register(8'h19, 16'h0001, 16'hFFFF, "LOF_EVENTS");
    endtask
  
@@ -259,7 +494,7 @@
    initial begin
      realtime period;
      build_payload();
-@@ -1219,6 +1401,7 @@
+@@ -1219,6 +1613,7 @@
        "tap":           test_tap();
        "registers":     test_registers();
        "ingress_events": test_ingress_events();

@@ -365,7 +365,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
-:doc:`eco1-2`.
+:doc:`eco1-2`, :doc:`mutants-eco1-1`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
