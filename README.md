@@ -44,22 +44,17 @@ rows E give them. `rtl/`, `tb/`, `model/`, `tests/` and the flow keep release 1.
 copy in `build/eco1/src`, and the ECO is the scripted stages of `eco/eco1.mk`, signed off with
 `signoff/tsi24_eco1.toml`. Release 1.1 stays the signed-off design.
 
-The ECO is not closed. On a clean build of 1b4c1c5 (whose release 1.1 sign-off printed
-`SIGNOFF PASS tsi24: 30 passed`), the ECO's netlist step matched every register of release 1.1 by
-name, found 26 changed endpoints and 72 new flip-flops, copied 209 gates and removed 20 dead ones,
-with no start cell moved or resized; its sign-off run (runs/eco1-2.rst) passed lock, bench (17 of
-17), equivalence with the patched synthesis, frozen, gate simulation, rtl, lvs, IR (0.31%),
-coverage and routing, and failed setup (-2.18 ns), clock slew at 16 new flip-flops (254 ps),
-capacitance and one antenna net. The causes are found and fixed in the scripts (a repair pass that
-split diode-carrying core nets, and one clock buffer shared by two areas). A rerun with those
-fixes (eco1-3, timing and logic groups only) met setup (+0.249 ns) and hold (+0.022 ns) in every
-mode and corner and passed electrical, antenna, equivalence, frozen and the ECO's goals, with one
-clock leaf of 8 new flip-flops over the clock slew limit (248 ps); with a leaf of its own for the
-outlying flops (eco1-4) clocks, slack and electrical pass on the routed ECO database, whose GDS and
-whole sign-off run are still to be made. `runs/signoff.csv` has no row for `tsi24-eco1` yet. The patched bench
-alone catches 26 of 30 mutants, the release bar, since its run `+test=skew` also drives the extra
-bench's realignment in a justification frame (runs/mutants-eco1-1.rst). The trials and their fixes
-are in runs/eco1-1.rst and runs/eco1-2.rst; release 1.2 has not been made.
+The ECO's layout is signed off on a clean build of 1b4c1c5 (run eco1-5, runs/eco1-5.rst): the
+netlist step matched every register of release 1.1 by name, found 26 changed endpoints and 72 new
+flip-flops, copied 209 gates and removed 20 dead ones, with no start cell moved or resized, and
+`signoff run signoff/tsi24_eco1.toml --record` printed
+`SIGNOFF PASS tsi24-eco1: 30 passed; not applicable: rebuilt, levels, faults, record`
+(setup +0.192 ns, hold +0.022 ns at slow, 72.84 mW, 383 cells added, 819 nets rerouted). The
+project's own scripts passed on the same database, and `runs/signoff.csv` now holds its
+`tsi24-eco1` row. The patched bench alone catches 26 of 30 mutants, the release bar
+(runs/mutants-eco1-1.rst). The earlier trials and their fixes are in runs/eco1-1.rst and
+runs/eco1-2.rst. Release 1.2 itself, one `make signoff` from a clean checkout that builds both
+releases, has not been made yet.
 
 ## Targets and results
 
