@@ -90,8 +90,12 @@ Sign-off
      - 73,708
      - 74,284
 
-The worst setup path is now an input-port path into the scan input of a flip-flop of chain 11,
-which the ECO did not edit. It was not traced further here; the slack stays above the 0.1 ns aim.
+The worst setup path is now the scan input of chain 11, from ``ing_data[11]`` through six hold
+delay cells to ``positive_justification[22]/SCD`` under its 19.29 ns bound. It had +0.287 ns in
+signoff-8. Its last net (``net10350``, from ``hold10351``) has the same route in both DEFs, but
+its load in the sign-off's report rose from 43.5 fF to 57.6 fF and the last delay from 0.893 to
+0.948 ns, so the cause is coupling to ECO wires routed beside it (the net lies at x 612 to 705 um,
+y 1,216 to 1,397 um, beside the new flip-flops). The slack stays above the 0.1 ns aim.
 The ECO's goals read ``cells_added`` 383 (at most 500), ``cells_removed`` 20 (25),
 ``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 819 (1,100), and frozen reported no
 change of ports, pins, pin order, outline, placement or clock tree outside ``except``.
