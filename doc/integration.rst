@@ -29,9 +29,9 @@ own cells beside them. Two things differ at the pins.
   interpretation), and the host's spacing of map swaps that change a running egress slot's entry
   in the interface document (Map access).
 
-The scan chains keep their ports and order. Four ``ing_clk`` chains and one more take the 72 new
-flip-flops of the NDF count, eight at a time, so their lengths change as the table of the scan
-section gives for release 1.2.
+The scan chains keep their ports and order. Five ``ing_clk`` chains take the 72 new flip-flops of
+the NDF count, up to eight at a time, so their lengths change as the table of the scan section
+gives for release 1.2.
 
 Pad order
 ---------
@@ -337,6 +337,27 @@ The TAP itself is not scanned. Chains keep to one clock domain:
 That is 8,721 scan flip-flops, and the full load takes 371 shift cycles. ``make scan-sim`` shifted
 all 24 chains of the final netlist of release-3 for 471 cycles and passed. The clock gates are
 open throughout the shift.
+
+In release 1.2 the 72 flip-flops of the NDF count join five ``ing_clk`` chains, each group ahead
+of the nearest flip-flop of its bank, so the lengths of those chains follow the placement of the
+build. The other chains are unchanged:
+
+.. list-table:: ``ing_clk`` chains of release 1.2 (``build/eco1/flow/eco1/chains.txt``, run eco1-5)
+   :header-rows: 1
+
+   * - chain ``k``
+     - flip-flops
+   * - 0, 5
+     - 362
+   * - 10, 12
+     - 361
+   * - 17
+     - 356
+   * - 4
+     - 346
+
+That is 8,793 scan flip-flops, and the full load still takes 371 shift cycles (chain 1).
+``make eco1-scan-sim`` shifted all 24 chains of the ECO's final netlist for 471 cycles and passed.
 
 Memory BIST
 ~~~~~~~~~~~

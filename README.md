@@ -196,6 +196,19 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make eco1-locked-bench` | release 1.1's locked bench on release 1.2's RTL; fails unless the verdicts are those of `eco/locked_bench.txt` |
 | `make signoff` | the whole level from a clean checkout: release 1.1's GDS, then its sign-off beside the strict antenna probe while ECO 1 runs, release 1.1's own scripts (scan shift, four-state, layer check, gating equivalence), the ECO's sign-off beside its probe, the own scripts on the ECO's database, and the hand-off views of release 1.1 (`build/handoff_1.1`) and of the ECO (`build/handoff`), each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
 
+### Releases and their databases
+
+| release | database | how to rebuild it |
+|---|---|---|
+| 1.0 | `build/flow/finish/tsi24.odb` and `.gds` of commit 7e87d8c | `make signoff` at 7e87d8c |
+| 1.1 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff_1.1` | `make gds` at any later commit, whose `rtl/`, `tb/`, `constraints/` and flow are release 1.1's; signed off by `make signoff-full` with `signoff/tsi24.toml` |
+| 1.2 | `build/eco1/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff` | `make eco1-gds` after `make gds` in the same `build/`, since the ECO edits that build's release 1.1 database; signed off by `make eco1-signoff` with `signoff/tsi24_eco1.toml` |
+
+`make signoff` makes and signs off releases 1.1 and 1.2 in one run. Because two builds at the same
+thread count have routed differently (see Weaknesses), the ECO finds every object it edits by name
+and query, and release 1.2's layout is the one built on the release 1.1 layout of the same
+`build/`.
+
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
 
