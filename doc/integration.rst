@@ -33,6 +33,12 @@ The scan chains keep their ports and order. Five ``ing_clk`` chains take the 72 
 the NDF count, up to eight at a time, so their lengths change as the table of the scan section
 gives for release 1.2.
 
+Release 1.2 is run release-4 (commit 9fcf34f), whose hand-off views come from the ECO's
+database. Against release 1.1 in the same build, its virus power is 72.84 mW (72.78), the static
+drop 3.36 mV on VDD and 3.74 mV on VSS (the same), setup +0.249 ns (the same) and hold +0.020 ns
+at the fast corner (+0.047 ns). The I/O budgets, clock latencies at the port registers and pad
+positions are those given below for release 1.1.
+
 Pad order
 ---------
 
@@ -342,7 +348,7 @@ In release 1.2 the 72 flip-flops of the NDF count join five ``ing_clk`` chains, 
 of the nearest flip-flop of its bank, so the lengths of those chains follow the placement of the
 build. The other chains are unchanged:
 
-.. list-table:: ``ing_clk`` chains of release 1.2 (``build/eco1/flow/eco1/chains.txt``, run eco1-5)
+.. list-table:: ``ing_clk`` chains of release 1.2 (``build/eco1/flow/eco1/chains.txt``, runs eco1-5 and release-4)
    :header-rows: 1
 
    * - chain ``k``

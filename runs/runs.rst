@@ -334,6 +334,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - 0
      - 1.0431e6 (sign-off figure)
+   * - release-4
+     - 9fcf34f
+     - release 1.2: ``make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release`` from a clean clone, 9,873 s; SIGNOFF PASS for ``tsi24`` (30) and ``tsi24-eco1`` (31), own scripts, probes and hand-off read-backs pass
+     - +0.249
+     - 0
+     - +0.020 (fast)
+     - -
+     - 0
+     - 1.0431e6 (sign-off figure)
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -374,7 +383,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`handoff-1`, :doc:`signoff-5`, :doc:`handoff-2`, :doc:`antenna-probe-1`, :doc:`release-1`,
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
-:doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`.
+:doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

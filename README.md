@@ -9,83 +9,77 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of release 1.1 (run release-3, commit e6d5ca8, drawn by
-`make picture`; release 1.0's layout looks the same on a die 15 um wider): the pad ring, the two
+The picture is the routed database of release 1.2 (run release-4, commit 9fcf34f, drawn by
+`make picture` on the ECO's DEF; releases 1.1 and 1.0 look the same, 1.0 on a die 15 um wider): the pad ring, the two
 slot-map macros on the north edge and the four deskew macros around the central channel, with the
 signal routing in yellow.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
 The second picture is the static drop of VDD (left) and VSS (right) at the virus power of
-release 1.1, from blue at no drop to red at 3.75 mV, drawn by `flow/ir_map.py` from sign-off's pin
-voltages (`make handoff`, run release-3).
+release 1.2, from blue at no drop to red at 3.74 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages (`make eco1-handoff`, run release-4).
 
-**Status: release 1.1, signed off, from commit e6d5ca8 (run release-3).** Release 1.1 is
-release 1.0's function and limits with clock gates on the register banks that hold their value in
-most cycles and a clock tree sized to its loads: virus power **72.79 mW** against 126.11 mW (goal
-at most 100 mW, aim 85 mW). Its sign-off run, with the release bars, printed
-`SIGNOFF PASS tsi24: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and the
-project's own scripts, the read-back of every hand-off view and the strict antenna probe passed on
-the same layout (runs/release-3.rst). The build began as one
-`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release` from a clean clone of commit
-cdc1f67 with `build/` linked to an empty folder; its stage `eco_setup` stopped on an OpenSTA
-assertion caused by the stage's script, which e6d5ca8 fixes, and the same command was started again
-in the same folder at e6d5ca8, going on from `eco_setup` by the stages' content stamps (the
-stages before it are unchanged between the two commits). The antenna probe that runs beside the
-sign-off command could not write its report there; it passed when run again on the same GDS with
-the fix of 7ed29f3. Release 1.0 (commit 7e87d8c, run release-1) stays as it was signed off.
+**Status: release 1.2, signed off, from commit 9fcf34f (run release-4).** Release 1.2 is
+release 1.1 with ECO 1, its first functional change after sign-off: loss of pointer on the eighth
+consecutive NDF frame, no exit from loss of pointer on an NDF, and IDCODE version 2 (0x25424001),
+as the specification, the interface and the design review's rows E give them. One
+`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release` from a clean clone of 9fcf34f,
+with `build/` linked to an empty folder, rebuilt release 1.1 and printed
+`SIGNOFF PASS tsi24: 30 passed; not applicable: frozen, rebuilt, levels, faults`, made the ECO on
+that layout and printed `SIGNOFF PASS tsi24-eco1: 31 passed; not applicable: rebuilt, levels,
+faults`, and the project's own scripts, the strict antenna probes and the read-back of both sets
+of hand-off views passed, in 9,873 s without a stop (runs/release-4.rst). The ECO kept every
+release 1.1 cell in place and unsized, added 383 cells, removed 20 and rerouted 827 nets, with
+setup unchanged at +0.249 ns, hold +0.020 ns at fast and 72.84 mW of virus power.
 
-**Under way on the main branch: release 1.2 (ECO 1), not yet released.** Release 1.2 is release
-1.1 with its first functional change after sign-off, made as an ECO on release 1.1's routed
-database: loss of pointer on the eighth consecutive NDF frame, no exit from loss of pointer on an
-NDF, and IDCODE version 2 (0x25424001), as the specification, the interface and the design review's
-rows E give them. `rtl/`, `tb/`, `model/`, `tests/` and the flow keep release 1.1's content, so that
-`make` still rebuilds release 1.1's database; the change is the patches in `eco/`, applied to a
-copy in `build/eco1/src`, and the ECO is the scripted stages of `eco/eco1.mk`, signed off with
-`signoff/tsi24_eco1.toml`. Release 1.1 stays the signed-off design.
-
-The ECO's layout is signed off on a clean build of 1b4c1c5 (run eco1-5, runs/eco1-5.rst): the
-netlist step matched every register of release 1.1 by name, found 26 changed endpoints and 72 new
-flip-flops, copied 209 gates and removed 20 dead ones, with no start cell moved or resized, and
-`signoff run signoff/tsi24_eco1.toml --record` printed
-`SIGNOFF PASS tsi24-eco1: 30 passed; not applicable: rebuilt, levels, faults, record`
-(setup +0.192 ns, hold +0.022 ns at slow, 72.84 mW, 383 cells added, 819 nets rerouted). The
-project's own scripts passed on the same database, and `runs/signoff.csv` now holds its
-`tsi24-eco1` row. The patched bench alone catches 26 of 30 mutants, the release bar
-(runs/mutants-eco1-1.rst). The earlier trials and their fixes are in runs/eco1-1.rst and
-runs/eco1-2.rst. Release 1.2 itself, one `make signoff` from a clean checkout that builds both
-releases, has not been made yet.
+`rtl/`, `tb/`, `model/`, `tests/` and the flow keep release 1.1's content, so that `make` still
+rebuilds release 1.1's database; the change is the patches in `eco/`, applied to a copy in
+`build/eco1/src`, and the ECO is the scripted stages of `eco/eco1.mk`, signed off with
+`signoff/tsi24_eco1.toml`. Release 1.1 (commit e6d5ca8, run release-3) and release 1.0 (commit
+7e87d8c, run release-1) stay as they were signed off. The ECO's trials and their fixes are in
+runs/eco1-1.rst and runs/eco1-2.rst, its first passing sign-off in runs/eco1-5.rst.
 
 ## Targets and results
 
-Release 1.1's figures come from release-3, the `make signoff` of commit e6d5ca8
+Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
+(runs/release-4.rst); release 1.1's from release-3, that of commit e6d5ca8
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
-|---|---|---|---|
-| throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 |
-| bench | every run passes, under 40 s together | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
-| coverage | 90% of lines and branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
-| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
-| die area | at most 8,081,000 um2 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
-| utilization | 53% at placement | 55.91% of the core after the ECO | 57.16% |
-| pads per side | at most 22 | west 22, east 22, north 19, south 20 | the same |
-| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
-| routed hold, all modes | met at slow and fast | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
-| electrical | slew 2.5 ns, 300 fF, fanout 8 | met (pads judged on their delay tables) | met |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
-| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
-| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist | the same |
-| DRC and LVS | clean | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
-| antennas | ratio 200, up to 220 may stand in the strict probe | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
-| signal layers | Metal1 to Metal5 | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| target | specification | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+|---|---|---|---|---|
+| throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 |
+| bench | every run passes, under 40 s together | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
+| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
+| die area | at most 8,081,000 um2 | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
+| utilization | 53% at placement | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
+| pads per side | at most 22 | the same | west 22, east 22, north 19, south 20 | the same |
+| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
+| routed hold, all modes | met at slow and fast | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
+| electrical | slew 2.5 ns, 300 fF, fanout 8 | met | met (pads judged on their delay tables) | met |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
+| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
+| MBIST on all six macros | passes on the final netlist | the same | every bench run passes on the synthesized and the final netlist | the same |
+| DRC and LVS | clean | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
+| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
+| signal layers | Metal1 to Metal5 | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
+| CI time | about 20 minutes | see release 1.1 | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
-**Release 1.1 is signed off** (run release-3, commit e6d5ca8 for the layout, 7ed29f3 for the
+**Release 1.2 is signed off** (run release-4, commit 9fcf34f; runs/release-4.rst), with release 1.1
+in the same run. Both sign-off runs passed every group with the release bars and an empty
+`not_run`; each record group compared its 19 figures with its own row of `runs/signoff.csv`
+(`tsi24-eco1` from eco1-5) and passed them. The ECO's frozen group found no change of ports,
+pins, pin order, outline, placement or clock tree outside its `except` list, and its five goals
+passed. The own scripts passed on both layouts, the ECO's with its own chains file and the
+patched four-state check, and release 1.1's locked bench fails on the patched RTL only on the
+IDCODE (`eco/locked_bench.txt`).
+
+**Release 1.1 was signed off** (run release-3, commit e6d5ca8 for the layout, 7ed29f3 for the
 antenna probe's paths; runs/release-3.rst). Its sign-off run passed every group with the release
 bars, `not_run` is empty, and the record group compared its 19 figures with signoff-7's
 (`runs/signoff.csv`) and passed them. Beside and after it, the project's own checks passed on the
@@ -134,14 +128,19 @@ Not checked, and so not part of any figure above:
 
 Weaknesses:
 
-- Release 1.2 (ECO 1) is open: see the status above. Its patched bench runs 81 s together (the
-  run `+test=ndf` alone about 20 s), and every release 1.2 run takes three more frames to find
-  the pointers after a reset.
+- Release 1.2's hold at fast is +0.020 ns, on a release 1.1 path beside the new flip-flops
+  (`slot_ais[7]` to `g_lane[0].history[115]/SCD`): the ECO's wires add coupling to start nets
+  that it may not reroute or buffer (runs/eco1-5.rst found the same on a setup path, +0.287 to
+  +0.192 ns). The ECO's hold fix judges only its own paths' slack before extraction.
+- The patched bench runs 61 to 73 s together, and every release 1.2 run takes three more frames
+  to find the pointers after a reset. Mutants 15, 23, 30 and 33 survive it; by reading the RTL
+  none changes an output that a test can see, but that was not proved.
 - The ECO's netlist step finds changed registers by proof, since flat synthesis restructures
   cones far from a change (161 endpoints moved for an IDCODE change alone); a cone it cannot
   prove equal within ABC's limits is copied, which only enlarges the ECO.
 
-- Hold is met by +0.022 ns at slow and +0.043 ns at fast (release 1.0: +0.046 ns).
+- Release 1.1's hold was +0.022 ns at slow in release-3 and +0.056 ns in release-4's build of the
+  same commit's flow (release 1.0: +0.046 ns).
 - Two clean builds at 8 threads (release-2 and release-3) routed differently from the same global
   route; the cause was not found, so a rebuild reproduces the flow, not the exact layout.
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
