@@ -144,13 +144,23 @@ Worst slacks in ns, from the two sign-off runs of this build:
      - +6.306
      - +0.056
      - +0.056
+   * - scan_shift, typical
+     - +7.670
+     - +7.670
+     - +0.077
+     - +0.079
    * - scan_shift, fast
      - +8.434
      - +8.434
      - +0.047
      - +0.020
 
-The worst setup path of both is ``ing_data[21]`` to ``u_spi_regs.u_sync_events.stage[15]/SCD``.
+The worst paths are the same in both runs except hold at fast. Setup: ``ing_data[21]`` to
+``u_spi_regs.u_sync_events.stage[15]/SCD`` at slow, ``spi_cs_n`` to ``u_sync_pins.stage[1]`` at
+typical and fast, and ``mbist_algorithm[1]`` to ``u_mbist.state[0]`` in scan_shift. Hold:
+``restart_request[3]`` to ``restart_active[3]`` at slow and ``eval_minimum_age[8]`` to
+``done_minimum[8]/SCD`` at typical; at fast, release 1.1's is ``frame_minimum[197]`` to
+``frame_minimum[15]/SCD``.
 The ECO's worst hold path, at fast, is ``slot_ais[7]`` to ``g_lane[0].history[115]/SCD``, a start
 path beside the new flip-flops that the ECO did not edit; it had +0.030 ns in eco1-5 and fell
 further here, by the same coupling to the ECO's new wires that eco1-5 found on a setup path.
