@@ -66,7 +66,7 @@ unless a cell names another run.
 | DRC and LVS | clean | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
 | antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | see release 1.1 | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| CI time | about 20 minutes | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
