@@ -78,7 +78,8 @@
       "+test=hard_resets",
       "+test=tap",
       "+test=registers",
-      "+test=ingress_events"
+      "+test=ingress_events",
+      "+test=ndf"
     ]
   },
   "spec": "doc/specification.rst",

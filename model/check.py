@@ -7,7 +7,7 @@ class SpeChecker:
     def __init__(self, expected, follow=None):
         self.expected = dict(expected)
         self.follow = dict(follow or {})
-        self.receivers = {e: Receiver() for e in self.expected}
+        self.receivers = {e: Receiver(ndf_loss=False) for e in self.expected}
         self.current = {e: None for e in self.expected}
         self.spes = {e: [] for e in self.expected}
         self.events = {e: [] for e in self.expected}

@@ -41,7 +41,9 @@ def is_ci(h1, h2):
 
 
 class Interpreter:
-    def __init__(self):
+    # release 1.1 (ndf_loss False) ended LOP on one NDF and never lost the pointer on NDFs
+    def __init__(self, ndf_loss=True):
+        self.ndf_loss = ndf_loss
         self.reset()
 
     def reset(self):
@@ -53,6 +55,7 @@ class Interpreter:
         self.repeats = 0
         self.ci = False
         self.ci_run = 0
+        self.ndf_run = 0
         self.increments = 0
         self.decrements = 0
 
@@ -63,6 +66,7 @@ class Interpreter:
         self.ais = 0
         self.candidate = None
         self.repeats = 0
+        self.ndf_run = 0
 
     def step(self, h1, h2, member=None):
         # ci flag
@@ -77,6 +81,13 @@ class Interpreter:
         if ci and member is not None:
             h1, h2 = member
 
+        # ndf run, held at seven
+        ndf = ndf_of(h1)
+        value = value_of(h1, h2)
+        valid = value <= MAX_POINTER
+        run = self.ndf_run
+        self.ndf_run = min(run + 1, 7) if ndf == NDF_NEW and valid else 0
+
         # ais
         if h1 == 0xFF and h2 == 0xFF:
             self.ais += 1
@@ -88,10 +99,6 @@ class Interpreter:
                 return AIS
             return self.state
         self.ais = 0
-
-        ndf = ndf_of(h1)
-        value = value_of(h1, h2)
-        valid = value <= MAX_POINTER
 
         # normal, increment, decrement
         if self.state == NORM and ndf == NDF_NORMAL:
@@ -117,6 +124,12 @@ class Interpreter:
 
         # new data flag
         if ndf == NDF_NEW and valid:
+            if self.ndf_loss and (self.state == LOP or self.state == NORM and run == 7):
+                self.state = LOP
+                self.pointer = None
+                self.invalid = 0
+                self.candidate = None
+                return LOP
             self.state = NORM
             self.pointer = value
             self.invalid = 0
@@ -151,8 +164,8 @@ class Interpreter:
 
 
 class Receiver:
-    def __init__(self):
-        self.interpreter = Interpreter()
+    def __init__(self, ndf_loss=True):
+        self.interpreter = Interpreter(ndf_loss)
         self.present = False
         self.pointer = None
         self.event = None

@@ -113,6 +113,89 @@ class PointerTest(unittest.TestCase):
         self.assertEqual(interpreter.state, AIS)
         self.assertEqual(interpreter.step(*encode(200)), "new")
 
+    def test_ndf_loss(self):
+        ndf = encode(300, new=True)
+
+        # from norm, lop on the eighth and no way out on more
+        interpreter = self.locked()
+        self.assertEqual([interpreter.step(*ndf) for _ in range(7)], ["ndf"] * 7)
+        self.assertEqual(interpreter.pointer, 300)
+        self.assertEqual([interpreter.step(*ndf) for _ in range(24)], [LOP] * 24)
+
+        # from lop after a reset
+        interpreter = Interpreter()
+        self.assertEqual([interpreter.step(*ndf) for _ in range(24)], [LOP] * 24)
+
+        # from ais, the ndf that ends it is the first of the run
+        interpreter = self.locked()
+        for _ in range(3):
+            interpreter.step(*AIS_WORD)
+        self.assertEqual(interpreter.state, AIS)
+        self.assertEqual([interpreter.step(*ndf) for _ in range(8)], ["ndf"] * 7 + [LOP])
+
+        # after a reset one ndf no longer ends lop
+        interpreter = Interpreter()
+        self.assertEqual(interpreter.step(*ndf), LOP)
+        self.assertEqual([interpreter.step(*encode(300)) for _ in range(3)], [LOP, LOP, "new"])
+
+        # release 1.1
+        interpreter = Interpreter(ndf_loss=False)
+        self.assertEqual([interpreter.step(*ndf) for _ in range(24)], ["ndf"] * 24)
+
+    def test_ndf_run_ends(self):
+        ndf = encode(300, new=True)
+
+        # an equal pointer
+        interpreter = self.locked()
+        for _ in range(7):
+            interpreter.step(*ndf)
+        self.assertEqual(interpreter.step(*encode(300)), NORM)
+        self.assertEqual([interpreter.step(*ndf) for _ in range(8)], ["ndf"] * 7 + [LOP])
+
+        # an ndf out of range is invalid
+        interpreter = self.locked()
+        for _ in range(7):
+            interpreter.step(*ndf)
+        self.assertEqual(interpreter.step(*encode(900, new=True)), NORM)
+        self.assertEqual(interpreter.pointer, 300)
+        self.assertEqual([interpreter.step(*ndf) for _ in range(8)], ["ndf"] * 7 + [LOP])
+
+        # a member pointer's ndf counts, a ci without one does not
+        interpreter = self.locked()
+        for _ in range(3):
+            interpreter.step(*CI_WORD, member=ndf)
+        interpreter.step(*CI_WORD)
+        self.assertEqual(interpreter.state, NORM)
+        events = [interpreter.step(*CI_WORD, member=encode(400, new=True)) for _ in range(8)]
+        self.assertEqual(events, ["ndf"] * 7 + [LOP])
+        self.assertTrue(interpreter.ci)
+
+        # a reset and a loss of frame clear the run, which only a count in NORM would show
+        for clear in (Interpreter.reset, Interpreter.lose):
+            interpreter = self.locked()
+            for _ in range(5):
+                interpreter.step(*ndf)
+            self.assertEqual(interpreter.ndf_run, 5)
+            clear(interpreter)
+            self.assertEqual((interpreter.state, interpreter.ndf_run), (LOP, 0))
+            self.assertEqual([interpreter.step(*ndf) for _ in range(8)], [LOP] * 8)
+
+    def test_third_new_before_loss(self):
+        h1, h2 = encode(100)
+        interpreter = self.locked()
+        for _ in range(5):
+            interpreter.step(h1 & 0x0F, h2)
+        self.assertEqual(interpreter.step(*encode(500)), NORM)
+        self.assertEqual(interpreter.step(*encode(500)), NORM)
+        self.assertEqual(interpreter.step(*encode(500)), "new")
+        self.assertEqual(interpreter.pointer, 500)
+
+        # the invalid count starts again
+        for _ in range(7):
+            interpreter.step(h1 & 0x0F, h2)
+        self.assertEqual(interpreter.state, NORM)
+        self.assertEqual(interpreter.step(h1 & 0x0F, h2), LOP)
+
     def test_frame_events(self):
         tributary = Tributary(5, 700)
         tributary.events = {4: "inc", 8: "dec", 12: "dec", 16: "inc", 20: ("ndf", 40), 25: "inc"}

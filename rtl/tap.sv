@@ -15,7 +15,7 @@ module tap (
   input  logic [5:0] mbist_fail
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1542_4001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2542_4001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;

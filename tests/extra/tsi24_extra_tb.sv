@@ -109,7 +109,7 @@ module tsi24_extra_tb;
   end
 
   string test_name = "justification";
-  realtime watchdog_us = 1600;
+  realtime watchdog_us = 2100;
   int delays [SLOTS];
 
   task automatic finish_run();
@@ -196,7 +196,7 @@ module tsi24_extra_tb;
   task automatic start_sources();
     for (int s = 0; s < slot_count; s++) begin
       u_source.mode[s] = u_source.SEND_POINTER;
-      u_source.set_delay(s, delays[s], 4);
+      u_source.set_delay(s, delays[s], 0);
     end
     u_source.active = 1'b1;
   endtask
@@ -220,11 +220,20 @@ module tsi24_extra_tb;
     u_monitor.schedule_swap(m, boundary);
   endtask
 
+  // Release 1.2 leaves LOP on the third frame of equal normal pointers, so the bring-up waits
+  // until every slot in use reads present before the runs time their swaps.
   task automatic bring_up();
+    logic [15:0] low;
+    logic [15:0] high;
     start_sources();
     #200ns;
     trst_n = 1'b1;
     chip_reset();
+    do begin
+      #20us;
+      u_spi.read_register(8'h12, low);
+      u_spi.read_register(8'h13, high);
+    end while (({high[7:0], low} & ((24'd1 << slot_count) - 24'd1)) != 24'd0);
   endtask
 
   task automatic expect_justifications(int h, int positive, int negative);
@@ -260,7 +269,7 @@ module tsi24_extra_tb;
     int read_time;
     int write_time;
     longint request_at [SLOTS];
-    watchdog_us = 2100;
+    watchdog_us = 2600;
 
     for (int h = 0; h < slot_count; h++) begin
       m.low[h] = 40;
@@ -356,7 +365,7 @@ module tsi24_extra_tb;
     slot_map_t m = empty_map();
     logic [23:0] heads = 24'h000007;
     longint boundary;
-    watchdog_us = 1200;
+    watchdog_us = 1700;
 
     for (int s = 0; s < 3; s++)
       add_single(m, s, s);

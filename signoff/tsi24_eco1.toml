@@ -1,208 +1,0 @@
-include = "signoff/tsi24.limits.toml"
-name = "tsi24-eco1"
-design = "build/eco1/src/design.json"
-
-# The 2.8 mm die takes the decks well past their default time-outs.
-patience = 3
-
-# Release 1.2: ECO 1 on release 1.1's final database of the same build. files.synth is the
-# patched RTL's synthesis, which equivalence compares with the ECO's final netlist.
-[files]
-synth = "build/eco1/flow/synth/tsi24.v"
-odb = "build/eco1/flow/finish/tsi24.odb"
-gds = "build/eco1/flow/finish/tsi24.gds"
-
-# The ECO's own cells carry the prefix eco1_: its logic, flip-flops, clock, reset and scan
-# enable buffers, repair and hold buffers and diodes. The new flip-flops join the gated tree of
-# u_history_gate under leaf buffers of their own, which hang on a start net of that tree, and
-# the old cones' gates that the change leaves dead are removed.
-[frozen]
-start = "build/flow/finish/tsi24.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The start cells that the ECO removes, written by eco/frozen_except.py from the ECO's
-# report of run eco1-2.
-except = ["eco1_*", "_45287_", "_45300_", "_45301_", "_45309_", "_45679_", "_45693_", "_45699_",
-  "_45700_", "_47120_", "_47121_", "_47131_", "_47132_", "_47286_", "_47287_", "_65844_",
-  "_65845_", "_65846_", "_65848_", "_65853_", "_65854_"]
-reason = "ECO 1 adds its cells under the prefix eco1_ and removes the dead gates of the old cones"
-
-# The extra bench drives the justification and alignment cases that the locked bench leaves
-# out: low above high, a realignment ahead of row 3 in a justification frame, and a path that
-# waits beside paths that can never align.
-[[extra_bench]]
-top = "tsi24_extra_tb"
-files = ["build/eco1/src/tb/tsi24_tb_pkg.sv", "build/eco1/src/tb/fabric_source.sv",
-         "build/eco1/src/tb/egress_monitor.sv", "build/eco1/src/tb/spi_master.sv",
-         "build/eco1/src/tests/extra/tsi24_extra_tb.sv"]
-plusargs = ["+test=justification", "+test=waiting"]
-
-# pad views beside the kit's cells
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-# macros, with the kit's views at every corner and the testbench's models
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["build/eco1/src/tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["build/eco1/src/tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-# scan shift budgets at the pins, 40% of the 50 ns tester period
-[[timing.port]]
-name = ["ing_data*", "ing_j0j1", "ing_par", "spi_sck", "spi_cs_n", "spi_mosi"]
-modes = ["scan_shift"]
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["egr_clk", "egr_data*", "egr_spe", "egr_j0j1", "egr_par", "spi_miso"]
-modes = ["scan_shift"]
-output_ns = [0.0, 20.0]
-
-# The output pads drive the 5 pF board load, above their Liberty limit of
-# about 2.2 pF, though their delay tables reach 30 pF.
-[[timing.macro_pin]]
-name = ["u_pad_egr_*/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
-reason = "output pads drive the 5 pF board load, which their delay tables cover"
-
-# crossings, ingress to core
-[[crossing]]
-scheme = "synchroniser"
-from = ["*u_sync_pointer.d"]
-reason = "Gray-coded write pointers (synthesis names their registers after the synchroniser input), one bit changes per byte written"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*j1_toggle"]
-reason = "J1 address toggles, flipped at most once a frame"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*j1_address"]
-reason = "J1 addresses held for a frame and sampled when the synchronised toggle changes"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*slot_absent", "*slot_ais", "*slot_lop", "*slot_ci", "*ingress_in_frame"]
-reason = "ingress state bits, each static for a frame and synchronised per bit"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*ingress_active"]
-reason = "ingress reset state, low while the ingress domain is held in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*increment_toggle", "*decrement_toggle", "*parity_error_toggle", "*lof_toggle"]
-reason = "ingress event toggles for the SPI counters, one flip per event"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*writer_stopped"]
-reason = "MBIST writer stop acknowledge, a level held until rst_n"
-
-# crossings, core to ingress
-[[crossing]]
-scheme = "synchroniser"
-from = ["*ingress_soft_reset"]
-reason = "CONTROL INGRESS_RESET, a level synchronised into the ingress reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*datapath_hold"]
-reason = "MBIST writer stop request, the same register as the datapath hold, a level held until rst_n"
-
-# crossings, tap and core
-[[crossing]]
-scheme = "synchroniser"
-from = ["*mbist_request"]
-reason = "TAP MBIST start request, held until the core acknowledges it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*mbist_algorithm"]
-reason = "algorithm field held by the TAP while its request is up"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*mbist_acknowledge", "*mbist_done"]
-reason = "MBIST acknowledge and done levels back to the TAP"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*mbist_pass", "*mbist_fail"]
-reason = "MBIST status, stable once done is set and read only after the synchronised done"
-
-# inputs
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "chip reset, released through a reset synchroniser in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_sck", "spi_cs_n", "spi_mosi"]
-reason = "SPI pins sampled by core_clk through two stages"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "TAP reset, applied to the TAP registers directly and released while tck is idle"
-
-# scan
-[[inserted]]
-hold = { "sg13g2_sdf*/SCE" = 0, "*u_scan_out_mux*/A1" = 0 }
-stage = "layout"
-reason = "scan flops replace the functional ones after the floorplan, and each chain end is wired to its output mux"
-
-# release 1.1: virus power, release 1.0 at 126.11 mW, 85 mW aimed for
-[[goal]]
-figure = "power_mw"
-max = 100.0
-
-# ECO 1's own targets, from the trial on a clean build of 1b4c1c5 (394 cells added, 20 removed,
-# none resized or moved, 837 nets rerouted), with room for another build's routing, whose
-# detailed routes and so its hold buffers and diodes differ
-[[goal]]
-figure = "cells_added"
-max = 500
-
-[[goal]]
-figure = "cells_removed"
-max = 25
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1100

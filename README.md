@@ -33,12 +33,17 @@ of hand-off views passed, in 9,873 s without a stop (runs/release-4.rst). The EC
 release 1.1 cell in place and unsized, added 383 cells, removed 20 and rerouted 827 nets, with
 setup unchanged at +0.249 ns, hold +0.020 ns at fast and 72.84 mW of virus power.
 
-`rtl/`, `tb/`, `model/`, `tests/` and the flow keep release 1.1's content, so that `make` still
-rebuilds release 1.1's database; the change is the patches in `eco/`, applied to a copy in
-`build/eco1/src`, and the ECO is the scripted stages of `eco/eco1.mk`, signed off with
-`signoff/tsi24_eco1.toml`. Release 1.1 (commit e6d5ca8, run release-3) and release 1.0 (commit
-7e87d8c, run release-1) stay as they were signed off. The ECO's trials and their fixes are in
-runs/eco1-1.rst and runs/eco1-2.rst, its first passing sign-off in runs/eco1-5.rst.
+Release 1.2 is rebuilt and signed off by `make signoff` at commit 9fcf34f (or any commit up to
+210e483), which builds release 1.1 and makes ECO 1 on it. Release 1.1 (commit e6d5ca8, run
+release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were signed off.
+
+**The main branch holds release 2.0, under way and not yet built or signed off.** Release 2.0 is
+a new base layout for the next mask set, with release 1.2's function, ports, outline and pad
+order, and spare cells for metal-only changes. Release 1.2's function is folded into the sources:
+`rtl/`, `tb/`, `model/`, `tests/` and `design.json` are release 1.1's with ECO 1's patches applied
+(runs/fold-1.rst shows that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench
+of release 1.2, and ECO 1's scripts and configuration have left the branch. Until release 2.0 is
+signed off, the figures below are those of the releases named in each column.
 
 ## Targets and results
 
@@ -174,7 +179,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks of release 1.1 and of the patched model, then side by side `signoff run --only lock,design,bench,mutants,coverage` on release 1.2's configuration `signoff/tsi24_eco1.toml` (`SIGNOFF_JOBS` jobs) and the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
+| `make ci` | the test command: the model's checks, then side by side `signoff run --only lock,design,bench,mutants,coverage` (`SIGNOFF_JOBS` jobs) and the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the chain check |
 | `make model` | the reference model's own checks |
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
@@ -188,25 +193,17 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff`, each read back by OpenROAD or KLayout (`readback.rpt`) |
 | `make pad-table RUN=NAME`, `make size-table` | the generated tables of the integration notes and the specification (`doc/pad_order.inc`, `doc/size_table.inc`) |
 | `make antenna-probe` | the strict antenna variant of the sign-off command's notes, made at run time from the kit's deck, on the streamed layout before fill (`ANTENNA_THREADS`, 4); each gate over the ratio of 200 matched to its instance and pin (`scripts/antenna_gates.py`) in `build/antenna/gates.txt`; fails over 220 (`ANTENNA_LIMIT`) |
-| `make eco1-src` | release 1.2's sources: `rtl/`, `tb/`, `model/`, `tests/` and `design.json` copied to `build/eco1/src` with the patches of `eco/` applied |
-| `make eco1-gds` | ECO 1 on release 1.1's final database: the patched RTL synthesised by `flow/synth.tcl`, the netlist difference (`eco/netlist_diff.py`), the stages `eco1` (changed cones, new flip-flops with their clock, reset and scan enable buffers, scan stitching, electrical repair, incremental routing), `eco1_fix` (hold), the strict antenna probe on the ECO's layout and `eco1_antenna` (diodes), fill cells, then the GDS by release 1.1's recipes, in `build/eco1` |
-| `make eco1-signoff` | the sign-off command on the ECO's database with `signoff/tsi24_eco1.toml` |
-| `make eco1-scan-sim`, `eco1-xprop`, `eco1-check-chains`, `eco1-check-layers`, `eco1-antenna-probe`, `eco1-handoff` | the project's own scripts on the ECO's database, with its chains file and the patched four-state check |
-| `make eco1-locked-bench` | release 1.1's locked bench on release 1.2's RTL; fails unless the verdicts are those of `eco/locked_bench.txt` |
-| `make signoff` | the whole level from a clean checkout: release 1.1's GDS, then its sign-off beside the strict antenna probe while ECO 1 runs, release 1.1's own scripts (scan shift, four-state, layer check, gating equivalence), the ECO's sign-off beside its probe, the own scripts on the ECO's database, and the hand-off views of release 1.1 (`build/handoff_1.1`) and of the ECO (`build/handoff`), each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
+| `make signoff` | the whole level from a clean checkout: the GDS, its sign-off beside the strict antenna probe, the own scripts (scan shift, four-state, chain, floorplan and layer checks, gating equivalence) and the hand-off views, each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
+| `make netlist-diff OLD_NETLIST=... NEW_NETLIST=...` | registers matched by name between two syntheses of `flow/synth.tcl`, with the changed cones and new flip-flops (`flow/netlist_diff.py`), the start of a functional ECO |
 
 ### Releases and their databases
 
 | release | database | how to rebuild it |
 |---|---|---|
 | 1.0 | `build/flow/finish/tsi24.odb` and `.gds` of commit 7e87d8c | `make signoff` at 7e87d8c |
-| 1.1 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff_1.1` | `make gds` at any later commit, whose `rtl/`, `tb/`, `constraints/` and flow are release 1.1's; signed off by `make signoff-full` with `signoff/tsi24.toml` |
-| 1.2 | `build/eco1/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff` | `make eco1-gds` after `make gds` in the same `build/`, since the ECO edits that build's release 1.1 database; signed off by `make eco1-signoff` with `signoff/tsi24_eco1.toml` |
-
-`make signoff` makes and signs off releases 1.1 and 1.2 in one run. Because two builds at the same
-thread count have routed differently (see Weaknesses), the ECO finds every object it edits by name
-and query, and release 1.2's layout is the one built on the release 1.1 layout of the same
-`build/`.
+| 1.1 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff_1.1`, of commit 9fcf34f | `make signoff` at 9fcf34f (release 1.1 is built first, then ECO 1 on it) |
+| 1.2 | `build/eco1/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff`, of commit 9fcf34f | `make signoff` at 9fcf34f, since the ECO edits the release 1.1 database of the same `build/` |
+| 2.0 (under way) | `build/flow/finish/tsi24.odb` and `.gds` of the main branch | `make signoff` |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
@@ -223,6 +220,5 @@ committed.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by make |
 | `scripts/` | floorplan, chain and layer checks, worst paths of a sign-off run, density estimate of a routed database, generators of the pad and size tables |
 | `tests/` | extra bench, scan shift and four-state simulations |
-| `eco/` | ECO 1 (release 1.2): patches to the RTL, model, bench and four-state check, and the ECO's scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
