@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/scan_out_mux.sv",
+    "rtl/version_tie.sv",
     "rtl/sram_2p_1024x32.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/ing_capture.sv",

@@ -3,12 +3,11 @@ tsi24 design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working
 concrete cases through it. Rows R, L and B come from that review (ordinary operation, limits and
-mode changes, budgets). Rows C come from a second review of the fixed plan. Rows E cover release
-1.2 (ECO 1): E1 to E8 from the review of the change's plan, and E9 to E18 from a review of the
-specification text of the change, made by a reviewer who had no part in it and worked the cases
-from the requirements, the specification and the change alone. Every fix below is in
-the tsi24 specification and the tsi24 interface document. Where a later fix changed an earlier one,
-the row says so.
+mode changes, budgets). Rows C come from a second review of the fixed plan. Every later change of
+the architecture was reviewed in the same way and has a section of its own below: rows P and G for
+the clock gating of release 1.1, rows E for the function change of release 1.2 and rows S for the
+new base layout of release 2.0. Every fix below is in the tsi24 specification and the tsi24
+interface document. Where a later fix changed an earlier one, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +270,25 @@ the requirements and the specification.
      - minor
      - The enable is the H2 words of row 3. The text is corrected.
      - the enable duties measured in the virus run
+
+Release 1.2, function change
+----------------------------
+
+Release 1.2 changed the loss of pointer rule and the IDCODE version after sign-off, as an ECO on
+release 1.1's routed database. Rows E1 to E8 come from a review of the change's plan, and rows E9 to
+E18 from a review of the specification text of the change, by a reviewer who had no part in it and
+worked the cases from the requirements, the specification and the change alone. The ECO's commands
+that these rows name (``make eco1-...``) are those of release 1.2's commit, 9fcf34f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - E1
      - With the NDF count cleared on entry into LOP and one NDF still leaving LOP, a slot with NDF
        in every frame enters LOP at frame 8, returns to NORM at frame 9 and enters LOP again at
@@ -392,7 +410,7 @@ the requirements and the specification.
      - minor
      - The specification gives the ring's 72 flip-flops behind ``u_history_gate`` (528 in all),
        says that ``make gating-equiv`` compares releases 1.0 and 1.1 only, and lists ECO 1 under RTL
-       freeze.
+       freeze. S4 changes the reference of ``make gating-equiv`` for release 2.0.
      - ``make gating-equiv`` on release 1.1
    * - E18
      - One bit error in H1 of a member's CI word makes it a valid NDF (value 511 or 767), which
@@ -402,3 +420,105 @@ the requirements and the specification.
      - None in ECO 1. The change is limited to the LOP rule and the IDCODE, and this case is
        release 1.1's interpretation of a damaged CI.
      - not covered by a test
+
+Release 2.0, a new base with spare cells
+----------------------------------------
+
+Release 2.0 folds release 1.2's function into the sources and is built as a new base layout, with
+spare cell clusters for metal-only changes, a metal-programmable IDCODE version, core grid feeds
+that end clear of the pads' slots and antenna diodes from the probe of its own routing. A reviewer
+who had no part in the plan worked it from the requirements, the plan, the project as released and
+the sign-off command's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The stitch stage traces each flip-flop's clock to its domain. A spare flip-flop's tied clock
+       traces to a tie cell, a domain with no chain count, and the stage stops. With that mended,
+       the chain check still fails every spare flip-flop, whose scan enable is not the scan enable
+       net and which lies on no chain.
+     - serious
+     - Every spare carries the prefix ``spare_``, which scan stitching and the chain check skip.
+       The chain check confirms that each spare flip-flop has ``CLK``, ``D``, ``SCD`` and ``SCE``
+       tied low and ``RESET_B`` tied high.
+     - CI's stitch and chain check on the placed design with spares, and the chain check seen to
+       fail on a spare flip-flop with an untied pin
+   * - S2
+     - Covering the 2.3 mm2 of logic area within 100 um takes at least 139 clusters of about
+       178 um2, 166 with the denser regions, about 29,500 um2. That is 0.75 points of the core on
+       top of release 1.2's 53.4%, so 54.1% against the floorplan check's 53 +/- 1% with the
+       outline held.
+     - serious
+     - The spares take at most 0.6 points of the core (23,542 um2, 141 clusters of 145 um2, one in
+       three with a flip-flop at 209 um2), and clusters go first where slack is least.
+     - the floorplan check in CI (utilization with the spares, spare area)
+   * - S3
+     - The leaves of a gated tree hold eight loads, the fanout limit, so a ninth fails sign-off. A
+       leaf buffer cannot be added with the base layers kept, the level above is also full, and a
+       flip-flop 100 um from its leaf adds about 17 fF (eco1-2 saw 248 ps of clock slew from such
+       a load).
+     - serious
+     - The level above the leaves drives at most seven loads, and every cluster has a clock buffer
+       of a new leaf's size (``sg13g2_buf_4``), so a spare flip-flop takes a new leaf in metal.
+     - the clock report of release 2.0 (loads per level) and the metal-only trial before the
+       release
+   * - S4
+     - ``make gating-equiv`` takes release 1.0's RTL as its reference and the working tree's as its
+       design. The 72 flip-flops of the NDF count ring, the LOP rule and IDCODE version 2 have no
+       counterpart in the reference, so the proof fails, and ``make signoff`` with it.
+     - serious
+     - The reference is release 1.0's RTL with release 1.2's change applied from a committed
+       patch, so the ring and the rule are inside the proof.
+     - ``make gating-equiv`` in ``make signoff``
+   * - S5
+     - A spare 100 um away in a straight line is 141 um away each way along the routes. At
+       0.17 fF/um that is about 24 fF, which takes an ``sg13g2_nand2_1`` from 0.060 to 0.175 ns at
+       the slow corner and adds about 0.12 ns to the driver ahead, about 0.3 ns in all against
+       +0.249 ns of worst setup slack, where a few tens of ps had been assumed.
+     - serious
+     - The specification derives a spare's cost from the slow corner's Liberty and the placement
+       estimate's wire, 0.061 + 0.00286 ns per um of distance (0.345 ns at 100 um and 0.469 ns at
+       141 um, more than the case's estimate). Clusters are placed, least slack first, so that
+       every endpoint's slack exceeds the cost of its nearest cluster, which puts them within about
+       30 um of the ``core_clk`` endpoints with least slack, the fill accumulator among them.
+     - the release record's report of the distance to the nearest cluster and its cost against
+       slack, per unit
+   * - S6
+     - Version tie cells that are not dont_touch, or are placed after the tie fanout repair, are
+       merged with other ties and moved, so a metal change of the version finds no pair of its own.
+     - minor
+     - Both tie cells of every version bit are dont_touch and are placed before the tie fanout
+       repair.
+     - the metal-only trial that sets one version bit before the release
+   * - S7
+     - The locked bench of release 1.1 checks IDCODE version 1 and fails on the folded RTL.
+     - minor
+     - The locked bench is renewed to release 1.2's before the fold lands.
+     - the lock and bench groups in CI
+   * - S8
+     - An outline derived again from the folded netlist can change the die, and with it the pad
+       positions and the package.
+     - minor
+     - The outline is held at 524 rows of 4,127 sites, and the floorplan stage still reports the
+       derived core side.
+     - the floorplan report and the floorplan check in CI
+   * - S9
+     - A new register also needs a load on its domain's reset net, whose drivers may be full.
+     - minor
+     - Every cluster carries two buffers, so that a data buffer can take over one load of the
+       reset net while the clock buffer serves the clock.
+     - a metal-only change that adds a register (none before release 2.1)
+   * - S10
+     - The correction of E18 (a damaged CI read as an NDF) would take about one cluster per lane
+       near the pointer interpreter.
+     - minor
+     - None in release 2.0. Noted for release 2.1, where the release record's distances for
+       ``ing_pointer`` show what the change can use.
+     - the release record's cluster distances for ``ing_pointer``

@@ -7,18 +7,61 @@ give what the package, the board and the test program need, taken from the hand-
 ``make handoff`` writes from the final database. The ports, registers and bus formats are defined
 in the tsi24 interface document and are not repeated here.
 
+Release 1.2 is the signed-off design, and these notes describe it until release 2.0 is released.
 Unless a figure names another run, it comes from release 1.1: run release-3, one ``make signoff``
 from a clean checkout of commit cdc1f67, resumed at e6d5ca8 after a fix to one post-route stage
-(runs/release-3.rst), whose layout, sign-off run and hand-off views these notes describe. Release 1.1 is release 1.0's function and limits with clock gates on the register banks
-and a clock tree sized to its loads; release 1.0 (run release-1, commit 7e87d8c) had a die of
-2,842.56 um a side and drew 126.1 mW at the virus workload.
+(runs/release-3.rst). Release 1.2 is that layout with its own cells added beside the others, and
+the section on release 1.2 against release 1.1 gives the figures in which it differs.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed database: pads, pins, outline,
-placement of every release 1.1 cell and the clock tree stay as they were, and the change adds its
-own cells beside them. Two things differ at the pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 30 14 20
+
+   * - release
+     - function
+     - layout
+     - commit, run
+     - rebuilt by
+   * - 1.0
+     - one NDF ends loss of pointer, IDCODE 0x15424001
+     - die of 2,842.56 um a side, 25 clock gates, 126.1 mW at the virus workload
+     - 7e87d8c, release-1
+     - ``make signoff`` at 7e87d8c
+   * - 1.1
+     - as release 1.0
+     - die of 2,827.68 by 2,827.44 um, 307 clock gates, clock trees sized to their loads,
+       72.79 mW
+     - e6d5ca8, release-3
+     - ``make signoff`` at 7ed29f3, whose flow is that of e6d5ca8 with the antenna probe's paths
+       fixed
+   * - 1.2
+     - loss of pointer on the eighth consecutive NDF and no exit from it on an NDF, IDCODE
+       0x25424001
+     - release 1.1's layout with ECO 1's cells (383 added, 20 removed), 72.84 mW
+     - 9fcf34f, release-4
+     - ``make signoff`` at 9fcf34f, which rebuilds release 1.1 and makes ECO 1 on it
+       (``make eco1-gds``, signed off by ``make eco1-signoff``)
+   * - 2.0
+     - as release 1.2
+     - a new layout of the same outline and pad order, with spare cells for metal-only changes
+     - the commit that folds release 1.2 into the sources
+     - ``make signoff``
+
+Each release is rebuilt at its own commit, because the sources of a later commit no longer build
+it. Release 2.0 keeps release 1.2's function, ports, IDCODE, outline (524 rows of 4,127 sites),
+pad order and package, so the board and the line card's software see no difference. Its layout,
+timing, power and scan chains come from its own build, and these notes give no figure of it until
+that build is signed off.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 was made as ECO 1 on release 1.1's routed database: pads, pins, outline, placement of
+every release 1.1 cell and the clock tree stay as they were, and the change adds its own cells
+beside them. Two things differ at the pins.
 
 - IDCODE reads 0x25424001 (version 2). Release 1.1 reads 0x15424001, so a tester or the line
   card's software tells the two apart by the version field.
@@ -29,9 +72,9 @@ own cells beside them. Two things differ at the pins.
   interpretation), and the host's spacing of map swaps that change a running egress slot's entry
   in the interface document (Map access).
 
-The scan chains keep their ports and order. Five ``ing_clk`` chains take the 72 new flip-flops of
-the NDF count, up to eight at a time, so their lengths change as the table of the scan section
-gives for release 1.2.
+The scan chains keep their ports and order. Five ``ing_clk`` chains take the 72 flip-flops of the
+NDF count, up to eight at a time, so their lengths change as the table of the scan section gives
+for release 1.2.
 
 Release 1.2 is run release-4 (commit 9fcf34f), whose hand-off views come from the ECO's
 database. Against release 1.1 in the same build, its virus power is 72.84 mW (72.78), the static
@@ -346,7 +389,7 @@ open throughout the shift.
 
 In release 1.2 the 72 flip-flops of the NDF count join five ``ing_clk`` chains, each group ahead
 of the nearest flip-flop of its bank, so the lengths of those chains follow the placement of the
-build. The other chains are unchanged:
+build. The other chains are those of release 1.1:
 
 .. list-table:: ``ing_clk`` chains of release 1.2 (``build/eco1/flow/eco1/chains.txt``, runs eco1-5 and release-4)
    :header-rows: 1
@@ -363,7 +406,12 @@ build. The other chains are unchanged:
      - 346
 
 That is 8,793 scan flip-flops, and the full load still takes 371 shift cycles (chain 1).
-``make eco1-scan-sim`` shifted all 24 chains of the ECO's final netlist for 471 cycles and passed.
+``make eco1-scan-sim`` (commit 9fcf34f) shifted all 24 chains of the ECO's final netlist for 471
+cycles and passed.
+
+Release 2.0 stitches its chains anew on its own placement, with the NDF count's flip-flops among
+the rest and no spare flip-flop in any chain, so its chain lengths come from its build. The chain
+ports, the clock of each chain and the shift procedure stay as above.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -498,6 +546,67 @@ own output port, with the latency of each corner. OpenROAD applied the slow late
 hold check and reported -3.85 ns on the egress ports, so the read-back uses one session per
 corner. The timing models carry the supplies as plain input pins, and their reader warns twice
 that ``egr_clk`` has a timing group from an output port.
+
+Spare cells and metal-only releases
+-----------------------------------
+
+Release 2.0 is the base for releases that change only metal and vias, from release 2.1 on. Such a
+release keeps every cell of the base in its place and size, fill cells included, so the die, the
+pads, their positions and the package stay as they are. Its function, timing and hand-off views
+come from its own database and its own sign-off, which holds the base layers unchanged
+(``keep = ["base_layers", ...]`` in its configuration).
+
+The base carries clusters of spare cells among the logic for such changes. The tsi24
+specification (Floorplan, Spare cells) gives the contents of a cluster, the delay that a spare adds
+at a distance and the rule by which the clusters are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - object
+     - name
+   * - spare cell
+     - ``spare_<cluster>_<kind>``, with kind ``nand2``, ``nor2``, ``inv``, ``xor2``, ``mux2``,
+       ``a21oi``, ``o21ai``, ``buf`` (``sg13g2_buf_2``), ``clkbuf`` (``sg13g2_buf_4``), ``dly``
+       (``sg13g2_dlygate4sd3_1``), ``diode`` (``sg13g2_antennanp``), ``tielo0`` to ``tielo2``,
+       ``tiehi``, and ``dff`` (``sg13g2_sdfrbpq_1``) in one cluster of three
+   * - tie nets of a cluster
+     - ``spare_<cluster>_lo0`` to ``spare_<cluster>_lo2``, ``spare_<cluster>_hi``
+   * - version tie cells
+     - ``u_core/u_tap/u_version_tie_<bit>`` drives IDCODE bit ``<bit>`` (28 to 31), and
+       ``version_alt_<bit>`` of the other value sits beside it
+
+A metal-only change uses the spares as follows.
+
+1. The change takes the cluster nearest to the logic that it alters. The delay that a spare adds
+   grows with its distance, as the specification derives it, and the endpoint's slack must cover
+   it.
+2. Each input of a spare gate that the change uses moves from its tie net to its new net, and the
+   gate's output is connected to its loads. A tie that has loads to spare can also give a constant
+   to a new input.
+3. Hold repair uses the spare buffers and delay cells, and antenna repair the spare diodes or a
+   change of layer by the router.
+4. A new register is a spare flip-flop. Its ``CLK`` comes from the cluster's clock buffer, hung as
+   a new leaf on the level above the leaves of its bank's tree, which drives at most seven loads in
+   the base. Its ``RESET_B`` moves from the tie to its domain's reset net, through the cluster's
+   data buffer where the net's driver is full. Its ``SCE``, ``SCD`` and ``Q`` join a chain of its
+   clock domain in metal, and the change writes its own chains file for the scan shift simulation
+   and the chain check.
+5. The change's sign-off must pass the ``frozen`` check with the base layers kept.
+
+Spare gates, ties and tie nets are dont_touch in the base, and spare flip-flops are in no scan chain
+until a change puts them in one. A tester sees no spare cell.
+
+IDCODE version
+~~~~~~~~~~~~~~
+
+IDCODE reads 0x25424001 in release 2.0, as in release 1.2. Each bit of its version field (bits 31
+to 28, 0010 for version 2) comes from a tie cell of its own, with a tie cell of the other value
+beside it, so a metal-only release that changes the function can set a new version by moving the
+bit's net from one cell of the pair to the other. Version 3, for example, moves bit 28 from
+``u_core/u_tap/u_version_tie_28`` (low) to ``version_alt_28`` (high), and IDCODE then reads
+0x35424001. A tester or the line card's software tells the releases apart by this field alone.
 
 Known limits
 ------------

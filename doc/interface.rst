@@ -500,10 +500,10 @@ reset no register.
 INGRESS_IN_RESET reads 1 until the ingress has left reset, which takes a few ``ing_clk`` cycles
 after ``rst_n`` rises while ``ing_clk`` runs. While the ingress is in reset every slot reads as LOP,
 and once it leaves reset the pointer states follow the rules in the tsi24 specification, so
-INGRESS_LOP reads 0xFFFF and 0x00FF until pointers are found. In release 1.2 an NDF no longer ends
-LOP, and eight consecutive NDF frames cause it, counting an NDF that ends AIS (tsi24 specification,
-Pointer interpretation). In release 1.1 one NDF ended LOP, so a slot after a reset now needs three
-frames of equal normal pointers where one NDF was enough.
+INGRESS_LOP reads 0xFFFF and 0x00FF until pointers are found. An NDF does not end LOP, and eight
+consecutive NDF frames cause it, counting an NDF that ends AIS (tsi24 specification, Pointer
+interpretation). A slot after a reset therefore needs three frames of equal normal pointers.
+Releases 1.0 and 1.1 (IDCODE version 1) ended LOP on one NDF.
 
 The status registers 0x10 to 0x15 and INGRESS_IN_FRAME are copies of the ingress state through a
 two-stage synchroniser in the core clock. A slot's state changes on the ``ing_clk`` edge after its
@@ -579,9 +579,9 @@ A path whose member set is the same in both maps keeps running through a swap, w
 pointer and justification spacing, even if its group context number or thresholds change. A path
 whose member set changes is aligned again from new J1 bytes and sends path AIS until it runs.
 An egress slot whose entry changes at a swap while its new path runs sends an NDF in its first row 3
-after the swap. A line framer that follows the LOP-P definition of release 1.2's ingress takes eight
-such frames in a row as loss of pointer, so a host must not change a running egress slot's entry in
-eight consecutive frames.
+after the swap. A line framer that follows the LOP-P definition, as the chip's own ingress does,
+takes eight such frames in a row as loss of pointer, so a host must not change a running egress
+slot's entry in eight consecutive frames.
 
 TAP
 ---
@@ -612,9 +612,10 @@ entering at the MSB.
      - 
      - as BYPASS
 
-Capture-IR loads 0001. The IDCODE value is 0x25424001 in release 1.2 (version 2, part number
-0x5424, manufacturer field 0 until one is assigned, bit 0 set). Release 1.1 reads 0x15424001
-(version 1).
+Capture-IR loads 0001. The IDCODE value is 0x25424001 (version 2, part number 0x5424,
+manufacturer field 0 until one is assigned, bit 0 set). Releases 1.0 and 1.1 read 0x15424001
+(version 1). The version field tells releases of different function apart, and a metal-only
+release can change it without a new base layout.
 
 .. list-table:: MBIST register
    :header-rows: 1

@@ -6,9 +6,9 @@ behind the switch fabric and ahead of the line framer. Members of an STS-Nc grou
 fabric on different paths arrive skewed. tsi24 writes every slot's payload into a deskew store,
 aligns the members of each group to the one that arrived last, maps ingress slots to egress slots
 through a double-buffered slot map, and rebuilds H1, H2 and H3 for every egress slot. The chip is
-built in IHP SG13G2 with a core clock of 103.68 MHz, 43,263 logic cells, six SRAM macros and a ring
-of 83 pads on a die of 2,827.68 um by 2,827.44 um. The chip is one level (``tsi24``, with the core module
-``tsi24_core``), placed and routed flat.
+built in IHP SG13G2 with a core clock of 103.68 MHz, |logic_cells| logic cells, six SRAM macros and
+a ring of 83 pads on a die of 2,827.68 um by 2,827.44 um. The chip is one level (``tsi24``, with the
+core module ``tsi24_core``), placed and routed flat.
 
 The ports, bus formats, registers, slot map layout and TAP are given in the tsi24 interface
 document, which this specification does not repeat.
@@ -228,8 +228,6 @@ first of a run, and the NEW frame that takes a slot from LOP to NORM is not an i
 in H1/H2 is not a class of its own. The member pointer that replaces it is classified, and counts,
 like any other word. An NDF whose value is out of range is INVALID, so it ends an NDF run.
 
-The state table below is that of release 1.2 (IDCODE version 2).
-
 .. list-table::
    :header-rows: 1
    :widths: 12 30 58
@@ -286,13 +284,13 @@ A slot in NORM or AIS that receives NDF in every frame goes to LOP on the eighth
 stays there. Its payload is not written, and its path goes to ABSENT and sends path AIS. It leaves
 LOP only on the third consecutive NEW frame with the same ``v`` (to NORM) or the third consecutive
 AIS frame (to AIS), as Telcordia GR-253-CORE (SONET Transport Systems: Common Generic Criteria)
-defines the LOP-P defect. Only the NDF count's value in NORM is acted on. The rest of the state table is unchanged: an INVALID run
-still ends in LOP from NORM and AIS, and the member of a group that goes to LOP on NDFs makes the
-group absent as any other absent member does (Alignment, Path AIS).
+defines the LOP-P defect. Only the NDF count's value in NORM is acted on. An INVALID run ends in
+LOP from NORM and AIS, and the member of a group that goes to LOP on NDFs makes the group absent
+as any other absent member does (Alignment, Path AIS).
 
-Release 1.1 (IDCODE version 1) kept no NDF count, and an NDF in any state set ``p = v`` and took
-the slot to NORM. One NDF after an ingress reset was then enough to leave LOP, where release 1.2
-needs three frames of equal normal pointers.
+Releases 1.0 and 1.1 (IDCODE version 1) kept no NDF count, and an NDF in any state set ``p = v``
+and took the slot to NORM, so one NDF after an ingress reset was enough to leave LOP. The rule above
+came in with release 1.2 (IDCODE version 2).
 
 An increment or decrement is accepted in every frame, whatever the spacing of earlier ones.
 Separately, a CI flag per slot is set after three consecutive frames whose H1/H2 hold CI and cleared
@@ -519,13 +517,13 @@ Clock gating
 A register bank that holds its value in most cycles is clocked through a clock gate, so that its
 clock pins and the clock tree below the gate switch only in the cycles in which the bank loads.
 Release 1.0 had 25 gates with 280 flip-flops behind them, and its clock network and flip-flops
-took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 puts 6,143 of the 9,125 register
+took 77.6 mW of the 126.1 mW at the virus workload. Release 1.1 put 6,143 of the 9,125 register
 bits of its RTL behind 307 gates, as ``make gating-equiv`` counts them before synthesis merges
-equal bits (8,794 flip-flops after it).
+equal bits (8,794 flip-flops after it). The NDF count ring adds 72 gated bits to these.
 
 Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Its latch takes the enable
 while the clock is low, so the gated clock rises exactly on the edges on which a flip-flop with that
-load enable would load, and function and cycle timing are those of release 1.0. The gates follow
+load enable would load, and gating changes neither function nor cycle timing. The gates follow
 these rules.
 
 * A gate serves flip-flops of one clock domain that share one enable, at least four of them.
@@ -558,10 +556,12 @@ these rules.
   check (``make gating-equiv``) match the two RTLs' states by name. It models each gate as a load
   enable, with the test enable low.
 
-Release 1.2 (ECO 1) adds the NDF count ring of ``ing_pointer`` (72 flip-flops, ``ndf_history``)
-behind ``u_history_gate``, which then clocks 528. The ring steps on every H2 word of row 3, which is
-exactly the gate's enable, so it has no hold multiplexer. It has no counterpart in release 1.0, and
-``make gating-equiv`` compares the RTL of releases 1.0 and 1.1 only.
+The NDF count ring of ``ing_pointer`` (``ndf_history``, 72 flip-flops) sits behind
+``u_history_gate`` with the pointer history. It steps on every H2 word of row 3, which is exactly
+the gate's enable, so it has no hold multiplexer. Release 1.0's RTL has no ring, so the reference of
+``make gating-equiv`` is release 1.0's RTL with the NDF count and the LOP rule applied from a
+committed patch. The ring and the rule are then inside the proof, and the ungated reference differs
+from the design only by the gates.
 
 The gates by unit are listed below. ``reader_phase`` is the inverse of the ``egr_clk`` toggle
 register and is high on every second core cycle. Duties are those of the enable over the virus
@@ -588,7 +588,7 @@ window.
      - 0.25%
    * - ``ing_pointer``
      - ``u_history_gate``
-     - 456
+     - 528, with the NDF count ring
      - the H2 words of row 3 (words 8 to 15)
      - 0.12%
    * - ``ing_pointer``
@@ -896,12 +896,14 @@ Floorplan
 ---------
 
 The core is square, sized for 53% utilization of standard cells and macros over the core area,
-inside a pad ring of fixed depth. ``flow/floorplan.tcl`` derives the outline from the synthesized
-netlist with the settings of ``flow/settings.tcl``. The figures below are those of its report
-(``floorplan.rpt``) for the clock-gated RTL of release 1.1 (commit af3c468). Release 1.0 had a
-core of 1,995.84 um and a die of 2,842.56 um a side (8,080,147 um2) from the same derivation,
-because its netlist had 31,150 um2 more cell area, mostly the hold multiplexers that the gates
-replace.
+inside a pad ring of fixed depth. The outline was derived from the synthesized netlist of the
+clock-gated RTL of release 1.1 (commit af3c468), as the table below gives from the report of
+``flow/floorplan.tcl`` (``floorplan.rpt``). Release 2.0 holds it at release 1.1's 524 rows of
+4,127 sites (``core_rows`` and ``core_sites`` in ``flow/settings.tcl``) rather than deriving it
+again, because the package and the board take the pads where they are. The floorplan stage still reports the derived core side, so a
+netlist that no longer fits the held core shows. Release 1.0 had a core of 1,995.84 um and a die of
+2,842.56 um a side (8,080,147 um2) from the same derivation, because its netlist had 31,150 um2
+more cell area, mostly the hold multiplexers that the gates replace.
 
 .. list-table::
    :header-rows: 1
@@ -934,7 +936,7 @@ after the clock tree, routing and the post-route ECO, the cells took 1,119,216 u
 57.16% used (sign-off's figures in release-1).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
-filler beside each supply pad. The outline follows the netlist at every synthesis.
+filler beside each supply pad.
 
 The four deskew macros form a cluster at the core centre with their pin edges facing a horizontal
 channel of about 300 um: ``u_dsk0`` and ``u_dsk1`` above it in R0 with their pins down, ``u_dsk2``
@@ -945,7 +947,7 @@ the two macros of each row carries the ``core_clk`` trunk from the north pad to 
 where the first split is placed. ``u_map0`` and ``u_map1`` sit on the north core edge in R0 with a
 gap of about 150 um for the north pads' signals, with SPI, TAP, MBIST and map control below them.
 The ingress capture registers sit by their pads, and the egress output registers by theirs. Macro
-halos are at least 40 um, and a spare strip lies along the south edge.
+halos are at least 40 um. Clusters of spare cells lie among the logic (Spare cells).
 
 A macro input whose net reaches the macro's gate through a long run of Metal2 or Metal3 before it
 joins its driver's diffusion can break the antenna ratio of 200 in the GDS even where sign-off's
@@ -954,6 +956,296 @@ project's strict antenna probe (``make antenna-probe``) finds such gates in the 
 post-route stage ``eco_antenna`` puts an ``sg13g2_antennanp`` diode beside each pin that
 ``flow/antenna_gates.txt`` lists, at the nearest free site outside the halo. A probe ratio of up to
 220 may stand.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries clusters of spare cells, so that a later release can change the logic, repair
+hold or mend an antenna by a change of metal and vias alone. A cluster is one group of cells on
+neighbouring rows. Its gates take their inputs from tie cells of their own and leave their outputs
+open until a metal change connects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 24 30
+
+   * - kind
+     - cell
+     - width (um)
+     - inputs
+     - use
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 1.92
+     - 2, tied low
+     - logic
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 1.92
+     - 2, tied low
+     - logic
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 1.44
+     - 1, tied low
+     - logic
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 3.84
+     - 2, tied low
+     - logic
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 4.80
+     - 3, tied low
+     - logic
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 2.40
+     - 3, tied low
+     - logic
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 2.40
+     - 3, tied low
+     - logic
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 2.40
+     - 1, tied low
+     - data buffer, or a reset buffer for a new register
+   * - ``clkbuf``
+     - ``sg13g2_buf_4``
+     - 3.84
+     - 1, tied low
+     - a new clock leaf
+   * - ``dly``
+     - ``sg13g2_dlygate4sd3_1``
+     - 4.32
+     - 1, tied low
+     - hold delay
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1.44
+     - open
+     - antenna diode
+   * - ``tielo0`` to ``tielo2``
+     - ``sg13g2_tielo``
+     - 3 x 1.92
+     - 
+     - drive the tied-low inputs
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1.92
+     - 
+     - drives the flip-flop's reset
+   * - ``dff``, in one cluster of three
+     - ``sg13g2_sdfrbpq_1``
+     - 16.80
+     - ``CLK``, ``D``, ``SCD``, ``SCE`` tied low, ``RESET_B`` tied high
+     - a new register
+
+``clkbuf`` is of the size that the clock tree builder (``flow/clock_tree.tcl``) gives a new
+buffer, from which it sizes each leaf between ``sg13g2_buf_2`` and ``sg13g2_buf_16`` by its load.
+
+The gates have 19 inputs, and the flip-flop adds four tied low and one tied high. The kit's
+Liberty limits every output to a fanout of 8, and two tie cells could hold only 16 loads, so every
+cluster has three ``sg13g2_tielo``. They drive 8, 8 and 3 inputs, or 8, 8 and 7 where the cluster
+has a flip-flop, and the ``sg13g2_tiehi`` drives the flip-flop's ``RESET_B`` or nothing. The ties
+are spares too: a metal change can take a constant from a tie that has loads to spare, and every
+gate that the change takes frees a load on its tie.
+
+Every spare instance is named ``spare_<cluster>_<kind>`` (for example ``spare_17_nand2``,
+``spare_17_dff``, ``spare_17_tielo0``), and the nets of the ties are ``spare_<cluster>_lo0`` to
+``spare_<cluster>_lo2`` and ``spare_<cluster>_hi``. Clusters are numbered from 0 in the
+order in which they are made. The gates, the ties and the tie nets are dont_touch, so that repair
+neither removes nor buffers them. The flip-flops are not dont_touch, because the clock tree builder
+and the repair steps must stay free to work around them. Spare flip-flops are in no scan chain.
+Scan stitching and the chain check skip every cell named ``spare_``, and the chain check confirms
+that every spare flip-flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied
+high, so its reset is inactive and its clock never rises.
+
+Cost of a spare
+^^^^^^^^^^^^^^^
+
+A spare used in a path adds its own delay and a detour. The path is taken to run from a driver to a
+load beside it, and the spare is joined by a wire of length ``d`` (Manhattan) from the driver out to
+the cluster and another of length ``d`` back to the load. The cost is the spare's own delay into
+the wire back and the load's input pin, plus the extra delay of the driver, which now drives the wire
+out and the spare's input pin in place of the one pin beside it, plus the wire delay of both
+wires. The spare's input edge is the driver's output edge at its new load, and the worse of the two
+input edges counts.
+
+The figures are for a spare ``sg13g2_nand2_1`` between a driver and a load that are both
+``sg13g2_nand2_1`` (2.72 fF at the input), with an edge of 0.1 ns at the driver's input, from the
+slow corner's Liberty (``sg13g2_stdcell_slow_1p08V_125C``). The wire is that of the flow's
+placement estimate, the platform's ``set_wire_rc -signal`` in its ``setRC.tcl``: 0.173 fF/um and
+2.07 ohm/um. A driver of size 1 is taken because it is the weaker case. ``scripts/spare_cost.py``
+reads the Liberty, interpolates its delay and slew tables and prints:
+
+.. code-block:: text
+
+   liberty sg13g2_stdcell_slow_1p08V_125C.lib
+   driver sg13g2_nand2_1, spare sg13g2_nand2_1, load sg13g2_nand2_1 (2.72 fF), input slew 0.100 ns
+   wire 0.173 fF/um, 2.073 ohm/um, out and back
+     d (um)  wire (fF)  driver (ns)  spare (ns)  cost (ns)
+          0       0.00        0.000       0.068      0.068
+         25       4.33        0.023       0.109      0.131
+         50       8.65        0.046       0.152      0.197
+        100      17.31        0.132       0.212      0.345
+        150      25.96        0.196       0.298      0.495
+   fit cost(d) = 0.061 + 0.00286 * d ns, largest error 0.007 ns
+   spare_cost_fixed 0.061
+   spare_cost_per_um 0.00286
+
+The cost is therefore taken as ``a + b * d`` with ``a`` = 0.061 ns and ``b`` = 0.00286 ns/um, which
+the flow's settings carry as ``spare_cost_fixed`` and ``spare_cost_per_um``. With an
+``sg13g2_buf_2`` as the driver the same script gives 0.255 ns at 100 um (``--driver
+sg13g2_buf_2``). The design review's estimate of about 0.3 ns for a spare 100 um away in a straight
+line (141 um Manhattan each way, row S5) is low against this derivation, which gives 0.469 ns for
+141 um, because the spare's input edge slows with the driver's longer wire and the falling edge of
+the driver and of the spare is the slower one.
+
+The figure leaves out two effects. The spare hands a slower edge to the load's own stage, which
+adds about 0.03 to 0.06 ns at 100 um for a load of size 1. Routed wires differ from the estimate
+(Metal2 to Metal4 take about 0.17 to 0.18 fF/um and Metal5 0.09 fF/um). Neither is in the fit,
+and every metal change is timed again in its own sign-off.
+
+Placement
+^^^^^^^^^
+
+The placement stage makes the clusters on the global placement, after its setup repair, and its
+detailed placement then legalizes them with every other cell. Every endpoint is the ``D`` pin of a
+register, with its setup slack in ``func`` at the slow corner under the placement estimate. An
+endpoint with slack ``s`` can take a spare within ``d_max = (s - a) / b`` of it, and an endpoint
+whose slack is below ``a`` can take none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ns)
+     - 0.10
+     - 0.15
+     - 0.20
+     - 0.30
+     - 0.50
+     - 1.00
+   * - d_max (um)
+     - 14
+     - 31
+     - 49
+     - 84
+     - 153
+     - 328
+
+Endpoints are taken in order of increasing slack. One that is not yet within its ``d_max`` of a
+cluster gets a cluster of its own, placed at it, until the area budget below is spent. ``d_max`` is
+capped at 300 um (``spare_max_distance``), so that every register has a cluster within reach of a
+new register's wiring, and the floorplan check fails a register further than that from a cluster.
+Clusters left in the budget once every endpoint is covered go, one at a time, to the register
+furthest from any cluster. The budget
+thus goes first to the ``core_clk`` logic with the least slack, among it the fill accumulator's
+single-cycle read, compare and write-back (Justification), where an endpoint with 0.15 ns has its
+cluster within about 30 um. The ``ing_clk`` logic has a period of 19.29 ns and more slack, so its
+clusters lie further apart. The endpoints that the budget cannot cover are those with the most
+slack, where a change can afford a longer wire or a buffer.
+
+No cluster is placed in a macro halo (40 um around every macro), in the ingress capture strip or in
+the egress output strip. These strips are the core within 60 um of its edge in front of each
+ingress or egress bus pad, to 100 um either side of the pad's centre, where the capture and output
+registers sit by their pads under the I/O budgets (Budgets). A cluster that would overlap one of
+these areas is moved to the nearest position clear of it.
+
+The release record reports, for every unit, the distance from its endpoints to their nearest
+cluster and that cluster's cost against their slack, and lists the endpoints that the budget did
+not cover.
+
+Area
+^^^^
+
+The floorplan check holds the placed utilization within 53 +/- 1%, and the design review estimates
+release 1.2's netlist at 53.4% of this core (row S2). The spare cells may therefore take at most
+0.6 points of the core, whose area is 1,980.96 x 1,980.72 = 3,923,727 um2, which is 23,542 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cluster without a flip-flop
+     - 30.72 um of gates + 4 x 1.92 um of ties = 38.40 um x 3.78 um = 145.15 um2
+   * - cluster with a flip-flop
+     - 38.40 + 16.80 = 55.20 um x 3.78 um = 208.66 um2
+   * - three clusters, one with a flip-flop
+     - 3 x 145.15 + 63.50 = 498.96 um2
+   * - clusters within 23,542 um2
+     - 47 sets of three, 141 clusters (47 with a flip-flop), 23,451 um2 (0.598 points)
+   * - clusters within the flow's budget of 22,000 um2
+     - 132 clusters (44 with a flip-flop), 21,954 um2 (0.560 points)
+
+The flow spends 22,000 um2 (``spare_area_budget``) rather than the whole 0.6 points, because the
+folded netlist with its tie cells already places at 53.3% before the spares, and the full share
+would leave under 0.1 point to the check's upper bound.
+
+Clock headroom
+^^^^^^^^^^^^^^
+
+A leaf of the clock tree may drive eight flip-flops, the fanout limit, and so cannot take a new
+register. The level above the leaves drives at most seven loads, so that a spare clock buffer can
+hang on it as a new leaf in metal alone and clock a spare flip-flop.
+
+Metal-programmable version
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bit of the IDCODE version field is driven by a tie cell of its own, kept through synthesis,
+with a tie cell of the other value placed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IDCODE bit
+     - version 2
+     - driven by
+     - beside it
+   * - 31
+     - 0
+     - ``u_core/u_tap/u_version_tie_31``, ``sg13g2_tielo``
+     - ``version_alt_31``, ``sg13g2_tiehi``
+   * - 30
+     - 0
+     - ``u_core/u_tap/u_version_tie_30``, ``sg13g2_tielo``
+     - ``version_alt_30``, ``sg13g2_tiehi``
+   * - 29
+     - 1
+     - ``u_core/u_tap/u_version_tie_29``, ``sg13g2_tiehi``
+     - ``version_alt_29``, ``sg13g2_tielo``
+   * - 28
+     - 0
+     - ``u_core/u_tap/u_version_tie_28``, ``sg13g2_tielo``
+     - ``version_alt_28``, ``sg13g2_tiehi``
+
+Both cells of every pair are dont_touch and are placed before the tie fanout repair of the
+floorplan stage, which would otherwise merge them with the other ties and move them. A metal change
+sets a new version by moving a bit's net from one cell of its pair to the other. Before release 2.0
+is released, a trial on its own build sets one version bit in metal alone and passes the sign-off
+command's ``frozen`` check with the base layers kept.
+
+Use in a metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A metal-only change, from release 2.1 on, is signed off with ``keep = ["base_layers", ...]``. It
+may rewire every metal and via layer, but it cannot add, move, resize or remove a cell, fill cells
+included. Its parts come from the spares:
+
+* Logic comes from the spare gates nearest the logic that it changes. Each input taken moves from
+  its tie to the new net.
+* Hold repair comes from spare buffers and delay cells.
+* Antenna repair comes from spare diodes, or from a change of layer by the router.
+* A new register is a spare flip-flop. Its ``CLK`` is driven by a spare clock buffer hung as a new
+  leaf on the level above the leaves of its bank's tree, and its ``RESET_B`` joins the reset net of
+  its domain, through a spare data buffer that takes over one load of that net where the net's
+  driver is full. Its ``SCD``, ``SCE`` and ``Q`` give it a place in a chain in metal, and the chain
+  check then counts it as a chain flip-flop.
 
 Power
 -----
@@ -1074,11 +1366,15 @@ Size
 ----
 
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
-``flow/synth.tcl`` with eight group contexts, from the clock-gated RTL of release 1.1 (commit
-af3c468), of which 307 are clock gates. Release 1.0 had 46,795 logic cells and 8,798 flip-flops
-(signoff-4, signoff-5 and release-1). Buffers, ties, pads and macros are not counted. This
-measured size is the planned size and replaces the estimate of 31,000 cells. The specification's ceiling is 62,000
-cells.
+``flow/synth.tcl`` with eight group contexts, and 307 of the cells are clock gates. Buffers, ties,
+pads and macros are not counted. This measured size is the planned size and replaces the estimate
+of 31,000 cells. The specification's ceiling is 62,000 cells. Release 1.1 had 43,263 logic cells
+and 8,794 flip-flops, release 1.2 added the 72 flip-flops of the NDF count ring, and release 1.0 had
+46,795 logic cells and 8,798 flip-flops (signoff-4, signoff-5 and release-1).
+
+The spare cells (Spare cells) serve no function until a metal change takes them, so they are
+counted apart. The size table gives them by kind in rows of their own below the chip's total, as
+the placed database holds them, and no other figure of this section includes them.
 
 The flat netlist keeps the module path in the names of its flip-flops but not of its gates, so the
 units are counted in a second synthesis that keeps the hierarchy (``flow/synth_units.tcl``,
@@ -1101,21 +1397,26 @@ groups.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f8a6ab8, the RTL from which the routed database is built. A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit
-and listed in this section. Line and branch coverage (at least 90%) runs in CI from the freeze on,
-together with the bench and the mutation score.
+The RTL was first frozen at commit f8a6ab8, from which release 1.0's routed database is built. A
+change to ``rtl/`` after a freeze needs a reason from a report, a review or a failing test, given in
+its commit and listed in this section. Line and branch coverage (at least 90%) runs in CI from the
+freeze on, together with the bench and the mutation score.
 
-The RTL was reopened once, for release 1.1, because release 1.0's power report gave 126.1 mW at
-the virus workload with 61% of it in the clock network and the flip-flops. The clock gates of
-the Clocking section were added at commit af3c468, with the function, the cycle timing and the
-register names of release 1.0 (reviewed in the design review's rows P and G).
-The RTL is frozen again at af3c468: release 1.1's routed database is built from the RTL of that
-commit, and a later change to ``rtl/`` takes a reason as above.
+The RTL was reopened for release 1.1, because release 1.0's power report gave 126.1 mW at the
+virus workload with 61% of it in the clock network and the flip-flops. The clock gates of the
+Clocking section were added at commit af3c468, with the function, the cycle timing and the register
+names of release 1.0 (reviewed in the design review's rows P and G). The RTL was frozen again at
+af3c468, from which release 1.1's routed database is built.
 
-Release 1.2 changes the function after sign-off, as ECO 1: loss of pointer on eight consecutive
-NDFs and IDCODE version 2 (Pointer interpretation, reviewed in the design review's rows E). ``rtl/``,
-the testbench and the flow keep release 1.1's content, so that ``make`` rebuilds release 1.1's
-database. The change is a set of patches in ``eco/`` that ``make`` applies to a copy, and the ECO is a
-scripted stage on release 1.1's routed database that copies the changed logic cones of the patched
-RTL's synthesis into it.
+Release 1.2 changed the function after sign-off: loss of pointer on the eighth consecutive NDF, no
+exit from LOP on an NDF, and IDCODE version 2 (Pointer interpretation, reviewed in the design
+review's rows E). It was made as an ECO of metal and added cells on release 1.1's routed database,
+from patches that ``make`` applied to a copy of the sources, so that the same commit still rebuilt
+release 1.1.
+
+Release 2.0 folds that change into the sources. ``rtl/``, the testbench, the reference model and the
+tests hold release 1.2's function, and the ECO's patches and scripts are no longer part of the
+flow. Its layout is built anew from these sources, with spare cells for metal-only changes (Spare
+cells, reviewed in the design review's rows S), in release 1.2's outline and pad order. The RTL is
+frozen at the commit of the fold. Each earlier release is rebuilt at its own commit, which the
+integration notes list.

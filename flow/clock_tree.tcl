@@ -46,20 +46,20 @@ proc centroid {items} {
 
 # Recursive bisection on the longer side, with the cut placed by count so that
 # every cluster holds close to the fanout limit.
-proc clusters {items limit} {
+proc clusters {items limit fanout} {
   set count [llength $items]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count == 1 || ($count <= $::clock_fanout && $width + $height <= $limit)} {
+  if {$count == 1 || ($count <= $fanout && $width + $height <= $limit)} {
     return [list $items]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set groups [expr {max(2, ($count + $::clock_fanout - 1) / $::clock_fanout)}]
+  set groups [expr {max(2, ($count + $fanout - 1) / $fanout)}]
   set cut [expr {$count * ($groups / 2) / $groups}]
-  return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [clusters [lrange $sorted $cut end] $limit]]
+  return [concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit $fanout] \
+    [clusters [lrange $sorted $cut end] $limit $fanout]]
 }
 
 # Centre the cell on the point, outside macros and their halos, on the row grid.
@@ -129,7 +129,7 @@ proc buffer_item {buffer height} {
 # Items are {pin x y height}, where height counts the stages from the pin down
 # to the registers. Each level clusters the items one stage short of it, so every
 # register ends up the same number of stages from the top.
-proc build_levels {items prefix minimum {top 8}} {
+proc build_levels {items prefix minimum {top 7}} {
   set level 1
   while {1} {
     set ready {}
@@ -154,7 +154,10 @@ proc build_levels {items prefix minimum {top 8}} {
     set items $waiting
     set index 0
     if {$ready != {}} {
-      foreach group [clusters $ready [expr {$span * 1000}]] {
+      # The level above the leaves keeps one load free, so that a spare clock buffer
+      # can join it as a new leaf in metal alone.
+      set fanout [expr {$level == 2 ? $::clock_fanout - 1 : $::clock_fanout}]
+      foreach group [clusters $ready [expr {$span * 1000}] $fanout] {
         set buffer [clock_buffer ${prefix}_${level}_$index {*}[centroid $group]]
         hang [[$buffer findITerm X] getNet] $group
         lappend items [buffer_item $buffer $level]

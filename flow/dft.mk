@@ -2,7 +2,7 @@ DFT_THREADS := 4
 DFT_BUILD := build/dft
 STITCHED_ODB := $(FLOW_BUILD)/stitch/tsi24.odb
 
-.PHONY: stitch check-chains scan-sim xprop-sim
+.PHONY: stitch check-chains scan-sim xprop-sim check-chains-bad-spare
 
 # scan chains
 $(FLOW_BUILD)/stitch/inputs.sha: $(PLACED_ODB) FORCE
@@ -74,3 +74,17 @@ $(DFT_BUILD)/scan/obj/scan_shift: $(DFT_BUILD)/scan/inputs.sha $(DFT_BUILD)/scan
 scan-sim: $(DFT_BUILD)/scan/obj/scan_shift $(DFT_BUILD)/scan/lengths.hex
 	$< +lengths=$(DFT_BUILD)/scan/lengths.hex | tee $(DFT_BUILD)/scan/scan.log
 	@grep -q "^scan: pass" $(DFT_BUILD)/scan/scan.log
+
+# The chain check must be seen to fail on a spare flop whose scan enable is not tied.
+BAD_SPARE_ODB := $(FLOW_BUILD)/bad_spare/tsi24.odb
+
+$(BAD_SPARE_ODB): $(STITCHED_ODB) tests/cases/spare_sce_on_scan_enable.tcl
+	@mkdir -p $(dir $@)
+	openroad -no_init -no_splash -exit tests/cases/spare_sce_on_scan_enable.tcl > $(dir $@)break.log 2>&1 \
+	  || { tail -5 $(dir $@)break.log; exit 1; }
+
+check-chains-bad-spare: $(BAD_SPARE_ODB)
+	@CHECK_ODB=$(BAD_SPARE_ODB) FLOW_THREADS=$(DFT_THREADS) openroad -no_init -no_splash -exit -threads $(DFT_THREADS) \
+	  scripts/check_chains.tcl > $(FLOW_BUILD)/bad_spare/check_chains.log 2>&1; status=$$?; \
+	  grep "spare flop" $(FLOW_BUILD)/bad_spare/check_chains.log; \
+	  test $$status -ne 0 && grep -q "FAIL spare flop .* SCE is on net" $(FLOW_BUILD)/bad_spare/check_chains.log

@@ -53,7 +53,7 @@ close $plan
 # cross the channel, so weak drivers are sized up on the extracted loads.
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.08 -match_cell_footprint
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 tee -quiet -file $build_dir/eco/functional.rpt slack_summary
 
 # Shift paths run through the scan inputs, so their hold is repaired with the
@@ -62,7 +62,7 @@ unset_path_exceptions -to [get_pins */SCD]
 set test_mode_register [get_fanin -to [get_pins *u_scan_out_mux?u_mux/S] -flat -only_cells -startpoints_only]
 set_case_analysis 1 [get_pins -of_objects $test_mode_register -filter "direction == output"]
 set_case_analysis 1 [get_ports ing_spe]
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_timing -hold -hold_margin 0.08 -match_cell_footprint
 tee -quiet -file $build_dir/eco/shift.rpt slack_summary
 
 detailed_placement

@@ -14,6 +14,8 @@ set report_file $build_dir/floorplan/floorplan.rpt
 file mkdir $build_dir/floorplan
 set report [open $report_file w]
 
+source flow/version_ties.tcl
+
 # ties and abc buffers
 set tie_lib [get_name [get_property [lindex [get_lib_cells */[lindex $tie_low 0]] 0] library]]
 repair_tie_fanout -separation 0 $tie_lib/[join $tie_low /]
@@ -53,9 +55,12 @@ set used_area [expr {($cell_area + $scan_area) * (1.0 + $repair_allowance) + $ma
 # The core height is whole rows and its width whole sites, so it is square within a
 # quarter of a site. The margin is a multiple of 30.24 um, the common multiple of the
 # site width and the row height, so rows and the 0.48/0.42 tracks start on the core edge.
+# The outline is held at the released one, since the package and the board take its pads
+# where they are. The derivation is still reported, so that a change of netlist that no
+# longer fits the held core shows.
 set core_side [expr {sqrt($used_area / $target_utilization)}]
-set core_height [expr {round($core_side / $row_height) * $row_height}]
-set core_width [expr {round($core_height / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set grid 30.24
 set ring_depth [expr {$seal_ring_offset + $bond_pad_size + $pad_depth}]
 set margin [expr {ceil(($ring_depth + $core_gap) / $grid) * $grid}]
@@ -79,6 +84,7 @@ puts $report [format "cells %.0f um2, scan twins %.0f um2 over %d flops, macros 
   $cell_area $scan_area $flops $macro_area]
 puts $report [format "sized for %.0f um2 at %.0f %%, with %.0f %% of cell area for repair" \
   $used_area [expr {100 * $target_utilization}] [expr {100 * $repair_allowance}]]
+puts $report [format "derived core side %.2f um, %d rows of %d sites held" $core_side $core_rows $core_sites]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um, %d pad sites a side" \
   $core_width $core_height $die_width $die_height $pad_sites]
 

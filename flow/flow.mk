@@ -51,14 +51,18 @@ $(FLOW_BUILD)/synth_units_%/stat.json: flow/synth_units.tcl flow/abc.script flow
 	@GROUP_CONTEXTS=$* yosys -c flow/synth_units.tcl > $(dir $@)synth_units.log 2>&1 \
 	  || { tail -25 $(dir $@)synth_units.log; exit 1; }
 
-size-table: $(FLOW_BUILD)/synth_units_$(GROUP_CONTEXTS)/stat.json $(FLOW_BUILD)/synth_units_4/stat.json synth
+$(FLOW_BUILD)/place/spares.txt: $(PLACED_ODB) scripts/spare_table.tcl
+	$(OPENROAD) scripts/spare_table.tcl > $@.tmp && mv $@.tmp $@
+
+size-table: $(FLOW_BUILD)/synth_units_$(GROUP_CONTEXTS)/stat.json $(FLOW_BUILD)/synth_units_4/stat.json synth \
+  $(FLOW_BUILD)/place/spares.txt
 	python3 scripts/size_table.py $(FLOW_BUILD)/synth_units_$(GROUP_CONTEXTS)/stat.json \
 	  $(FLOW_BUILD)/synth_units_4/stat.json $(FLOW_BUILD)/synth/stat.json $(FLOW_BUILD)/synth/cells.rpt \
-	  doc/size_table.inc
+	  $(FLOW_BUILD)/place/spares.txt doc/size_table.inc
 
 # floorplan, grid and scan
 $(FLOW_BUILD)/floorplan/inputs.sha: $(FLOW_BUILD)/synth/tsi24.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/pad_order.tcl $(FLOW_SETTINGS) $<)
+	$(call stamp,flow/floorplan.tcl flow/version_ties.tcl flow/pad_order.tcl $(FLOW_SETTINGS) $<)
 
 $(FLOW_BUILD)/floorplan/tsi24.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -88,7 +92,7 @@ $(FLOW_BUILD)/gpl/tsi24.odb: $(FLOW_BUILD)/gpl/inputs.sha
 	$(call run,gpl,$(OPENROAD) flow/global_place.tcl)
 
 $(FLOW_BUILD)/place/inputs.sha: $(FLOW_BUILD)/gpl/tsi24.odb FORCE
-	$(call stamp,flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/gpl/inputs.sha)
+	$(call stamp,flow/place.tcl flow/spares.tcl flow/version_ties.tcl $(FLOW_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/gpl/inputs.sha)
 
 $(PLACED_ODB): $(FLOW_BUILD)/place/inputs.sha
 	$(call run,place,$(OPENROAD) flow/place.tcl)

@@ -36,6 +36,10 @@ read_sdc $sdc_dir/func.sdc
 # with about 110 resized cells and 60 buffers.
 repair_timing -setup -setup_margin 0.2
 
+source flow/spares.tcl
+source flow/version_ties.tcl
+version_ties_pair
+
 # legal placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement

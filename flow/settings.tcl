@@ -50,6 +50,8 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set target_utilization 0.53
+set core_rows 524
+set core_sites 4127
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -86,3 +88,14 @@ set sdc_dir constraints
 if {[info exists ::env(FLOW_SDC_DIR)]} {
   set sdc_dir $::env(FLOW_SDC_DIR)
 }
+
+# spare cells
+# The budget stays under the 0.6 points of core allowed, because the placed
+# utilization with the spares must stay within a point of the target.
+set spare_area_budget 22000.0
+set spare_area_limit 0.6
+set spare_flop_every 3
+set spare_cost_fixed 0.061
+set spare_cost_per_um 0.00286
+set spare_max_distance 300.0
+set spare_strip_depth 60.0

@@ -53,12 +53,22 @@ set plain_twin {}
 foreach {plain scan} $scan_flop_map {
   dict set plain_twin $scan $plain
 }
+
+# Spare flops keep their tied clock and scan pins until a metal-only change takes
+# them, so they join no chain.
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[dict exists $plain_twin [[$inst getMaster] getName]]} {
-    dict lappend domains [clock_root $inst] $inst
+  if {![dict exists $plain_twin [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  dict lappend domains [clock_root $inst] $inst
 }
+utl::info FLW 51 "$spare_flops spare flops left out of the chains"
 foreach domain [dict keys $domains] {
   utl::info FLW 40 "scan flops on $domain: [llength [dict get $domains $domain]]"
 }

@@ -21,6 +21,18 @@ read_slang --top $design -G GROUP_CONTEXTS=$group_contexts \
 setattr -unset init
 hierarchy -check -top $design
 
+# IDCODE version ties
+# Each version_tie instance becomes a kept tie cell named after it (u_version_bit_31.tie),
+# mapped before flatten so that opt and abc see an opaque cell, not a constant to merge.
+hilomap -hicell {*}$tie_high -locell {*}$tie_low version_tie$*
+setattr -set keep 1 version_tie$*/t:sg13g2_tie*
+foreach path [tee -q -s result.string select -list version_tie$*/t:sg13g2_tie*] {
+  lassign [split $path /] module cell
+  yosys cd $module
+  yosys rename $cell tie
+  yosys cd
+}
+
 synth -top $design -flatten -noabc
 opt -purge
 yosys rename -wire

@@ -129,6 +129,15 @@ module tap (
     end
   end
 
+  // Each IDCODE version bit has a tie cell of its own, so that a metal-only change can set a
+  // new version by moving the bit's load to the tie of the other value placed beside it.
+  logic [3:0] version;
+
+  version_tie #(.VALUE(IDCODE_VALUE[28])) u_version_bit_28 (.value(version[0]));
+  version_tie #(.VALUE(IDCODE_VALUE[29])) u_version_bit_29 (.value(version[1]));
+  version_tie #(.VALUE(IDCODE_VALUE[30])) u_version_bit_30 (.value(version[2]));
+  version_tie #(.VALUE(IDCODE_VALUE[31])) u_version_bit_31 (.value(version[3]));
+
   // data registers
   logic [31:0] data_shift;
   logic [31:0] data_shift_next;
@@ -141,7 +150,7 @@ module tap (
     if (state == CAPTURE_DR) begin
       bypass_next = 1'b0;
       if (select_idcode) begin
-        data_shift_next = IDCODE_VALUE;
+        data_shift_next = {version, IDCODE_VALUE[27:0]};
       end else if (select_mbist) begin
         data_shift_next = {
           20'd0,

@@ -96,10 +96,16 @@ proc is_first_stage {flop} {
   return [regexp {\.stage(\\\[[0-9]+\\\])?\$} [$flop getName]]
 }
 
-# scan flops and their enable
+# scan flops and their enable, spares apart
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] != "NULL" && [[$inst getMaster] isSequential]} {
+  if {[$inst findITerm SCD] == "NULL" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_flops $inst 1
+  } else {
     dict set scan_flops $inst 0
   }
 }
@@ -115,6 +121,9 @@ foreach flop [dict keys $scan_flops] {
 
 # In shift, every scan flop must see its enable asserted and its reset released.
 foreach pin [get_pins -hierarchical */SCE] {
+  if {[dict exists $spare_flops [sta::sta_to_db_inst [get_cells -of_objects $pin]]]} {
+    continue
+  }
   if {[sta::pin_sim_logic_value $pin] != "1"} {
     fail "[get_full_name $pin] is not held high in shift"
   }
@@ -161,6 +170,11 @@ for {set k 0} {$k < 24} {incr k} {
     set inst [$driver getInst]
     if {[[$inst getMaster] getName] == "sg13g2_IOPadIn"} {
       set start [[[$inst findITerm pad] getNet] getName]
+      break
+    }
+    if {[dict exists $spare_flops $inst]} {
+      fail "spare flop [$inst getName] lies on chain $k"
+      set start "[$inst getName]/[[$driver getMTerm] getName]"
       break
     }
     if {![dict exists $scan_flops $inst] || [[$driver getMTerm] getName] != "Q"} {
@@ -223,6 +237,70 @@ foreach flop [dict keys $scan_flops] {
     fail "synchroniser stage [$flop getName] feeds [dict size $loads] cells"
   }
 }
+
+# Spare flops wait for a metal-only change with clock, data, scan input and scan
+# enable tied low and reset held inactive by the tie cells of their cluster.
+proc tied_by {term master pattern} {
+  set net [$term getNet]
+  if {$net == "NULL"} {
+    return "unconnected"
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return "on port net [$net getName]"
+  }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers $other
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return "on net [$net getName] with [llength $drivers] drivers"
+  }
+  set inst [[lindex $drivers 0] getInst]
+  if {[[$inst getMaster] getName] != $master || ![string match $pattern [$inst getName]]} {
+    return "on net [$net getName] driven by [$inst getName] ([[$inst getMaster] getName])"
+  }
+  return ""
+}
+
+set scan_outputs {}
+for {set k 0} {$k < 24} {incr k} {
+  set mux [$block findInst "u_core.g_scan_out\\\[$k\\\].u_scan_out_mux.u_mux"]
+  if {$mux != "NULL"} {
+    dict set scan_outputs $mux 1
+  }
+}
+set spares_confirmed 0
+foreach flop [dict keys $spare_flops] {
+  set cluster spare_*
+  regexp {^spare_[0-9]+} [$flop getName] cluster
+  set faults 0
+  foreach pin {CLK D SCD SCE RESET_B} {
+    if {$pin == "RESET_B"} {
+      set problem [tied_by [$flop findITerm $pin] sg13g2_tiehi ${cluster}_tiehi*]
+    } else {
+      set problem [tied_by [$flop findITerm $pin] sg13g2_tielo ${cluster}_tielo*]
+    }
+    if {$problem != ""} {
+      fail "spare flop [$flop getName] $pin is $problem"
+      incr faults
+    }
+  }
+  set output [[$flop findITerm Q] getNet]
+  if {$output != "NULL"} {
+    foreach term [$output getITerms] {
+      if {[[$term getMTerm] getName] == "SCD" || [dict exists $scan_outputs [$term getInst]]} {
+        fail "spare flop [$flop getName] drives the scan path at [[$term getInst] getName]"
+        incr faults
+      }
+    }
+  }
+  if {$faults == 0} {
+    incr spares_confirmed
+  }
+}
+puts "check_chains: $spares_confirmed of [dict size $spare_flops] spare flops tied and off the chains"
 
 foreach failure $failures {
   puts "check_chains: FAIL $failure"

@@ -1,5 +1,6 @@
 EQUIV_BUILD := build/gating_equiv
 EQUIV_GOLD := 7e87d8c
+EQUIV_GOLD_PATCH := scripts/gating_equiv_ref.patch
 EQUIV_PATCH ?=
 EQUIV_TIMEOUT ?= 3600
 
@@ -18,13 +19,17 @@ define equiv_step
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(EQUIV_BUILD)/runtime.txt
 endef
 
-# Gold is the RTL of release 1.0 straight from git, gate the working tree's RTL.
+# Gold is the RTL of release 1.0 from git with ECO 1's function (the NDF count ring,
+# the LOP rule and IDCODE version 2) applied from EQUIV_GOLD_PATCH, gate the working
+# tree's RTL. Release 1.0 has no history gate, so the patch loads the ring on the
+# interpreter's turn, as the model of the gate side's history gate does.
 # Each file of EQUIV_PATCH is applied in turn to the copy of the gate, with
 # patch -p1 from the repository's top (paths as a/rtl/NAME.sv and b/rtl/NAME.sv).
 gating-equiv:
 	@rm -rf $(EQUIV_BUILD)
 	@mkdir -p $(EQUIV_BUILD)/gold $(EQUIV_BUILD)/gate
 	git archive $(EQUIV_GOLD) rtl design.json | tar -x -C $(EQUIV_BUILD)/gold
+	patch -p1 --batch --no-backup-if-mismatch -d $(EQUIV_BUILD)/gold < $(EQUIV_GOLD_PATCH)
 	cp -r rtl design.json $(EQUIV_BUILD)/gate/
 	@for file in $(abspath $(EQUIV_PATCH)); do \
 	  echo "gating-equiv: patch $$file"; \

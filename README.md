@@ -45,6 +45,14 @@ order, and spare cells for metal-only changes. Release 1.2's function is folded 
 of release 1.2, and ECO 1's scripts and configuration have left the branch. Until release 2.0 is
 signed off, the figures below are those of the releases named in each column.
 
+What release 2.0 adds on the main branch so far: 132 spare cell clusters placed by the slack of
+the registers around them (the specification's Floorplan section, `flow/spares.tcl`), the
+IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/version_ties.tcl`),
+a free load on every clock net above the leaves, the outline held at 524 rows of 4,127 sites, hold
+repair margins of 0.1 ns (functional) and 0.08 ns (shift), and `make gating-equiv` against release
+1.0's RTL with ECO 1's change from `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and
+version-tie checks read the spares. No release 2.0 layout has been routed or signed off yet.
+
 ## Targets and results
 
 Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
