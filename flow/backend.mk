@@ -120,10 +120,27 @@ $(FLOW_BUILD)/eco_scan_in/tsi24.odb: $(FLOW_BUILD)/eco_scan_in/inputs.sha
 $(FLOW_BUILD)/eco_scan_in/timing.rpt: $(FLOW_BUILD)/eco_scan_in/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_scan_in)
 
-# protection diodes beside the gates that the strict antenna probe listed
-# (flow/antenna_gates.txt, written by scripts/antenna_gates.py)
-$(FLOW_BUILD)/eco_antenna/inputs.sha: $(FLOW_BUILD)/eco_scan_in/tsi24.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl flow/antenna_gates.txt $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_scan_in/inputs.sha)
+# strict antenna probe on this build's own routing, streamed before fill
+$(FLOW_BUILD)/antenna_probe/inputs.sha: $(FLOW_BUILD)/eco_scan_in/tsi24.odb FORCE
+	$(call stamp,flow/stream.py scripts/antenna_probe.mk scripts/antenna_gates.py $(FLOW_BUILD)/eco_scan_in/inputs.sha)
+
+# The deck's rules run in a second make, which make -n runs too, so it has a line of its own
+# and takes the GDS as old (-o); the strict folder is emptied first so that the deck runs.
+# An empty list is a result, but a list without its closing counts is not.
+$(FLOW_BUILD)/antenna_probe/gates.txt: $(FLOW_BUILD)/antenna_probe/inputs.sha
+	@rm -rf $@ $(@D)/strict $(@D)/tsi24.def $(@D)/tsi24.gds
+	$(call run,antenna_probe,sh -c 'echo "read_db $(FLOW_BUILD)/eco_scan_in/tsi24.odb; write_def $(@D)/tsi24.def" \
+	  | $(OPENROAD) /dev/stdin && klayout -b -r flow/stream.py -rd def_file=$(@D)/tsi24.def -rd gds_file=$(@D)/tsi24.gds')
+	@$(MAKE) --no-print-directory ANTENNA_DIR=$(@D)/strict ANTENNA_GDS=$(@D)/tsi24.gds ANTENNA_DEF=$(@D)/tsi24.def \
+	  ANTENNA_THREADS=$(FLOW_THREADS) -o $(@D)/tsi24.gds $(@D)/strict/gates.txt
+	@grep -q '^# gate shapes [0-9]*, gates [0-9]*, unmatched 0$$' $(@D)/strict/gates.txt \
+	  || { echo "antenna_probe: $(@D)/strict/gates.txt has no closing counts"; exit 1; }
+	@cat $(@D)/strict/runtime.txt >> $(@D)/runtime.txt
+	@cp $(@D)/strict/gates.txt $@
+
+# protection diodes beside the gates that the probe listed
+$(FLOW_BUILD)/eco_antenna/inputs.sha: $(FLOW_BUILD)/antenna_probe/gates.txt FORCE
+	$(call stamp,flow/eco_antenna.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/antenna_probe/gates.txt $(FLOW_BUILD)/antenna_probe/inputs.sha)
 
 $(FLOW_BUILD)/eco_antenna/tsi24.odb: $(FLOW_BUILD)/eco_antenna/inputs.sha
 	$(call run,eco_antenna,$(OPENROAD) flow/eco_antenna.tcl)
@@ -152,17 +169,10 @@ $(FLOW_BUILD)/finish/merged.gds: $(FINAL_ODB) flow/stream.py
 	@klayout -b -r flow/stream.py -rd def_file=$(FLOW_BUILD)/finish/tsi24.def -rd gds_file=$@ \
 	  > $(FLOW_BUILD)/finish/stream.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/stream.log; rm -f $@; exit 1; }
 
-# TopMetal2 pockets between a feed's end and its supply pad's slots, filled
-$(FLOW_BUILD)/finish/patched.gds: $(FLOW_BUILD)/finish/merged.gds flow/pad_notch.py
-	@echo "flow: pad notches"
-	@klayout -b -r flow/pad_notch.py -rd input_file=$< -rd output_file=$@ \
-	  > $(FLOW_BUILD)/finish/pad_notch.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/pad_notch.log; rm -f $@; exit 1; }
-	@tail -1 $(FLOW_BUILD)/finish/pad_notch.log
-
 # The kit's sealring.py hands its width to the seal ring cell's parameter 'w', which that cell
 # draws along Y, and its height to 'l', drawn along X; so the die's height goes in as width.
 # The sealed layout must span the die exactly.
-$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/patched.gds flow/die_box_check.py
+$(FLOW_BUILD)/finish/sealed.gds: $(FLOW_BUILD)/finish/merged.gds flow/die_box_check.py
 	@echo "flow: seal ring"
 	@die=$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(FLOW_BUILD)/finish/tsi24.def); \
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \

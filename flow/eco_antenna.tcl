@@ -1,20 +1,44 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-# Post-route ECO: protection diodes at the gates that the strict antenna probe
-# (make antenna-probe) found over the rule's ratio of 200. OpenROAD's
-# check_antennas, which reads the macro pins' antenna areas from their LEF, and
-# the kit's deck, which credits a driver's diffusion that only a higher metal
-# joins, both pass these nets. Each gate listed in
-# flow/antenna_gates.txt (instance and pin, as scripts/antenna_gates.py matched
-# them) gets one sg13g2_antennanp, placed at the nearest free site beside the
-# pin, outside the macro's halo, and joined to the pin's net. Only those nets are
-# routed again. A listed pin that is missing, or has no net, stops the stage.
+# Post-route ECO: protection diodes at the gates that the strict antenna probe found
+# over the rule's ratio of 200 on this build's own routing (the antenna_probe stage).
+# OpenROAD's check_antennas, which reads the macro pins' antenna areas from their LEF,
+# and the kit's deck, which credits a driver's diffusion that only a higher metal joins,
+# both pass these nets. Each listed gate gets one sg13g2_antennanp, joined to the pin's
+# net and placed beside the pin, outside the halo for a macro. Only those nets are routed
+# again. A list without its closing counts, or a listed pin that is missing or has no
+# net, stops the stage.
 open_stage eco_scan_in
 load_rc
 file mkdir $build_dir/eco_antenna
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# gate list
+set list_file $build_dir/antenna_probe/gates.txt
+set list [open $list_file]
+set lines [split [read $list] "\n"]
+close $list
+set gates {}
+set closing {}
+foreach line $lines {
+  # fields split by hand, since list parsing would drop the backslashes of escaped names
+  set fields [regexp -all -inline {\S+} $line]
+  if {[regexp {^# gate shapes \d+, gates (\d+), unmatched (\d+)$} $line -> listed unmatched]} {
+    set closing [list $listed $unmatched]
+  }
+  if {[string match "#*" $line] || [llength $fields] == 0} {
+    continue
+  }
+  if {[llength $fields] < 6} {
+    utl::error FLW 82 "antenna gate list: cannot read '$line'"
+  }
+  lappend gates $fields
+}
+if {$closing == {} || [lindex $closing 1] != 0 || [lindex $closing 0] != [llength $gates]} {
+  utl::error FLW 83 "antenna gate list $list_file: [llength $gates] gates, closing counts '$closing'"
+}
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -24,17 +48,15 @@ foreach {layer adjustment} $layer_adjustments {
 foreach inst [$block getInsts] {
   set known([$inst getName]) 1
 }
-global_route -start_incremental
+if {$gates != {}} {
+  global_route -start_incremental
+}
 
 set report [open $build_dir/eco_antenna/diodes.txt w]
-set list [open flow/antenna_gates.txt]
 set count 0
 set nets {}
-foreach line [split [read $list] "\n"] {
-  if {[string match "#*" $line] || [llength $line] < 6} {
-    continue
-  }
-  lassign $line ratio x y inst_name master pin_name
+foreach gate $gates {
+  lassign $gate ratio x y inst_name master pin_name
   set inst [$block findInst $inst_name]
   if {$inst == "NULL"} {
     utl::error FLW 80 "antenna gate list: no instance $inst_name"
@@ -44,18 +66,23 @@ foreach line [split [read $list] "\n"] {
     utl::error FLW 81 "antenna gate list: $inst_name/$pin_name has no net"
   }
   set net [$iterm getNet]
-  # start beside the pin, just outside the halo on the side that the pin faces
   set pin_box [$iterm getBBox]
-  set box [$inst getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
-  set faces [lsort -real -index 0 [list \
-    [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
-    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]] \
-    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
-    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py]]]
-  lassign [lindex $faces 0] distance dx dy
+  set dx $px
+  set dy $py
+
+  # beside a macro pin, just outside the halo on the side that the pin faces
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+    set faces [lsort -real -index 0 [list \
+      [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]] \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py]]]
+    lassign [lindex $faces 0] distance dx dy
+  }
   incr count
   set diode [odb::dbInst_create $block $diode_master antenna_diode_$count]
   $diode setLocation $dx $dy
@@ -65,39 +92,41 @@ foreach line [split [read $list] "\n"] {
   puts $report [format "%s %s/%s net %s ratio %s at %.2f %.2f" [$diode getName] $inst_name \
     $pin_name [$net getName] $ratio [um $dx] [um $dy]]
 }
-close $list
 puts "diodes: $count"
 
 # the diodes are legalised, every other cell stays
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists known([$inst getName])] && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$count > 0} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists known([$inst getName])] && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {![info exists known([$inst getName])]} {
-    set at [$inst getLocation]
-    puts $report [format "%s placed at %.2f %.2f" [$inst getName] [um [lindex $at 0]] [um [lindex $at 1]]]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {![info exists known([$inst getName])]} {
+      set at [$inst getLocation]
+      puts $report [format "%s placed at %.2f %.2f" [$inst getName] [um [lindex $at 0]] [um [lindex $at 1]]]
+    }
+  }
+  global_connect
+
+  foreach net $nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_antenna/drc.rpt -verbose 1
 }
 close $report
-global_connect
 
-foreach net $nets {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_antenna/drc.rpt -verbose 1
 if {[check_antennas -report_file $build_dir/eco_antenna/antenna.rpt] > 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   detailed_route -output_drc $build_dir/eco_antenna/drc.rpt -verbose 1

@@ -187,7 +187,9 @@ proc widest_gap {lo hi blocked} {
 
 set feeds 0
 set feed_lines {}
-foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 40 VSS VDD sg13g2_IOPadVss 20} {
+# A vdd pad's TopMetal2 is slotted from 38.5 um inward, which its LEF does not show. Its feed
+# ends at 36.5 um, on solid metal 2 um short of the slots, so no strap edge can face a slot edge.
+foreach {net_name other pad_master depth} {VDD VSS sg13g2_IOPadVdd 36.5 VSS VDD sg13g2_IOPadVss 20} {
   set net [$block findNet $net_name]
   foreach inst [master_insts $pad_master] {
     lassign [pad_band $inst 0 0 5.0] side edge

@@ -15,7 +15,8 @@ ratio, the position of one shape, instance, master, pin, the lowest layer whose
 rule it breaks and its number of shapes, and ends with the counts. A shape
 outside every instance, one whose net reaches no pin label, or one whose
 report gives no cumulative ratio is listed as unmatched and makes the script
-exit with status 1.
+exit with status 1, as does a report that cannot be read or holds no Ant.b
+category.
 """
 import re
 import sys
@@ -47,6 +48,9 @@ def read_gates(report_file):
     categories = {}
     for category in rdb.each_category():
         categories[category.rdb_id()] = category.name()
+    # the deck writes its categories even when it finds nothing
+    if not any(name.startswith("Ant.b") for name in categories.values()):
+        sys.exit(f"antenna_gates: {report_file} holds no Ant.b category, so the deck did not run")
     gates = {}
     for item in rdb.each_item():
         rule = categories.get(item.category_id(), "?")

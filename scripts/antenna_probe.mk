@@ -11,7 +11,7 @@
 ANTENNA_DIR ?= build/antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_LIMIT ?= 220
-ANTENNA_GDS ?= $(FLOW_BUILD)/finish/patched.gds
+ANTENNA_GDS ?= $(FLOW_BUILD)/finish/merged.gds
 ANTENNA_DEF ?= $(FLOW_BUILD)/finish/tsi24.def
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -161,11 +161,13 @@ Weaknesses:
   and gate simulations slow down with it. The bench is held as released.
 - Mutants 15, 23, 31 and 32 survive the locked bench; the extra bench (`tests/extra/`) catches 32,
   92 and 108. At a release the bar holds by mutant 1's proof time (above).
-- `eco_antenna` works from a list (`flow/antenna_gates.txt`) that the probe wrote on release-2's
-  routing. A change of routing can move the gates; the probe beside each sign-off run shows it.
-- The west and east VDD feeds end inside their pads' slotted TopMetal2; the four pockets are filled
-  in the GDS alone, since the pads' LEF does not draw the slots. A grid whose feeds end clear of
-  the slots needs a new layout.
+- Releases 1.0 to 1.2: `eco_antenna` worked from a list (`flow/antenna_gates.txt`) that the probe
+  wrote on release-2's routing, and the west and east VDD feeds ended inside their pads' slotted
+  TopMetal2, with four pockets filled in the GDS alone (`flow/pad_notch.py`). On the main branch the
+  stage `antenna_probe` runs the strict probe on the build's own routing before `eco_antenna`, and
+  the VDD feeds end 36.5 um into the pad, 2 um short of the slots (the kit's TopMetal2 table on the
+  grid stage's GDS: four TM2.b markers before, none after); neither has been through a routed
+  release 2.0 build yet.
 - Global placement is driven by wirelength, because OpenSTA stops in its required-time search
   (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist.
 - `make gating-equiv` covers `func` and `mbist`; scan capture, where release 1.0's gates were open
@@ -192,7 +194,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
-| `make gds` | clock trees, routing, the six post-route ECO stages (eco, eco_size, eco_shift, eco_setup, eco_scan_in, eco_antenna), the GDS with pad notches, seal ring (checked against the die) and fill |
+| `make gds` | clock trees, routing, the post-route ECO stages (eco, eco_size, eco_shift, eco_setup, eco_scan_in), the strict antenna probe on the build's own routing and the diodes it asks for (antenna_probe, eco_antenna), the GDS with seal ring (checked against the die) and fill |
 | `make clock-report` | buffers by size, levels, register arrival spread, clock-pin slew, skew and clock power of the clock tree stage database at each corner (`CLOCK_ODB` for another) |
 | `make enable-duty` | every register bank of the RTL with its load enable and that enable's duty over the bench's virus window (runs/enable-duty-1.rst) |
 | `make stage-power STAGE=cts` | power at the typical corner of a stage database (`STAGE_ODB` for another, `POWER_DIR` for the output folder) under the virus workload, with activity from a gate-level simulation of its own netlist inside the virus window, by group and with the share of pins annotated (over 95% required), in `build/power/STAGE` |
