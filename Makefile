@@ -36,7 +36,7 @@ ci: model
 	$(MAKE) -j2 check-bench ci-flow
 
 ci-flow:
-	$(MAKE) flow-ci check-early check-floorplan check-chains check-chains-bad-spare check-version-ties-placed
+	$(MAKE) flow-ci check-early check-floorplan check-chains check-chains-bad-spare check-chains-spare-in-use check-version-ties-placed
 
 # The whole level from a clean checkout: the layout, its sign-off with the strict antenna probe
 # beside it, then the own scripts and the hand-off views. Each part runs even when one before

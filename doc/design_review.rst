@@ -418,7 +418,7 @@ that these rows name (``make eco1-...``) are those of release 1.2's commit, 9fcf
        behaviour).
      - minor
      - None in ECO 1. The change is limited to the LOP rule and the IDCODE, and this case is
-       release 1.1's interpretation of a damaged CI.
+       release 1.1's interpretation of a damaged CI. Its correction needs the slot's CI flag (S18).
      - not covered by a test
 
 Release 2.0, a new base with spare cells
@@ -428,7 +428,12 @@ Release 2.0 folds release 1.2's function into the sources and is built as a new 
 spare cell clusters for metal-only changes, a metal-programmable IDCODE version, core grid feeds
 that end clear of the pads' slots and antenna diodes from the probe of its own routing. A reviewer
 who had no part in the plan worked it from the requirements, the plan, the project as released and
-the sign-off command's documentation.
+the sign-off command's documentation, which gave rows S1 to S10. Rows S11 to S19 come from a second
+review of the specification's spare plan, made after the flow's spare stages had been written but
+before any release 2.0 layout was routed. Its reviewer, who also had no part in the plan, worked five
+cases through it from the requirements and the specification: a new register, a hold repair, an
+antenna diode at a macro pin, a new IDCODE version and the correction of E18. The version case
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +452,8 @@ the sign-off command's documentation.
      - serious
      - Every spare carries the prefix ``spare_``, which scan stitching and the chain check skip.
        The chain check confirms that each spare flip-flop has ``CLK``, ``D``, ``SCD`` and ``SCE``
-       tied low and ``RESET_B`` tied high.
+       tied low and ``RESET_B`` tied high. S12 limits the chain check's rules to idle spare
+       flip-flops.
      - CI's stitch and chain check on the placed design with spares, and the chain check seen to
        fail on a spare flip-flop with an untied pin
    * - S2
@@ -487,7 +493,8 @@ the sign-off command's documentation.
        estimate's wire, 0.061 + 0.00286 ns per um of distance (0.345 ns at 100 um and 0.469 ns at
        141 um, more than the case's estimate). Clusters are placed, least slack first, so that
        every endpoint's slack exceeds the cost of its nearest cluster, which puts them within about
-       30 um of the ``core_clk`` endpoints with least slack, the fill accumulator among them.
+       30 um of the ``core_clk`` endpoints with least slack, the fill accumulator among them. S11
+       limits this to an inverter or a nand2 joined at pin A.
      - the release record's report of the distance to the nearest cluster and its cost against
        slack, per unit
    * - S6
@@ -513,12 +520,94 @@ the sign-off command's documentation.
      - A new register also needs a load on its domain's reset net, whose drivers may be full.
      - minor
      - Every cluster carries two buffers, so that a data buffer can take over one load of the
-       reset net while the clock buffer serves the clock.
+       reset net while the clock buffer serves the clock. S14 adds the scan enable.
      - a metal-only change that adds a register (none before release 2.1)
    * - S10
      - The correction of E18 (a damaged CI read as an NDF) would take about one cluster per lane
        near the pointer interpreter.
      - minor
      - None in release 2.0. Noted for release 2.1, where the release record's distances for
-       ``ing_pointer`` show what the change can use.
+       ``ing_pointer`` show what the change can use. S18 adds that the correction needs the slot's
+       CI flag.
      - the release record's cluster distances for ``ing_pointer``
+   * - S11
+     - A logic change at the fill accumulator's endpoint with 0.15 ns of slack, its cluster 31 um
+       away. The placement rule's cost is that of a nand2 at pin A (0.147 ns there). A nor2,
+       a21oi or buffer costs 0.19 to 0.23 ns, an o21ai at ``A1``, a multiplexer or an xor2 0.24 to
+       0.32 ns and the delay cell 0.68 ns, so most kinds of a cluster and every change of two
+       levels exceed the slack.
+     - serious
+     - The specification gives the cost of every kind and input pin at 0, 31, 84 and 300 um and
+       states the guarantee as a single inverter or nand2 at pin A. Every other use needs slack of
+       its own, which the later release's sign-off judges. The multiplexer select, the slowest
+       kind, costs 0.253 ns beside its endpoint (``d_max`` = -41 um at 0.15 ns), and the budget is
+       not spaced for it.
+     - ``scripts/spare_cost.py --kinds`` and the sign-off timing of each metal-only change
+   * - S12
+     - Case 1's new register keeps the name ``spare_<n>_dff``. The chain check skipped every
+       ``spare_`` cell and required every spare flip-flop to be tied, so it failed the register
+       and left it out of the chain lengths.
+     - serious
+     - A spare flip-flop with ``CLK`` on its cluster's tie net is idle and must have every pin
+       tied and lie on no chain. One with ``CLK`` on a clock is checked as a scan flip-flop, with
+       its clock traced, ``SCE`` on the scan enable and a place on one chain, whose length counts
+       it. A mix fails. The check traces the chains in the database, so it needs no new chains
+       file.
+     - the chain check on the stitched database (passes, 44 idle spare flip-flops), on the copy
+       that ``tests/cases/spare_flop_in_use.tcl`` writes (passes, chain 18 from 369 to 370
+       flip-flops), on its copy with ``SPARE_CHAIN=0`` (fails, the spare is clocked but on no chain)
+       and ``make check-chains-bad-spare``
+   * - S13
+     - Case 1 beside a cluster without a flip-flop. The 300 um cap bounds the distance to a
+       cluster, and only one cluster in three has a flip-flop.
+     - minor
+     - The floorplan check reports the distance from every register to the nearest spare
+       flip-flop by clock domain, with no limit. The furthest are 455 um on ``core_clk``, 451 um on
+       ``ing_clk`` and 143 um on ``tck``, which a change judges against its own slack.
+     - the floorplan check in CI
+   * - S14
+     - Case 1's ``SCE`` on a scan-enable driver with no free load. The buffer goes to the reset and
+       the clock buffer to the clock, and no part was named for the scan enable.
+     - minor
+     - The cluster's multiplexer, with ``S`` left on its tie, buffers ``SCE`` and leaves the xor2
+       for the logic.
+     - a metal-only change that adds a register (none before release 2.1)
+   * - S15
+     - Case 2 with the delay cell, the hold part that the plan named. It costs 0.586 ns of setup at
+       the slow corner beside its endpoint and 1.442 ns at 300 um, and its cost was not derived.
+     - minor
+     - The cost table gives it, and a hold repair takes the buffer first. The buffer adds about
+       0.044 ns of hold delay at the fast corner beside its flip-flop and 0.278 ns at 300 um, for a
+       setup cost of 0.113 and 0.782 ns, so its detour is part of the repair.
+     - ``scripts/spare_cost.py --kinds`` and the hold and setup timing of each metal-only change
+   * - S16
+     - Case 3, a diode for a Metal2 violation at a macro pin. The diode is at least 40 um away and
+       protects the gate only if joined at or below the violating layer, which the plan did not
+       say.
+     - minor
+     - The specification now requires the connection to stay on the violating layer and those below
+       it. Where it cannot, the router's change of layer near the pin is the repair.
+     - the strict antenna probe of each metal-only change's own GDS
+   * - S17
+     - All cases, if the endpoints with least slack spend the budget before the 300 um cap is met.
+       The slack pass and the cap had no precedence between them.
+     - minor
+     - The slack pass takes precedence, and the floorplan check fails a register beyond 300 um, so
+       a spent budget shows as a failing check and is mended with more of the 0.6 points. The
+       furthest register lies 180 um from a cluster on ``core_clk``, 240 um on ``ing_clk`` and
+       90 um on ``tck``.
+     - the floorplan check in CI
+   * - S18
+     - Case 5. With bit 1 or bit 0 of H1 flipped, a member's CI word is exactly a genuine NDF to
+       511 or 767, so a correction that looks at the word alone turns real NDFs into CI.
+     - minor
+     - None in release 2.0. The correction for release 2.1 takes the slot's CI flag as a third
+       vote on H1 bits 1 and 0, in five gates a lane (o21ai, inv, a21oi, nand2 and nor2), which is
+       one cluster per lane.
+     - as S10
+   * - S19
+     - The area text said that the full 0.6 points would leave under 0.1 point to the floorplan
+       check's bound. 53.3% and 0.598 points leave 0.102.
+     - minor
+     - Corrected.
+     - none needed

@@ -580,23 +580,30 @@ at a distance and the rule by which the clusters are placed.
 A metal-only change uses the spares as follows.
 
 1. The change takes the cluster nearest to the logic that it alters. The delay that a spare adds
-   grows with its distance, as the specification derives it, and the endpoint's slack must cover
-   it.
+   grows with its distance and depends on its kind and input pin, as the specification's table
+   gives it, and the endpoint's slack must cover it. The placement only ensures that a single
+   inverter, or a nand2 joined at pin A, fits.
 2. Each input of a spare gate that the change uses moves from its tie net to its new net, and the
    gate's output is connected to its loads. A tie that has loads to spare can also give a constant
-   to a new input.
-3. Hold repair uses the spare buffers and delay cells, and antenna repair the spare diodes or a
-   change of layer by the router.
+   to a new input. OpenROAD refuses to connect or disconnect a pin of a dont_touch instance or on a
+   dont_touch net, so the change clears dont_touch on the spare gates and tie nets that it rewires.
+3. Hold repair takes the cluster's buffer first, joined with enough detour for the hold delay
+   needed. The delay cell costs 0.586 ns of setup at the slow corner even beside its endpoint.
+   Antenna repair uses a spare diode joined on the violating layer or a lower one, or a change of
+   layer by the router near the pin.
 4. A new register is a spare flip-flop. Its ``CLK`` comes from the cluster's clock buffer, hung as
    a new leaf on the level above the leaves of its bank's tree, which drives at most seven loads in
    the base. Its ``RESET_B`` moves from the tie to its domain's reset net, through the cluster's
-   data buffer where the net's driver is full. Its ``SCE``, ``SCD`` and ``Q`` join a chain of its
-   clock domain in metal, and the change writes its own chains file for the scan shift simulation
-   and the chain check.
+   data buffer where the net's driver is full, and its ``SCE`` to the scan enable, through the
+   cluster's multiplexer with ``S`` left on its tie where that driver is full. Its ``SCD`` and ``Q``
+   join a chain of its clock domain in metal, and the change writes its own chains file for the
+   scan shift simulation. The chain check traces the chains in the database itself.
 5. The change's sign-off must pass the ``frozen`` check with the base layers kept.
 
 Spare gates, ties and tie nets are dont_touch in the base, and spare flip-flops are in no scan chain
-until a change puts them in one. A tester sees no spare cell.
+until a change puts them in one. The chain check takes a spare flip-flop whose ``CLK`` is on its
+cluster's tie net as idle, with every pin tied and on no chain, and one whose ``CLK`` is on a clock
+as a scan flip-flop, which must lie on a chain. A tester sees no spare cell.
 
 IDCODE version
 ~~~~~~~~~~~~~~
@@ -638,7 +645,7 @@ Known limits
   catch 26 of 30 mutants, and it does only when the sign-off command's equivalence proof of
   mutant 1 ends inside its CPU limit, as it did in release-2 and release-3. At a release of over
   10,000 cells the sign-off command leaves out the kit's extra DRC rules; signoff-7 ran them on the
-  same routing (before the diodes) and found only four TopMetal2 pockets that the GDS step
-  ``flow/pad_notch.py`` fills.
+  same routing (before the diodes) and found only four TopMetal2 pockets, which release 1.1's GDS
+  step ``flow/pad_notch.py`` filled. Release 2.0's VDD feeds end clear of the pads' slots instead.
 - The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
   the core and I/O supplies were not analysed, and nothing in the design database specifies them.

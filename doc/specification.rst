@@ -952,10 +952,15 @@ halos are at least 40 um. Clusters of spare cells lie among the logic (Spare cel
 A macro input whose net reaches the macro's gate through a long run of Metal2 or Metal3 before it
 joins its driver's diffusion can break the antenna ratio of 200 in the GDS even where sign-off's
 ``check_antennas``, which works from the LEF's antenna areas, passes it. The
-project's strict antenna probe (``make antenna-probe``) finds such gates in the GDS, and the
-post-route stage ``eco_antenna`` puts an ``sg13g2_antennanp`` diode beside each pin that
-``flow/antenna_gates.txt`` lists, at the nearest free site outside the halo. A probe ratio of up to
-220 may stand.
+project's strict antenna probe finds such gates in the GDS. The post-route stage
+``antenna_probe`` streams the build's own routing before fill and runs the probe on it, and
+``eco_antenna`` then puts an ``sg13g2_antennanp`` diode beside each gate that the probe lists, at
+the nearest free site outside the halo for a macro pin. ``make antenna-probe`` runs the same probe
+on the final layout. A probe ratio of up to 220 may stand.
+
+The VDD feeds end 36.5 um inside their pads. The pads' TopMetal2 is slotted from 38.5 um inward,
+which their LEF does not show, so a feed that ends on the solid part leaves no edge facing a slot
+closer than the TopMetal2 space of 2.0 um.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1060,10 +1065,24 @@ Every spare instance is named ``spare_<cluster>_<kind>`` (for example ``spare_17
 ``spare_<cluster>_lo2`` and ``spare_<cluster>_hi``. Clusters are numbered from 0 in the
 order in which they are made. The gates, the ties and the tie nets are dont_touch, so that repair
 neither removes nor buffers them. The flip-flops are not dont_touch, because the clock tree builder
-and the repair steps must stay free to work around them. Spare flip-flops are in no scan chain.
-Scan stitching and the chain check skip every cell named ``spare_``, and the chain check confirms
-that every spare flip-flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied
-high, so its reset is inactive and its clock never rises.
+and the repair steps must stay free to work around them.
+
+Scan stitching skips every cell named ``spare_``, so the spare flip-flops of the base are in no
+scan chain. The chain check tells an idle spare flip-flop from one that a metal change has taken by
+the net on its ``CLK``:
+
+* With ``CLK`` on a tie net of its cluster (``spare_<cluster>_lo<n>``) the flip-flop is idle.
+  ``CLK``, ``D``, ``SCD`` and ``SCE`` must be tied low and ``RESET_B`` tied high, so its reset is
+  inactive and its clock never rises, and it must lie on no chain.
+* With ``CLK`` on any other net the flip-flop is in use and is checked as every other scan
+  flip-flop. Its clock must trace to a clock pad and its ``SCE`` to the scan enable, and it must lie
+  on exactly one chain of its clock domain, whose length counts it.
+
+A spare flip-flop with ``CLK`` tied and another pin not, or with a clock and on no chain, fails the
+check. The check finds the chains by tracing each chain's ``SCD`` connections back from its output
+in the database, not from the stitch stage's chains file, so a change that puts a spare flip-flop
+into a chain needs no new file for the check. The scan shift simulation takes its chain lengths from
+the chains file, which such a change writes anew.
 
 Cost of a spare
 ^^^^^^^^^^^^^^^
@@ -1086,7 +1105,7 @@ reads the Liberty, interpolates its delay and slew tables and prints:
 .. code-block:: text
 
    liberty sg13g2_stdcell_slow_1p08V_125C.lib
-   driver sg13g2_nand2_1, spare sg13g2_nand2_1, load sg13g2_nand2_1 (2.72 fF), input slew 0.100 ns
+   driver sg13g2_nand2_1, spare sg13g2_nand2_1 pin A, load sg13g2_nand2_1 (2.72 fF), input slew 0.100 ns
    wire 0.173 fF/um, 2.073 ohm/um, out and back
      d (um)  wire (fF)  driver (ns)  spare (ns)  cost (ns)
           0       0.00        0.000       0.068      0.068
@@ -1110,6 +1129,169 @@ The figure leaves out two effects. The spare hands a slower edge to the load's o
 adds about 0.03 to 0.06 ns at 100 um for a load of size 1. Routed wires differ from the estimate
 (Metal2 to Metal4 take about 0.17 to 0.18 fF/um and Metal5 0.09 fF/um). Neither is in the fit,
 and every metal change is timed again in its own sign-off.
+
+Cost by kind
+^^^^^^^^^^^^
+
+The fit above is for the cheapest uses of a cluster, an inverter or a nand2 joined at pin A. The
+other kinds are slower. With the same driver, load and wire, ``scripts/spare_cost.py --kinds
+--distances 0,31,84,300`` gives every kind and input pin. Where a pin has several timing arcs (the
+multiplexer select and the xor inputs), the slowest arc for each input edge counts. ``d_max`` comes
+from each row's own fit over the four distances, for an endpoint with 0.15 ns of slack, and a
+negative value means that no distance serves that kind there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - pin
+     - 0 um (ns)
+     - 31 um (ns)
+     - 84 um (ns)
+     - 300 um (ns)
+     - ``d_max`` at 0.15 ns (um)
+   * - ``inv``
+     - A
+     - 0.051
+     - 0.136
+     - 0.291
+     - 0.928
+     - 35
+   * - ``nand2``
+     - A
+     - 0.068
+     - 0.147
+     - 0.296
+     - 0.931
+     - 31
+   * - ``nand2``
+     - B
+     - 0.077
+     - 0.156
+     - 0.305
+     - 0.939
+     - 28
+   * - ``nor2``
+     - A
+     - 0.095
+     - 0.203
+     - 0.390
+     - 1.156
+     - 16
+   * - ``nor2``
+     - B
+     - 0.084
+     - 0.193
+     - 0.385
+     - 1.177
+     - 19
+   * - ``xor2``
+     - A
+     - 0.188
+     - 0.271
+     - 0.449
+     - 1.216
+     - -6
+   * - ``xor2``
+     - B
+     - 0.174
+     - 0.257
+     - 0.430
+     - 1.198
+     - -2
+   * - ``mux2``
+     - A0
+     - 0.176
+     - 0.264
+     - 0.417
+     - 0.964
+     - -13
+   * - ``mux2``
+     - A1
+     - 0.177
+     - 0.265
+     - 0.418
+     - 0.966
+     - -13
+   * - ``mux2``
+     - S
+     - 0.253
+     - 0.323
+     - 0.463
+     - 0.996
+     - -41
+   * - ``a21oi``
+     - A1
+     - 0.104
+     - 0.213
+     - 0.401
+     - 1.168
+     - 13
+   * - ``a21oi``
+     - A2
+     - 0.117
+     - 0.227
+     - 0.415
+     - 1.182
+     - 9
+   * - ``a21oi``
+     - B1
+     - 0.098
+     - 0.208
+     - 0.401
+     - 1.193
+     - 15
+   * - ``o21ai``
+     - A1
+     - 0.138
+     - 0.256
+     - 0.458
+     - 1.277
+     - 3
+   * - ``o21ai``
+     - A2
+     - 0.126
+     - 0.244
+     - 0.451
+     - 1.300
+     - 7
+   * - ``o21ai``
+     - B1
+     - 0.070
+     - 0.156
+     - 0.319
+     - 0.988
+     - 28
+   * - ``buf`` (``sg13g2_buf_2``)
+     - A
+     - 0.113
+     - 0.189
+     - 0.314
+     - 0.782
+     - 14
+   * - ``clkbuf`` (``sg13g2_buf_4``)
+     - A
+     - 0.134
+     - 0.195
+     - 0.310
+     - 0.739
+     - 7
+   * - ``dly`` (``sg13g2_dlygate4sd3_1``)
+     - A
+     - 0.586
+     - 0.682
+     - 0.849
+     - 1.442
+     - -157
+
+The placement rule below uses the nand2 fit. What it guarantees is that a single inverter, or a
+single nand2 joined at pin A, fits the slack of every endpoint that the rule covers. Pin B of the
+nand2 costs 0.009 ns more. Every other kind, and every change of two levels or more, needs slack of
+its own, which the later release's sign-off judges. A second gate of the same cluster in series adds
+about one more stage (about 0.07 ns), and the slower edge at the load comes on top. The budget is
+not spaced for the slowest kind. The multiplexer select costs 0.253 ns even beside its endpoint,
+and its fit (0.251 + 0.00248 ns per um) gives ``d_max`` = -41 um at 0.15 ns of slack, so no cluster
+distance serves it there. Even a cluster at the endpoint serves it only above 0.253 ns of slack.
 
 Placement
 ^^^^^^^^^
@@ -1150,6 +1332,45 @@ cluster within about 30 um. The ``ing_clk`` logic has a period of 19.29 ns and m
 clusters lie further apart. The endpoints that the budget cannot cover are those with the most
 slack, where a change can afford a longer wire or a buffer.
 
+The slack pass takes precedence over the cap, and no part of the budget is held back for the cap.
+The cap is part of ``d_max``, so an endpoint with more than 0.919 ns of slack is covered only by a
+cluster within 300 um, and a slack pass that covers every endpoint has also met the cap for every
+register with a timed data pin. If the budget runs out first, the floorplan check fails on the cap,
+and the fix is to spend more of the 0.6 points (Area), not to widen the cap. On the placed database
+of release 2.0's flow the floorplan check reports the furthest register 180 um from a cluster on
+``core_clk``, 240 um on ``ing_clk`` and 90 um on ``tck``, so no register is beyond 300 um.
+
+Only one cluster in three has a flip-flop, so the cap does not bound the distance from a register to
+the nearest spare flip-flop. The floorplan check reports that distance for every register by clock
+domain, with no limit. On the same database it is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - median (um)
+     - 90th percentile (um)
+     - furthest (um)
+   * - ``core_clk``
+     - 6,647
+     - 126
+     - 247
+     - 455
+   * - ``ing_clk``
+     - 2,152
+     - 143
+     - 265
+     - 451
+   * - ``tck``
+     - 67
+     - 62
+     - 107
+     - 143
+
+A register added at the furthest point runs its ``D``, ``Q``, ``SCD`` and reset wires that far, and
+the change judges them against its own slack.
+
 No cluster is placed in a macro halo (40 um around every macro), in the ingress capture strip or in
 the egress output strip. These strips are the core within 60 um of its edge in front of each
 ingress or egress bus pad, to 100 um either side of the pad's centre, where the capture and output
@@ -1185,7 +1406,8 @@ release 1.2's netlist at 53.4% of this core (row S2). The spare cells may theref
 
 The flow spends 22,000 um2 (``spare_area_budget``) rather than the whole 0.6 points, because the
 folded netlist with its tie cells already places at 53.3% before the spares, and the full share
-would leave under 0.1 point to the check's upper bound.
+would leave only 0.102 points to the check's upper bound. The floorplan check measures 53.30%
+without the spares and 53.86% with them on the placed database of release 2.0's flow.
 
 Clock headroom
 ^^^^^^^^^^^^^^
@@ -1238,14 +1460,28 @@ may rewire every metal and via layer, but it cannot add, move, resize or remove 
 included. Its parts come from the spares:
 
 * Logic comes from the spare gates nearest the logic that it changes. Each input taken moves from
-  its tie to the new net.
-* Hold repair comes from spare buffers and delay cells.
-* Antenna repair comes from spare diodes, or from a change of layer by the router.
+  its tie to the new net. Only a single inverter, or a nand2 joined at pin A, is sure to fit an
+  endpoint that the placement covered (Cost by kind).
+* Hold repair takes the cluster's buffer first. With the driver and wire of the cost table, an
+  ``sg13g2_buf_2`` in front of a flip-flop's ``D`` adds about 0.044 ns of hold delay at the fast
+  corner beside it and 0.278 ns at 300 um, for a setup cost of 0.113 and 0.782 ns at the slow
+  corner, so the detour is part of the repair. The delay cell adds 0.242 ns beside the flip-flop
+  but costs 0.586 ns of setup there and 1.442 ns at 300 um, so it serves only an endpoint whose
+  setup slack covers that.
+* Antenna repair comes from spare diodes, or from a change of layer by the router near the pin. A
+  diode protects the gate only if it joins the gate's net on the violating layer or a lower one,
+  because the strict probe credits it only on the layers up to the one on which it joins. No
+  cluster lies in a macro halo, so a diode for a macro pin is at least 40 um away, and its
+  connection must stay on the violating layer and those below it for that length. Where it
+  cannot, the change of layer is the repair. The diodes that the post-route stage ``eco_antenna``
+  places outside the halo have the same limit.
 * A new register is a spare flip-flop. Its ``CLK`` is driven by a spare clock buffer hung as a new
   leaf on the level above the leaves of its bank's tree, and its ``RESET_B`` joins the reset net of
   its domain, through a spare data buffer that takes over one load of that net where the net's
-  driver is full. Its ``SCD``, ``SCE`` and ``Q`` give it a place in a chain in metal, and the chain
-  check then counts it as a chain flip-flop.
+  driver is full. Its ``SCE`` joins the scan enable, through the cluster's multiplexer with ``S``
+  left on its tie (``A0`` to ``X``) where the scan-enable driver is full, which leaves the xor2 free
+  for the logic. Its ``SCD`` and ``Q`` give it a place in a chain in metal, and the chain check then
+  counts it as a chain flip-flop (Spare cells).
 
 Power
 -----

@@ -2,7 +2,7 @@ DFT_THREADS := 4
 DFT_BUILD := build/dft
 STITCHED_ODB := $(FLOW_BUILD)/stitch/tsi24.odb
 
-.PHONY: stitch check-chains scan-sim xprop-sim check-chains-bad-spare
+.PHONY: stitch check-chains scan-sim xprop-sim check-chains-bad-spare check-chains-spare-in-use
 
 # scan chains
 $(FLOW_BUILD)/stitch/inputs.sha: $(PLACED_ODB) FORCE
@@ -88,3 +88,27 @@ check-chains-bad-spare: $(BAD_SPARE_ODB)
 	  scripts/check_chains.tcl > $(FLOW_BUILD)/bad_spare/check_chains.log 2>&1; status=$$?; \
 	  grep "spare flop" $(FLOW_BUILD)/bad_spare/check_chains.log; \
 	  test $$status -ne 0 && grep -q "FAIL spare flop .* SCE is on net" $(FLOW_BUILD)/bad_spare/check_chains.log
+
+# A spare flop put into use in metal, inserted into a chain, passes the chain check; one that is
+# clocked but left off the chains fails it.
+SPARE_IN_USE_ODB := $(FLOW_BUILD)/spare_in_use/tsi24.odb
+SPARE_UNCHAINED_ODB := $(FLOW_BUILD)/spare_unchained/tsi24.odb
+
+$(SPARE_IN_USE_ODB): $(STITCHED_ODB) tests/cases/spare_flop_in_use.tcl
+	@mkdir -p $(dir $@)
+	openroad -no_init -no_splash -exit tests/cases/spare_flop_in_use.tcl > $(dir $@)make.log 2>&1 \
+	  || { tail -5 $(dir $@)make.log; exit 1; }
+
+$(SPARE_UNCHAINED_ODB): $(STITCHED_ODB) tests/cases/spare_flop_in_use.tcl
+	@mkdir -p $(dir $@)
+	SPARE_CHAIN=0 openroad -no_init -no_splash -exit tests/cases/spare_flop_in_use.tcl > $(dir $@)make.log 2>&1 \
+	  || { tail -5 $(dir $@)make.log; exit 1; }
+
+check-chains-spare-in-use: $(SPARE_IN_USE_ODB) $(SPARE_UNCHAINED_ODB)
+	@CHECK_ODB=$(SPARE_IN_USE_ODB) FLOW_THREADS=$(DFT_THREADS) openroad -no_init -no_splash -exit -threads $(DFT_THREADS) \
+	  scripts/check_chains.tcl > $(FLOW_BUILD)/spare_in_use/check_chains.log 2>&1 \
+	  && grep "spare flop .* in use, .* on chain" $(FLOW_BUILD)/spare_in_use/check_chains.log
+	@CHECK_ODB=$(SPARE_UNCHAINED_ODB) FLOW_THREADS=$(DFT_THREADS) openroad -no_init -no_splash -exit -threads $(DFT_THREADS) \
+	  scripts/check_chains.tcl > $(FLOW_BUILD)/spare_unchained/check_chains.log 2>&1; status=$$?; \
+	  grep "FAIL spare flop" $(FLOW_BUILD)/spare_unchained/check_chains.log; \
+	  test $$status -ne 0 && grep -q "FAIL spare flop .* but lies on no chain" $(FLOW_BUILD)/spare_unchained/check_chains.log

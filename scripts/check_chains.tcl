@@ -96,17 +96,30 @@ proc is_first_stage {flop} {
   return [regexp {\.stage(\\\[[0-9]+\\\])?\$} [$flop getName]]
 }
 
-# scan flops and their enable, spares apart
+# scan flops and their enable, idle spares apart
+# A spare flop whose clock has left its tie net has been taken by a metal change and is
+# checked as a scan flop from then on.
 set scan_flops {}
 set spare_flops {}
+set used_spares {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] == "NULL" || ![[$inst getMaster] isSequential]} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {![string match spare_* [$inst getName]]} {
+    dict set scan_flops $inst 0
+  } elseif {$clock == "NULL" || [regexp {^spare_[0-9]+_lo[0-9]+$} [$clock getName]]} {
     dict set spare_flops $inst 1
   } else {
     dict set scan_flops $inst 0
+    dict set used_spares $inst [$clock getName]
+  }
+}
+foreach flop [dict keys $used_spares] {
+  set root [clock_root $flop]
+  if {$root in {logic undriven unclocked}} {
+    fail "spare flop [$flop getName] CLK is on net [dict get $used_spares $flop], which is neither its tie nor a clock ($root)"
   }
 }
 foreach flop [dict keys $scan_flops] {
@@ -208,7 +221,12 @@ for {set k 0} {$k < 24} {incr k} {
 # coverage, balance and domains
 set unchained 0
 foreach flop [dict keys $scan_flops] {
-  if {[dict get $scan_flops $flop] == 0} {
+  if {[dict get $scan_flops $flop] != 0} {
+    continue
+  }
+  if {[dict exists $used_spares $flop]} {
+    fail "spare flop [$flop getName] is clocked from [dict get $used_spares $flop] but lies on no chain"
+  } else {
     incr unchained
   }
 }
@@ -300,7 +318,12 @@ foreach flop [dict keys $spare_flops] {
     incr spares_confirmed
   }
 }
-puts "check_chains: $spares_confirmed of [dict size $spare_flops] spare flops tied and off the chains"
+puts "check_chains: $spares_confirmed of [dict size $spare_flops] idle spare flops tied and off the chains"
+foreach flop [dict keys $used_spares] {
+  set chain [dict get $scan_flops $flop]
+  puts "check_chains: spare flop [$flop getName] in use, clocked from [dict get $used_spares $flop],\
+    [expr {$chain > 0 ? "on chain [expr {$chain - 1}]" : "on no chain"}]"
+}
 
 foreach failure $failures {
   puts "check_chains: FAIL $failure"

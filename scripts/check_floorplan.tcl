@@ -416,15 +416,21 @@ proc clock_root {net} {
   return "unclocked"
 }
 
+# Only one cluster in three has a flip-flop, so the distance to the nearest one is
+# reported apart, with no limit.
 set anchors {}
+set flop_anchors {}
 foreach index [dict keys $clusters] {
-  if {[dict exists $clusters $index nand2]} {
-    set box [[dict get $clusters $index nand2] getBBox]
-    lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach {kind list} {nand2 anchors dff flop_anchors} {
+    if {[dict exists $clusters $index $kind]} {
+      set box [[dict get $clusters $index $kind] getBBox]
+      lappend $list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
   }
 }
 set roots {}
 set distances {}
+set flop_distances {}
 set farthest {}
 set beyond 0
 if {[llength $anchors] == 0} {
@@ -447,6 +453,14 @@ foreach inst $registers {
     lassign $anchor ax ay
     set nearest [expr {min($nearest, abs($x - $ax) + abs($y - $ay))}]
   }
+  set nearest_flop Inf
+  foreach anchor $flop_anchors {
+    lassign $anchor ax ay
+    set nearest_flop [expr {min($nearest_flop, abs($x - $ax) + abs($y - $ay))}]
+  }
+  if {$nearest_flop != Inf} {
+    dict lappend flop_distances [dict get $roots $clock] [microns $nearest_flop]
+  }
   set nearest [microns $nearest]
   dict lappend distances [dict get $roots $clock] $nearest
   if {[info exists spare_max_distance] && $nearest > $spare_max_distance} {
@@ -463,6 +477,14 @@ foreach domain [lsort [dict keys $distances]] {
   set ninetieth [lindex $sorted [expr {int(ceil(0.9 * $count)) - 1}]]
   lappend notes [format "registers on %s: %d, nearest spare cluster median %.0f um, 90th percentile %.0f um, max %.0f um" \
     $domain $count $median $ninetieth [lindex $sorted end]]
+}
+foreach domain [lsort [dict keys $flop_distances]] {
+  set sorted [lsort -real [dict get $flop_distances $domain]]
+  set count [llength $sorted]
+  set median [lindex $sorted [expr {int(ceil(0.5 * $count)) - 1}]]
+  set ninetieth [lindex $sorted [expr {int(ceil(0.9 * $count)) - 1}]]
+  lappend notes [format "registers on %s: nearest spare flop median %.0f um, 90th percentile %.0f um, max %.0f um" \
+    $domain $median $ninetieth [lindex $sorted end]]
 }
 if {$beyond > 0} {
   fail [format "%d registers lie more than %.0f um from a spare cluster, farthest %s at %.0f um" \
