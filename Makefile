@@ -39,14 +39,15 @@ ci-flow:
 	$(MAKE) flow-ci check-early check-floorplan check-chains check-chains-bad-spare check-chains-spare-in-use check-version-ties-placed
 
 # The whole level from a clean checkout: the layout, its sign-off with the strict antenna probe
-# beside it, then the own scripts and the hand-off views. Each part runs even when one before
-# it failed, and the target fails if any part did.
+# beside it, then the own scripts, the hand-off views and the metal-only trial. Each part runs
+# even when one before it failed, and the target fails if any part did.
 signoff:
 	$(MAKE) gds
 	@status=0; \
 	$(MAKE) -k -j2 signoff-full antenna-probe || status=1; \
 	$(MAKE) -k scan-sim xprop-sim check-chains check-floorplan check-layers check-clock-headroom check-version-ties gating-equiv spare-report || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) metal-trial || status=1; \
 	exit $$status
 
 # the IDCODE version bits on their own kept tie pairs (CHECK_ODB for another database)

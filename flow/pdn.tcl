@@ -51,7 +51,7 @@ foreach obstruction $keep_off {
 # Each core supply pad is joined to its own ring by a strap across the gap. The strap
 # takes the top layer and the stretch of the pad's width that stay 2 um clear of every
 # stripe and of the other net, and drops vias wherever it lies over its own ring or pad
-# rail on the other layer, away from the vias that pdngen has put there.
+# rail on the other layer, away from the vias that pdngen has put there and off the vdd pads.
 set tech [ord::get_db_tech]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch 2.86
@@ -137,9 +137,13 @@ proc pad_band {inst near far {inset 0.0}} {
   return [list east [list [expr {[$box xMin] + $near}] [expr {[$box yMin] + $inset}] [expr {[$box xMin] + $far}] [expr {[$box yMax] - $inset}]]]
 }
 
+# A vdd pad has its own TopVia2 array from 24.55 um inward, under the feed, so feed vias are
+# kept off the whole pad and the feed joins the pad's TopMetal2 by overlap. On a vss pad the
+# array starts at 49.55 um, beyond its 20 um feed.
+set via_keep_off {}
 foreach inst [master_insts sg13g2_IOPadVdd] {
-  lappend shapes(VDD,TopMetal1) [lindex [pad_band $inst 22 40] 1]
   lappend shapes(VDD,TopMetal2) [lindex [pad_band $inst 23.5 38.5 7.5] 1]
+  lappend via_keep_off [box_of [$inst getBBox]]
 }
 foreach inst [master_insts sg13g2_IOPad*] {
   lappend shapes(VSS,TopMetal1) [lindex [pad_band $inst 2 20] 1]
@@ -152,13 +156,14 @@ proc add_vias {wire area} {
   set margin [ord::microns_to_dbu 1.5]
   set keep [ord::microns_to_dbu 1.2]
   set cut [ord::microns_to_dbu 0.9]
+  set blocked [concat $::grid_vias $::via_keep_off]
   for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
     for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
       set near [list [expr {$x - $cut / 2 - $keep}] [expr {$y - $cut / 2 - $keep}] \
         [expr {$x + $cut / 2 + $keep}] [expr {$y + $cut / 2 + $keep}]]
       set free 1
-      foreach via $::grid_vias {
-        if {[overlap $near $via] != {}} {
+      foreach box $blocked {
+        if {[overlap $near $box] != {}} {
           set free 0
           break
         }
