@@ -119,11 +119,12 @@ non-square die (release-2's read-back found it 0.24 um off). Virus power fell fr
 release-2 (41c9e95, runs/release-2.rst) was the first try: its sign-off run passed, but its
 hand-off read-back failed on the seal ring and the strict antenna probe found 3 gates over 220.
 
-`signoff/pending` holds one row under a key of the project's own (`release:mutants:all`), which
-binds no run: at a release the sign-off command counts the locked bench alone, which catches 26
-of 30 mutants only when the command's equivalence proof of mutant 1 ends inside its CPU limit (it
-did in release-2, release-3 and the CI trials of f5fe6f3 and 7ed29f3; in mutants-gated-1 it did
-not, and the count was 25). Outside a release the extra bench counts too.
+`signoff/pending` is empty on the main branch. Releases 1.0 to 1.2 kept one row of the project's
+own (`release:mutants:all`): release 1.1's locked bench alone caught 26 of 30 mutants only when
+the command's equivalence proof of mutant 1 ended inside its CPU limit. The locked bench is now
+release 1.2's, and the CI trial of a63cbb6 counted 26 of 30 (86.7%) and 18 of 20 in control logic
+by it alone, the figures that bind at a release, with survivors 15, 23, 30 and 33 (and 102 in
+control).
 
 Not checked, and so not part of any figure above:
 
