@@ -50,8 +50,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# the loads move to a new net from the twin, and the tie's net goes
+# the loads move to a new net from the twin, and the tie's net goes. The database refuses
+# to rewire a dont_touch cell or net, so the pair is released and held again after.
 $old_net setDoNotTouch 0
+$tie setDoNotTouch 0
+$twin setDoNotTouch 0
 set new_net [odb::dbNet_create $block [$old_net getName]_trial]
 $twin_term connect $new_net
 foreach term $loads {
@@ -64,6 +67,8 @@ if {[$old_net getWire] != "NULL"} {
 $tie_term disconnect
 odb::dbNet_destroy $old_net
 $new_net setDoNotTouch 1
+$tie setDoNotTouch 1
+$twin setDoNotTouch 1
 
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
