@@ -204,7 +204,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make handoff` | from the final database and the sign-off run in `build/signoff/full` (`HANDOFF_SIGNOFF`): GDS, abstract LEF, Liberty timing model and SPEF at the slow and fast corners, netlists, DEF, SDC of each mode, pad order, virus activity and IR map, in `build/handoff`, each read back by OpenROAD or KLayout (`readback.rpt`) |
 | `make pad-table RUN=NAME`, `make size-table` | the generated tables of the integration notes and the specification (`doc/pad_order.inc`, `doc/size_table.inc`) |
 | `make antenna-probe` | the strict antenna variant of the sign-off command's notes, made at run time from the kit's deck, on the streamed layout before fill (`ANTENNA_THREADS`, 4); each gate over the ratio of 200 matched to its instance and pin (`scripts/antenna_gates.py`) in `build/antenna/gates.txt`; fails over 220 (`ANTENNA_LIMIT`) |
-| `make signoff` | the whole level from a clean checkout: the GDS, its sign-off beside the strict antenna probe, the own scripts (scan shift, four-state, chain, floorplan and layer checks, gating equivalence) and the hand-off views, each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
+| `make signoff` | the whole level from a clean checkout: the GDS, its sign-off beside the strict antenna probe, the own scripts (scan shift, four-state, chain, floorplan, layer, clock-headroom and version-tie checks, gating equivalence, spare report), the hand-off views and the metal-only trial, each run even when one before it failed; fails if any part failed (`SIGNOFF_FLAGS=--release` applies the sign-off command's release bars) |
 | `make check-version-ties`, `check-clock-headroom` | the IDCODE version bits on their kept tie pairs, and a free load on every clock net above the leaves, on the final database (`CHECK_ODB` for another) |
 | `make spare-report` | every register's distance to its nearest spare cluster and the cost of a spare there against its slack at slow with sign-off's parasitics, by unit, with the spares' share of cells, area and leakage (`build/flow/finish/spares.rpt`) |
 | `make metal-trial` | the metal-only trial: IDCODE version bit `TRIAL_BIT` (28) moved to its pair's other tie on a copy of the final database, routed and streamed in `build/metal_trial`, then the sign-off command's frozen check with the base layers kept |
