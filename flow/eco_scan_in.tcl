@@ -73,7 +73,7 @@ foreach line [split [read $report] "\n"] {
       continue
     }
     set master [get_property $cell ref_name]
-    if {[lsearch $shorter $master] >= 0 && [lsearch $cells $inst_name] < 0} {
+    if {[lsearch $shorter $master] >= 0 && [lsearch -exact $cells $inst_name] < 0} {
       lappend cells $inst_name
     }
   }
@@ -117,7 +117,7 @@ remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists known($name)] && [lsearch $resized $name] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+  if {[info exists known($name)] && [lsearch -exact $resized $name] < 0 && [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
