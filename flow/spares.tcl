@@ -228,6 +228,8 @@ set site_w [ord::microns_to_dbu $site_width]
 set report [open $build_dir/place/spares.rpt w]
 set index 0
 set kinds [dict create]
+set held_cells {}
+set held_nets {}
 foreach centre $centres seed $seeds {
   lassign $centre cx cy
   set x0 [expr {($cx - $cluster_w / 2) / $site_w * $site_w}]
@@ -291,17 +293,25 @@ foreach centre $centres seed $seeds {
 
   dict for {kind inst} $cells {
     if {$kind != "dff"} {
-      set_dont_touch [get_cells [$inst getName]]
+      lappend held_cells [$inst getName]
     }
   }
   foreach net [concat $low_nets [list $high_net]] {
-    set_dont_touch [get_nets [$net getName]]
+    lappend held_nets [$net getName]
   }
   puts $report [format "%s %.1f %.1f %s %s %.3f" $prefix [um $cx] [um $cy] \
     [expr {[dict exists $cells dff] ? "dff" : "-"}] {*}$seed]
   incr index
 }
+
+# Supplies are connected before dont_touch, since global_connect skips such a cell.
 global_connect
+foreach name $held_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach name $held_nets {
+  set_dont_touch [get_nets $name]
+}
 
 # coverage at this stage's estimate
 set uncovered 0

@@ -302,6 +302,12 @@ foreach index [dict keys $clusters] {
     if {$kind != "dff" && ![$inst isDoNotTouch]} {
       lappend spare_faults "[$inst getName] is not dont_touch"
     }
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type in {POWER GROUND} && ([$term getNet] == "NULL" || ![[$term getNet] isSpecial])} {
+        lappend spare_faults "[$inst getName]/[[$term getMTerm] getName] is on no supply net"
+      }
+    }
     if {[string match tie* $kind]} {
       continue
     }
