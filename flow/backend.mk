@@ -153,7 +153,7 @@ eco: $(FLOW_BUILD)/eco_antenna/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FL
 
 # fill cells, final views, GDS with seal ring and metal fill
 $(FLOW_BUILD)/finish/inputs.sha: $(FLOW_BUILD)/eco_antenna/tsi24.odb FORCE
-	$(call stamp,flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_antenna/inputs.sha)
+	$(call stamp,flow/finish.tcl flow/wire_junctions.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco_antenna/inputs.sha)
 
 $(FINAL_ODB): $(FLOW_BUILD)/finish/inputs.sha
 	$(call run,finish,$(OPENROAD) flow/finish.tcl)

@@ -17,6 +17,8 @@ foreach net [$block getNets] {
   }
 }
 
+source flow/wire_junctions.tcl
+
 save_stage finish
 write_def $build_dir/finish/$design.def
 write_verilog $build_dir/finish/$design.v
