@@ -51,7 +51,15 @@ IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/v
 a free load on every clock net above the leaves, the outline held at 524 rows of 4,127 sites, hold
 repair margins of 0.1 ns (functional) and 0.08 ns (shift), and `make gating-equiv` against release
 1.0's RTL with ECO 1's change from `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and
-version-tie checks read the spares. No release 2.0 layout has been routed or signed off yet.
+version-tie checks read the spares.
+
+The first release 2.0 build (run signoff-9, commit 4f2fed2) routed with no violation and passed
+setup and hold in every mode and corner, LVS and 20 more sign-off groups, but failed the grid and
+parasitics groups on two faults of the spare stage: the spares' supply pins were on no net, and
+the extraction left one spare tie net's driver detached at a five-way wire junction. Both are
+fixed in the flow (346d066, 8071415), and a second build from the fixed flow has not yet been
+signed off. Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
+no run of the fixed flow has failed.
 
 ## Targets and results
 
@@ -170,7 +178,19 @@ Weaknesses:
   grid stage's GDS: four TM2.b markers before, none after); neither has been through a routed
   release 2.0 build yet.
 - Global placement is driven by wirelength, because OpenSTA stops in its required-time search
-  (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist.
+  (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist. The same stop
+  came back with the installed OpenROAD on release 2.0's netlist (runs/spares-1.rst).
+- Release 2.0's spare plan guarantees a spare within reach of every covered endpoint's slack for a
+  single inverter or nand2 only; other kinds cost more (the specification's cost by kind), and two
+  endpoints at the place stage's estimate have a cluster that costs more than their slack, because
+  the area budget was spent (runs/spares-1.rst). The distance to the nearest spare flip-flop is
+  reported but not bounded (up to 455 um).
+- Four name look-ups in `eco.tcl`, `eco_fix.tcl`, `eco_setup.tcl` and `eco_size.tcl` use `lsearch`'s
+  glob matching on escaped names; they only keep lists free of repeats, and `eco_scan_in`'s, which
+  locked a resized cell, was fixed (runs/signoff-9.rst).
+- The finish stage rewrites the path order of any wire with five or more shapes at one point,
+  because the extraction's wire ordering detached a branch of one such net (runs/signoff-9.rst).
+  The shapes are unchanged; the fault lies in the ordering, which the flow cannot see otherwise.
 - `make gating-equiv` covers `func` and `mbist`; scan capture, where release 1.0's gates were open
   and the gated RTL's follow their enables, is compared with nothing.
 - The shift-mode hold repair and the functional crossing bound pull the same scan-in paths both
