@@ -58,7 +58,10 @@ setup and hold in every mode and corner, LVS and 20 more sign-off groups, but fa
 parasitics groups on two faults of the spare stage: the spares' supply pins were on no net, and
 the extraction left one spare tie net's driver detached at a five-way wire junction. Both are
 fixed in the flow (346d066, 8071415), and a second build from the fixed flow has not yet been
-signed off. Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
+signed off. On that build's database the metal-only trial set IDCODE version bit 28 by moving its
+load to the other tie of its pair, and the sign-off command's frozen check with the base layers
+kept passed (runs/metal-trial-1.rst); the clock-headroom and version-tie checks and
+`make gating-equiv` passed. Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
 no run of the fixed flow has failed.
 
 ## Targets and results
