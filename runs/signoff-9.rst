@@ -109,6 +109,26 @@ to +0.109 ns. At fast the worst hold is the reset input's path to its synchroniz
 which the repair of the post-route stages leaves alone. The clock network takes 0.16 mW more for
 the free load above each leaf.
 
+``scripts/spare_report.tcl`` (the steps of ``make spare-report``, run by hand on this build's
+final database with the sign-off run's slow parasitics) finds every register's slack above the cost
+of a spare at its nearest cluster:
+
+.. code-block:: text
+
+   spare cells 2024 of 62781 (3.22 %), 21954 um2 of 1067740 um2 (2.06 %), 132 clusters
+   spare leakage at slow 0.0011 mW
+   unit             registers  least ns    far um margin ns uncovered
+   u_core                1793     0.585       145     0.328         0
+   u_dsk_read            1885     0.950       164     0.806         0
+   u_grp_align           1267     0.372       130     0.043         0
+   u_ing_pointer          948     9.356       147     9.109         0
+   u_ptr_gen              937     0.712       186     0.387         0
+   u_spi_regs            1098     0.874       139     0.576         0
+   (ten smaller units, each with a margin of +0.449 ns or more)
+
+The least margin, +0.043 ns, is in ``grp_align``, the fill accumulator's unit. The two endpoints
+that the place stage's estimate left uncovered are covered with the routed slack.
+
 The routed layout of this build, with the 132 spare clusters outlined in red (``flow/image.py``
 on the final DEF), is ``doc/images/tsi24_spares_signoff9.png``.
 
