@@ -61,7 +61,8 @@ fixed in the flow (346d066, 8071415), and a second build from the fixed flow has
 signed off. On that build's database the metal-only trial set IDCODE version bit 28 by moving its
 load to the other tie of its pair, and the sign-off command's frozen check with the base layers
 kept passed (runs/metal-trial-1.rst); the clock-headroom and version-tie checks and
-`make gating-equiv` passed. Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
+`make gating-equiv` passed. The CI trial of ad0e875 from a clean clone with an empty HOME passed
+in 1,122 s beside a flow build (mutants 1,110 s). Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
 no run of the fixed flow has failed.
 
 ## Targets and results
