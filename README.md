@@ -9,16 +9,16 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of release 1.2 (run release-4, commit 9fcf34f, drawn by
-`make picture` on the ECO's DEF; releases 1.1 and 1.0 look the same, 1.0 on a die 15 um wider): the pad ring, the two
-slot-map macros on the north edge and the four deskew macros around the central channel, with the
-signal routing in yellow.
+The picture is the routed database of release 2.0 (run signoff-10, commit b017c27, drawn by
+`make picture` on its final DEF): the pad ring, the two slot-map macros on the north edge and the
+four deskew macros around the central channel, the signal routing in yellow, and the 132 spare
+cell clusters outlined in red. Releases 1.0 to 1.2 had the same macros and pads and no spares.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
-The second picture is the static drop of VDD (left) and VSS (right) at the virus power of
-release 1.2, from blue at no drop to red at 3.74 mV, drawn by `flow/ir_map.py` from sign-off's pin
-voltages (`make eco1-handoff`, run release-4).
+The second picture is the static drop of VDD (left) and VSS (right) at the virus power of release
+2.0, from blue at no drop to red at 3.91 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages (`make handoff`, run signoff-10).
 
 **Status: release 1.2, signed off, from commit 9fcf34f (run release-4).** Release 1.2 is
 release 1.1 with ECO 1, its first functional change after sign-off: loss of pointer on the eighth
@@ -37,61 +37,64 @@ Release 1.2 is rebuilt and signed off by `make signoff` at commit 9fcf34f (or an
 210e483), which builds release 1.1 and makes ECO 1 on it. Release 1.1 (commit e6d5ca8, run
 release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were signed off.
 
-**The main branch holds release 2.0, under way and not yet built or signed off.** Release 2.0 is
-a new base layout for the next mask set, with release 1.2's function, ports, outline and pad
-order, and spare cells for metal-only changes. Release 1.2's function is folded into the sources:
-`rtl/`, `tb/`, `model/`, `tests/` and `design.json` are release 1.1's with ECO 1's patches applied
-(runs/fold-1.rst shows that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench
-of release 1.2, and ECO 1's scripts and configuration have left the branch. Until release 2.0 is
-signed off, the figures below are those of the releases named in each column.
+**The main branch holds release 2.0, built and passed by the sign-off command, not yet
+released.** Release 2.0 is a new base layout for the next mask set, with release 1.2's function,
+ports, outline and pad order, and spare cells for metal-only changes. Release 1.2's function is
+folded into the sources: `rtl/`, `tb/`, `model/`, `tests/` and `design.json` are release 1.1's
+with ECO 1's patches applied (runs/fold-1.rst shows that they equal the patched copy of 9fcf34f),
+`tb/` equals the locked bench of release 1.2, and ECO 1's scripts and configuration have left the
+branch.
 
-What release 2.0 adds on the main branch so far: 132 spare cell clusters placed by the slack of
-the registers around them (the specification's Floorplan section, `flow/spares.tcl`), the
-IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/version_ties.tcl`),
-a free load on every clock net above the leaves, the outline held at 524 rows of 4,127 sites, hold
-repair margins of 0.1 ns (functional) and 0.08 ns (shift), and `make gating-equiv` against release
-1.0's RTL with ECO 1's change from `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and
-version-tie checks read the spares.
+What release 2.0 adds: 132 spare cell clusters placed by the slack of the registers around them
+(the specification's Floorplan section, `flow/spares.tcl`), the IDCODE version bits on kept tie
+pairs that a metal-only change can swap (`flow/version_ties.tcl`), a free load on every clock net
+above the leaves, the outline held at 524 rows of 4,127 sites, hold repair margins of 0.1 ns
+(functional) and 0.08 ns (shift), VDD feeds that end clear of the pads' slotted TopMetal2 (no GDS
+patch), the strict antenna probe on the build's own routing inside the flow, and
+`make gating-equiv` against release 1.0's RTL with ECO 1's change from
+`scripts/gating_equiv_ref.patch`. CI's chain, floorplan and version-tie checks read the spares.
 
-The first release 2.0 build (run signoff-9, commit 4f2fed2) routed with no violation and passed
-setup and hold in every mode and corner, LVS and 20 more sign-off groups, but failed the grid and
-parasitics groups on two faults of the spare stage: the spares' supply pins were on no net, and
-the extraction left one spare tie net's driver detached at a five-way wire junction. Both are
-fixed in the flow (346d066, 8071415), and a second build from the fixed flow has not yet been
-signed off. On that build's database the metal-only trial set IDCODE version bit 28 by moving its
-load to the other tie of its pair, and the sign-off command's frozen check with the base layers
-kept passed (runs/metal-trial-1.rst); the clock-headroom and version-tie checks and
-`make gating-equiv` passed. The CI trial of ad0e875 from a clean clone with an empty HOME passed
-in 1,122 s beside a flow build (mutants 1,110 s). Release 2.0 is therefore not signed off, and `signoff/pending` lists nothing because
-no run of the fixed flow has failed.
+Run signoff-10 (runs/signoff-10.rst) is the one whole run of release 2.0's flow with `--record`:
+from a clean clone of b017c27 with `build/` linked to an empty folder, `make gds` and then
+`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record` in the same build printed
+`SIGNOFF PASS tsi24: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the
+strict antenna probe, every own script, the hand-off read-back and the metal-only trial (IDCODE
+bit 28 moved to its twin tie in metal alone, streamed, and the frozen check with the base layers
+kept: 6 of 6) passed, in 12,226 s. Its `tsi24` rows of `runs/signoff.csv` are committed in
+d22f6bd. The release run, one `make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release`
+from a clean clone of d22f6bd, had not ended when this was written, so release 2.0 is not yet
+released and release 1.2 stays the signed-off design. The first release 2.0 build (signoff-9,
+4f2fed2) had failed grid, ir and parasitics on two faults of the spare stage, fixed in 346d066
+and 8071415. `signoff/pending` lists nothing: no run of the fixed flow has failed.
 
 ## Targets and results
 
-Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
+Release 2.0's figures come from signoff-10, the whole run with `--record` of commit b017c27
+(runs/signoff-10.rst), until its release run is recorded. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
 (runs/release-4.rst); release 1.1's from release-3, that of commit e6d5ca8
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
-|---|---|---|---|---|
-| throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 |
-| bench | every run passes, under 40 s together | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
-| coverage | 90% of lines and branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
-| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
-| die area | at most 8,081,000 um2 | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
-| utilization | 53% at placement | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
-| pads per side | at most 22 | the same | west 22, east 22, north 19, south 20 | the same |
-| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
-| routed hold, all modes | met at slow and fast | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
-| electrical | slew 2.5 ns, 300 fF, fanout 8 | met | met (pads judged on their delay tables) | met |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
-| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
-| MBIST on all six macros | passes on the final netlist | the same | every bench run passes on the synthesized and the final netlist | the same |
-| DRC and LVS | clean | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
-| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
-| signal layers | Metal1 to Metal5 | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| target | specification | release 2.0, not yet released (signoff-10, b017c27) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+|---|---|---|---|---|---|
+| throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 | 2.000 |
+| bench | every run passes, under 40 s together | every run passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 71.0 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 19 of 20 in control logic, with the locked bench alone (survivors 15, 23, 30, 33; 102 in control) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.23% of lines, 95.01% of branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
+| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,260 logic cells and 8,866 registers; 2,024 spare cells in 132 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
+| die area | at most 8,081,000 um2 | the same as release 1.1 (outline held) | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
+| utilization | 53% at placement | 53.86% at placement with the spares (53.30% without); 56.72% of the core routed | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
+| pads per side | at most 22 | the same | the same | west 22, east 22, north 19, south 20 | the same |
+| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.231 ns in func and mbist, +7.142 ns in scan_shift | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
+| routed hold, all modes | met at slow and fast | +0.056 ns at fast, +0.109 ns at slow | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
+| electrical | slew 2.5 ns, 300 fF, fanout 8 | met (28 of 28) | met | met (pads judged on their delay tables) | met |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.91 mV, 0.33%; VSS 3.70 mV, 0.31% | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
+| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 73.84 mW: clock network 10.34, flip-flops 14.89, logic 8.72, macros 13.69, pads 26.19 | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
+| MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist (gatesim) | the same | every bench run passes on the synthesized and the final netlist | the same |
+| DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
+| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 2 before its diodes, worst 255.8) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
+| signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
+| CI time | about 20 minutes | 1,122 s for `.ci/run` on a clean clone of ad0e875 with an empty HOME, beside a flow build (mutants 1,110 s) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
@@ -147,8 +150,9 @@ Not checked, and so not part of any figure above:
   supplies is not read back and the DEF only for its die area.
 - The kit provides the macros' fast Liberty at -55 C only, used for the -40 C corner.
 - The kit's extra DRC rules, which the sign-off command leaves out at a release of over 10,000
-  cells, last ran in signoff-7, on release-2's routing before the diodes and the seal ring fix
-  (only the four pad pockets, now filled).
+  cells, ran on release 2.0's layout in signoff-10 (863 rules, clean); for releases 1.1 and 1.2
+  they last ran in signoff-7, on release-2's routing before the diodes and the seal ring fix
+  (only the four pad pockets, then filled by a GDS patch).
 - The strict antenna probe is the sign-off command's notes' variant of the kit's deck, not one of
   the kit's rules; the kit's own deck was last run in antenna-probe-2.
 
@@ -179,8 +183,9 @@ Weaknesses:
   TopMetal2, with four pockets filled in the GDS alone (`flow/pad_notch.py`). On the main branch the
   stage `antenna_probe` runs the strict probe on the build's own routing before `eco_antenna`, and
   the VDD feeds end 36.5 um into the pad, 2 um short of the slots (the kit's TopMetal2 table on the
-  grid stage's GDS: four TM2.b markers before, none after); neither has been through a routed
-  release 2.0 build yet.
+  grid stage's GDS: four TM2.b markers before, none after). In signoff-10 the flow's probe found
+  two macro inputs over 200 and gave each a diode, the probe on the final GDS found none, and DRC
+  passed on the GDS with no patch.
 - Global placement is driven by wirelength, because OpenSTA stops in its required-time search
   (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist. The same stop
   came back with the installed OpenROAD on release 2.0's netlist (runs/spares-1.rst).
