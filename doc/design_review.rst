@@ -619,4 +619,6 @@ routed build, at most seven loads above every leaf (S3, signoff-9); ``make gatin
 of 21,679 cells (S4); and the metal-only trial, whose frozen check passed (S3, metal-trial-1). The
 per-unit report of distance and cost against extracted slack (S5) ran by hand on signoff-9's
 database: no register's slack lies below the cost of a spare at its nearest cluster, and the least
-margin is +0.043 ns in ``grp_align``.
+margin is +0.043 ns in ``grp_align``. In signoff-10, the whole run of the fixed flow with
+``--record``, ``make signoff`` ran all of these on one routed database, ``make spare-report`` and
+the metal-only trial with its streamed GDS among them, and every one passed with the same figures.

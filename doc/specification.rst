@@ -933,7 +933,8 @@ more cell area, mostly the hold multiplexers that the gates replace.
 
 The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. In release 1.0,
 after the clock tree, routing and the post-route ECO, the cells took 1,119,216 um2 and the core was
-57.16% used (sign-off's figures in release-1).
+57.16% used (sign-off's figures in release-1). In release 2.0, on the outline held from release
+1.1 and with the spares, the cells take 1,067,740 um2 and the core is 56.72% used (signoff-10).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
 filler beside each supply pad.
@@ -1604,7 +1605,8 @@ Size
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
 ``flow/synth.tcl`` with eight group contexts, and 307 of the cells are clock gates. Buffers, ties,
 pads and macros are not counted. This measured size is the planned size and replaces the estimate
-of 31,000 cells. The specification's ceiling is 62,000 cells. Release 1.1 had 43,263 logic cells
+of 31,000 cells. The specification's ceiling is 62,000 cells. Release 2.0 has 43,260 logic cells
+and 8,866 flip-flops as the sign-off command counts them (signoff-10). Release 1.1 had 43,263 logic cells
 and 8,794 flip-flops, release 1.2 added the 72 flip-flops of the NDF count ring, and release 1.0 had
 46,795 logic cells and 8,798 flip-flops (signoff-4, signoff-5 and release-1).
 
