@@ -7,11 +7,13 @@ give what the package, the board and the test program need, taken from the hand-
 ``make handoff`` writes from the final database. The ports, registers and bus formats are defined
 in the tsi24 interface document and are not repeated here.
 
-Release 1.2 is the signed-off design, and these notes describe it until release 2.0 is released.
-Unless a figure names another run, it comes from release 1.1: run release-3, one ``make signoff``
-from a clean checkout of commit cdc1f67, resumed at e6d5ca8 after a fix to one post-route stage
-(runs/release-3.rst). Release 1.2 is that layout with its own cells added beside the others, and
-the section on release 1.2 against release 1.1 gives the figures in which it differs.
+These notes describe release 2.0. Unless a figure names another run, it comes from run
+signoff-10, in which ``make gds`` and then ``make signoff`` ran in one build from a clean checkout
+of commit b017c27 (runs/signoff-10.rst). Every sign-off group that applied passed there (29 of
+them), and so did every later part of ``make signoff``. The run was made with ``--record``, which
+cannot be combined with the release bars, so release 1.2 stays the signed-off design until a
+release run of release 2.0 is recorded. Figures of releases 1.0 to 1.2 are kept only where they
+show what changed for the board or the test program, and each names its release and run.
 
 Releases
 --------
@@ -46,22 +48,53 @@ Releases
        (``make eco1-gds``, signed off by ``make eco1-signoff``)
    * - 2.0
      - as release 1.2
-     - a new layout of the same outline and pad order, with spare cells for metal-only changes
-     - the commit that folds release 1.2 into the sources
-     - ``make signoff``
+     - a new layout of release 1.2's outline and pad order, with 132 spare cell clusters and the
+       IDCODE version bits on kept tie pairs, 73.84 mW
+     - b017c27, signoff-10 (not the release run)
+     - ``make signoff`` at b017c27
 
 Each release is rebuilt at its own commit, because the sources of a later commit no longer build
 it. Release 2.0 keeps release 1.2's function, ports, IDCODE, outline (524 rows of 4,127 sites),
 pad order and package, so the board and the line card's software see no difference. Its layout,
-timing, power and scan chains come from its own build, and these notes give no figure of it until
-that build is signed off.
+timing, power and scan chains come from its own build.
 
-Release 1.2 against release 1.1
+Release 2.0 against release 1.2
 -------------------------------
 
-Release 1.2 was made as ECO 1 on release 1.1's routed database: pads, pins, outline, placement of
-every release 1.1 cell and the clock tree stay as they were, and the change adds its own cells
-beside them. Two things differ at the pins.
+Release 2.0 was placed and routed anew from sources into which release 1.2's function is folded,
+rather than made as an ECO on an older database. The pins behave as in release 1.2, and the
+figures that differ are these. The test program must follow the new scan chains (Scan shift).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (signoff-10)
+     - release 1.2 (release-4)
+   * - virus power
+     - 73.84 mW
+     - 72.84 mW
+   * - static drop, VDD and VSS
+     - 3.91 mV, 3.70 mV
+     - 3.36 mV, 3.74 mV
+   * - setup, slow corner
+     - +0.231 ns
+     - +0.249 ns
+   * - hold, fast corner
+     - +0.056 ns
+     - +0.020 ns
+   * - flip-flops per scan chain
+     - 358 to 370
+     - 346 to 371
+
+The record of signoff-10 puts the higher VDD drop down to the VDD feeds, which now end 36.5 um
+into their pads, clear of the pads' slotted TopMetal2. In releases 1.1 and 1.2 the west and east
+feeds ended in the slots, and four pockets were filled in the GDS alone. Release 2.0 also carries
+the spare cells and version ties of the section on metal-only releases, none of which a tester
+sees.
+
+Release 1.2's function, which release 2.0 keeps, differs from release 1.1 at the pins in two
+ways.
 
 - IDCODE reads 0x25424001 (version 2). Release 1.1 reads 0x15424001, so a tester or the line
   card's software tells the two apart by the version field.
@@ -72,22 +105,14 @@ beside them. Two things differ at the pins.
   interpretation), and the host's spacing of map swaps that change a running egress slot's entry
   in the interface document (Map access).
 
-The scan chains keep their ports and order. Five ``ing_clk`` chains take the 72 flip-flops of the
-NDF count, up to eight at a time, so their lengths change as the table of the scan section gives
-for release 1.2.
-
-Release 1.2 is run release-4 (commit 9fcf34f), whose hand-off views come from the ECO's
-database. Against release 1.1 in the same build, its virus power is 72.84 mW (72.78), the static
-drop 3.36 mV on VDD and 3.74 mV on VSS (the same), setup +0.249 ns (the same) and hold +0.020 ns
-at the fast corner (+0.047 ns). The I/O budgets, clock latencies at the port registers and pad
-positions are those given below for release 1.1.
-
 Pad order
 ---------
 
 Pads are numbered clockwise from the west end of the north side, as ``flow/handoff.tcl`` lists
 them in ``pad_order.csv``. The position is the centre of the I/O cell along its side. Every bond
-pad is 70 um square and sits 70 um inside the die edge, outside its I/O cell.
+pad is 70 um square and sits 70 um inside the die edge, outside its I/O cell. The tables were
+generated from release-3's ``pad_order.csv``, and the one that signoff-10's ``make handoff`` wrote
+gives the same pads, cells, signals and positions.
 
 .. include:: pad_order.inc
 
@@ -126,42 +151,36 @@ the height of the central channel between the deskew macros.
 Power and static drop
 ---------------------
 
-The virus workload is the bench run ``+test=virus``, counted from 1,000,516 ns to 1,500,513 ns,
+The virus workload is the bench run ``+test=virus``, counted from 1,125,515 ns to 1,625,512 ns,
 in which every slot carries payload, every group justifies once, the maps swap every frame and
 every SRAM port is busy whenever it can be. Sign-off's power analysis (mode ``func``, typical
-corner, 1.2 V, 25 C) gives 72.79 mW in release-3, against 126.1 mW in release 1.0:
+corner, 1.2 V, 25 C, with 100% of its 210,662 pins annotated from the run) gives 73.84 mW. The
+activity comes from a simulation without cell delays, so glitch power is not included.
 
-.. list-table::
+.. list-table:: Power at the virus workload (signoff-10)
    :header-rows: 1
 
    * - share
-     - release 1.1 (mW)
-     - release 1.0 (mW)
-   * - total
-     - 72.79
-     - 126.1
+     - mW
    * - clock network
-     - 10.18
-     - 43.9
+     - 10.34
    * - sequential cells
      - 14.89
-     - 33.7
    * - combinational cells
-     - 7.81
-     - 8.6
+     - 8.72
    * - macros
      - 13.69
-     - 13.7
    * - I/O pads
-     - 26.21
-     - 26.2
+     - 26.19
+   * - total
+     - 73.84
 
 The static drop was analysed on the core rails at the total less the pads' own current
-(46.57 mW), with each rail fed only at its four core supply pads. IOVDD and IOVSS were not
+(47.64 mW), with each rail fed only at its four core supply pads. IOVDD and IOVSS were not
 analysed, because they feed no core cell. The mean is over every supply pin in sign-off's
 voltage report, filler cells included.
 
-.. list-table:: Static drop at virus power (release-3)
+.. list-table:: Static drop at virus power (signoff-10)
    :header-rows: 1
 
    * - rail
@@ -169,18 +188,19 @@ voltage report, filler cells included.
      - mean
      - where it is worst
    * - VDD
-     - 3.37 mV (0.28%)
-     - 2.10 mV
-     - (1,417.20, 1,727.97) um, ``core_clk_tree_6_1``, a buffer of the ``core_clk`` trunk in
-       the gap between ``u_dsk0`` and ``u_dsk1``
+     - 3.91 mV (0.33%)
+     - 2.76 mV
+     - (1,412.40, 1,613.55) um, ``core_clk_tree_6_1``, an ``sg13g2_buf_16`` of the ``core_clk``
+       tree in the gap between ``u_dsk0`` and ``u_dsk1``
    * - VSS
-     - 3.75 mV (0.31%)
-     - 2.55 mV
-     - (1,417.20, 1,730.85) um, the same buffer
+     - 3.70 mV (0.31%)
+     - 2.62 mV
+     - (1,422.20, 1,610.07) um, ``load_slew11869``, an ``sg13g2_buf_1`` 10 um from that buffer
 
 The limit is 1.6% at virus power, which is 2% at 1.25 times that power. The specification gives
 the whole limit to the die, so the drop in the package and on the board comes on top of these
-figures and is not budgeted here. The IR map of both rails is handed off as ``tsi24_ir.png``.
+figures and is not budgeted here. The IR map of both rails is handed off as ``tsi24_ir.png``,
+drawn from blue at no drop to red at 3.91 mV.
 
 Clocks at the pins
 ------------------
@@ -253,40 +273,43 @@ Clock trees
 
 Each clock has a tree of its own from its pad, built by the flow with buffers sized to their
 loads. Behind the trees sit 307 clock gates (``sg13g2_slgcp_1`` through the ``clock_gate``
-wrapper), 280 on ``core_clk`` and 27 on ``ing_clk``. They clock 6,036 of the 8,812 flip-flops that
-the report below counts only in the cycles in which their bank loads. Every gate is open while
-``test_mode`` and the scan enable are both 1, so scan shift clocks every flip-flop. From ``make clock-report`` on the final
-database (placement estimate of the wires, slow corner):
+wrapper), 280 on ``core_clk`` and 27 on ``ing_clk``. They clock 6,104 of the 8,866 registers only
+in the cycles in which their bank loads. Every gate is open while ``test_mode`` and the scan
+enable are both 1, so scan shift clocks every register. The buffers, registers and levels of the
+table were counted on the final DEF of signoff-10 (``build/flow/finish/tsi24.def``) by tracing
+each clock from its pad through buffers and gates, with the antenna diodes on clock nets left out.
+A level is one buffer or gate. The arrival is sign-off's mean over the registers of the clock,
+at the slow corner with extracted wires.
 
-.. list-table::
+.. list-table:: Clock trees (signoff-10)
    :header-rows: 1
 
    * - clock
      - buffers (``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``)
-     - flip-flops, ungated and gated
+     - registers, ungated and gated
      - levels from the pad
      - mean register arrival, slow (ns)
    * - ``core_clk``
-     - 22, 53, 331, 3,025
-     - 2,262 and 4,396
-     - 7 to 24
-     - 3.70
+     - 28, 54, 331, 3,102
+     - 2,254 and 4,393
+     - 12 to 21
+     - 3.26
    * - ``ing_clk``
-     - 2, 23, 115, 942
-     - 444 and 1,640
-     - 2 to 12
-     - 2.24
+     - 2, 11, 118, 843
+     - 441 and 1,711
+     - 7 to 13
+     - 2.30
    * - ``tck``
-     - 0, 0, 1, 11
-     - 70
-     - 0 to 2
-     - 0.78
+     - 0, 0, 1, 10
+     - 67
+     - 2
+     - 0.70
 
-Sign-off's figures (release-3, with extracted wires): the mean ``core_clk`` insertion at the
-registers is 3.54 ns at slow, 2.24 ns at typical and 1.50 ns at fast; the clock
-skew figure is 0.61 ns, and the port registers of each clock lie within 0.29 ns of one
-another. The I/O budgets of the previous section already include these latencies, so the board
-sees only the pin figures given there.
+At typical and fast the mean ``core_clk`` insertion at the registers is 2.07 ns and 1.40 ns.
+Sign-off's clock skew figure is 0.52 ns, and no port register lies more than 0.20 ns from its
+clock's mean arrival (``ing_clk`` at slow is the widest). The worst clock slew at a register is
+103.6 ps at typical. The I/O budgets of the previous section already include these
+latencies, so the board sees only the pin figures given there.
 
 Resets
 ------
@@ -361,57 +384,30 @@ through the TAP:
 
 The TAP itself is not scanned. Chains keep to one clock domain:
 
-.. list-table:: Chains of the release-3 build (``build/flow/stitch/chains.txt``)
+.. list-table:: Chains of signoff-10 (``build/flow/stitch/chains.txt``)
    :header-rows: 1
 
    * - chains ``k``
      - clock
      - flip-flops per chain
-   * - 0, 4, 5, 10, 12, 17
+   * - 0, 6, 8, 9, 11, 17
      - ``ing_clk``
-     - 346
-   * - 1
-     - ``core_clk``
-     - 371
-   * - 6, 8, 21
+     - 358
+   * - 1, 14, 21
      - ``core_clk``
      - 370
-   * - 2, 3, 11, 13, 14, 15, 16, 18, 19, 20, 22, 23
+   * - 2, 3, 4, 5, 7, 10, 12, 13, 15, 16, 18, 19, 20, 22, 23
      - ``core_clk``
      - 369
-   * - 7, 9
-     - ``core_clk``
-     - 368
 
-That is 8,721 scan flip-flops, and the full load takes 371 shift cycles. ``make scan-sim`` shifted
-all 24 chains of the final netlist of release-3 for 471 cycles and passed. The clock gates are
-open throughout the shift.
+That is 8,793 scan flip-flops, and the full load takes 370 shift cycles. ``make scan-sim`` shifted
+all 24 chains of the final netlist of signoff-10 for 470 cycles and passed. The clock gates are
+open throughout the shift. The 44 spare flip-flops are in no chain, and the chain check found
+every one of them idle, with all its pins tied.
 
-In release 1.2 the 72 flip-flops of the NDF count join five ``ing_clk`` chains, each group ahead
-of the nearest flip-flop of its bank, so the lengths of those chains follow the placement of the
-build. The other chains are those of release 1.1:
-
-.. list-table:: ``ing_clk`` chains of release 1.2 (``build/eco1/flow/eco1/chains.txt``, runs eco1-5 and release-4)
-   :header-rows: 1
-
-   * - chain ``k``
-     - flip-flops
-   * - 0, 5
-     - 362
-   * - 10, 12
-     - 361
-   * - 17
-     - 356
-   * - 4
-     - 346
-
-That is 8,793 scan flip-flops, and the full load still takes 371 shift cycles (chain 1).
-``make eco1-scan-sim`` (commit 9fcf34f) shifted all 24 chains of the ECO's final netlist for 471
-cycles and passed.
-
-Release 2.0 stitches its chains anew on its own placement, with the NDF count's flip-flops among
-the rest and no spare flip-flop in any chain, so its chain lengths come from its build. The chain
-ports, the clock of each chain and the shift procedure stay as above.
+The chains were stitched on release 2.0's own placement, so their lengths and the clock domain of
+some chains differ from release 1.2's (346 to 371 flip-flops, release-4). A test program of
+release 1.2 does not fit release 2.0. The chain ports and the shift procedure are unchanged.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -455,8 +451,8 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - 00 before a start, x0 running, 11 pass, 01 fail
 
 The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
-status 11 with no fail bit. It passed on the synthesized and the final netlist in release-3, with
-the testbench's behavioural models of the macros.
+status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-10
+(sign-off's gate-level simulation), with the testbench's behavioural models of the macros.
 
 Hand-off views
 --------------
@@ -472,12 +468,12 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
    * - view
      - corner
      - written by
-     - read back by (release-3)
+     - read back by (signoff-10)
    * - ``tsi24.gds``, with seal ring and fill
      - 
      - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
        ``make handoff``
-     - KLayout: top cell ``tsi24``, 395 cells, 57 layers, bounding box equal to the die
+     - KLayout: top cell ``tsi24``, 397 cells, 57 layers, bounding box equal to the die
    * - ``tsi24.lef``, abstract
      - 
      - ``flow/handoff.tcl``
@@ -516,7 +512,7 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - sign-off's activity of the virus window, ``flow/ir_map.py``
      - not read back
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in release-3
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in signoff-10
 gave these worst slacks, in ns:
 
 .. list-table::
@@ -527,25 +523,26 @@ gave these worst slacks, in ns:
      - hold, slow
      - hold, fast
    * - ``func``
-     - +0.249
-     - +0.022
-     - +0.043
+     - +0.231
+     - +0.109
+     - +0.056
    * - ``scan_shift``
-     - +6.254
-     - +0.022
-     - +0.043
+     - +7.142
+     - +0.109
+     - +0.056
    * - ``mbist``
-     - +0.249
-     - +0.022
-     - +0.043
+     - +0.231
+     - +0.109
+     - +0.056
 
-They are those of release-3's sign-off run.
+They equal the sign-off run's worst slacks for the same modes and corners.
 
 A tool that reads both corners into one session must time ``egr_clk``, which is generated on its
 own output port, with the latency of each corner. OpenROAD applied the slow latency to the fast
-hold check and reported -3.85 ns on the egress ports, so the read-back uses one session per
-corner. The timing models carry the supplies as plain input pins, and their reader warns twice
-that ``egr_clk`` has a timing group from an output port.
+hold check and reported -3.85 ns on the egress ports (handoff-1, on an earlier layout), so the
+read-back uses one session per corner. The timing models carry the supplies as plain input pins.
+Their reader gives two warnings on each model in signoff-10, which handoff-1 found to be the timing
+group that ``egr_clk`` has from an output port.
 
 Spare cells and metal-only releases
 -----------------------------------
@@ -574,8 +571,51 @@ at a distance and the rule by which the clusters are placed.
    * - tie nets of a cluster
      - ``spare_<cluster>_lo0`` to ``spare_<cluster>_lo2``, ``spare_<cluster>_hi``
    * - version tie cells
-     - ``u_core/u_tap/u_version_tie_<bit>`` drives IDCODE bit ``<bit>`` (28 to 31), and
-       ``version_alt_<bit>`` of the other value sits beside it
+     - ``u_core.u_tap.u_version_bit_<bit>.tie`` drives IDCODE bit ``<bit>`` (28 to 31), and
+       ``u_core.u_tap.u_version_bit_<bit>.twin`` of the other value sits beside it
+
+In signoff-10 the spares are as follows. The distances come from the floorplan check on the
+placed database, and the margin from the spare report on the final database with sign-off's
+parasitics at the slow corner, which charges a spare 0.061 ns plus 0.0029 ns for each um of
+distance.
+
+.. list-table:: Spare cells of release 2.0 (signoff-10)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - clusters
+     - 132, of which 44 hold a spare flip-flop
+   * - spare cells
+     - 2,024 of the 62,781 placed cells (3.22%)
+   * - spare cell area
+     - 21,954 um2, 2.06% of the cell area and 0.56 points of the core's utilization (53.86% with
+       the spares and 53.30% without, at placement)
+   * - leakage at the slow corner
+     - 0.0011 mW
+   * - least margin of a spare against a register's slack
+     - +0.043 ns (``u_grp_align``), with no register left uncovered
+
+.. list-table:: Distance from a register to the nearest spare, at placement (signoff-10)
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - nearest cluster, median and largest (um)
+     - nearest spare flip-flop, median and largest (um)
+   * - ``core_clk``
+     - 6,647
+     - 64, 180
+     - 126, 455
+   * - ``ing_clk``
+     - 2,152
+     - 64, 240
+     - 143, 451
+   * - ``tck``
+     - 67
+     - 59, 90
+     - 62, 143
 
 A metal-only change uses the spares as follows.
 
@@ -593,11 +633,12 @@ A metal-only change uses the spares as follows.
    layer by the router near the pin.
 4. A new register is a spare flip-flop. Its ``CLK`` comes from the cluster's clock buffer, hung as
    a new leaf on the level above the leaves of its bank's tree, which drives at most seven loads in
-   the base. Its ``RESET_B`` moves from the tie to its domain's reset net, through the cluster's
-   data buffer where the net's driver is full, and its ``SCE`` to the scan enable, through the
-   cluster's multiplexer with ``S`` left on its tie where that driver is full. Its ``SCD`` and ``Q``
-   join a chain of its clock domain in metal, and the change writes its own chains file for the
-   scan shift simulation. The chain check traces the chains in the database itself.
+   the base (1,246 such nets over 2,168 leaves in signoff-10). Its ``RESET_B`` moves from the tie
+   to its domain's reset net, through the cluster's data buffer where the net's driver is full,
+   and its ``SCE`` to the scan enable, through the cluster's multiplexer with ``S`` left on its tie
+   where that driver is full. Its ``SCD`` and ``Q`` join a chain of its clock domain in metal, and
+   the change writes its own chains file for the scan shift simulation. The chain check traces
+   the chains in the database itself.
 5. The change's sign-off must pass the ``frozen`` check with the base layers kept.
 
 Spare gates, ties and tie nets are dont_touch in the base, and spare flip-flops are in no scan chain
@@ -612,8 +653,12 @@ IDCODE reads 0x25424001 in release 2.0, as in release 1.2. Each bit of its versi
 to 28, 0010 for version 2) comes from a tie cell of its own, with a tie cell of the other value
 beside it, so a metal-only release that changes the function can set a new version by moving the
 bit's net from one cell of the pair to the other. Version 3, for example, moves bit 28 from
-``u_core/u_tap/u_version_tie_28`` (low) to ``version_alt_28`` (high), and IDCODE then reads
-0x35424001. A tester or the line card's software tells the releases apart by this field alone.
+``u_core.u_tap.u_version_bit_28.tie`` (``sg13g2_tielo``) to ``u_core.u_tap.u_version_bit_28.twin``
+(``sg13g2_tiehi``), and IDCODE then reads 0x35424001. A tester or the line card's software tells
+the releases apart by this field alone. In signoff-10 each twin lies 1.92 um to 5.76 um from its
+tie. The metal-only trial of that run (``make metal-trial``) made this move of bit 28 on a copy
+of the final database, routed it with no violation left, streamed it, and passed the ``frozen``
+check with the base layers kept (6 of 6 items).
 
 Known limits
 ------------
@@ -621,8 +666,8 @@ Known limits
 - The metal fill is added to the GDS after extraction (the kit's filler for Metal1, Metal3,
   Metal4 and the top metals, ``flow/metal_fill.py`` for Metal2 and Metal5), so neither the SPEF nor
   sign-off's timing sees its coupling. Fill lies at least 0.42 um from any wire and adds at most
-  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.249 ns at
-  the slow corner is the only allowance for it.
+  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.231 ns at
+  the slow corner (signoff-10) is the only allowance for it.
 - The kit provides the macros' fast Liberty at 1.32 V and -55 C only. The fast corner uses it with
   the cells and pads at -40 C.
 - ``tdo`` is launched on the rising edge of ``tck``, not the falling edge that IEEE 1149.1
@@ -632,20 +677,24 @@ Known limits
 - Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
   layer check (``make check-layers``), not by sign-off. It passed on the final database of
-  release-3, with every signal and clock wire and via on Metal5 or below.
+  signoff-10, where the 458,657 segments of the 60,879 routed signal and clock nets lie on Metal5
+  or below.
 - Sign-off judges antennas on the routed database with OpenROAD's ``check_antennas``, from the
-  LEF's antenna areas, and the kit's KLayout antenna deck finds nothing on the GDS. A stricter
-  variant of that deck, which credits a diode on a layer only if the layers up to that one
-  already join it, is the project's ``make antenna-probe``. Before release 1.1 it found 5 gates
-  over the ratio of 200 at macro address and data inputs (worst 277.6, runs/antenna-probe-3.rst);
-  the post-route stage ``eco_antenna`` puts an ``sg13g2_antennanp`` diode beside each of those
-  five pins. On release-3's layout the probe found no gate over 200.
-- Release-3 passed every sign-off group with the release bars. ``signoff/pending`` holds one row
-  under a key of the project's own, which binds no run: at a release the locked bench alone must
-  catch 26 of 30 mutants, and it does only when the sign-off command's equivalence proof of
-  mutant 1 ends inside its CPU limit, as it did in release-2 and release-3. At a release of over
-  10,000 cells the sign-off command leaves out the kit's extra DRC rules; signoff-7 ran them on the
-  same routing (before the diodes) and found only four TopMetal2 pockets, which release 1.1's GDS
-  step ``flow/pad_notch.py`` filled. Release 2.0's VDD feeds end clear of the pads' slots instead.
+  LEF's antenna areas, and found no net over a rule in signoff-10. The inputs of
+  ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA`` are not checked, because the LEF gives them no
+  gate area. The kit's own KLayout antenna deck was last run in antenna-probe-2, on an earlier
+  layout, and found nothing. A stricter variant of that deck, which credits a diode on a layer
+  only if the layers up to that one already join it, is the project's ``make antenna-probe``. The
+  flow runs it on its own routing (stage ``antenna_probe``), and ``eco_antenna`` then puts an
+  ``sg13g2_antennanp`` diode beside each gate over the ratio of 200. In signoff-10 it found two,
+  both inputs of ``u_map1`` (``A_ADDR[5]`` at 255.8 and ``A_DIN[17]`` at 204.7), and the probe on
+  the final layout found no gate over 200.
+- Signoff-10 passed every sign-off group that applied, but it ran with ``--record`` and so without
+  the release bars. ``signoff/pending`` is empty. The design's own bench alone caught 26 of 30
+  mutants, 18 of 20 in control logic, which is the figure that binds at a release. A release run
+  of over 10,000 cells leaves out the kit's extra DRC rules, so signoff-10 is the run that checked
+  them on release 2.0's layout. Its DRC group ran 863 rules and density on the GDS, with no
+  patch, and found no marker outside the kit's black boxes. The 954 markers inside them, where a
+  bond pad meets its I/O cell, are not counted.
 - The I/O supply drop, the pads' own current, ESD, package parasitics and the power-up order of
   the core and I/O supplies were not analysed, and nothing in the design database specifies them.

@@ -1432,20 +1432,20 @@ with a tie cell of the other value placed beside it.
      - beside it
    * - 31
      - 0
-     - ``u_core/u_tap/u_version_tie_31``, ``sg13g2_tielo``
-     - ``version_alt_31``, ``sg13g2_tiehi``
+     - ``u_core.u_tap.u_version_bit_31.tie``, ``sg13g2_tielo``
+     - ``u_core.u_tap.u_version_bit_31.twin``, ``sg13g2_tiehi``
    * - 30
      - 0
-     - ``u_core/u_tap/u_version_tie_30``, ``sg13g2_tielo``
-     - ``version_alt_30``, ``sg13g2_tiehi``
+     - ``u_core.u_tap.u_version_bit_30.tie``, ``sg13g2_tielo``
+     - ``u_core.u_tap.u_version_bit_30.twin``, ``sg13g2_tiehi``
    * - 29
      - 1
-     - ``u_core/u_tap/u_version_tie_29``, ``sg13g2_tiehi``
-     - ``version_alt_29``, ``sg13g2_tielo``
+     - ``u_core.u_tap.u_version_bit_29.tie``, ``sg13g2_tiehi``
+     - ``u_core.u_tap.u_version_bit_29.twin``, ``sg13g2_tielo``
    * - 28
      - 0
-     - ``u_core/u_tap/u_version_tie_28``, ``sg13g2_tielo``
-     - ``version_alt_28``, ``sg13g2_tiehi``
+     - ``u_core.u_tap.u_version_bit_28.tie``, ``sg13g2_tielo``
+     - ``u_core.u_tap.u_version_bit_28.twin``, ``sg13g2_tiehi``
 
 Both cells of every pair are dont_touch and are placed before the tie fanout repair of the
 floorplan stage, which would otherwise merge them with the other ties and move them. A metal change
