@@ -304,7 +304,10 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
-optimize_mirroring
+
+# No mirroring here. The hold chains stacked at the core's west edge tie on wire
+# length either way, and optimize_mirroring flipped a different few of them in
+# every run, so two builds of one commit routed apart from this point.
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
