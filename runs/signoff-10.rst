@@ -51,7 +51,7 @@ The renewed ``tsi24`` rows of ``runs/signoff.csv`` are those that the command wr
 configuration that reads them is only at 9fcf34f.
 
 The rest of ``make signoff``
----------------------------
+----------------------------
 
 The rest of ``make signoff`` ran in the same build and every part passed (make's exit status 0;
 ``make signoff`` took 4,456 s after the GDS, so the whole run took 12,226 s):

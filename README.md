@@ -37,13 +37,12 @@ Release 1.2 is rebuilt and signed off by `make signoff` at commit 9fcf34f (or an
 210e483), which builds release 1.1 and makes ECO 1 on it. Release 1.1 (commit e6d5ca8, run
 release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were signed off.
 
-**The main branch holds release 2.0, built and passed by the sign-off command, not yet
-released.** Release 2.0 is a new base layout for the next mask set, with release 1.2's function,
-ports, outline and pad order, and spare cells for metal-only changes. Release 1.2's function is
-folded into the sources: `rtl/`, `tb/`, `model/`, `tests/` and `design.json` are release 1.1's
-with ECO 1's patches applied (runs/fold-1.rst shows that they equal the patched copy of 9fcf34f),
-`tb/` equals the locked bench of release 1.2, and ECO 1's scripts and configuration have left the
-branch.
+**The main branch holds release 2.0, not yet released.** Release 2.0 is a new base layout for the
+next mask set, with release 1.2's function, ports, outline and pad order, and spare cells for
+metal-only changes. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
+`tests/` and `design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
+that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench of release 1.2, and
+ECO 1's scripts and configuration have left the branch.
 
 What release 2.0 adds: 132 spare cell clusters placed by the slack of the registers around them
 (the specification's Floorplan section, `flow/spares.tcl`), the IDCODE version bits on kept tie
@@ -54,32 +53,43 @@ patch), the strict antenna probe on the build's own routing inside the flow, and
 `make gating-equiv` against release 1.0's RTL with ECO 1's change from
 `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and version-tie checks read the spares.
 
-Run signoff-10 (runs/signoff-10.rst) is the one whole run of release 2.0's flow with `--record`:
+Run signoff-10 (runs/signoff-10.rst) was the whole run of release 2.0's flow with `--record`:
 from a clean clone of b017c27 with `build/` linked to an empty folder, `make gds` and then
 `make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record` in the same build printed
 `SIGNOFF PASS tsi24: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the
 strict antenna probe, every own script, the hand-off read-back and the metal-only trial (IDCODE
 bit 28 moved to its twin tie in metal alone, streamed, and the frozen check with the base layers
-kept: 6 of 6) passed, in 12,226 s. Its `tsi24` rows of `runs/signoff.csv` are committed in
-d22f6bd. The release run, one `make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release`
-from a clean clone of d22f6bd, had not ended when this was written, so release 2.0 is not yet
-released and release 1.2 stays the signed-off design. The first release 2.0 build (signoff-9,
-4f2fed2) had failed grid, ir and parasitics on two faults of the spare stage, fixed in 346d066
-and 8071415. `signoff/pending` lists nothing: no run of the fixed flow has failed.
+kept: 6 of 6) passed, in 12,226 s. Its `tsi24` rows of `runs/signoff.csv` were committed in
+d22f6bd.
+
+The release run that followed, release-5 (runs/release-5.rst), was one
+`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release` from a clean clone of d22f6bd. It
+printed `SIGNOFF FAIL tsi24 (not signed off): 29 passed; failed: record`: setup at slow came out
++0.017 ns against signoff-10's +0.231 ns, beyond the record's 0.193 ns. Every other group passed
+with the release bars. The two builds of the same flow were equal byte for byte up to the clock
+tree, and parted where `optimize_mirroring` after the tree's hold repair mirrored a different few
+hold delay cells in each run (four runs, four results). Commit 3126c8a takes that step out, and two
+runs of the tree stage in different folders then gave the same database byte for byte. The fix
+changes the layout, so the figures of signoff-10 below are no longer what the main branch builds.
+Release 2.0 needs a new whole run with `--record` of HEAD and then a new release run, and release
+1.2 stays the signed-off design. `signoff/pending` lists nothing: the record row is renewed by the
+next whole run rather than waived, and no other check failed.
 
 ## Targets and results
 
 Release 2.0's figures come from signoff-10, the whole run with `--record` of commit b017c27
-(runs/signoff-10.rst), until its release run is recorded. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
+(runs/signoff-10.rst), on the flow before 3126c8a; release-5 of the same flow gave power,
+area, wire length and drop within 0.3% of them, and setup +0.017 ns, hold +0.093 ns at slow and
++0.041 ns at fast. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
 (runs/release-4.rst); release 1.1's from release-3, that of commit e6d5ca8
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 2.0, not yet released (signoff-10, b017c27) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+| target | specification | release 2.0, not released (signoff-10, b017c27) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
 |---|---|---|---|---|---|
 | throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 | 2.000 |
 | bench | every run passes, under 40 s together | every run passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 71.0 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30, 19 of 20 in control logic, with the locked bench alone (survivors 15, 23, 30, 33; 102 in control) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 with the locked bench alone (survivors 15, 23, 30, 33); 19 of 20 in control logic with the extra bench, 18 of 20 with the locked bench alone in release-5 (102 and 108 survive) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
 | coverage | 90% of lines and branches | 99.23% of lines, 95.01% of branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
 | size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,260 logic cells and 8,866 registers; 2,024 spare cells in 132 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
 | die area | at most 8,081,000 um2 | the same as release 1.1 (outline held) | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
@@ -171,8 +181,11 @@ Weaknesses:
 
 - Release 1.1's hold was +0.022 ns at slow in release-3 and +0.056 ns in release-4's build of the
   same commit's flow (release 1.0: +0.046 ns).
-- Two clean builds at 8 threads (release-2 and release-3) routed differently from the same global
-  route; the cause was not found, so a rebuild reproduces the flow, not the exact layout.
+- Two clean builds at 8 threads (release-2 and release-3, and again signoff-10 and release-5)
+  routed differently. The cause is `optimize_mirroring` after the tree's hold repair, which
+  mirrored a different few hold delay cells at the core's west edge in each run
+  (runs/release-5.rst). Commit 3126c8a takes it out, and the tree stage then repeats byte for byte;
+  no whole build of the fixed flow has been repeated yet.
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
   (release 1.0: 36.7 s), because every clock gate is a clock of its own in the simulator; mutants
   and gate simulations slow down with it. The bench is held as released.
@@ -246,7 +259,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | 1.0 | `build/flow/finish/tsi24.odb` and `.gds` of commit 7e87d8c | `make signoff` at 7e87d8c |
 | 1.1 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff_1.1`, of commit 9fcf34f | `make signoff` at 9fcf34f (release 1.1 is built first, then ECO 1 on it) |
 | 1.2 | `build/eco1/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff`, of commit 9fcf34f | `make signoff` at 9fcf34f, since the ECO edits the release 1.1 database of the same `build/` |
-| 2.0 (under way) | `build/flow/finish/tsi24.odb` and `.gds` of the main branch | `make signoff` |
+| 2.0 (not released) | `build/flow/finish/tsi24.odb` and `.gds` of the main branch | `make signoff` |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
