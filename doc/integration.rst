@@ -12,7 +12,9 @@ signoff-10, in which ``make gds`` and then ``make signoff`` ran in one build fro
 of commit b017c27 (runs/signoff-10.rst). Every sign-off group that applied passed there (29 of
 them), and so did every later part of ``make signoff``. The run was made with ``--record``, which
 cannot be combined with the release bars, so release 1.2 stays the signed-off design until a
-release run of release 2.0 is recorded. Figures of releases 1.0 to 1.2 are kept only where they
+release run of release 2.0 is recorded. Commit 3126c8a later took the mirroring step out of the
+tree stage, because it made two builds of one commit route apart (runs/release-5.rst), so the
+next build of the main branch will give slightly different figures. Figures of releases 1.0 to 1.2 are kept only where they
 show what changed for the board or the test program, and each names its release and run.
 
 Releases
