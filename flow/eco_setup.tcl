@@ -23,13 +23,26 @@ set_false_path -hold -to [get_ports {egr_data[*] egr_spe egr_j0j1 egr_par}]
 # slow_edge is sized up one step, or, where the family has no larger cell, gets
 # a buffer beside it that takes over the whole net. Sizing keeps the routed
 # wires and their extracted parasitics, so each round is timed on them.
+# A path with more slack is still at risk where one of its drivers has a very
+# slow edge: such a stage's delay follows its load, and the load of a long net
+# follows its neighbours' routing. In release-5, an a221oi_1 driving a 370 um
+# net sat on a path with 0.627 ns at this stage's start; the rerouting of the
+# nets around it here raised the net's coupling from 22 to 61 fF, and the path
+# ended at +0.041 ns. So a driver slower than long_edge on a path under
+# long_margin is treated in the same way.
 set setup_margin 0.5
 set slow_edge 0.40
+set long_margin 1.0
+set long_edge 1.0
 set hold_margin 0.05
 
 proc slow_stages {paths} {
   set stages {}
   foreach path_end $paths {
+    set edge $::long_edge
+    if {[$path_end slack] * 1e9 < $::setup_margin} {
+      set edge $::slow_edge
+    }
     foreach pin [[$path_end path] pins] {
       if {[string match */CLK [get_full_name $pin]]} {
         break
@@ -39,7 +52,7 @@ proc slow_stages {paths} {
         continue
       }
       set slew [get_property $pin slew_max]
-      if {$slew > $::slow_edge} {
+      if {$slew > $edge} {
         dict set stages $name $slew
       }
     }
@@ -49,16 +62,23 @@ proc slow_stages {paths} {
 
 proc near_critical {} {
   return [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max $::setup_margin]
+            -endpoint_path_count 1 -slack_max $::long_margin]
 }
 
 proc class_report {file} {
   set paths [near_critical]
   set stages [slow_stages $paths]
   set out [open $file w]
-  puts $out [format "endpoints under %.2f ns: %d, worst %.3f ns" $::setup_margin [llength $paths] \
-               [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : 0}]]
-  puts $out [format "driver outputs on them slower than %.2f ns: %d" $::slow_edge [dict size $stages]]
+  set under 0
+  foreach path_end $paths {
+    if {[$path_end slack] * 1e9 < $::setup_margin} {
+      incr under
+    }
+  }
+  puts $out [format "endpoints under %.2f ns: %d, under %.2f ns: %d, worst %.3f ns" $::setup_margin $under \
+               $::long_margin [llength $paths] [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : 0}]]
+  puts $out [format "driver outputs on them slower than %.2f ns (under %.2f) or %.2f ns: %d" \
+               $::slow_edge $::setup_margin $::long_edge [dict size $stages]]
   set by_master {}
   dict for {name slew} $stages {
     dict incr by_master [get_property [get_cells [file dirname $name]] ref_name]
