@@ -108,11 +108,22 @@ $(FLOW_BUILD)/eco_setup/tsi24.odb: $(FLOW_BUILD)/eco_setup/inputs.sha
 $(FLOW_BUILD)/eco_setup/timing.rpt: $(FLOW_BUILD)/eco_setup/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_setup)
 
+# the same again on the first pass's own wires and extraction, which time what
+# its buffers gained (flow/eco_setup.tcl)
+$(FLOW_BUILD)/eco_setup_2/inputs.sha: $(FLOW_BUILD)/eco_setup/tsi24.odb FORCE
+	$(call stamp,flow/eco_setup.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_BUILD)/eco_setup/inputs.sha)
+
+$(FLOW_BUILD)/eco_setup_2/tsi24.odb: $(FLOW_BUILD)/eco_setup_2/inputs.sha
+	$(call run,eco_setup_2,env ECO_SETUP_PASS=2 $(OPENROAD) flow/eco_setup.tcl)
+
+$(FLOW_BUILD)/eco_setup_2/timing.rpt: $(FLOW_BUILD)/eco_setup_2/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call stage_timing,eco_setup_2)
+
 # scan inputs from the ingress pins over the functional crossing bound: their
 # shift-hold delay chains shortened with shift hold kept, and the nets left over
 # sign-off's slew or capacitance limits repaired
-$(FLOW_BUILD)/eco_scan_in/inputs.sha: $(FLOW_BUILD)/eco_setup/tsi24.odb FORCE
-	$(call stamp,flow/eco_scan_in_list.tcl flow/eco_scan_in.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_setup/inputs.sha)
+$(FLOW_BUILD)/eco_scan_in/inputs.sha: $(FLOW_BUILD)/eco_setup_2/tsi24.odb FORCE
+	$(call stamp,flow/eco_scan_in_list.tcl flow/eco_scan_in.tcl flow/eco_drivers.tcl $(BACKEND_SETTINGS) $(FLOW_SDC_DIR)/func.sdc $(FLOW_SDC_DIR)/scan_shift.sdc $(FLOW_BUILD)/eco_setup_2/inputs.sha)
 
 $(FLOW_BUILD)/eco_scan_in/tsi24.odb: $(FLOW_BUILD)/eco_scan_in/inputs.sha
 	$(call run,eco_scan_in,sh -c '$(OPENROAD) flow/eco_scan_in_list.tcl && $(OPENROAD) flow/eco_scan_in.tcl')
@@ -148,7 +159,7 @@ $(FLOW_BUILD)/eco_antenna/tsi24.odb: $(FLOW_BUILD)/eco_antenna/inputs.sha
 $(FLOW_BUILD)/eco_antenna/timing.rpt: $(FLOW_BUILD)/eco_antenna/tsi24.odb flow/stage_timing.tcl $(SDC_FILES)
 	$(call stage_timing,eco_antenna)
 
-eco: $(FLOW_BUILD)/eco_antenna/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
+eco: $(FLOW_BUILD)/eco_antenna/tsi24.odb $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_setup_2/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
      $(FLOW_BUILD)/eco_antenna/timing.rpt
 
 # fill cells, final views, GDS with seal ring and metal fill
@@ -203,7 +214,7 @@ $(FLOW_BUILD)/finish/layout.png: $(FINAL_ODB) flow/image.py
 	@klayout -b -r flow/image.py -rd layout=$(FLOW_BUILD)/finish/tsi24.def -rd image=$@ \
 	  > $(FLOW_BUILD)/finish/image.log 2>&1 || { tail -25 $(FLOW_BUILD)/finish/image.log; rm -f $@; exit 1; }
 
-gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
+gds: $(FINAL_GDS) $(FLOW_BUILD)/finish/layout.png $(FLOW_BUILD)/eco_setup/timing.rpt $(FLOW_BUILD)/eco_setup_2/timing.rpt $(FLOW_BUILD)/eco_scan_in/timing.rpt \
      $(FLOW_BUILD)/eco_antenna/timing.rpt
 
 # SIGNOFF_FLAGS=--release applies the release bars

@@ -10,12 +10,12 @@ source flow/eco_drivers.tcl
 # swap stands only if every hold path through the cell keeps the shift hold
 # margin at both corners. The nets that the setup stage left over the slew limit
 # or a pin's capacitance limit are repaired in the same route.
-open_corners eco_setup
+open_corners eco_setup_2
 load_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-read_spef -corner slow $build_dir/eco_setup/slow.spef
-read_spef -corner fast $build_dir/eco_setup/fast.spef
+read_spef -corner slow $build_dir/eco_setup_2/slow.spef
+read_spef -corner fast $build_dir/eco_setup_2/fast.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/scan_shift.sdc
 set_propagated_clock [all_clocks]

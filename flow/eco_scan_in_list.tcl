@@ -9,10 +9,10 @@ source flow/backend.tcl
 # delay cells against the core clock's insertion delay, which the clock gates'
 # deeper trees raised. The second half (eco_scan_in.tcl) shortens those delay
 # chains in the shift session, where their hold is seen.
-open_corners eco_setup
+open_corners eco_setup_2
 load_rc
-read_spef -corner slow $build_dir/eco_setup/slow.spef
-read_spef -corner fast $build_dir/eco_setup/fast.spef
+read_spef -corner slow $build_dir/eco_setup_2/slow.spef
+read_spef -corner fast $build_dir/eco_setup_2/fast.spef
 file mkdir $build_dir/eco_scan_in
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

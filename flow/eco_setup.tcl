@@ -2,13 +2,29 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_drivers.tcl
 
-open_corners eco_shift
+# Two passes, each a stage of its own: eco_setup from eco_shift, and
+# eco_setup_2 (ECO_SETUP_PASS=2) from eco_setup's routed and extracted result.
+# Within a pass the timing does not see what a buffer gains: after the buffer
+# took over a long net, the stage's own timing still gave the driver its old
+# edge (in the first build of f1791d0, _82234_/Y kept 1.792 ns in
+# class_after.rpt after it was buffered), so the later rounds of a pass see
+# the same paths and not the next path into the same endpoint. Sizing is seen
+# at once. The second pass times the first one's real wires.
+set from_stage eco_shift
+set stage eco_setup
+set tag setup
+if {[info exists ::env(ECO_SETUP_PASS)] && $::env(ECO_SETUP_PASS) == 2} {
+  set from_stage eco_setup
+  set stage eco_setup_2
+  set tag setup2
+}
+open_corners $from_stage
 load_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-read_spef -corner slow $build_dir/eco_shift/slow.spef
-read_spef -corner fast $build_dir/eco_shift/fast.spef
-file mkdir $build_dir/eco_setup
+read_spef -corner slow $build_dir/$from_stage/slow.spef
+read_spef -corner fast $build_dir/$from_stage/fast.spef
+file mkdir $build_dir/$stage
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
@@ -92,8 +108,8 @@ proc class_report {file} {
   close $out
 }
 
-tee -quiet -file $build_dir/eco_setup/setup_before.rpt slack_summary
-class_report $build_dir/eco_setup/class_before.rpt
+tee -quiet -file $build_dir/$stage/setup_before.rpt slack_summary
+class_report $build_dir/$stage/class_before.rpt
 
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -139,12 +155,12 @@ for {set round 1} {$round <= 4} {incr round} {
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] \
       -location [list [um $x] [um $y]] \
-      -buffer_name setup_buffer_$buffered -net_name setup_buffer_net_$buffered
+      -buffer_name ${tag}_buffer_$buffered -net_name ${tag}_buffer_net_$buffered
   }
 }
 puts "sized up $resized drivers, buffered $buffered nets"
-tee -quiet -file $build_dir/eco_setup/setup_sized.rpt slack_summary
-class_report $build_dir/eco_setup/class_after.rpt
+tee -quiet -file $build_dir/$stage/setup_sized.rpt slack_summary
+class_report $build_dir/$stage/class_after.rpt
 
 # hold kept
 # Faster drivers shorten some short paths too. A register data input that
@@ -175,10 +191,10 @@ foreach pin_name $hold_pins {
   incr hold_cells
   insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
     -location [list [um $x] [um $y]] \
-    -buffer_name setup_hold_$hold_cells -net_name setup_hold_net_$hold_cells
+    -buffer_name ${tag}_hold_$hold_cells -net_name ${tag}_hold_net_$hold_cells
 }
 puts "inserted $hold_cells $delay_cell cells for hold"
-tee -quiet -file $build_dir/eco_setup/setup_repaired.rpt slack_summary
+tee -quiet -file $build_dir/$stage/setup_repaired.rpt slack_summary
 
 # only resized and new cells move
 set changed {}
@@ -213,19 +229,19 @@ foreach inst $changed {
 }
 puts "changed [llength $changed] cells, routed [llength $touched] nets again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_setup/drc.rpt -verbose 1
-if {[check_antennas -report_file $build_dir/eco_setup/antenna.rpt] > 0} {
+detailed_route -output_drc $build_dir/$stage/drc.rpt -verbose 1
+if {[check_antennas -report_file $build_dir/$stage/antenna.rpt] > 0} {
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  detailed_route -output_drc $build_dir/eco_setup/drc.rpt -verbose 1
-  check_antennas -report_file $build_dir/eco_setup/antenna.rpt
+  detailed_route -output_drc $build_dir/$stage/drc.rpt -verbose 1
+  check_antennas -report_file $build_dir/$stage/antenna.rpt
 }
 global_connect
-save_stage eco_setup
+save_stage $stage
 
 # parasitics for the stage timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build_dir/eco_setup/slow.spef
+write_spef $build_dir/$stage/slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build_dir/eco_setup/fast.spef
+write_spef $build_dir/$stage/fast.spef
