@@ -76,3 +76,85 @@ was not timed in the trial.
 
 The trial shows the change on the database where the miss was found; the whole build of
 f1791d0 is the run that judges it.
+
+First build of f1791d0
+----------------------
+
+Two clean clones of f1791d0, in folders of different names, each with ``build/`` linked to an
+empty folder, ran ``make signoff FLOW_THREADS=8 THREADS=7`` side by side (one with
+``--record``, one with ``--release``). Both were stopped in ``eco_scan_in``, once the faults below
+were found; a stop meant for one of them ended both, since they shared a process group.
+
+Repeat
+~~~~~~
+
+Every stage database the two builds wrote, from ``synth`` through ``eco_setup``
+(``floorplan``, ``pdn``, ``scan``, ``gpl``, ``place``, ``stitch``, ``cts``, ``cts_tree``,
+``cts_repair``, ``cts_shift``, ``route_global``, ``route_detail``, ``eco``, ``eco_size``,
+``eco_shift``, ``eco_setup``), was equal byte for byte (``cmp``), and so was the place stage's
+DEF; each stage's slow SPEF was equal but for its ``*DATE`` line. The stages after
+``eco_setup`` did not run in both.
+
+Setup after ``eco_setup``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed alone at slow on the stage's SPEF, ``func``: -0.031 ns at ``u_grp_align.hold_armed[12]``.
+The same endpoint had -1.450 ns at the stage's start (``eco_shift``): this build's ``eco`` stage
+left -2.626 ns where release-5's left -0.459 ns. The pass buffered the path's ``_82234_``
+(a21oi_2 on 277 fF, 1.79 ns edge) but its own timing still gave that driver 1.792 ns in
+``class_after.rpt``, so the later rounds kept the same path for the endpoint; the path that
+remained runs through ``_82229_`` (nand4_1 on 128 fF, 2.28 ns edge), which no round saw.
+
+Second pass: the same script with ``ECO_SETUP_PASS=2`` (commit 834d4c2) on this build's
+``eco_setup`` database and SPEF, 8 threads, then ``flow/stage_timing.tcl`` in all three modes at
+both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after ``eco_setup``
+     - after ``eco_setup_2`` (trial)
+   * - endpoints under 0.5 ns at the pass's start (under 1.0 ns)
+     - 379 (1,069)
+     - 67 (317)
+   * - slow driver outputs in round 1
+     - 295
+     - 20
+   * - drivers sized up, nets buffered, cells changed, nets routed again
+     - 232, 163, 394, 797
+     - 19, 6, 25, 55
+   * - func and mbist setup at slow
+     - -0.031 ns
+     - +0.206 ns (``read_address[102]/SCD``, the functional crossing bound); ``core_clk`` +0.270 ns
+   * - scan_shift setup at slow
+     - not timed
+     - +7.098 ns
+   * - hold at slow; scan_shift hold at fast
+     - +0.086 ns; not timed
+     - +0.082 ns; +0.053 ns
+   * - func hold at fast
+     - -0.379 ns (``egr_data[7]``)
+     - -0.379 ns (``egr_data[7]``), the egress fault below
+   * - detailed route violations, antenna nets at the end
+     - 0, 1
+     - 0, 1
+
+Egress hold
+~~~~~~~~~~~
+
+``eco_egress`` had put its limit of six delay cells in front of every egress pad and left each
+output 0.27 to 0.52 ns short at fast (its ``egress.txt``); release-5 needed one to five. Timed at
+fast, ``egr_clk_core``'s clock arrives at 2.015 ns against 1.415 ns in release-5: the tree branch
+from ``core_clk_tree_7_0`` to ``core_clk_balance_0`` has 2.41 kOhm from driver to pin in the SPEF
+against 0.98 kOhm (the net 0.715 against 0.509 pF), and the buffer's stage took 0.773 against
+0.198 ns. The tree's cells stand where they stood in release-5 but for ``core_clk_balance_0`` and
+``_1``, which legalisation before ``route_global`` moved by one row and 1.9 um. The branch is
+routed like any signal net, so its resistance follows the routing.
+
+Change (commit 834d4c2): ``eco_egress`` may insert up to 24 cells, not 6. The outputs' setup has
+about 6.9 ns to spare at slow. Run alone on this build's ``route_detail`` database and fast SPEF
+(18 s), it asked for 11 to 14 cells an output and left each at +0.084 ns or more against its
+margin of 0.08 ns.
+
+The clock branch's resistance is left as it routes; no routing rule for the tree's nets was tried.
