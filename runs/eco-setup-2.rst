@@ -148,8 +148,10 @@ output 0.27 to 0.52 ns short at fast (its ``egress.txt``); release-5 needed one 
 fast, ``egr_clk_core``'s clock arrives at 2.015 ns against 1.415 ns in release-5: the tree branch
 from ``core_clk_tree_7_0`` to ``core_clk_balance_0`` has 2.41 kOhm from driver to pin in the SPEF
 against 0.98 kOhm (the net 0.715 against 0.509 pF), and the buffer's stage took 0.773 against
-0.198 ns. The tree's cells stand where they stood in release-5 but for ``core_clk_balance_0`` and
-``_1``, which legalisation before ``route_global`` moved by one row and 1.9 um. The branch is
+0.198 ns. Of the cells read on that branch (``core_clk_trunk_4``, ``core_clk_tree_7_0``,
+``core_clk_balance_0`` and ``_1``, ``core_clk_tree_6_2``, the loads of ``core_clk_tree_7_0``),
+all stand where they stood in release-5 but ``core_clk_balance_0`` and ``_1``, which moved by one
+row and by 1.9 um between ``cts_repair`` and ``route_global``. The branch is
 routed like any signal net, so its resistance follows the routing.
 
 Change (commit 834d4c2): ``eco_egress`` may insert up to 24 cells, not 6. The outputs' setup has
