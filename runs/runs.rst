@@ -370,6 +370,15 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 1.0677e6 (sign-off figure)
+   * - eco-setup-2
+     - f1791d0 (two clean builds), 834d4c2 (stage trials)
+     - eco_setup in both builds, equal byte for byte to there; then the second setup pass and the egress planning alone on that database
+     - -0.031 after eco_setup; +0.206 after the second pass
+     - -
+     - -0.379 (fast, egress) after eco_setup; each egress output +0.084 or more in the planning trial
+     - -
+     - 0
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -403,7 +412,10 @@ spare stage (fixed in 346d066 and 8071415). metal-trial-1 sets an IDCODE version
 alone on signoff-9's database and passes the frozen check with the base layers kept. signoff-10
 is the whole run of the fixed flow with ``--record`` that renews the record row before the
 release run. release-5 is the first release run of release 2.0; it failed on the record group,
-because the build parted from signoff-10's at the tree stage's mirroring.
+because the build parted from signoff-10's at the tree stage's mirroring. eco-setup-2 finds the
+cause of release-5's setup miss, and in two clean builds of the fixed flow, equal byte for byte
+through ``eco_setup``, a setup miss that one pass of that stage cannot see and an egress hold miss
+past ``eco_egress``'s cell limit; it tries the fixes of 834d4c2 stage by stage.
 
 gating-equiv-2 runs that check on the clock-gated RTL, and on it with one load condition left out.
 stage-power-1 measures release 1.0's virus power at the clock tree stage with ``make stage-power``,
@@ -419,7 +431,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
-:doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`.
+:doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
