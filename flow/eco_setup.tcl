@@ -85,14 +85,20 @@ proc class_report {file} {
   set paths [near_critical]
   set stages [slow_stages $paths]
   set out [open $file w]
+  # the paths come by path group, so the least slack is looked for
   set under 0
+  set worst {}
   foreach path_end $paths {
-    if {[$path_end slack] * 1e9 < $::setup_margin} {
+    set slack [expr {[$path_end slack] * 1e9}]
+    if {$slack < $::setup_margin} {
       incr under
     }
+    if {$worst == {} || $slack < $worst} {
+      set worst $slack
+    }
   }
-  puts $out [format "endpoints under %.2f ns: %d, under %.2f ns: %d, worst %.3f ns" $::setup_margin $under \
-               $::long_margin [llength $paths] [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : 0}]]
+  puts $out [format "endpoints under %.2f ns: %d, under %.2f ns: %d, worst %s ns" $::setup_margin $under \
+               $::long_margin [llength $paths] [expr {$worst == {} ? "none" : [format %.3f $worst]}]]
   puts $out [format "driver outputs on them slower than %.2f ns (under %.2f) or %.2f ns: %d" \
                $::slow_edge $::setup_margin $::long_edge [dict size $stages]]
   set by_master {}
