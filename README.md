@@ -71,9 +71,21 @@ tree, and parted where `optimize_mirroring` after the tree's hold repair mirrore
 hold delay cells in each run (four runs, four results). Commit 3126c8a takes that step out, and two
 runs of the tree stage in different folders then gave the same database byte for byte. The fix
 changes the layout, so the figures of signoff-10 below are no longer what the main branch builds.
-Release 2.0 needs a new whole run with `--record` of HEAD and then a new release run, and release
-1.2 stays the signed-off design. `signoff/pending` lists nothing: the record row is renewed by the
-next whole run rather than waived, and no other check failed.
+
+Two clean builds of the fixed flow (commit f1791d0, runs/eco-setup-2.rst), in folders of
+different names, side by side, were equal byte for byte in every stage database from synthesis
+through `eco_setup`. That layout, however, missed in two places that the flow's own stage timing
+showed before sign-off, so both builds were stopped there: setup at -0.031 ns after `eco_setup`,
+whose one pass could not see the path behind a buffered one, and egress hold at -0.27 to -0.52 ns
+at fast, past `eco_egress`'s limit of six delay cells, because a branch of the clock tree to
+`egr_clk_core` routed with 2.4 kOhm against release-5's 0.98 kOhm. Commit 834d4c2 runs `eco_setup`
+a second time on the first pass's own routing and extraction (stage `eco_setup_2`) and lets
+`eco_egress` insert up to 24 cells. Each fix was tried alone on that build's database: +0.206 ns of
+setup at slow after the second pass, and +0.084 ns or more on every egress output in the planning.
+No whole build of the current flow has run to sign-off yet. Release 2.0 needs one whole run with
+`--record` of HEAD and then the release run, and release 1.2 stays the signed-off design.
+`signoff/pending` lists nothing: the record row is renewed by the next whole run rather than
+waived, and no other check failed.
 
 ## Targets and results
 
@@ -184,8 +196,19 @@ Weaknesses:
 - Two clean builds at 8 threads (release-2 and release-3, and again signoff-10 and release-5)
   routed differently. The cause is `optimize_mirroring` after the tree's hold repair, which
   mirrored a different few hold delay cells at the core's west edge in each run
-  (runs/release-5.rst). Commit 3126c8a takes it out, and the tree stage then repeats byte for byte;
-  no whole build of the fixed flow has been repeated yet.
+  (runs/release-5.rst). Commit 3126c8a takes it out; two clean builds of f1791d0 were then equal
+  byte for byte through `eco_setup` (runs/eco-setup-2.rst). The stages after it have not been
+  repeated.
+- The clock tree's nets are routed like signal nets, with no layer or width rule, so a branch's
+  resistance follows the routing: the branch to `egr_clk_core` had 0.98 kOhm in release-5 and
+  2.41 kOhm in the first build of f1791d0, and that clock arrived 0.6 ns later at fast. The egress
+  outputs' hold cells are counted on each build (`eco_egress`, now up to 24), and the setup and
+  hold repair after routing time the tree as routed, but no routing rule for the tree was tried.
+- Setup margin after routing has varied from build to build (+0.231, +0.017 and -0.031 ns after
+  the ECO stages of signoff-10, release-5 and the first build of f1791d0): long nets on single-size
+  drivers (a221oi_1, nand4_1) take their delay from the coupling that later routing adds. The
+  rules of f1791d0 and the second pass of 834d4c2 answer what those builds showed, and have been
+  tried stage by stage only.
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
   (release 1.0: 36.7 s), because every clock gate is a clock of its own in the simulator; mutants
   and gate simulations slow down with it. The bench is held as released.
@@ -237,7 +260,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make sim` | every bench run under Verilator, with its verdict and time |
 | `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
-| `make gds` | clock trees, routing, the post-route ECO stages (eco, eco_size, eco_shift, eco_setup, eco_scan_in), the strict antenna probe on the build's own routing and the diodes it asks for (antenna_probe, eco_antenna), the GDS with seal ring (checked against the die) and fill |
+| `make gds` | clock trees, routing, the post-route ECO stages (eco, eco_size, eco_shift, eco_setup, eco_setup_2, eco_scan_in), the strict antenna probe on the build's own routing and the diodes it asks for (antenna_probe, eco_antenna), the GDS with seal ring (checked against the die) and fill |
 | `make clock-report` | buffers by size, levels, register arrival spread, clock-pin slew, skew and clock power of the clock tree stage database at each corner (`CLOCK_ODB` for another) |
 | `make enable-duty` | every register bank of the RTL with its load enable and that enable's duty over the bench's virus window (runs/enable-duty-1.rst) |
 | `make stage-power STAGE=cts` | power at the typical corner of a stage database (`STAGE_ODB` for another, `POWER_DIR` for the output folder) under the virus workload, with activity from a gate-level simulation of its own netlist inside the virus window, by group and with the share of pins annotated (over 95% required), in `build/power/STAGE` |
