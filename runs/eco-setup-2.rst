@@ -160,3 +160,62 @@ about 6.9 ns to spare at slow. Run alone on this build's ``route_detail`` databa
 margin of 0.08 ns.
 
 The clock branch's resistance is left as it routes; no routing rule for the tree's nets was tried.
+
+Build of 941c024 to the last ECO stage
+--------------------------------------
+
+The first build's folder (clean clone of f1791d0) was brought to 941c024 with ``git pull`` and
+``make gds FLOW_THREADS=8`` went on in it: the stamps rebuilt from ``eco`` on (``eco_egress``
+changed), so ``synth`` to ``route_detail`` are the clean build's. This is a resumed build, not a
+whole run, and no sign-off run was made on it in this session. The flow's own stage timing
+(``flow/stage_timing.tcl``, one mode and one corner a run, the stage's extracted SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - func setup at slow
+     - func hold at slow
+     - func hold at fast
+     - scan_shift setup at slow
+     - scan_shift hold at fast
+   * - ``eco_setup``
+     - +0.062
+     - +0.066
+     - +0.052
+     - +7.111
+     - +0.051
+   * - ``eco_setup_2``
+     - +0.207
+     - +0.066
+     - +0.052
+     - +7.111
+     - +0.051
+   * - ``eco_scan_in``
+     - +0.207
+     - +0.066
+     - +0.052
+     - +7.111
+     - +0.051
+   * - ``eco_antenna``
+     - +0.207
+     - +0.066
+     - +0.052
+     - +7.111
+     - +0.051
+
+The least setup slack after the last stage is ``read_address[102]/SCD`` against the functional
+crossing bound; ``core_clk``'s is +0.461 ns (``u_grp_align.state[30]``). ``mbist`` equals ``func``
+in every figure. Stage figures:
+
+- ``eco_egress`` asked for 11 to 14 cells an output (8, 12, 6 and 1 outputs), as in the trial.
+- ``eco`` took 2,013 s (release-5: 1,167 s), ``eco_size`` 777 s, ``eco_shift`` 602 s, ``eco_setup``
+  684 s, ``eco_setup_2`` 297 s, ``eco_scan_in`` 366 s, ``eco_antenna`` 286 s.
+- ``eco_setup``: 265 slow outputs in round 1, 215 sized, 145 buffered, 359 cells changed;
+  ``eco_setup_2``: 34 in round 1, 24 sized, 15 buffered, one hold cell, 40 cells changed.
+- The flow's strict antenna probe found 4 macro inputs over 200 (worst 255.8), and
+  ``eco_antenna`` put a diode at each.
+
+Against the stage figures of release-5 (+0.017 ns setup, +0.041 ns hold at fast after
+``eco_antenna``), setup has +0.19 ns more and hold +0.011 ns more. How close the sign-off
+command's figures come to these is for the whole run with ``--record`` to show.
