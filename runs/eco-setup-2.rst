@@ -216,6 +216,7 @@ in every figure. Stage figures:
 - The flow's strict antenna probe found 4 macro inputs over 200 (worst 255.8), and
   ``eco_antenna`` put a diode at each.
 
-Against the stage figures of release-5 (+0.017 ns setup, +0.041 ns hold at fast after
-``eco_antenna``), setup has +0.19 ns more and hold +0.011 ns more. How close the sign-off
+Against release-5's stage figures after ``eco_antenna`` (+0.017 ns setup at slow, +0.093 ns
+hold at slow, +0.051 ns at fast; its sign-off run read +0.017, +0.093 and +0.041 ns), setup has
+0.19 ns more, hold at slow 0.027 ns less and hold at fast about the same. How close the sign-off
 command's figures come to these is for the whole run with ``--record`` to show.

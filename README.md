@@ -82,7 +82,9 @@ at fast, past `eco_egress`'s limit of six delay cells, because a branch of the c
 a second time on the first pass's own routing and extraction (stage `eco_setup_2`) and lets
 `eco_egress` insert up to 24 cells. Each fix was tried alone on that build's database: +0.206 ns of
 setup at slow after the second pass, and +0.084 ns or more on every egress output in the planning.
-No whole build of the current flow has run to sign-off yet. Release 2.0 needs one whole run with
+The same build, brought to 941c024 and resumed from `eco`, gave +0.207 ns of setup at slow
+(`core_clk` +0.461 ns) and +0.052 ns of hold at fast after the last ECO stage, by the flow's own
+stage timing (runs/eco-setup-2.rst). No whole build of the current flow has run to sign-off yet. Release 2.0 needs one whole run with
 `--record` of HEAD and then the release run, and release 1.2 stays the signed-off design.
 `signoff/pending` lists nothing: the record row is renewed by the next whole run rather than
 waived, and no other check failed.
