@@ -220,3 +220,24 @@ Against release-5's stage figures after ``eco_antenna`` (+0.017 ns setup at slow
 hold at slow, +0.051 ns at fast; its sign-off run read +0.017, +0.093 and +0.041 ns), setup has
 0.19 ns more, hold at slow 0.027 ns less and hold at fast about the same. How close the sign-off
 command's figures come to these is for the whole run with ``--record`` to show.
+
+Sign-off timing on that build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make gds`` ended in that folder (die box check passed), ``signoff run
+signoff/tsi24.toml -j 14 --only timing --out build/signoff/timing-trial`` took 130 s and printed
+``SIGNOFF PARTIAL tsi24 (not signed off): 8 passed`` (electrical, corners, slack, constrained,
+clocks, sdc, exceptions and the rest of the timing group; every other group not run). Its figures
+line:
+
+.. code-block:: text
+
+   figures: period_ns=9.645 setup_slack_ns=0.20723 hold_slack_ns=0.02089 timed_endpoints=74284
+   exceptions=49 excepted_endpoints=3522 max_delays_ns=48.935 multicycles=3
+
+Setup equals the flow's stage figure. Hold at fast is +0.021 ns on
+``u_ptr_gen.offset[2]`` to ``path_pointer[232]/D`` in every mode, where the flow's stage timing
+read +0.052 ns; hold at slow is +0.066 ns and at typical +0.071 ns. So the hold margin at fast is
+thinner than in release-5 (+0.041 ns) and signoff-10 (+0.056 ns), and the flow's view of hold at
+fast reads 0.03 ns high on this build. Not run on it: DRC, LVS, IR, power, the record and every
+own script.

@@ -84,7 +84,10 @@ a second time on the first pass's own routing and extraction (stage `eco_setup_2
 setup at slow after the second pass, and +0.084 ns or more on every egress output in the planning.
 The same build, brought to 941c024 and resumed from `eco`, gave +0.207 ns of setup at slow
 (`core_clk` +0.461 ns) and +0.052 ns of hold at fast after the last ECO stage, by the flow's own
-stage timing (runs/eco-setup-2.rst). No whole build of the current flow has run to sign-off yet. Release 2.0 needs one whole run with
+stage timing (runs/eco-setup-2.rst); the sign-off command's timing group alone on its GDS
+passed, with setup +0.207 ns and hold +0.021 ns at fast (`u_ptr_gen.offset[2]` to
+`path_pointer[232]`), 0.03 ns under the flow's own figure. No whole build of the current flow has
+run to sign-off yet. Release 2.0 needs one whole run with
 `--record` of HEAD and then the release run, and release 1.2 stays the signed-off design.
 `signoff/pending` lists nothing: the record row is renewed by the next whole run rather than
 waived, and no other check failed.
@@ -206,6 +209,9 @@ Weaknesses:
   2.41 kOhm in the first build of f1791d0, and that clock arrived 0.6 ns later at fast. The egress
   outputs' hold cells are counted on each build (`eco_egress`, now up to 24), and the setup and
   hold repair after routing time the tree as routed, but no routing rule for the tree was tried.
+- Hold at fast is thin: +0.021 ns by sign-off on the resumed build of 941c024, where the flow's
+  stage timing read +0.052 ns; the post-route stages judge hold with a margin of 0.05 ns in a
+  session that loads both corners, and the cause of the 0.03 ns difference was not traced.
 - Setup margin after routing has varied from build to build (+0.231, +0.017 and -0.031 ns after
   the ECO stages of signoff-10, release-5 and the first build of f1791d0): long nets on single-size
   drivers (a221oi_1, nand4_1) take their delay from the coupling that later routing adds. The
