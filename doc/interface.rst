@@ -253,7 +253,8 @@ takes again any marker that arrives at another word. It goes in frame when the f
 arrives exactly at the expected word (6,480 words later), so two consecutive frames have carried
 the marker at the same place. In frame, a frame is bad when the expected word has no marker or a
 marker arrived at another word since the previous expected word. After three consecutive bad frames
-the ingress goes out of frame and takes the next marker. ``ing_spe`` is used only to qualify the
+the ingress goes out of frame at the expected word of the third bad frame and takes the next marker
+after that word. ``ing_spe`` is used only to qualify the
 marker, and columns are counted from the marker. While out of frame every slot is absent, and every
 slot's pointer state is set to LOP at its next H2 position.
 
@@ -334,7 +335,8 @@ The egress sends every TOH byte as 00 except the following.
    * - H1, H2 of a running single path or first member
      - the path pointer, NDF 0110, with I or D bits inverted in a justification frame. NDF is
        1001 in the first frame after the path starts, and in the first frame after a swap that
-       changed the egress slot's entry while its new path runs.
+       changed the egress slot's source slot or first flag while its new path runs. Enabling a
+       slot alone sends no NDF.
    * - H1, H2 of a non-first member
      - 93 FF (CI)
    * - H3
@@ -387,12 +389,13 @@ rising edge. The first data bit follows the eighth rising edge in the same way.
 A frame starts when ``spi_cs_n`` falls and carries 8 command bits and then 16 data bits, MSB first,
 sampled on the rising edge of ``spi_sck``. Command bit 7 is 1 for a read and 0 for a write. Bits 6
 to 0 are the register address. A write takes effect after the 24th bit. For a read, the register is
-copied when the 8th bit is sampled and ``spi_miso`` presents its bit 15 before the 9th rising
-edge of ``spi_sck``, then the next bit after each rising edge. ``spi_miso`` is low during the command bits, in
-write frames and while ``spi_cs_n`` is high, and after bit 0 of a read it holds that bit until
-``spi_cs_n`` rises. A frame accesses one register. A frame that ends before
-its 24th bit is discarded, and bits after the 24th are ignored. A read frame still clears a
-clear-on-read register if it is cut short after the 8th bit.
+copied when the 8th bit is sampled and ``spi_miso`` presents its bit 15 before the 9th rising edge
+of ``spi_sck``, then the next bit after each rising edge. ``spi_miso`` is low during the command
+bits, in write frames and while ``spi_cs_n`` is high (it returns low at most 73 ns after
+``spi_cs_n`` rises), and after bit 0 of a read it holds that bit until ``spi_cs_n`` rises. A frame
+accesses one register. A frame that ends before its 24th bit is discarded, and bits after the 24th
+are ignored. A read frame still clears a clear-on-read register if it is cut short after the 8th
+bit.
 
 After ``rst_n`` the port leaves reset on the second rising edge of ``core_clk`` and then waits
 until it has sampled ``spi_cs_n`` high. A frame is accepted if ``spi_cs_n`` is still high at the
@@ -495,7 +498,8 @@ reset no register.
      - 0x0000
      - [7:0] positive and [15:8] negative justifications sent on the line by the path headed by
        slot ``h``, each saturating at 0xFF. A justification counts once its H1 and H2 have left
-       a first member, and a path that stops before then counts none.
+       a first member, and a path that stops before then counts none. A justification sent with a
+       swap's NDF counts too.
 
 INGRESS_IN_RESET reads 1 until the ingress has left reset, which takes a few ``ing_clk`` cycles
 after ``rst_n`` rises while ``ing_clk`` runs. While the ingress is in reset every slot reads as LOP,
@@ -515,7 +519,8 @@ cycles after the release.
 The clear-on-read registers are copied when the 8th bit of the read frame is sampled and cleared in
 the same core cycle. An event in that cycle is not in the copy and leaves the register at 1 (a count
 of one, or the alarm bit set). Events from the ingress are not counted while the ingress is in
-reset, so entering or leaving an ingress reset never counts. An increment or decrement is counted
+reset, so entering or leaving an ingress reset never counts. Ingress events are counted while
+DATAPATH_RESET or an MBIST run holds the datapath. An increment or decrement is counted
 when the ingress accepts it, and a new pointer (NDF or three equal values) is not counted.
 
 Map access
@@ -577,11 +582,13 @@ first of them.
 
 A path whose member set is the same in both maps keeps running through a swap, with its alignment,
 pointer and justification spacing, even if its group context number or thresholds change. A path
-whose member set changes is aligned again from new J1 bytes and sends path AIS until it runs.
-An egress slot whose entry changes at a swap while its new path runs sends an NDF in its first row 3
-after the swap. A line framer that follows the LOP-P definition, as the chip's own ingress does,
-takes eight such frames in a row as loss of pointer, so a host must not change a running egress
-slot's entry in eight consecutive frames.
+whose member set changes is aligned again from new J1 bytes and sends path AIS until it runs. A path
+is named by its head slot, so a swap that names another head aligns the group again. An egress slot
+of a single path or first member whose source slot or first flag changes at a swap while its new
+path runs sends an NDF in its first row 3 after the swap. Enabling a slot alone sends no NDF, and a
+non-first member's slot sends CI as in every frame. A line framer that follows the LOP-P definition,
+as the chip's own ingress does, takes eight such frames in a row as loss of pointer, so a host must
+not change a running egress slot's entry in eight consecutive frames.
 
 TAP
 ---
@@ -645,12 +652,12 @@ release can change it without a new base layout.
 The field layout follows the memory BIST example of the IEEE 1149.1-2013 overview ("1149.1-2013
 Solution: Standardize IP documentation", the MEMB package), extended by the fail bits. Status reads
 00 until a run has been started after ``rst_n``. A run with an algorithm code other than 111 tests
-nothing and ends at once with status 01, and the fail bits keep the values of the previous run (0
-after ``rst_n``). A start while a run is under way is ignored. A run needs ``ing_clk`` running and
-the ingress out of reset, because it first stops the ingress writer by a handshake. It takes at
-least 20,480 core cycles (ten March C- operations on each of 1,024 words, one every two cycles), and
-the status shows done only after every fail bit is final. From the start of a run until ``rst_n``
-the core datapath is held in reset, so the egress bus is low with ``egr_par`` high and
+nothing and ends at once with status 01 and no fail bit set. Such a start neither stops the ingress
+writer nor holds the datapath. A start while a run is under way is ignored. A run needs ``ing_clk``
+running and the ingress out of reset, because it first stops the ingress writer by a handshake. It
+takes at least 20,480 core cycles (ten March C- operations on each of 1,024 words, one every two
+cycles), and the status shows done only after every fail bit is final. From the start of a run until
+``rst_n`` the core datapath is held in reset, so the egress bus is low with ``egr_par`` high and
 DATAPATH_IN_RESET reads 1, and the ingress writer stays stopped. Functional traffic resumes only
 after ``rst_n``.
 

@@ -431,23 +431,25 @@ decision uses covers one frame period and closes in row 8 of the frame before, s
    * - otherwise
      - none
 
-A path makes no decision in a frame if it sent a justification or an NDF in any of the three
-frames before, so at least three frames lie between adjustments. The count is kept with the head
-slot. Non-first members send CI in H1/H2 in every frame. A justification is counted once, in the
-EGRESS_JUSTIFICATIONS register of the head slot, when a first member of the path has sent the
-frame's H1 and H2 with it. A path that stops before then, because a member became absent or the
-path realigns, neither justifies nor counts, so the counters hold exactly the justifications sent
-on the line.
+A path makes no decision in a frame if it sent a justification or an NDF in any of the three frames
+before, nor for the frame that carries its start NDF, so at least three frames lie between
+adjustments. The count is kept with the head slot. Non-first members send CI in H1/H2 in every
+frame. A justification is counted once, in the EGRESS_JUSTIFICATIONS register of the head slot, when
+a first member of the path has sent the frame's H1 and H2 with it, including a justification sent
+with a swap's NDF. A path that stops before then, because a member became absent or the path
+realigns, neither justifies nor counts, so the counters hold exactly the justifications sent on the
+line.
 
 At the boundary where a swap takes effect, a path whose member set is the same in both maps is
 decided as usual from the minimum completed under the old map and the old thresholds, keeps its
 spacing count, egress pointer and state, and uses the new map from then on. A path whose member set
-changes makes no decision there, and the new path aligns from fresh J1 addresses. An egress slot
-whose entry (source slot or first flag) changes at a swap while its new path runs sends that path's
-pointer with NDF 1001 in its first row 3 after the swap, so the line framer takes the new offset at
-once. This NDF also restarts the path's three-frame spacing. If the path justifies in that frame,
-the NDF carries the pointer as it stands after the justification, and the slot's H3 and stuff byte
-follow the justification like those of every other member.
+changes makes no decision there, and the new path aligns from fresh J1 addresses. An egress slot of
+a single path or first member whose source slot or first flag changes at a swap while its new path
+runs sends that path's pointer with NDF 1001 in its first row 3 after the swap, so the line framer
+takes the new offset at once. This NDF also restarts the path's three-frame spacing. If the path
+justifies in that frame, the NDF carries the pointer as it stands after the justification, and the
+slot's H3 and stuff byte follow the justification like those of every other member. Enabling a slot
+alone sends no NDF, and a non-first member's slot sends CI as in every frame.
 
 The minimum depends on where in the frame the accumulator samples each fill, which varies by a few
 bytes with the phase between the two clocks. A testbench checks a decision only when the fill is at
