@@ -742,9 +742,10 @@ domain in reset while they are 1. No port accepts a transfer while the logic beh
      - ``egr_clk``, ``egr_data``, ``egr_spe`` and ``egr_j0j1`` low, ``egr_par`` high. ``spi_miso``
        low and ``spi_cs_n`` ignored. The ingress bus is ignored. The TAP is unaffected, and an MBIST
        run stops.
-     - ``egr_clk`` toggles and the egress sends frames from row 0 word 0, every slot in path AIS
-       until the first swap. Registers hold their reset values. The ingress finds the frame and the
-       pointers, and MBIST status reads 00.
+     - ``egr_clk`` toggles and the egress sends frames from row 0 word 0, which leaves the chip 10
+       to 12 core cycles after ``rst_n`` rises, every slot in path AIS until the first swap.
+       Registers hold their reset values. The ingress finds the frame and the pointers, and MBIST
+       status reads 00.
    * - INGRESS_RESET
      - the ingress bus is ignored, INGRESS_IN_RESET and every INGRESS_LOP bit read 1,
        INGRESS_IN_FRAME 0. Every path is absent and its egress slots send path AIS. The egress
@@ -755,7 +756,8 @@ domain in reset while they are 1. No port accepts a transfer while the logic beh
      - ``egr_data``, ``egr_spe`` and ``egr_j0j1`` low, ``egr_par`` high, ``egr_clk`` toggling.
        DATAPATH_IN_RESET reads 1. The ingress keeps tracking, and the map select, MAP_VALID and
        SWAP_PENDING are kept.
-     - the egress starts at row 0 word 0. Every path aligns again from new J1 bytes, and the
+     - the egress starts at row 0 word 0, 14 to 16 core cycles after the 24th rising ``spi_sck`` of
+       the write that clears DATAPATH_RESET. Every path aligns again from new J1 bytes, and the
        active map is the one selected before the reset.
    * - ``trst_n``
      - ``tms`` ignored, ``tdo`` low, ``test_mode`` 0
