@@ -691,7 +691,7 @@ window.
    * - ``slot_map``
      - ``u_table_gate``
      - 41
-     - phase 0 once the reader runs (thresholds and context flags)
+     - phase 0 once the reader runs (thresholds and context flags), and a swap
      - 50%
    * - ``slot_map``
      - 8 x ``u_source_gate``

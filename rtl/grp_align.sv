@@ -87,7 +87,8 @@ module grp_align #(
   logic        tables_last_seen;
   logic        tables_current;
 
-  // the context words are read between the thresholds of paths 23 and 0
+  // The context words are read between the thresholds of paths 23 and 0. After a swap they are
+  // read first and are all in by the end of the member compare.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tables_stale <= 1'b1;
@@ -95,6 +96,8 @@ module grp_align #(
     end else if (swap_taken) begin
       tables_stale <= 1'b1;
       tables_last_seen <= 1'b0;
+    end else if (swap_done) begin
+      tables_stale <= 1'b0;
     end else if (threshold_valid && tables_stale) begin
       if (threshold_path == 5'd23) begin
         tables_last_seen <= 1'b1;

@@ -390,11 +390,13 @@ module slot_map (
   // the source copies load in phase 0 and the swap is always in phase 1
   swap_in_phase_one : assert property (@(posedge clock) !(swap_point && !reader_phase));
 
-  // thresholds and context words, one per egress word time
+  // Thresholds and context words, one per egress word time. A flip restarts the pass at the
+  // context words, so that the new map's contexts are in use by the end of its first round and
+  // act before its first SPE byte.
   logic table_load;
   logic table_clock;
 
-  assign table_load = !reader_phase && reader_run;
+  assign table_load = (!reader_phase && reader_run) || flip;
 
   clock_gate u_table_gate (
     .clock       (clock),
@@ -412,6 +414,8 @@ module slot_map (
       threshold_low <= '0;
       threshold_high <= '0;
       context_in_use <= '0;
+    end else if (flip) begin
+      table_index <= 5'd24;
     end else begin
       table_index <= table_index + 5'd1;
       table_issue <= table_index;
