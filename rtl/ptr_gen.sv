@@ -29,6 +29,8 @@ module ptr_gen (
   output logic [2:0][4:0]  page_read_source,
   output logic             page_read_half,
   input  logic [2:0][8:0]  page_read_data,
+  output logic [2:0]       page_scan_group,
+  input  logic [2:0]       page_scan_j1,
 
   output logic [23:0]      path_j1_mismatch,
   output logic [23:0]      ndf_sent,
@@ -299,6 +301,7 @@ module ptr_gen (
 
   assign page_read_source = c_source;
   assign page_read_half = c_half;
+  assign page_scan_group = c_column;
 
   // path state per head slot
   logic [23:0]      path_captured;
@@ -315,7 +318,9 @@ module ptr_gen (
   logic            d_toh;
   logic [2:0][4:0] d_head;
   logic [2:0]      d_member;
-  logic [2:0][2:0][14:0] d_state_candidate;
+  logic [2:0][2:0][13:0] d_state_candidate;
+  logic [2:0][4:0] d_scan_head;
+  logic [2:0]      d_scan_valid;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -329,6 +334,8 @@ module ptr_gen (
       d_head <= '0;
       d_member <= '0;
       d_state_candidate <= '0;
+      d_scan_head <= '0;
+      d_scan_valid <= '0;
     end else begin
       d_valid <= c_valid;
       d_first <= c_first;
@@ -342,7 +349,6 @@ module ptr_gen (
       for (int i = 0; i < 3; i++) begin
         for (int g = 0; g < 3; g++) begin
           d_state_candidate[i][g] <= {
-            path_running[g * 8 + int'(c_head[i][2:0])],
             path_captured[g * 8 + int'(c_head[i][2:0])],
             path_ndf[g * 8 + int'(c_head[i][2:0])],
             justify_increment[g * 8 + int'(c_head[i][2:0])],
@@ -350,9 +356,18 @@ module ptr_gen (
             path_pointer[g * 8 + int'(c_head[i][2:0])]
           };
         end
+        d_scan_head[i] <= source_head[3 * int'(c_column) + i];
+        d_scan_valid[i] <= source_valid[3 * int'(c_column) + i] && source_head[3 * int'(c_column) + i] < 5'd24;
       end
     end
   end
+
+  // Running is looked up whole at the last stage, and a j1 mismatch of the word before counts as
+  // stopped. The path state only leaves RUN two cycles after the mismatch, and the next word
+  // must already send AIS.
+  logic [23:0] running_now;
+
+  assign running_now = path_running & ~path_j1_mismatch;
 
   // stage e: path state select
   logic            e_valid;
@@ -370,6 +385,8 @@ module ptr_gen (
   logic [2:0]      e_decrement;
   logic [2:0][9:0] e_pointer;
   logic [2:0]      e_entry_ndf;
+  logic [2:0][4:0] e_scan_head;
+  logic [2:0]      e_scan_valid;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -388,6 +405,8 @@ module ptr_gen (
       e_decrement <= '0;
       e_pointer <= '0;
       e_entry_ndf <= '0;
+      e_scan_head <= '0;
+      e_scan_valid <= '0;
     end else begin
       e_valid <= d_valid;
       e_first <= d_first;
@@ -398,10 +417,13 @@ module ptr_gen (
       e_head <= d_head;
       e_member <= d_member;
       for (int i = 0; i < 3; i++) begin
-        {e_running[i], e_captured[i], e_ndf[i], e_increment[i], e_decrement[i], e_pointer[i]} <=
+        {e_captured[i], e_ndf[i], e_increment[i], e_decrement[i], e_pointer[i]} <=
           d_state_candidate[i][d_head[i][4:3] == 2'd3 ? 0 : int'(d_head[i][4:3])];
+        e_running[i] <= running_now[d_head[i]];
         e_entry_ndf[i] <= entry_ndf[3 * int'(d_column) + i];
       end
+      e_scan_head <= d_scan_head;
+      e_scan_valid <= d_scan_valid;
     end
   end
 
@@ -491,7 +513,7 @@ module ptr_gen (
   logic [2:0]      lane_ais;
   logic [2:0]      lane_pointer_ais;
   logic [2:0][7:0] lane_byte;
-  logic [2:0]      lane_capture;
+  logic [2:0]      scan_capture;
   logic [2:0]      lane_mismatch;
   logic [2:0]      lane_event;
 
@@ -559,9 +581,9 @@ module ptr_gen (
              || (e_toh && e_row3 && e_group == 2'd2 && e_decrement[i]);
       expected = e_toh ? e_pointer[i] == 10'd0 : offset == e_pointer[i];
 
-      // the j1 byte of a path that has just started sets its pointer
-      lane_capture[i] = strobe && map_valid && e_enable[i] && e_member[i] && !e_toh && j1
-                     && path_running[e_head[i]] && !path_captured[e_head[i]];
+      // The j1 byte of a path that has just started sets its pointer. It is taken from the page
+      // in source order, so a path sets its pointer whether or not an egress slot shows it.
+      scan_capture[i] = strobe && !e_toh && e_scan_valid[i] && page_scan_j1[i];
       lane_mismatch[i] = strobe && !lane_pointer_ais[i] && payload && j1 != expected;
 
       // a first member completes a pointer word with NDF or a justification
@@ -602,7 +624,7 @@ module ptr_gen (
         if (event_lane[i] && event_head[i] == 5'(h)) begin
           path_event[h] = 1'b1;
         end
-        if (lane_capture[i] && e_head[i] == 5'(h)) begin
+        if (scan_capture[i] && e_scan_head[i] == 5'(h) && path_running[h] && !path_captured[h]) begin
           path_capture[h] = 1'b1;
         end
         if (lane_mismatch[i] && e_head[i] == 5'(h)) begin

@@ -10,7 +10,10 @@ module reorder (
 
   input  logic [2:0][4:0] page_read_source,
   input  logic            page_read_half,
-  output logic [2:0][8:0] page_read_data
+  output logic [2:0][8:0] page_read_data,
+
+  input  logic [2:0]      page_scan_group,
+  output logic [2:0]      page_scan_j1
 );
 
   logic [1:0][23:0][8:0] page;
@@ -62,6 +65,21 @@ module reorder (
         candidate_select[i] <= page_read_source[i][4:3];
         page_read_data[i] <= (candidate_select[i] == 2'd3) ? 9'h0ff : candidate[i][candidate_select[i]];
       end
+    end
+  end
+
+  // j1 flags of source slots 3k to 3k+2 in source order, in step with the read select
+  logic [2:0] scan_candidate;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scan_candidate <= '0;
+      page_scan_j1 <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        scan_candidate[i] <= page[page_read_half][3 * int'(page_scan_group) + i][8];
+      end
+      page_scan_j1 <= scan_candidate;
     end
   end
 

@@ -294,6 +294,8 @@ module tsi24_core #(
   logic [2:0][4:0]   page_read_source;
   logic              page_read_half;
   logic [2:0][8:0]   page_read_data;
+  logic [2:0]        page_scan_group;
+  logic [2:0]        page_scan_j1;
   logic [23:0]       path_running;
   logic [23:0]       justify_increment;
   logic [23:0]       justify_decrement;
@@ -471,7 +473,9 @@ module tsi24_core #(
     .page_write_data  (page_write_data),
     .page_read_source (page_read_source),
     .page_read_half   (page_read_half),
-    .page_read_data   (page_read_data)
+    .page_read_data   (page_read_data),
+    .page_scan_group  (page_scan_group),
+    .page_scan_j1     (page_scan_j1)
   );
 
   ptr_gen u_ptr_gen (
@@ -502,6 +506,8 @@ module tsi24_core #(
     .page_read_source  (page_read_source),
     .page_read_half    (page_read_half),
     .page_read_data    (page_read_data),
+    .page_scan_group   (page_scan_group),
+    .page_scan_j1      (page_scan_j1),
     .path_j1_mismatch  (path_j1_mismatch),
     .ndf_sent          (ndf_sent),
     .egress_valid      (egress_valid),
