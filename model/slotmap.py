@@ -48,11 +48,13 @@ def single_paths(pairs, low=LOW, high=HIGH):
 class MapView:
     def __init__(self, words, contexts=8):
         self.egress = [None] * SLOTS
+        self.entry = [None] * SLOTS
         self.source = [None] * SLOTS
         for k in range(8):
             word = words[k]
             for i in range(3):
                 entry = (word >> (10 * i)) & 0x3FF
+                self.entry[3 * k + i] = entry & 0x3F
                 if entry & 0x40:
                     self.egress[3 * k + i] = (entry & 0x1F, bool(entry & 0x20))
                 entry = (word >> (30 + 10 * i)) & 0x3FF

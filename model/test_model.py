@@ -567,6 +567,29 @@ class DatapathTest(unittest.TestCase):
         for e in (2, 3):
             self.assertEqual(events[e], ["lop", "lop", "new"] + ["norm"] * 4)
 
+    def test_hidden_path_shown_at_swap(self):
+        pairs = [(0, 0), (1, 1), (2, 2), (3, 3)]
+        hidden = slotmap.single_paths(pairs)
+        hidden[0] &= ~(0x40 << 10)
+        hidden[1] &= ~0x1F
+        tributaries = {s: Tributary(s, 100 + 150 * s) for s, _ in pairs}
+        scenario = Scenario(tributaries, hidden, {0: 0, 2: 2, 3: 0})
+        chip = scenario.chip
+        scenario.run(6)
+        self.assertTrue(all(chip.paths[s].state == RUN for s in range(4)))
+        chip.write_standby(slotmap.single_paths(pairs))
+        chip.request_swap()
+        scenario.checker = SpeChecker({e: s for s, e in pairs})
+        scenario.run(5)
+
+        # the slot only enabled sends its path's pointer from the first frame, without NDF
+        first = chip.frames[-5].data[1]
+        self.assertEqual((first[H1_TIME], first[H2_TIME]), encode(chip.paths[1].pointer))
+        self.assertEqual(first[H3_TIME], 0)
+        events = scenario.checker.events
+        self.assertEqual(events[1], ["lop", "lop", "new", "norm", "norm"])
+        self.assertEqual(events[3], ["ndf"] + ["norm"] * 4)
+
     def test_stale_j1_after_swap(self):
         sources = [12, 13, 14]
         egress = [6, 7, 8]

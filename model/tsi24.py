@@ -33,7 +33,8 @@ class Chip:
         self.paths = {}
         self.source_path = [None] * SLOTS
         self.routes = [None] * SLOTS
-        self.sent = [None] * SLOTS
+        self.entries = [0] * SLOTS
+        self.entry_changed = [False] * SLOTS
         self.egress_time = 0
         self.egress_number = 0
         self.output = Frame()
@@ -72,6 +73,9 @@ class Chip:
             for m in path.members:
                 self.source_path[m] = path
         self.routes = [None] * SLOTS
+        for e in range(SLOTS):
+            self.entry_changed[e] = view.entry[e] != self.entries[e]
+        self.entries = list(view.entry)
         for e, entry in enumerate(view.egress):
             if entry is None:
                 continue
@@ -242,23 +246,24 @@ class Chip:
         page = self.read_paths(t, kind)
         out = self.output.data
 
-        # pointer words, and a new data flag where a slot changes path
+        # Pointer words, and a new data flag where the swap changed a slot's entry (source and
+        # first, whether enabled or not). A slot that is only enabled sends the pointer as it is.
         if t == H1_TIME:
             for e in range(SLOTS):
                 route = self.routes[e] if self.valid else None
+                changed = self.entry_changed[e]
+                self.entry_changed[e] = False
                 if route is None or route[2].state != RUN:
                     out[e][t], out[e][t + 1] = AIS_WORD
-                    self.sent[e] = None
                     continue
                 path = route[2]
                 word = path.word
                 if not route[1]:
                     word = CI_WORD
-                elif self.sent[e] != route and word[0] >> 4 != NDF_NEW:
+                elif changed and word[0] >> 4 != NDF_NEW:
                     word = encode(path.pointer, new=True)
                     path.spacing = SPACING
                 out[e][t], out[e][t + 1] = word
-                self.sent[e] = route
 
         # payload, or ff in path ais
         elif kind == SPE or kind == H3_COLUMN:
