@@ -9,14 +9,16 @@ synth = "build/flow/synth/tsi24.v"
 odb = "build/flow/finish/tsi24.odb"
 gds = "build/flow/finish/tsi24.gds"
 
-# The extra bench drives the justification and alignment cases that the locked bench leaves
-# out: low above high, a realignment ahead of row 3 in a justification frame, and a path that
-# waits beside paths that can never align.
+# The extra bench drives the justification, alignment and path AIS cases that the locked bench
+# leaves out: low above high, a realignment ahead of row 3 in a justification frame, a path that
+# waits beside paths that can never align, slots enabled onto paths that ran unseen, group
+# contexts taken out of use at a swap, and the stop of every member on a J1 mismatch.
 [[extra_bench]]
 top = "tsi24_extra_tb"
 files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
          "tests/extra/tsi24_extra_tb.sv"]
-plusargs = ["+test=justification", "+test=waiting"]
+plusargs = ["+test=justification", "+test=waiting", "+test=late_enable", "+test=unprovision",
+            "+test=stop_timing"]
 
 # pad views beside the kit's cells
 [[corner]]

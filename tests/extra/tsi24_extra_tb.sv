@@ -393,6 +393,305 @@ module tsi24_extra_tb;
         fail($sformatf("path %0d started with a hold point of 0", h));
   endtask
 
+  // Egress bytes by frame, row, column and slot, framed from the pins on their own so that a run
+  // can read them while the monitor is off. Capture starts at the next egress frame boundary.
+  localparam int CAPTURE_FRAMES = 4;
+  byte unsigned captured [CAPTURE_FRAMES][9][90][SLOTS];
+  bit capture_armed = 1'b0;
+  int capture_frame = -1;
+  bit egress_framed = 1'b0;
+  int egress_row = 0;
+  int egress_word = 0;
+
+  always @(negedge egr_clk) begin
+    if (!rst_n) begin
+      egress_framed = 1'b0;
+    end else if (!egress_framed && egr_j0j1 && !egr_spe) begin
+      egress_framed = 1'b1;
+      egress_row = 0;
+      egress_word = 16;
+    end
+    if (egress_framed) begin
+      if (egress_row == 0 && egress_word == 0 && capture_armed) begin
+        capture_armed = 1'b0;
+        capture_frame = 0;
+      end
+      if (capture_frame >= 0 && capture_frame < CAPTURE_FRAMES)
+        for (int lane = 0; lane < 3; lane++)
+          captured[capture_frame][egress_row][egress_word / 8][3 * (egress_word % 8) + lane] =
+            egr_data[23 - 8*lane -: 8];
+      egress_word++;
+      if (egress_word == ROW_WORDS) begin
+        egress_word = 0;
+        egress_row++;
+        if (egress_row == 9) begin
+          egress_row = 0;
+          if (capture_frame >= 0 && capture_frame < CAPTURE_FRAMES)
+            capture_frame++;
+        end
+      end
+    end
+  end
+
+  task automatic start_capture();
+    capture_frame = -1;
+    capture_armed = 1'b1;
+  endtask
+
+  task automatic wait_capture(int frames);
+    while (capture_frame < frames)
+      @(posedge egr_clk);
+  endtask
+
+  // SPE byte n of a slot, counted from the first byte after H3 in row 3 of captured frame 0
+  // (negative n reaches back into rows 0 to 2 of that frame)
+  function automatic byte unsigned spe_byte(int slot, int n);
+    int window = (n + SPE_BYTES) / SPE_BYTES - 1;
+    int offset = n - window * SPE_BYTES;
+    int frame_index = window + (offset >= 522 ? 1 : 0);
+    int row = (offset >= 522) ? (offset - 522) / 87 : 3 + offset / 87;
+    if (frame_index < 0 || frame_index >= CAPTURE_FRAMES) begin
+      fail($sformatf("bench: SPE byte %0d lies outside the captured frames", n));
+      return 8'h00;
+    end
+    return captured[frame_index][row][3 + offset % 87][slot];
+  endfunction
+
+  // payload of a path k bytes after a J1 that carries this SPE number
+  function automatic byte unsigned after_j1(int slot, byte unsigned spe_number, int k);
+    return payload(slot, (longint'(spe_number) + 256) * SPE_BYTES + k);
+  endfunction
+
+  // entry words, the thresholds of the paths in use and every group context word
+  task automatic load_standby_contexts(slot_map_t m, logic [23:0] heads);
+    for (int address = 32; address < 40; address++)
+      u_spi.write_map_word(address, map_word(m, address));
+    load_standby(m, heads);
+  endtask
+
+  // the map is loaded and swapped in while the ingress leaves LOP
+  task automatic bring_up_swapped(slot_map_t m, logic [23:0] heads, output longint boundary);
+    logic [15:0] low;
+    logic [15:0] high;
+    start_sources();
+    #200ns;
+    trst_n = 1'b1;
+    chip_reset();
+    load_standby_contexts(m, heads);
+    swap_to(m, boundary);
+    do begin
+      #20us;
+      u_spi.read_register(8'h12, low);
+      u_spi.read_register(8'h13, high);
+    end while (({high[7:0], low} & ((24'd1 << slot_count) - 24'd1)) != 24'd0);
+  endtask
+
+  task automatic wait_running(int head, longint last_frame);
+    while (u_monitor.path_state[head] != u_monitor.PATH_RUN) begin
+      if (u_monitor.frame > last_frame) begin
+        fail($sformatf("path %0d not running by egress frame %0d", head, last_frame));
+        return;
+      end
+      @(posedge egr_clk);
+    end
+  endtask
+
+  // Every source is a single path. The first map disables the odd egress slots and gives egress
+  // slot 23 source 22, so paths 1 to 21 (odd) and 23 align and run with no slot showing them.
+  // Three frames after the paths start, the next map puts every egress slot on its own source.
+  // The monitor follows a path only from an NDF, and an enable alone sends none, so it is switched
+  // off at that boundary and the first two frames of the new map are checked here.
+  task automatic test_late_enable();
+    slot_map_t hidden = single_map();
+    slot_map_t shown = single_map();
+    longint boundary;
+    logic [15:0] word;
+    logic [15:0] second;
+    logic [3:0] ndf;
+    string cause;
+    int pointer;
+    byte unsigned spe_number;
+    byte unsigned want;
+    watchdog_us = 1700;
+
+    for (int e = 1; e < slot_count; e += 2)
+      hidden.egress_enable[e] = 1'b0;
+    hidden.egress_source[23] = 5'd22;
+    hidden.egress_enable[23] = 1'b1;
+    delays[23] = 300;
+    bring_up_swapped(hidden, 24'hFFFFFF, boundary);
+    load_standby(shown, 24'hFFFFFF);
+    for (int h = 0; h < slot_count; h += 2)
+      wait_running(h, boundary + 6);
+    wait_frame_time(u_monitor.frame + 1, 4 * 90);
+
+    wait_mid_frame();
+    boundary = u_monitor.frame + 1;
+    u_spi.swap();
+    start_capture();
+    wait_capture(0);
+    u_monitor.enabled = 1'b0;
+    note($sformatf("egress frame %0d: every slot enabled, monitor off", boundary));
+    wait_capture(2);
+
+    for (int e = 0; e < slot_count; e++) begin
+      ndf = (e == 23) ? NDF_NEW : NDF_NORMAL;
+      cause = (e == 23) ? "moved to a source in no entry before" : (e % 2 == 1) ? "enabled at the swap" :
+              "unchanged at the swap";
+      word = {captured[0][3][0][e], captured[0][3][1][e]};
+      if (word[15:12] != ndf || word[11:10] != 2'b00 || word[9:0] > 782) begin
+        fail($sformatf("egress slot %0d, %s, sent H1/H2 %04h in its first row 3, expected its path pointer with NDF %4b",
+                       e, cause, word, ndf));
+        continue;
+      end
+      if (captured[0][3][2][e] != 8'h00)
+        fail($sformatf("egress slot %0d, %s, sent H3 %02h in its first row 3, expected 00",
+                       e, cause, captured[0][3][2][e]));
+
+      // the pointer must find J1, with the path's payload from row 0 column 3 of the new map
+      pointer = word[9:0];
+      spe_number = spe_byte(e, pointer);
+      for (int n = -261; n <= pointer + 16; n++) begin
+        want = after_j1(e, spe_number, n - pointer);
+        if (spe_byte(e, n) != want) begin
+          fail($sformatf("egress slot %0d, %s, sent %02h at SPE byte %0d from its first row 3, expected %02h of its path with pointer %0d",
+                         e, cause, spe_byte(e, n), n, want, pointer));
+          break;
+        end
+      end
+      second = {captured[1][3][0][e], captured[1][3][1][e]};
+      if (second != {NDF_NORMAL, 2'b00, 10'(pointer)} || captured[1][3][2][e] != 8'h00)
+        fail($sformatf("egress slot %0d, %s, sent H1/H2/H3 %04h %02h in its second row 3, expected %04h 00",
+                       e, cause, second, captured[1][3][2][e], {NDF_NORMAL, 2'b00, 10'(pointer)}));
+    end
+  endtask
+
+  // member slots of a dropped group, rows 0 to 2 of one captured frame
+  task automatic check_dropped(int frame_index, int members [$], int group);
+    int row;
+    int column;
+    foreach (members[i])
+      for (int b = 0; b < 3 * 87; b++) begin
+        row = b / 87;
+        column = 3 + b % 87;
+        if (captured[frame_index][row][column][members[i]] != 8'hFF) begin
+          fail($sformatf("egress slot %0d sent %02h in row %0d column %0d of the first frame after its group context %0d left use, expected FF from row 0 column 3",
+                         members[i], captured[frame_index][row][column][members[i]], row, column, group));
+          break;
+        end
+      end
+  endtask
+
+  // Group 2 (sources 1 and 12) and group 5 (sources 9, 4 and 17, head 9, J1 bytes up to 300
+  // bytes apart) run. The next map points the members of group 2 at context 6, which is not in
+  // use, and the one after it, a frame later, also takes context 5 out of use. Every member slot
+  // must send path AIS from row 0 column 3 of the first frame under the map that drops its group,
+  // as a disabled slot does. The two drops take effect in consecutive frames, whose boundaries
+  // meet the chip's periodic reading of the map at different points.
+  task automatic test_unprovision();
+    slot_map_t running = empty_map();
+    slot_map_t first_dropped;
+    slot_map_t both_dropped;
+    int changed [5] = '{0, 4, 34, 37, 38};
+    longint boundary;
+    watchdog_us = 1500;
+
+    add_group(running, 5, '{9, 4, 17}, '{9, 4, 17});
+    add_group(running, 2, '{1, 12}, '{1, 12});
+    first_dropped = running;
+    first_dropped.source_group[1] = 3'd6;
+    first_dropped.source_group[12] = 3'd6;
+    first_dropped.group_members[6] = running.group_members[2];
+    first_dropped.group_head[6] = 5'd1;
+    first_dropped.group_in_use[2] = 1'b0;
+    both_dropped = first_dropped;
+    both_dropped.group_in_use[5] = 1'b0;
+    delays[9] = 200;
+    delays[4] = 350;
+    delays[17] = 500;
+    delays[1] = 260;
+    delays[12] = 360;
+    bring_up_swapped(running, 24'h000202, boundary);
+    load_standby_contexts(first_dropped, 24'h000202);
+    wait_running(9, boundary + 6);
+    wait_running(1, boundary + 6);
+
+    swap_to(first_dropped, boundary);
+    start_capture();
+    wait_capture(0);
+
+    // the standby map is the running one again, so only the words that differ are written
+    foreach (changed[i])
+      u_spi.write_map_word(changed[i], map_word(both_dropped, changed[i]));
+    if (u_monitor.row > 7) begin
+      fail("bench: the second swap cannot reach the frame after the first");
+      return;
+    end
+    u_spi.swap();
+    u_monitor.schedule_swap(both_dropped, boundary + 1);
+    wait_capture(2);
+    check_dropped(0, '{1, 12}, 2);
+    check_dropped(1, '{9, 4, 17}, 5);
+  endtask
+
+  // Group 3 takes sources 21, 0 and 9 (head 21) on the egress slots of the same numbers, with J1
+  // bytes 200, 0 and 100 bytes after that of slot 0. An NDF on slot 21 moves its J1 40 bytes
+  // earlier, so the first J1 flag out of place is read 40 bytes before the egress pointer. From
+  // the next byte every member slot must send FF, slot 0 too, although its byte of that round
+  // leaves first.
+  localparam int J1_MOVE = 40;
+
+  task automatic test_stop_timing();
+    slot_map_t m = empty_map();
+    int members [3] = '{21, 0, 9};
+    longint boundary;
+    int pointer;
+    int misplaced = -1;
+    int j1_at;
+    byte unsigned spe_number;
+    bit moved;
+    watchdog_us = 1800;
+
+    add_group(m, 3, '{21, 0, 9}, '{21, 0, 9});
+    delays[0] = 150;
+    delays[9] = 250;
+    delays[21] = 350;
+    u_monitor.allow_disrupt[21] = 1'b1;
+    bring_up_swapped(m, 24'h200000, boundary);
+    wait_running(21, boundary + 6);
+    pointer = u_monitor.path_pointer[21];
+
+    // the move goes in one frame into the capture, so its J1 falls in window 1 or 2
+    start_capture();
+    wait_capture(1);
+    u_source.set_delay(21, delays[21] - J1_MOVE, 1);
+    wait_capture(CAPTURE_FRAMES);
+
+    for (int k = 1; k <= 2 && misplaced < 0; k++) begin
+      j1_at = pointer + k * SPE_BYTES;
+      spe_number = spe_byte(21, j1_at - SPE_BYTES) + 1;
+      moved = 1'b1;
+      for (int j = 1; j <= 4; j++)
+        if (spe_byte(21, j1_at - J1_MOVE - j) != after_j1(21, spe_number, -j))
+          moved = 1'b0;
+      if (moved)
+        misplaced = j1_at - J1_MOVE;
+    end
+    if (misplaced < 0) begin
+      fail($sformatf("the J1 of slot 21 moved %0d bytes earlier was not seen ahead of pointer %0d", J1_MOVE, pointer));
+      return;
+    end
+    note($sformatf("slot 21 J1 out of place at SPE byte %0d of the capture, pointer %0d", misplaced, pointer));
+
+    foreach (members[i])
+      for (int n = misplaced + 1; n <= misplaced + 16; n++)
+        if (spe_byte(members[i], n) != 8'hFF) begin
+          fail($sformatf("egress slot %0d sent %02h %0d bytes after the J1 of slot 21 out of place, expected FF from its next byte",
+                         members[i], spe_byte(members[i], n), n - misplaced));
+          break;
+        end
+  endtask
+
   initial begin
     realtime period;
     build_payload();
@@ -410,6 +709,9 @@ module tsi24_extra_tb;
     case (test_name)
       "justification": test_justification();
       "waiting":       test_waiting();
+      "late_enable":   test_late_enable();
+      "unprovision":   test_unprovision();
+      "stop_timing":   test_stop_timing();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
