@@ -62,7 +62,12 @@ module grp_align #(
 
   localparam logic [8:0] FILL_GATE = 9'd4;
   localparam logic [8:0] FILL_ALARM = 9'd500;
-  localparam logic [8:0] SKEW_LIMIT = 9'd384;
+
+  // Every age can be one byte off, so the spread of the ages is held to 383 to keep a 385-byte
+  // skew out. The check visits come a few bytes after the latest J1, so an address expires only
+  // at the fill alarm, which no aligned member may start above anyway.
+  localparam logic [8:0] SKEW_LIMIT = 9'd383;
+  localparam logic [8:0] J1_EXPIRY = FILL_ALARM;
 
   logic [23:0][1:0] state;
 
@@ -156,10 +161,10 @@ module grp_align #(
           j1_unseen[s] <= 1'b0;
           j1_old[s] <= 1'b0;
         end else begin
-          // an age seen above the skew limit stays marked, since ages alias past the ring
+          // an age seen above the expiry stays marked, since ages alias past the ring
           if (j1_event[s]) begin
             j1_old[s] <= 1'b0;
-          end else if (visit_slot == 5'(s) && visit_age > SKEW_LIMIT) begin
+          end else if (visit_slot == 5'(s) && visit_age > J1_EXPIRY) begin
             j1_old[s] <= 1'b1;
           end
           if (visit_restart && visit_slot == 5'(s)) begin
@@ -462,7 +467,7 @@ module grp_align #(
     end else begin
       if (eval_visit) begin
         eval_member <= 1'b1;
-        eval_fresh <= eval_fresh && visit_count != 2'd0 && !visit_old && visit_age <= SKEW_LIMIT
+        eval_fresh <= eval_fresh && visit_count != 2'd0 && !visit_old && visit_age <= J1_EXPIRY
                    && !restart_active[eval_path];
         eval_absent <= eval_absent || visit_absent;
         if (visit_age < eval_minimum_age) begin
@@ -504,7 +509,7 @@ module grp_align #(
         final_maximum = visit_age;
       end
       final_ok = eval_fresh && !eval_absent && visit_count != 2'd0 && !visit_absent && !visit_old
-              && visit_age <= SKEW_LIMIT && !restart_active[eval_path];
+              && visit_age <= J1_EXPIRY && !restart_active[eval_path];
     end
   end
 
