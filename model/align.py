@@ -2,8 +2,9 @@ from frame import SLOTS, SPE_BYTES
 
 RING = 510
 WORDS_PER_SLOT = RING // 3
-SKEW_LIMIT = 384
+SKEW_LIMIT = 383
 FILL_LIMIT = 500
+J1_EXPIRY = FILL_LIMIT
 READ_GATE = 4
 SPACING = 3
 
@@ -117,9 +118,9 @@ class Path:
         if any(store.serial[m] <= self.mark[m] for m in self.members):
             return
 
-        # ages are exact here, while the core must drop a j1 at 385 bytes before its ring age wraps
+        # ages are exact here, while the core must drop a j1 above 500 bytes before its ring age wraps
         ages = {m: store.age[m] for m in self.members}
-        if max(ages.values()) <= SKEW_LIMIT:
+        if max(ages.values()) <= J1_EXPIRY and max(ages.values()) - min(ages.values()) <= SKEW_LIMIT:
             for m in self.members:
                 self.rp[m] = store.j1[m]
             self.latest = slot

@@ -432,11 +432,11 @@ class DatapathTest(unittest.TestCase):
             self.assertEqual(scenario.checker.good_since(e, 3), reference)
 
     def test_skew_limits(self):
-        for lead in (380, -384):
+        for lead in (380, 382, -382):
             scenario = self.skewed(300, lead, 0)
             self.assertEqual(scenario.chip.paths[9].state, RUN, lead)
             self.assertTrue(scenario.checker.steady(4, 4, 3), lead)
-        for lead in (386, 388, 395, -395):
+        for lead in (385, 388, 395, 398, -385, -398):
             scenario = self.skewed(300, lead, 0)
             path = scenario.chip.paths[9]
             self.assertTrue(path.skew_alarm, lead)
