@@ -312,10 +312,11 @@ Skew between members
 ~~~~~~~~~~~~~~~~~~~~
 
 The fabric must keep the skew between the J1 bytes of the members of one group, measured in payload
-bytes at the ingress bus, below 391 bytes. tsi24 aligns a group whose skew is at most 384 bytes.
-A skew between 385 and 398 bytes (modulo the 783-byte frame) raises the group's skew alarm and the
-group keeps trying to align. A skew of 399 to 782 bytes is taken as the other member leading by
-783 less that amount, which is correct only while the fabric keeps its limit.
+bytes at the ingress bus, below 391 bytes. tsi24 aligns a group whose skew is at most 382 bytes. A
+skew of 385 to 398 bytes (modulo the 783-byte frame) is not aligned but raises the group's skew
+alarm, and the group keeps trying to align. A skew of 383 or 384 bytes can give either outcome. A
+skew of 399 to 782 bytes is taken as the other member leading by 783 less that amount, which is
+correct only while the fabric keeps its limit.
 
 Egress content
 ~~~~~~~~~~~~~~

@@ -360,29 +360,29 @@ toggle has changed since then is fresh.
 
 The age of a member's latest J1 address is ``(wp_sync - j1_address) mod 510``, the number of its
 bytes written since that J1. Because the age is counted modulo the ring, a J1 address expires once
-its age has passed 384 bytes, and an expired address counts as not fresh until the slot's next J1
-arrives. The fill sweep sees every age at least once between 385 and 509 bytes, so no age is read
-after it has wrapped.
+its age has passed 500 bytes (the fill alarm, above which no member can start), and an expired
+address counts as not fresh until the slot's next J1 arrives. The fill sweep sees every age at least
+once between 501 and 509 bytes, so no age is read after it has wrapped.
 
 A path in WAIT aligns when every member has a fresh J1 address, the ages of the members differ by at
-most 384 bytes, and the youngest age is still below the hold point ``(low + high) div 2``. The
+most 383 bytes, and the youngest age is still below the hold point ``(low + high) div 2``. The
 member with the youngest J1 is the latest member ``L``. Every member's read pointer is set to its
 own J1 address, so that the J1 bytes of all members are read together, and the path goes to HOLD. A
 path whose youngest J1 has already passed the hold point waits for the next one. If any member
 receives its third fresh J1 address while the path is still in WAIT, the group's skew alarm is
 raised (none for a single path) and the wait starts again as after an event. The alarm may come
 earlier, as soon as every member has a fresh J1 address and the members' J1 phases (modulo 783
-bytes) do not fit within 384 bytes, so a testbench reads the sticky alarm after three frames. The
+bytes) do not fit within 383 bytes, so a testbench reads the sticky alarm after three frames. The
 check is made for one waiting path per fill sweep of 24 core cycles, so a path may wait one more
 frame when many paths wait at once.
 
-Because the fabric keeps the skew below 391 bytes and J1 bytes of one slot are 783 bytes apart, the
-ages differ by at most 384 bytes only while every member's latest J1 belongs to the same frame as
-``L``'s, so a member is never joined to another frame of its neighbour. For a skew of 385 to 398
-bytes (modulo 783) the ages never come that close, and the skew alarm follows. The chosen J1 bytes
-are at most 384 bytes old, well inside the 510-byte ring. The ages are taken from synchronised
-pointers and can be one byte off, so a testbench expects alignment for a skew of 382 bytes or less
-and the alarm for 387 bytes or more.
+The ages are taken from synchronised pointers and each can be one byte off. Because J1 bytes of
+one slot are 783 bytes apart, the ages of two members whose latest J1 bytes belong to different
+frames differ by 783 bytes less their skew, so a spread of at most 383 bytes never joins a member
+to another frame of its neighbour while the skew stays below 399 bytes. The check visits come a few
+bytes after ``L``'s J1, which is why the expiry lies far above the spread limit. The skews that
+therefore always align and always raise the alarm are those given in the interface under Skew
+between members.
 
 In HOLD the path is not read. It goes to RUN when the fill of every member, and so that of ``L``,
 has reached the hold point. Reading then starts at the next egress byte time of the path, with the
