@@ -54,7 +54,7 @@ interface document. Where a later fix changed an earlier one, the row says so.
        minimum showed nothing.
      - serious
      - Alignment from J1 write addresses of the same frame, a skew alarm and a fill alarm that
-       realign the group. The thresholds became 384 bytes (C4) and 500 bytes on a 510-byte ring
+       realign the group. The thresholds became 383 bytes (C4) and 500 bytes on a 510-byte ring
        (C2).
      - ``+test=skew`` (100 bytes of skew at six frame phases, and 388 bytes, which must raise the
        skew alarm)
@@ -154,14 +154,14 @@ interface document. Where a later fix changed an earlier one, the row says so.
        start from a member J1 600 bytes old, already overwritten.
      - serious
      - A J1 toggle per slot. After any swap, recovery, realignment or reset a path aligns only from
-       J1 addresses received since then, each at most 384 bytes old.
+       J1 addresses received since then, each at most 500 bytes old.
      - ``+test=alignment`` (a swap that forms a group from running slots when the latest J1 is 300
        bytes old and the other 300 bytes older)
    * - C4
      - Member A led B by 395 bytes, within the 400-byte alarm. Selection within half a frame (391.5
        bytes) joined A's next frame to B's, measured 388 bytes and raised no alarm.
      - serious
-     - Skew alarm above 384 bytes. The interface requires the fabric to keep skew below 391 bytes.
+     - Skew alarm when the members' J1 ages differ by more than 383 bytes. The interface requires the fabric to keep skew below 391 bytes.
      - ``+test=skew`` (380 bytes, which must align, and 388 bytes, which must raise the skew
        alarm)
    * - C5

@@ -461,8 +461,8 @@ Thresholds and margins
 The hold point is the middle of the window, so the latest member starts with room for upstream
 adjustments both ways. An earlier member's fill is the latest member's fill plus its skew, so it
 stays at most ``high + 384``, which the host keeps below 500 by choosing ``high`` below 116. Low 16
-and high 48 are the values used by the testbench. The skew alarm is at 384 bytes because half the
-J1 spacing is 391.5 bytes, and the 7 bytes between them leave room for justifications that happen
+and high 48 are the values used by the testbench. The skew alarm is above 383 bytes because half the
+J1 spacing is 391.5 bytes, and the 8 bytes between them leave room for justifications that happen
 while a group waits.
 
 Path AIS
