@@ -156,7 +156,10 @@ class Interpreter:
         if self.state == NORM or self.state == AIS and not (ndf == NDF_NORMAL and valid):
             self.invalid += 1
             if self.invalid >= 8:
-                self.lose()
+                # a new value keeps its count into LOP
+                self.state = LOP
+                self.pointer = None
+                self.invalid = 0
                 return LOP
         else:
             self.invalid = 0

@@ -196,6 +196,34 @@ class PointerTest(unittest.TestCase):
         self.assertEqual(interpreter.state, NORM)
         self.assertEqual(interpreter.step(h1 & 0x0F, h2), LOP)
 
+    def test_new_value_into_loss(self):
+        invalid = (0x30, 0x00)
+        new = encode(103)
+
+        # the eighth invalid or new frame is the second new one, the third ends lop
+        interpreter = self.locked()
+        for _ in range(6):
+            interpreter.step(*invalid)
+        self.assertEqual(interpreter.step(*new), NORM)
+        self.assertEqual(interpreter.step(*new), LOP)
+        self.assertEqual(interpreter.step(*new), "new")
+        self.assertEqual((interpreter.state, interpreter.pointer), (NORM, 103))
+
+        # the eighth is the first new one
+        interpreter = self.locked()
+        for _ in range(7):
+            interpreter.step(*invalid)
+        self.assertEqual([interpreter.step(*new) for _ in range(3)], [LOP, LOP, "new"])
+
+        # an invalid eighth frame leaves no count
+        interpreter = self.locked()
+        for _ in range(5):
+            interpreter.step(*invalid)
+        interpreter.step(*new)
+        interpreter.step(*new)
+        self.assertEqual(interpreter.step(*invalid), LOP)
+        self.assertEqual([interpreter.step(*new) for _ in range(3)], [LOP, LOP, "new"])
+
     def test_frame_events(self):
         tributary = Tributary(5, 700)
         tributary.events = {4: "inc", 8: "dec", 12: "dec", 16: "inc", 20: ("ndf", 40), 25: "inc"}

@@ -277,9 +277,9 @@ module ing_pointer (
             next_candidate = value;
             next_candidate_count = candidate_match ? candidate_count + 2'd1 : 2'd1;
           end
+          // a NEW frame that ends in LOP keeps its new-value count, so two more can end LOP
           if (invalid_count == 3'd7) begin
             next_lop = 1'b1;
-            next_candidate_count = 2'd0;
           end else begin
             next_invalid_count = invalid_count + 3'd1;
           end
