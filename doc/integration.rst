@@ -316,11 +316,13 @@ latencies, so the board sees only the pin figures given there.
 Resets
 ------
 
-``rst_n`` resets every domain but the TAP. It is asserted asynchronously and released through a
-two-stage synchroniser in each of the ``core_clk`` and ``ing_clk`` domains, so ``ing_clk`` must run
-for the ingress to leave reset. ``trst_n`` resets the TAP alone. INGRESS_RESET and DATAPATH_RESET
-are register bits (CONTROL) that hold one domain in reset while they are 1. After the start of an
-MBIST run the datapath stays in reset until the next ``rst_n``.
+``rst_n`` resets every domain but the TAP controller and its instruction and data registers. It is
+asserted asynchronously and released through a two-stage synchroniser in each of the ``core_clk``,
+``ing_clk`` and ``tck`` domains, so ``ing_clk`` must run for the ingress to leave reset. In the TAP
+it clears ``test_mode`` and the MBIST request, so the board need not assert ``trst_n`` at power-up.
+``trst_n`` resets the TAP alone. INGRESS_RESET and DATAPATH_RESET are register bits (CONTROL) that
+hold one domain in reset while they are 1. After the start of an MBIST run the datapath stays in
+reset until the next ``rst_n``.
 
 .. list-table:: Ports while the logic behind them is in reset
    :header-rows: 1
@@ -357,7 +359,7 @@ MBIST run the datapath stays in reset until the next ``rst_n``.
      - works
      - unaffected
    * - TAP
-     - unaffected
+     - works, ``test_mode`` and MBIST start held at 0
      - unaffected
      - unaffected
      - ``tms`` ignored, ``tdo`` low

@@ -604,7 +604,8 @@ entering at the MSB.
      - 12-bit MBIST register
    * - SCAN_MODE
      - 1001
-     - 1-bit bypass register, and ``test_mode`` is 1 while this is the current instruction
+     - 1-bit bypass register, and ``test_mode`` is 1 while this is the current instruction and
+       ``rst_n`` has not been asserted since it was loaded
    * - BYPASS
      - 1111
      - 1-bit bypass register, captures 0
@@ -631,7 +632,7 @@ release can change it without a new base layout.
      - ignored
    * - [5:3]
      - algorithm, 111 = March C-
-     - algorithm of the last accepted start (000 after ``trst_n``)
+     - algorithm of the last accepted start (000 after ``trst_n`` or ``rst_n``)
      - taken with a start
    * - [2]
      - command, 1 = start
@@ -719,10 +720,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` resets the whole chip except the TAP. It is asserted asynchronously and released
-synchronously in each clock domain through two-stage reset synchronisers. ``trst_n`` and the
-Test-Logic-Reset state reset the TAP alone. INGRESS_RESET and DATAPATH_RESET in CONTROL hold one
-domain in reset while they are 1. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the whole chip except the TAP controller and its instruction and data registers. It
+is asserted asynchronously and released synchronously in each clock domain through two-stage reset
+synchronisers. ``trst_n`` and the Test-Logic-Reset state reset the TAP alone. INGRESS_RESET and
+DATAPATH_RESET in CONTROL hold one domain in reset while they are 1. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -733,11 +735,14 @@ domain in reset while they are 1. No port accepts a transfer while the logic beh
      - after the release
    * - ``rst_n``
      - ``egr_clk``, ``egr_data``, ``egr_spe`` and ``egr_j0j1`` low, ``egr_par`` high. ``spi_miso``
-       low and ``spi_cs_n`` ignored. The ingress bus is ignored. The TAP is unaffected, and an MBIST
-       run stops.
+       low and ``spi_cs_n`` ignored. The ingress bus is ignored. An MBIST run stops. In the TAP,
+       ``test_mode``, the MBIST start request and the algorithm field are held at 0, and the rest
+       of the TAP works as usual.
      - ``egr_clk`` toggles and the egress sends frames from row 0 word 0, every slot in path AIS
        until the first swap. Registers hold their reset values. The ingress finds the frame and the
-       pointers, and MBIST status reads 00.
+       pointers, and MBIST status reads 00. ``test_mode`` stays 0 until SCAN_MODE is loaded again.
+       An Update-IR or Update-DR on the first two rising edges of ``tck`` after the release sets
+       neither ``test_mode`` nor an MBIST start.
    * - INGRESS_RESET
      - the ingress bus is ignored, INGRESS_IN_RESET and every INGRESS_LOP bit read 1,
        INGRESS_IN_FRAME 0. Every path is absent and its egress slots send path AIS. The egress

@@ -821,8 +821,9 @@ per bit) or ``reset_sync``.
      - tck to all
      - static, set before shifting starts
    * - ``rst_n``
-     - to every domain but tck
-     - ``reset_sync`` per domain
+     - to every domain
+     - ``reset_sync`` per domain. In tck it clears only ``test_mode`` and the MBIST request and
+       algorithm
    * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - to core
      - two-stage synchronisers
@@ -833,9 +834,12 @@ because a slot is read only while its fill is at least 4.
 Resets
 ------
 
-``rst_n`` resets every domain but the TAP, with asynchronous assertion and a release through a
-two-stage reset synchroniser per domain. ``trst_n`` and the Test-Logic-Reset state reset the TAP
-alone. Every flip-flop has an asynchronous reset, only the SRAM contents do not.
+``rst_n`` resets every domain, with asynchronous assertion and a release through a two-stage reset
+synchroniser per domain. In the TAP it clears only ``test_mode`` and the MBIST request and
+algorithm, so that the chip leaves reset in functional mode even when ``trst_n`` was never asserted.
+The TAP's synchroniser is clocked by ``tck`` and stays in reset while ``tck`` is idle. ``trst_n``
+and the Test-Logic-Reset state reset the TAP alone. Every flip-flop has an asynchronous reset, only
+the SRAM contents do not.
 
 .. list-table::
    :header-rows: 1
@@ -844,9 +848,10 @@ alone. Every flip-flop has an asynchronous reset, only the SRAM contents do not.
    * - reset
      - effect
    * - ``rst_n``
-     - Everything but the TAP. The map select returns to map 0, MAP_VALID clears and a pending swap
-       is cancelled, so the egress sends path AIS until the first swap. A running MBIST stops, and
-       functional traffic is possible again after the release.
+     - Everything but the TAP controller and its instruction and data registers. The map select
+       returns to map 0, MAP_VALID clears and a pending swap is cancelled, so the egress sends path
+       AIS until the first swap. A running MBIST stops, and functional traffic is possible again
+       after the release.
    * - INGRESS_RESET
      - ``ing_capture``, ``ing_frame``, ``ing_pointer`` and ``dsk_write``. The ingress ignores its
        bus, every slot is absent, and the write pointers and J1 addresses are not used.
@@ -880,7 +885,8 @@ Modes
        passes a ``scan_out_mux`` that selects the chain end while ``test_mode`` is 1. Chains do not
        mix clock domains (about 6 on ``ing_clk`` and 18 on ``core_clk``, lengths within 10%). The
        TAP is not scanned. While ``test_mode`` is 1 the reset synchronisers are bypassed, so
-       ``rst_n`` reaches every scanned flip-flop directly. The scan enable opens every clock gate
+       ``rst_n`` reaches every scanned flip-flop directly. ``rst_n`` also clears ``test_mode``, so
+       the tester keeps it high for the whole of scan mode. The scan enable opens every clock gate
        during shift. In capture (``ing_spe`` low) the gates follow their functional enables.
    * - ``mbist``
      - IR = MBIST selects the MBIST register. After a start, ``mbist`` raises the writer stop request

@@ -1,6 +1,7 @@
 module tap (
   input  logic       tck,
   input  logic       trst_n,
+  input  logic       rst_n,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -71,6 +72,20 @@ module tap (
     end
   end
 
+  // The chip reset also clears test_mode and the MBIST request, which power up at random when
+  // trst_n is never asserted. Its release is synchronised to tck and waits for tck edges, so
+  // with tck idle both stay clear.
+  logic chip_reset_n;
+  logic control_reset_n;
+
+  reset_sync u_reset_chip (
+    .clock       (tck),
+    .reset_n_in  (rst_n),
+    .reset_n_out (chip_reset_n)
+  );
+
+  assign control_reset_n = trst_n && chip_reset_n;
+
   // mbist status from the core domain
   logic acknowledge_sync;
   logic done_sync;
@@ -116,14 +131,23 @@ module tap (
     if (!trst_n) begin
       instruction_shift <= 4'b0001;
       instruction <= IR_IDCODE;
-      test_mode <= 1'b0;
     end else begin
       instruction_shift <= instruction_shift_next;
       if (state == TEST_LOGIC_RESET) begin
         instruction <= IR_IDCODE;
-        test_mode <= 1'b0;
       end else if (state_next == UPDATE_IR) begin
         instruction <= instruction_shift;
+      end
+    end
+  end
+
+  always_ff @(posedge tck or negedge control_reset_n) begin
+    if (!control_reset_n) begin
+      test_mode <= 1'b0;
+    end else begin
+      if (state == TEST_LOGIC_RESET) begin
+        test_mode <= 1'b0;
+      end else if (state_next == UPDATE_IR) begin
         test_mode <= instruction_shift == IR_SCAN_MODE;
       end
     end
@@ -182,8 +206,8 @@ module tap (
   end
 
   // mbist start handshake
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge control_reset_n) begin
+    if (!control_reset_n) begin
       mbist_request <= 1'b0;
       mbist_algorithm <= '0;
     end else begin

@@ -588,6 +588,7 @@ module tsi24_core #(
   tap u_tap (
     .tck               (tck),
     .trst_n            (trst_n),
+    .rst_n             (rst_n),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
