@@ -6,7 +6,7 @@ module tsi24_extra_tb;
   logic core_clk = 1'b0;
   logic ing_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   logic tck = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
@@ -26,6 +26,19 @@ module tsi24_extra_tb;
   wire        spi_miso;
   wire        tdo;
 
+  // The TAP driver reaches tck, tms and tdi only in the runs that connect it, and its clock only
+  // while tap_clock_on is set, so that tck can be left idle. Its clock is gated while low. Its own
+  // trst_n input is held low while it does not clock the TAP, to keep its tdo checks off, because
+  // they would take the first value of tdo at power-up as a change away from tck.
+  wire        tap_tck;
+  wire        tap_tms;
+  wire        tap_tdi;
+  bit         tap_connected = 1'b0;
+  bit         tap_clock_on = 1'b0;
+  wire        tck_pin = tap_connected ? tap_tck && tap_clock_on : tck;
+  wire        tms_pin = tap_connected ? tap_tms : tms;
+  wire        tdi_pin = tap_connected ? tap_tdi : tdi;
+
   tsi24 dut (
     .ing_clk  (ing_clk),
     .ing_data (ing_data),
@@ -41,9 +54,9 @@ module tsi24_extra_tb;
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
     .spi_miso (spi_miso),
-    .tck      (tck),
-    .tms      (tms),
-    .tdi      (tdi),
+    .tck      (tck_pin),
+    .tms      (tms_pin),
+    .tdi      (tdi_pin),
     .tdo      (tdo),
     .trst_n   (trst_n),
     .core_clk (core_clk),
@@ -73,6 +86,14 @@ module tsi24_extra_tb;
     .spi_miso (spi_miso)
   );
 
+  tap_driver u_tap (
+    .tck    (tap_tck),
+    .tms    (tap_tms),
+    .tdi    (tap_tdi),
+    .tdo    (tdo),
+    .trst_n (trst_n && tap_clock_on)
+  );
+
   // The ingress runs at exactly half the core rate, so the phase between the ingress and egress
   // frames stays where it was measured and J1 bytes can be placed in the egress frame.
   realtime core_period_ns = 9.645;
@@ -98,13 +119,18 @@ module tsi24_extra_tb;
     end
   end
 
-  // The TAP is left in Test-Logic-Reset. Its registers start from random values in some runs and
-  // trst_n is low from the start, so tck gives the reset a few edges to act on before it stops.
+  // Unless the TAP driver is connected, the TAP is left in Test-Logic-Reset. Its registers start
+  // from random values in some runs, so trst_n is pulled low at once and tck gives the reset a few
+  // edges to act on before it stops. bring_up releases trst_n.
   initial begin
-    #7ns;
-    repeat (4) begin
-      #25ns tck = 1'b1;
-      #25ns tck = 1'b0;
+    #1ns;
+    if (!tap_connected) begin
+      trst_n = 1'b0;
+      #6ns;
+      repeat (4) begin
+        #25ns tck = 1'b1;
+        #25ns tck = 1'b0;
+      end
     end
   end
 
@@ -393,6 +419,127 @@ module tsi24_extra_tb;
         fail($sformatf("path %0d started with a hold point of 0", h));
   endtask
 
+  // The TAP sees what a board with no JTAG master gives it: trst_n high from power-up and tck
+  // idle. The TAP driver clocks it only to leave it in a test state, and rst_n must then bring the
+  // chip up. The first state is SCAN_MODE, entered while rst_n is low from power-up, after which
+  // one frame of egress in path AIS is checked. The second is an MBIST start, after which tck
+  // stops one edge after Update-DR, before the TAP has seen the core's acknowledge. Paths must
+  // then run after the usual bring-up.
+  task automatic tap_clock(bit on);
+    @(negedge tap_tck);
+    tap_clock_on = on;
+  endtask
+
+  // The first row 0 after rst_n is checked here, with the monitor off, so that a chip still in
+  // a test state fails on one line. The monitor takes over at the next frame marker.
+  bit egress_wait_over;
+
+  task automatic release_reset(string tap_state, output bit started);
+    logic [23:0] want;
+    logic [15:0] status;
+    rst_n = 1'b0;
+    u_monitor.restart(1'b1);
+    u_monitor.enabled = 1'b0;
+    #200ns;
+    @(posedge core_clk);
+    #1ns;
+    rst_n = 1'b1;
+    u_spi.registers_reset();
+
+    egress_wait_over = 1'b0;
+    fork
+      begin
+        #20us;
+        egress_wait_over = 1'b1;
+      end
+    join_none
+    @(negedge egr_clk or posedge egress_wait_over);
+    while (!egress_wait_over && egr_data == '0 && !egr_spe && !egr_j0j1)
+      @(negedge egr_clk or posedge egress_wait_over);
+    started = !egress_wait_over;
+    for (int w = 0; w <= 16 && started; w++) begin
+      want = (w < 8) ? 24'hF6F6F6 : (w < 16) ? 24'h282828 : 24'h010101;
+      if (egress_wait_over || egr_data !== want || egr_spe !== 1'b0 || egr_j0j1 !== (w == 16)
+          || egr_par !== odd_parity(egr_data, egr_spe, egr_j0j1)) begin
+        u_spi.read_register(3, status);
+        fail($sformatf("egress word %0d after rst_n with the TAP left in %s: %06h spe %b j0j1 %b par %b, expected %06h of row 0 (STATUS %04h)",
+                       w, tap_state, egr_data, egr_spe, egr_j0j1, egr_par, want, status));
+        started = 1'b0;
+      end
+      if (w < 16)
+        @(negedge egr_clk or posedge egress_wait_over);
+    end
+    if (egress_wait_over && !started) begin
+      u_spi.read_register(3, status);
+      fail($sformatf("no egress word within 20 us of rst_n with the TAP left in %s (STATUS %04h)", tap_state, status));
+    end
+    if (started) begin
+      u_monitor.expect_restart = 1'b0;
+      u_monitor.enabled = 1'b1;
+    end
+  endtask
+
+  task automatic expect_traffic(slot_map_t m, logic [23:0] heads, string tap_state);
+    logic [15:0] low;
+    logic [15:0] high;
+    longint boundary;
+    u_spi.expect_register(3, 16'h0000, 16'h0080, $sformatf("DATAPATH_IN_RESET with the TAP left in %s", tap_state));
+    for (int i = 0; i < 60; i++) begin
+      #20us;
+      u_spi.read_register(8'h12, low);
+      u_spi.read_register(8'h13, high);
+      if (({high[7:0], low} & heads) == 24'd0)
+        break;
+    end
+    if (({high[7:0], low} & heads) != 24'd0) begin
+      fail($sformatf("INGRESS_LOP %02h%04h 1.2 ms after rst_n with the TAP left in %s", high[7:0], low, tap_state));
+      return;
+    end
+    load_standby(m, heads);
+    swap_to(m, boundary);
+    wait_frame_time(boundary + 3, 4 * 90);
+    for (int h = 0; h < slot_count; h++)
+      if (heads[h] && u_monitor.path_state[h] != u_monitor.PATH_RUN)
+        fail($sformatf("path %0d not running three frames after the swap with the TAP left in %s", h, tap_state));
+  endtask
+
+  task automatic test_tap_powerup();
+    slot_map_t m = empty_map();
+    logic [23:0] heads = 24'h000007;
+    logic [11:0] captured;
+    bit started;
+    tap_connected = 1'b1;
+    watchdog_us = 1700;
+
+    for (int s = 0; s < 3; s++)
+      add_single(m, s, s);
+    start_sources();
+    tap_clock(1'b1);
+    u_tap.reset_tap();
+    u_tap.instruction(4'b1001);
+    tap_clock(1'b0);
+    release_reset("SCAN_MODE", started);
+    if (started) begin
+      u_spi.expect_register(3, 16'h0000, 16'h0080, "DATAPATH_IN_RESET with the TAP left in SCAN_MODE");
+      while (!u_monitor.synced)
+        @(posedge egr_clk);
+      wait_frame_time(u_monitor.frame + 1, 10);
+    end
+
+    note("MBIST start, then tck stops");
+    u_monitor.enabled = 1'b0;
+    tap_clock(1'b1);
+    u_tap.reset_tap();
+    u_tap.instruction(4'b1000);
+    u_tap.mbist_command(3'b111, 1'b1, captured);
+    tap_clock(1'b0);
+    #5us;
+    u_spi.expect_register(3, 16'h0080, 16'h0080, "DATAPATH_IN_RESET in the MBIST run");
+    release_reset("an MBIST start", started);
+    if (started)
+      expect_traffic(m, heads, "an MBIST start");
+  endtask
+
   initial begin
     realtime period;
     build_payload();
@@ -410,6 +557,7 @@ module tsi24_extra_tb;
     case (test_name)
       "justification": test_justification();
       "waiting":       test_waiting();
+      "tap_powerup":   test_tap_powerup();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
