@@ -419,6 +419,85 @@ module tsi24_extra_tb;
         fail($sformatf("path %0d started with a hold point of 0", h));
   endtask
 
+  task automatic wait_source(longint frame, int row);
+    while (u_source.frame < frame || (u_source.frame == frame && u_source.row < row))
+      @(posedge ing_clk);
+  endtask
+
+  // Slot 4 runs as a single path beside slots 3 and 5. Its H1/H2 carry six INVALID words (normal
+  // NDF, value above 782) and then three normal words with a value that differs from the pointer
+  // in its two low bits. The first two of these are NEW frames that count as INVALID or NEW, and
+  // the second is the eighth such frame, which takes the slot to LOP. The third is the third
+  // consecutive NEW with the same value and must take the slot back to NORM. Its path must then
+  // start again before the H2 of the frame in which two more NEW frames would end LOP. The map is
+  // loaded during the INVALID frames, which leave the pointer as it is.
+  localparam int LOP_SLOT = 4;
+
+  task automatic test_lop_exit();
+    slot_map_t m = empty_map();
+    string frame_kind [4] = '{"sixth INVALID", "first NEW", "second NEW", "third NEW"};
+    bit lop_expected [4] = '{0, 0, 1, 0};
+    longint boundary;
+    longint first;
+    int pointer;
+    int starts;
+    logic [15:0] lop;
+    logic [15:0] ais;
+    watchdog_us = 2400;
+
+    for (int s = LOP_SLOT - 1; s <= LOP_SLOT + 1; s++)
+      add_single(m, s, s);
+    bring_up();
+    pointer = delays[LOP_SLOT] % SPE_BYTES;
+    delays[LOP_SLOT] += (pointer ^ 3) - pointer;
+    first = u_source.frame + 1;
+    wait_source(first - 1, 1);
+    u_source.mode[LOP_SLOT] = u_source.SEND_INVALID;
+    note($sformatf("slot %0d: pointer %0d, INVALID from source frame %0d, NEW %0d from frame %0d", LOP_SLOT,
+                   pointer, first, delays[LOP_SLOT] % SPE_BYTES, first + 6));
+    u_monitor.allow_disrupt[LOP_SLOT] = 1'b1;
+    load_standby(m, 24'h000038);
+    swap_to(m, boundary);
+    while (u_monitor.path_state[LOP_SLOT] != u_monitor.PATH_RUN)
+      @(posedge egr_clk);
+    starts = u_monitor.path_starts[LOP_SLOT];
+
+    // NEW words from frame first + 6, state read in row 5 of each frame
+    for (int k = 5; k <= 8; k++) begin
+      wait_source(first + k, 1);
+      if (u_source.frame != first + k)
+        fail($sformatf("source frame %0d reached late", first + k));
+      if (k == 5) begin
+        u_source.mode[LOP_SLOT] = u_source.SEND_POINTER;
+        u_source.set_delay(LOP_SLOT, delays[LOP_SLOT], 0);
+      end
+      wait_source(first + k, 5);
+      u_spi.read_register(8'h12, lop);
+      u_spi.read_register(8'h10, ais);
+      if (lop[LOP_SLOT] !== lop_expected[k - 5] || ais[LOP_SLOT] !== 1'b0)
+        fail($sformatf("slot %0d after its %s frame (source frame %0d): INGRESS_LOP %b INGRESS_AIS %b, expected %s",
+                       LOP_SLOT, frame_kind[k - 5], first + k, lop[LOP_SLOT], ais[LOP_SLOT],
+                       lop_expected[k - 5] ? "LOP" : "NORM"));
+    end
+
+    // path back with its new pointer
+    while (u_monitor.path_starts[LOP_SLOT] == starts) begin
+      if (u_source.frame > first + 10 || (u_source.frame == first + 10 && u_source.row >= 3)) begin
+        fail($sformatf("path %0d did not start again before the H2 of source frame %0d, two frames after its third NEW frame",
+                       LOP_SLOT, first + 10));
+        return;
+      end
+      @(posedge egr_clk);
+    end
+    while (u_monitor.path_state[LOP_SLOT] != u_monitor.PATH_RUN)
+      @(posedge egr_clk);
+    u_monitor.allow_disrupt[LOP_SLOT] = 1'b0;
+    wait_frame_time(u_monitor.frame + 1, 4 * 90);
+    for (int h = LOP_SLOT - 1; h <= LOP_SLOT + 1; h++)
+      if (u_monitor.path_state[h] != u_monitor.PATH_RUN)
+        fail($sformatf("path %0d not running at the end", h));
+  endtask
+
   // The TAP sees what a board with no JTAG master gives it: trst_n high from power-up and tck
   // idle. The TAP driver clocks it only to leave it in a test state, and rst_n must then bring the
   // chip up. The first state is SCAN_MODE, entered while rst_n is low from power-up, after which
@@ -557,6 +636,7 @@ module tsi24_extra_tb;
     case (test_name)
       "justification": test_justification();
       "waiting":       test_waiting();
+      "lop_exit":      test_lop_exit();
       "tap_powerup":   test_tap_powerup();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
