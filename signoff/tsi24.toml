@@ -12,13 +12,14 @@ gds = "build/flow/finish/tsi24.gds"
 # The extra bench drives the justification and alignment cases that the locked bench leaves
 # out: low above high, a realignment ahead of row 3 in a justification frame, and a path that
 # waits beside paths that can never align. It also takes a slot out of LOP on the third NEW frame
-# after an INVALID run, and leaves the TAP in a test state across rst_n with trst_n high and tck
-# idle.
+# after an INVALID run, holds groups to both ends of the skew limits, and leaves the TAP in a test
+# state across rst_n with trst_n high and tck idle.
 [[extra_bench]]
 top = "tsi24_extra_tb"
 files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
          "tb/tap_driver.sv", "tests/extra/tsi24_extra_tb.sv"]
-plusargs = ["+test=justification", "+test=waiting", "+test=lop_exit", "+test=tap_powerup"]
+plusargs = ["+test=justification", "+test=waiting", "+test=lop_exit", "+test=skew_limit",
+            "+test=tap_powerup"]
 
 # pad views beside the kit's cells
 [[corner]]

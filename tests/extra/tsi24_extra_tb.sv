@@ -95,9 +95,11 @@ module tsi24_extra_tb;
   );
 
   // The ingress runs at exactly half the core rate, so the phase between the ingress and egress
-  // frames stays where it was measured and J1 bytes can be placed in the egress frame.
+  // frames stays where it was measured and J1 bytes can be placed in the egress frame. A run can
+  // move that phase once by stretching one low phase of ing_clk (ing_delay_ns).
   realtime core_period_ns = 9.645;
   realtime core_high_ns;
+  realtime ing_delay_ns = 0;
 
   initial begin
     #1.3ns;
@@ -116,6 +118,10 @@ module tsi24_extra_tb;
       #(core_period_ns * 1ns);
       ing_clk = 1'b0;
       #(core_period_ns * 1ns);
+      if (ing_delay_ns > 0) begin
+        #(ing_delay_ns * 1ns);
+        ing_delay_ns = 0;
+      end
     end
   end
 
@@ -498,6 +504,87 @@ module tsi24_extra_tb;
         fail($sformatf("path %0d not running at the end", h));
   endtask
 
+  // Eight groups, each in its own context, with their J1 bytes spread over the frame. Skews of
+  // 380 to 382 bytes, one of them with the later member at the head, must align and run without
+  // a skew alarm. Skews of 387 bytes and of 398 bytes (385 the other way round) must raise the
+  // skew alarm and never run. Group 0 has three members, with the middle one 191 bytes after the
+  // first. The groups align once after the swap, and again after a datapath reset with ing_clk
+  // moved by 1.37 core periods, so that the J1 bytes meet the fill sweep at other phases.
+  int skew [8] = '{382, 381, 380, -382, 387, 398, 382, 381};
+  int skew_head [8];
+  string skew_members [8];
+
+  task automatic check_skew_groups(longint boundary, string event_name);
+    logic [15:0] alarm;
+    logic [15:0] status;
+    bit aligns;
+    wait_frame_time(boundary + 4, 4 * 90);
+    u_spi.read_register(8'h16, alarm);
+    u_spi.read_register(8'h17, status);
+    for (int g = 0; g < 8; g++) begin
+      aligns = skew[g] >= -382 && skew[g] <= 382;
+      if (aligns && u_monitor.path_state[skew_head[g]] != u_monitor.PATH_RUN)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes) not running four frames after the %s",
+                       g, skew_members[g], skew[g], event_name));
+      if (!aligns && u_monitor.path_starts[skew_head[g]] != 0)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes) started", g, skew_members[g], skew[g]));
+      if (alarm[g] == aligns)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes): skew alarm %b in GROUP_ALARM %04h four frames after the %s",
+                       g, skew_members[g], skew[g], alarm[g], alarm, event_name));
+      if (status[8 + g] != aligns)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes): running bit %b in GROUP_STATUS %04h four frames after the %s",
+                       g, skew_members[g], skew[g], status[8 + g], status, event_name));
+    end
+    if (alarm[15:8] != 0 || status[7:0] != 0)
+      fail($sformatf("fill or J1 mismatch alarms after the %s: GROUP_ALARM %04h GROUP_STATUS %04h",
+                     event_name, alarm, status));
+  endtask
+
+  task automatic test_skew_limit();
+    slot_map_t m = empty_map();
+    int base [8] = '{40, 200, 330, 480, 620, 760, 120, 560};
+    int sources [$];
+    logic [23:0] heads = '0;
+    longint boundary;
+    watchdog_us = 2300;
+
+    for (int g = 0; g < 8; g++) begin
+      if (g == 0)
+        sources = '{0, 1, 2};
+      else
+        sources = '{2 * g + 1, 2 * g + 2};
+      add_group(m, g, sources, sources);
+      skew_head[g] = sources[0];
+      heads[sources[0]] = 1'b1;
+      delays[sources[0]] = base[g] + (skew[g] < 0 ? -skew[g] : 0);
+      delays[sources[$]] = base[g] + (skew[g] > 0 ? skew[g] : 0);
+      if (g == 0)
+        delays[1] = base[g] + skew[g] / 2;
+      skew_members[g] = (g == 0) ? "slots 0, 1 and 2" : $sformatf("slots %0d and %0d", sources[0], sources[1]);
+    end
+    bring_up();
+    for (int g = 0; g < 8; g++)
+      u_spi.write_map_word(32 + g, map_word(m, 32 + g));
+    load_standby(m, heads);
+    swap_to(m, boundary);
+    check_skew_groups(boundary, "swap");
+
+    // again at another phase
+    ing_delay_ns = 1.37 * core_period_ns;
+    fork
+      u_spi.write_register(1, 16'h0002);
+      begin
+        @(u_spi.last_bits);
+        u_monitor.restart(1'b0);
+      end
+    join
+    #20us;
+    u_spi.write_register(1, 16'h0000);
+    while (!u_monitor.synced)
+      @(posedge egr_clk);
+    check_skew_groups(u_monitor.frame, "datapath reset");
+  endtask
+
   // The TAP sees what a board with no JTAG master gives it: trst_n high from power-up and tck
   // idle. The TAP driver clocks it only to leave it in a test state, and rst_n must then bring the
   // chip up. The first state is SCAN_MODE, entered while rst_n is low from power-up, after which
@@ -637,6 +724,7 @@ module tsi24_extra_tb;
       "justification": test_justification();
       "waiting":       test_waiting();
       "lop_exit":      test_lop_exit();
+      "skew_limit":    test_skew_limit();
       "tap_powerup":   test_tap_powerup();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
