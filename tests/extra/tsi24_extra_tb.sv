@@ -506,11 +506,11 @@ module tsi24_extra_tb;
 
   // Eight groups, each in its own context, with their J1 bytes spread over the frame. Skews of
   // 380 to 382 bytes, one of them with the later member at the head, must align and run without
-  // a skew alarm. Skews of 387 bytes and of 398 bytes (385 the other way round) must raise the
-  // skew alarm and never run. Group 0 has three members, with the middle one 191 bytes after the
+  // a skew alarm. Skews of 385, 387 and 398 bytes (385 the other way round) must raise the skew
+  // alarm and never run. Group 0 has three members, with the middle one 191 bytes after the
   // first. The groups align once after the swap, and again after a datapath reset with ing_clk
   // moved by 1.37 core periods, so that the J1 bytes meet the fill sweep at other phases.
-  int skew [8] = '{382, 381, 380, -382, 387, 398, 382, 381};
+  int skew [8] = '{382, 381, 380, -382, 387, 398, 382, 385};
   int skew_head [8];
   string skew_members [8];
 
