@@ -9,16 +9,18 @@ synth = "build/flow/synth/tsi24.v"
 odb = "build/flow/finish/tsi24.odb"
 gds = "build/flow/finish/tsi24.gds"
 
-# The extra bench drives the justification, alignment and path AIS cases that the locked bench
-# leaves out: low above high, a realignment ahead of row 3 in a justification frame, a path that
-# waits beside paths that can never align, slots enabled onto paths that ran unseen, group
-# contexts taken out of use at a swap, and the stop of every member on a J1 mismatch.
+# The extra bench drives the cases that the locked bench leaves out: low above high, a
+# realignment ahead of row 3 in a justification frame, a path that waits beside paths that can
+# never align, a slot leaving LOP on the third NEW frame after an INVALID run, groups at both ends
+# of the skew limits, the TAP left in a test state across rst_n with trst_n high and tck idle,
+# slots enabled onto paths that ran unseen, group contexts taken out of use at a swap, and the stop
+# of every member on a J1 mismatch.
 [[extra_bench]]
 top = "tsi24_extra_tb"
 files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
-         "tests/extra/tsi24_extra_tb.sv"]
-plusargs = ["+test=justification", "+test=waiting", "+test=late_enable", "+test=unprovision",
-            "+test=stop_timing"]
+         "tb/tap_driver.sv", "tests/extra/tsi24_extra_tb.sv"]
+plusargs = ["+test=justification", "+test=waiting", "+test=lop_exit", "+test=skew_limit",
+            "+test=tap_powerup", "+test=late_enable", "+test=unprovision", "+test=stop_timing"]
 
 # pad views beside the kit's cells
 [[corner]]

@@ -6,7 +6,7 @@ module tsi24_extra_tb;
   logic core_clk = 1'b0;
   logic ing_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   logic tck = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
@@ -26,6 +26,19 @@ module tsi24_extra_tb;
   wire        spi_miso;
   wire        tdo;
 
+  // The TAP driver reaches tck, tms and tdi only in the runs that connect it, and its clock only
+  // while tap_clock_on is set, so that tck can be left idle. Its clock is gated while low. Its own
+  // trst_n input is held low while it does not clock the TAP, to keep its tdo checks off, because
+  // they would take the first value of tdo at power-up as a change away from tck.
+  wire        tap_tck;
+  wire        tap_tms;
+  wire        tap_tdi;
+  bit         tap_connected = 1'b0;
+  bit         tap_clock_on = 1'b0;
+  wire        tck_pin = tap_connected ? tap_tck && tap_clock_on : tck;
+  wire        tms_pin = tap_connected ? tap_tms : tms;
+  wire        tdi_pin = tap_connected ? tap_tdi : tdi;
+
   tsi24 dut (
     .ing_clk  (ing_clk),
     .ing_data (ing_data),
@@ -41,9 +54,9 @@ module tsi24_extra_tb;
     .spi_cs_n (spi_cs_n),
     .spi_mosi (spi_mosi),
     .spi_miso (spi_miso),
-    .tck      (tck),
-    .tms      (tms),
-    .tdi      (tdi),
+    .tck      (tck_pin),
+    .tms      (tms_pin),
+    .tdi      (tdi_pin),
     .tdo      (tdo),
     .trst_n   (trst_n),
     .core_clk (core_clk),
@@ -73,10 +86,20 @@ module tsi24_extra_tb;
     .spi_miso (spi_miso)
   );
 
+  tap_driver u_tap (
+    .tck    (tap_tck),
+    .tms    (tap_tms),
+    .tdi    (tap_tdi),
+    .tdo    (tdo),
+    .trst_n (trst_n && tap_clock_on)
+  );
+
   // The ingress runs at exactly half the core rate, so the phase between the ingress and egress
-  // frames stays where it was measured and J1 bytes can be placed in the egress frame.
+  // frames stays where it was measured and J1 bytes can be placed in the egress frame. A run can
+  // move that phase once by stretching one low phase of ing_clk (ing_delay_ns).
   realtime core_period_ns = 9.645;
   realtime core_high_ns;
+  realtime ing_delay_ns = 0;
 
   initial begin
     #1.3ns;
@@ -95,16 +118,25 @@ module tsi24_extra_tb;
       #(core_period_ns * 1ns);
       ing_clk = 1'b0;
       #(core_period_ns * 1ns);
+      if (ing_delay_ns > 0) begin
+        #(ing_delay_ns * 1ns);
+        ing_delay_ns = 0;
+      end
     end
   end
 
-  // The TAP is left in Test-Logic-Reset. Its registers start from random values in some runs and
-  // trst_n is low from the start, so tck gives the reset a few edges to act on before it stops.
+  // Unless the TAP driver is connected, the TAP is left in Test-Logic-Reset. Its registers start
+  // from random values in some runs, so trst_n is pulled low at once and tck gives the reset a few
+  // edges to act on before it stops. bring_up releases trst_n.
   initial begin
-    #7ns;
-    repeat (4) begin
-      #25ns tck = 1'b1;
-      #25ns tck = 1'b0;
+    #1ns;
+    if (!tap_connected) begin
+      trst_n = 1'b0;
+      #6ns;
+      repeat (4) begin
+        #25ns tck = 1'b1;
+        #25ns tck = 1'b0;
+      end
     end
   end
 
@@ -692,6 +724,287 @@ module tsi24_extra_tb;
         end
   endtask
 
+  task automatic wait_source(longint frame, int row);
+    while (u_source.frame < frame || (u_source.frame == frame && u_source.row < row))
+      @(posedge ing_clk);
+  endtask
+
+  // Slot 4 runs as a single path beside slots 3 and 5. Its H1/H2 carry six INVALID words (normal
+  // NDF, value above 782) and then three normal words with a value that differs from the pointer
+  // in its two low bits. The first two of these are NEW frames that count as INVALID or NEW, and
+  // the second is the eighth such frame, which takes the slot to LOP. The third is the third
+  // consecutive NEW with the same value and must take the slot back to NORM. Its path must then
+  // start again before the H2 of the frame in which two more NEW frames would end LOP. The map is
+  // loaded during the INVALID frames, which leave the pointer as it is.
+  localparam int LOP_SLOT = 4;
+
+  task automatic test_lop_exit();
+    slot_map_t m = empty_map();
+    string frame_kind [4] = '{"sixth INVALID", "first NEW", "second NEW", "third NEW"};
+    bit lop_expected [4] = '{0, 0, 1, 0};
+    longint boundary;
+    longint first;
+    int pointer;
+    int starts;
+    logic [15:0] lop;
+    logic [15:0] ais;
+    watchdog_us = 2400;
+
+    for (int s = LOP_SLOT - 1; s <= LOP_SLOT + 1; s++)
+      add_single(m, s, s);
+    bring_up();
+    pointer = delays[LOP_SLOT] % SPE_BYTES;
+    delays[LOP_SLOT] += (pointer ^ 3) - pointer;
+    first = u_source.frame + 1;
+    wait_source(first - 1, 1);
+    u_source.mode[LOP_SLOT] = u_source.SEND_INVALID;
+    note($sformatf("slot %0d: pointer %0d, INVALID from source frame %0d, NEW %0d from frame %0d", LOP_SLOT,
+                   pointer, first, delays[LOP_SLOT] % SPE_BYTES, first + 6));
+    u_monitor.allow_disrupt[LOP_SLOT] = 1'b1;
+    load_standby(m, 24'h000038);
+    swap_to(m, boundary);
+    while (u_monitor.path_state[LOP_SLOT] != u_monitor.PATH_RUN)
+      @(posedge egr_clk);
+    starts = u_monitor.path_starts[LOP_SLOT];
+
+    // NEW words from frame first + 6, state read in row 5 of each frame
+    for (int k = 5; k <= 8; k++) begin
+      wait_source(first + k, 1);
+      if (u_source.frame != first + k)
+        fail($sformatf("source frame %0d reached late", first + k));
+      if (k == 5) begin
+        u_source.mode[LOP_SLOT] = u_source.SEND_POINTER;
+        u_source.set_delay(LOP_SLOT, delays[LOP_SLOT], 0);
+      end
+      wait_source(first + k, 5);
+      u_spi.read_register(8'h12, lop);
+      u_spi.read_register(8'h10, ais);
+      if (lop[LOP_SLOT] !== lop_expected[k - 5] || ais[LOP_SLOT] !== 1'b0)
+        fail($sformatf("slot %0d after its %s frame (source frame %0d): INGRESS_LOP %b INGRESS_AIS %b, expected %s",
+                       LOP_SLOT, frame_kind[k - 5], first + k, lop[LOP_SLOT], ais[LOP_SLOT],
+                       lop_expected[k - 5] ? "LOP" : "NORM"));
+    end
+
+    // path back with its new pointer
+    while (u_monitor.path_starts[LOP_SLOT] == starts) begin
+      if (u_source.frame > first + 10 || (u_source.frame == first + 10 && u_source.row >= 3)) begin
+        fail($sformatf("path %0d did not start again before the H2 of source frame %0d, two frames after its third NEW frame",
+                       LOP_SLOT, first + 10));
+        return;
+      end
+      @(posedge egr_clk);
+    end
+    while (u_monitor.path_state[LOP_SLOT] != u_monitor.PATH_RUN)
+      @(posedge egr_clk);
+    u_monitor.allow_disrupt[LOP_SLOT] = 1'b0;
+    wait_frame_time(u_monitor.frame + 1, 4 * 90);
+    for (int h = LOP_SLOT - 1; h <= LOP_SLOT + 1; h++)
+      if (u_monitor.path_state[h] != u_monitor.PATH_RUN)
+        fail($sformatf("path %0d not running at the end", h));
+  endtask
+
+  // Eight groups, each in its own context, with their J1 bytes spread over the frame. Skews of
+  // 380 to 382 bytes, one of them with the later member at the head, must align and run without
+  // a skew alarm. Skews of 385, 387 and 398 bytes (385 the other way round) must raise the skew
+  // alarm and never run. Group 0 has three members, with the middle one 191 bytes after the
+  // first. The groups align once after the swap, and again after a datapath reset with ing_clk
+  // moved by 1.37 core periods, so that the J1 bytes meet the fill sweep at other phases.
+  int skew [8] = '{382, 381, 380, -382, 387, 398, 382, 385};
+  int skew_head [8];
+  string skew_members [8];
+
+  task automatic check_skew_groups(longint boundary, string event_name);
+    logic [15:0] alarm;
+    logic [15:0] status;
+    bit aligns;
+    wait_frame_time(boundary + 4, 4 * 90);
+    u_spi.read_register(8'h16, alarm);
+    u_spi.read_register(8'h17, status);
+    for (int g = 0; g < 8; g++) begin
+      aligns = skew[g] >= -382 && skew[g] <= 382;
+      if (aligns && u_monitor.path_state[skew_head[g]] != u_monitor.PATH_RUN)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes) not running four frames after the %s",
+                       g, skew_members[g], skew[g], event_name));
+      if (!aligns && u_monitor.path_starts[skew_head[g]] != 0)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes) started", g, skew_members[g], skew[g]));
+      if (alarm[g] == aligns)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes): skew alarm %b in GROUP_ALARM %04h four frames after the %s",
+                       g, skew_members[g], skew[g], alarm[g], alarm, event_name));
+      if (status[8 + g] != aligns)
+        fail($sformatf("group %0d (%s, J1 skew %0d bytes): running bit %b in GROUP_STATUS %04h four frames after the %s",
+                       g, skew_members[g], skew[g], status[8 + g], status, event_name));
+    end
+    if (alarm[15:8] != 0 || status[7:0] != 0)
+      fail($sformatf("fill or J1 mismatch alarms after the %s: GROUP_ALARM %04h GROUP_STATUS %04h",
+                     event_name, alarm, status));
+  endtask
+
+  task automatic test_skew_limit();
+    slot_map_t m = empty_map();
+    int base [8] = '{40, 200, 330, 480, 620, 760, 120, 560};
+    int sources [$];
+    logic [23:0] heads = '0;
+    longint boundary;
+    watchdog_us = 2300;
+
+    for (int g = 0; g < 8; g++) begin
+      if (g == 0)
+        sources = '{0, 1, 2};
+      else
+        sources = '{2 * g + 1, 2 * g + 2};
+      add_group(m, g, sources, sources);
+      skew_head[g] = sources[0];
+      heads[sources[0]] = 1'b1;
+      delays[sources[0]] = base[g] + (skew[g] < 0 ? -skew[g] : 0);
+      delays[sources[$]] = base[g] + (skew[g] > 0 ? skew[g] : 0);
+      if (g == 0)
+        delays[1] = base[g] + skew[g] / 2;
+      skew_members[g] = (g == 0) ? "slots 0, 1 and 2" : $sformatf("slots %0d and %0d", sources[0], sources[1]);
+    end
+    bring_up();
+    for (int g = 0; g < 8; g++)
+      u_spi.write_map_word(32 + g, map_word(m, 32 + g));
+    load_standby(m, heads);
+    swap_to(m, boundary);
+    check_skew_groups(boundary, "swap");
+
+    // again at another phase
+    ing_delay_ns = 1.37 * core_period_ns;
+    fork
+      u_spi.write_register(1, 16'h0002);
+      begin
+        @(u_spi.last_bits);
+        u_monitor.restart(1'b0);
+      end
+    join
+    #20us;
+    u_spi.write_register(1, 16'h0000);
+    while (!u_monitor.synced)
+      @(posedge egr_clk);
+    check_skew_groups(u_monitor.frame, "datapath reset");
+  endtask
+
+  // The TAP sees what a board with no JTAG master gives it: trst_n high from power-up and tck
+  // idle. The TAP driver clocks it only to leave it in a test state, and rst_n must then bring the
+  // chip up. The first state is SCAN_MODE, entered while rst_n is low from power-up, after which
+  // one frame of egress in path AIS is checked. The second is an MBIST start, after which tck
+  // stops one edge after Update-DR, before the TAP has seen the core's acknowledge. Paths must
+  // then run after the usual bring-up.
+  task automatic tap_clock(bit on);
+    @(negedge tap_tck);
+    tap_clock_on = on;
+  endtask
+
+  // The first row 0 after rst_n is checked here, with the monitor off, so that a chip still in
+  // a test state fails on one line. The monitor takes over at the next frame marker.
+  bit egress_wait_over;
+
+  task automatic release_reset(string tap_state, output bit started);
+    logic [23:0] want;
+    logic [15:0] status;
+    rst_n = 1'b0;
+    u_monitor.restart(1'b1);
+    u_monitor.enabled = 1'b0;
+    #200ns;
+    @(posedge core_clk);
+    #1ns;
+    rst_n = 1'b1;
+    u_spi.registers_reset();
+
+    egress_wait_over = 1'b0;
+    fork
+      begin
+        #20us;
+        egress_wait_over = 1'b1;
+      end
+    join_none
+    @(negedge egr_clk or posedge egress_wait_over);
+    while (!egress_wait_over && egr_data == '0 && !egr_spe && !egr_j0j1)
+      @(negedge egr_clk or posedge egress_wait_over);
+    started = !egress_wait_over;
+    for (int w = 0; w <= 16 && started; w++) begin
+      want = (w < 8) ? 24'hF6F6F6 : (w < 16) ? 24'h282828 : 24'h010101;
+      if (egress_wait_over || egr_data !== want || egr_spe !== 1'b0 || egr_j0j1 !== (w == 16)
+          || egr_par !== odd_parity(egr_data, egr_spe, egr_j0j1)) begin
+        u_spi.read_register(3, status);
+        fail($sformatf("egress word %0d after rst_n with the TAP left in %s: %06h spe %b j0j1 %b par %b, expected %06h of row 0 (STATUS %04h)",
+                       w, tap_state, egr_data, egr_spe, egr_j0j1, egr_par, want, status));
+        started = 1'b0;
+      end
+      if (w < 16)
+        @(negedge egr_clk or posedge egress_wait_over);
+    end
+    if (egress_wait_over && !started) begin
+      u_spi.read_register(3, status);
+      fail($sformatf("no egress word within 20 us of rst_n with the TAP left in %s (STATUS %04h)", tap_state, status));
+    end
+    if (started) begin
+      u_monitor.expect_restart = 1'b0;
+      u_monitor.enabled = 1'b1;
+    end
+  endtask
+
+  task automatic expect_traffic(slot_map_t m, logic [23:0] heads, string tap_state);
+    logic [15:0] low;
+    logic [15:0] high;
+    longint boundary;
+    u_spi.expect_register(3, 16'h0000, 16'h0080, $sformatf("DATAPATH_IN_RESET with the TAP left in %s", tap_state));
+    for (int i = 0; i < 60; i++) begin
+      #20us;
+      u_spi.read_register(8'h12, low);
+      u_spi.read_register(8'h13, high);
+      if (({high[7:0], low} & heads) == 24'd0)
+        break;
+    end
+    if (({high[7:0], low} & heads) != 24'd0) begin
+      fail($sformatf("INGRESS_LOP %02h%04h 1.2 ms after rst_n with the TAP left in %s", high[7:0], low, tap_state));
+      return;
+    end
+    load_standby(m, heads);
+    swap_to(m, boundary);
+    wait_frame_time(boundary + 3, 4 * 90);
+    for (int h = 0; h < slot_count; h++)
+      if (heads[h] && u_monitor.path_state[h] != u_monitor.PATH_RUN)
+        fail($sformatf("path %0d not running three frames after the swap with the TAP left in %s", h, tap_state));
+  endtask
+
+  task automatic test_tap_powerup();
+    slot_map_t m = empty_map();
+    logic [23:0] heads = 24'h000007;
+    logic [11:0] captured;
+    bit started;
+    tap_connected = 1'b1;
+    watchdog_us = 1700;
+
+    for (int s = 0; s < 3; s++)
+      add_single(m, s, s);
+    start_sources();
+    tap_clock(1'b1);
+    u_tap.reset_tap();
+    u_tap.instruction(4'b1001);
+    tap_clock(1'b0);
+    release_reset("SCAN_MODE", started);
+    if (started) begin
+      u_spi.expect_register(3, 16'h0000, 16'h0080, "DATAPATH_IN_RESET with the TAP left in SCAN_MODE");
+      while (!u_monitor.synced)
+        @(posedge egr_clk);
+      wait_frame_time(u_monitor.frame + 1, 10);
+    end
+
+    note("MBIST start, then tck stops");
+    u_monitor.enabled = 1'b0;
+    tap_clock(1'b1);
+    u_tap.reset_tap();
+    u_tap.instruction(4'b1000);
+    u_tap.mbist_command(3'b111, 1'b1, captured);
+    tap_clock(1'b0);
+    #5us;
+    u_spi.expect_register(3, 16'h0080, 16'h0080, "DATAPATH_IN_RESET in the MBIST run");
+    release_reset("an MBIST start", started);
+    if (started)
+      expect_traffic(m, heads, "an MBIST start");
+  endtask
+
   initial begin
     realtime period;
     build_payload();
@@ -709,6 +1022,9 @@ module tsi24_extra_tb;
     case (test_name)
       "justification": test_justification();
       "waiting":       test_waiting();
+      "lop_exit":      test_lop_exit();
+      "skew_limit":    test_skew_limit();
+      "tap_powerup":   test_tap_powerup();
       "late_enable":   test_late_enable();
       "unprovision":   test_unprovision();
       "stop_timing":   test_stop_timing();
