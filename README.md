@@ -38,8 +38,16 @@ Release 1.2 is rebuilt and signed off by `make signoff` at commit 9fcf34f (or an
 release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were signed off.
 
 **The main branch holds release 2.0, not yet released.** Release 2.0 is a new base layout for the
-next mask set, with release 1.2's function, ports, outline and pad order, and spare cells for
-metal-only changes. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
+next mask set, with release 1.2's ports, outline and pad order, spare cells for metal-only changes,
+and release 1.2's function with six defects mended (runs/defects-1.rst): the exit from loss of
+pointer on the third NEW frame after an INVALID run, the egress pointer of a path that ran while no
+egress slot showed it, alignment at 380 to 382 bytes of skew (383 and 384 bytes can give either
+outcome, 385 to 398 raise the alarm), path AIS from row 0 of the new map for a group context taken
+out of use, path AIS from the next byte of every member after a J1 mismatch, and `rst_n` clearing
+the TAP's `test_mode` and MBIST request. Each has a test in the extra bench that fails on the RTL
+of 279d045 and passes on that of 7ae269c. The layout figures below come from builds of the RTL
+before these changes; the whole run with `--record` of 7ae269c (run signoff-11) is the first on
+the mended RTL. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
 `tests/` and `design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
 that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench of release 1.2, and
 ECO 1's scripts and configuration have left the branch.
