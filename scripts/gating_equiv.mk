@@ -19,10 +19,15 @@ define equiv_step
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(EQUIV_BUILD)/runtime.txt
 endef
 
-# Gold is the RTL of release 1.0 from git with ECO 1's function (the NDF count ring,
-# the LOP rule and IDCODE version 2) applied from EQUIV_GOLD_PATCH, gate the working
-# tree's RTL. Release 1.0 has no history gate, so the patch loads the ring on the
-# interpreter's turn, as the model of the gate side's history gate does.
+# Gold is the RTL of release 1.0 from git with release 2.0's function applied from
+# EQUIV_GOLD_PATCH. That is ECO 1 (the NDF count ring, the LOP rule and IDCODE
+# version 2) and the six mends after it (the LOP entry count, the skew limit and J1
+# expiry of grp_align, the table pass restarted by a flip, the pointer capture in
+# source order, running looked up at the last stage, and the TAP controls cleared by
+# rst_n). Gate is the working tree's RTL. Release 1.0 has no clock gates, so the patch
+# writes a gate's enable as a load condition wherever a change reaches one. The NDF
+# ring loads on the interpreter's turn, and a flip loads only table_index of the
+# slot map's table registers.
 # Each file of EQUIV_PATCH is applied in turn to the copy of the gate, with
 # patch -p1 from the repository's top (paths as a/rtl/NAME.sv and b/rtl/NAME.sv).
 gating-equiv:
