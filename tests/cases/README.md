@@ -19,6 +19,14 @@ The bad input `gating_equiv_missing_load.patch` leaves the NDF clear (`entry_cle
 enable of the eight entry gates of `ptr_gen` and keeps the hold multiplexer as it is. The check
 must fail with the 24 `entry_ndf` bits among the unproven `$equiv` cells (record gating-equiv-2).
 
+The bad input `gating_equiv_skew_limit.patch` puts the skew limit of `grp_align` back to 384 bytes
+(`SKEW_LIMIT`), as it was before release 2.0. The check must fail in the proof, with the alignment
+commit of `grp_align` (`commit`) among the unproven `$equiv` cells (record gating-equiv-3).
+
+```
+make gating-equiv EQUIV_PATCH=tests/cases/gating_equiv_skew_limit.patch
+```
+
 ## Spare flip-flops in the chain check
 
 `tests/cases/spare_sce_on_scan_enable.tcl` copies the stitched database with the first spare
