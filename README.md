@@ -58,7 +58,7 @@ pairs that a metal-only change can swap (`flow/version_ties.tcl`), a free load o
 above the leaves, the outline held at 524 rows of 4,127 sites, hold repair margins of 0.1 ns
 (functional) and 0.08 ns (shift), VDD feeds that end clear of the pads' slotted TopMetal2 (no GDS
 patch), the strict antenna probe on the build's own routing inside the flow, and
-`make gating-equiv` against release 1.0's RTL with ECO 1's change from
+`make gating-equiv` against release 1.0's RTL with ECO 1's change and the six mends from
 `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and version-tie checks read the spares.
 
 Run signoff-10 (runs/signoff-10.rst) was the whole run of release 2.0's flow with `--record`:
