@@ -228,8 +228,27 @@ Weaknesses:
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
   (release 1.0: 36.7 s), because every clock gate is a clock of its own in the simulator; mutants
   and gate simulations slow down with it. The bench is held as released.
-- Mutants 15, 23, 31 and 32 survive the locked bench; the extra bench (`tests/extra/`) catches 32,
-  92 and 108. At a release the bar holds by mutant 1's proof time (above).
+- Mutants 15, 23 and 30 survive the locked bench, and 101 among the control mutants (27 of 30
+  and 18 of 20 by the locked bench alone, in the sign-off command's mutant group on 90e607c with
+  the mended RTL, 1,870 s at five jobs).
+- The extra bench's eight runs take about 95 s together, and the locked bench's 87 s counted by
+  the sign-off command's bench group includes neither. Every mutant that survives the locked
+  bench reruns them.
+- Of the causes that stop a running path, a J1 mismatch sends path AIS from the next byte of every
+  member (`stop_timing`). An absent member, a read underflow or a fill alarm sends it from the
+  first word loaded after the path state leaves RUN, so a word loaded in the cycle of the change
+  can still carry payload; the moment of an absence is not visible at the pins, and no test pins
+  it down.
+- A member's J1 flag is checked only where an egress slot shows it, so a member that no slot
+  shows is not checked for a J1 mismatch.
+- The extra bench is built with 8 group contexts alone (its package fixes 8). A context index at
+  or above `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4 contexts
+  and linted at 4 to 8, not tested in the project's benches.
+- After `rst_n` the TAP's instruction can still read SCAN_MODE while `test_mode` is 0, until the
+  instruction is loaded again. A board that runs `tck` with `tms` floating can still walk the TAP
+  into a test state; the mend covers a TAP left with `tck` idle. `make gating-equiv` takes resets
+  as synchronous, so the TAP's clear between `tck` edges is covered only by the `tap_powerup`
+  simulation.
 - Releases 1.0 to 1.2: `eco_antenna` worked from a list (`flow/antenna_gates.txt`) that the probe
   wrote on release-2's routing, and the west and east VDD feeds ended inside their pads' slotted
   TopMetal2, with four pockets filled in the GDS alone (`flow/pad_notch.py`). On the main branch the
