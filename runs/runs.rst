@@ -417,6 +417,10 @@ cause of release-5's setup miss, and in two clean builds of the fixed flow, equa
 through ``eco_setup``, a setup miss that one pass of that stage cannot see and an egress hold miss
 past ``eco_egress``'s cell limit; it tries the fixes of 834d4c2 stage by stage.
 
+defects-1 lists six function defects of 279d045 with the extra-bench test that shows each and
+the mend that makes it pass, and reset-latency-1 measures the egress start after ``rst_n`` and
+after DATAPATH_RESET in RTL simulation for the interface's Resets table.
+
 gating-equiv-3 brings the gold of that check up to release 2.0's six function mends. The check
 failed on the mended RTL with 106 unproven cells, all of them in the mended logic, and passes with
 the extended gold patch. It still fails with the skew limit put back to 384 bytes on the gate side.
@@ -435,7 +439,8 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`gating-equiv-1`, :doc:`cts-4`, :doc:`stage-power-1`, :doc:`gating-equiv-2`, :doc:`cts-5`, :doc:`mutants-gated-1`, :doc:`signoff-6`
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
-:doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`gating-equiv-3`.
+:doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
+:doc:`reset-latency-1`, :doc:`gating-equiv-3`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
