@@ -379,6 +379,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - 0
      - -
+   * - signoff-11
+     - 7ae269c
+     - release 2.0 with the six function mends: clean clone, make signoff with --record; SIGNOFF PASS, 29 groups; renews the ``tsi24`` rows of ``runs/signoff.csv``; a second clean build equal byte for byte through ``eco_scan_in``
+     - +0.203
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 1.0588e6 (sign-off figure)
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -417,6 +426,10 @@ cause of release-5's setup miss, and in two clean builds of the fixed flow, equa
 through ``eco_setup``, a setup miss that one pass of that stage cannot see and an egress hold miss
 past ``eco_egress``'s cell limit; it tries the fixes of 834d4c2 stage by stage.
 
+signoff-11 is the whole run with ``--record`` of release 2.0 with the six function mends, which
+renews the record row before the release run; a second clean build beside it gave the same stage
+databases byte for byte through ``eco_scan_in``.
+
 defects-1 lists six function defects of 279d045 with the extra-bench test that shows each and
 the mend that makes it pass, and reset-latency-1 measures the egress start after ``rst_n`` and
 after DATAPATH_RESET in RTL simulation for the interface's Resets table.
@@ -440,7 +453,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
-:doc:`reset-latency-1`, :doc:`gating-equiv-3`.
+:doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

@@ -1,0 +1,87 @@
+signoff-11: whole run of release 2.0 with the six function mends, with --record
+================================================================================
+
+A clean clone of commit 7ae269c (release 2.0's flow, with the RTL mends of runs/defects-1.rst),
+with ``build/`` linked to an empty folder under /var/cache, a copy of the locked limits beside the
+checkout and an empty HOME: one ``make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record``
+from 22:48 UTC. The GDS was written at 01:12 (the flow's stages took 7,122 s together), and the
+sign-off command ran from then until 02:34. This is the whole run with ``--record`` that renews
+the ``tsi24`` rows of ``runs/signoff.csv`` (committed in 0ca1ae6) before the release run; it is
+not the release.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   SIGNOFF PASS tsi24: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every group that applies passed, ``not_run`` is empty, and ``crossings`` passed 20 of 20 with the
+TAP's new reset synchroniser on ``tck``. The DRC group ran 863 KLayout rules and density (4,458 s)
+and found no marker outside the kit's black boxes.
+
+Figures (``build/signoff/full/report.json``)
+--------------------------------------------
+
+.. code-block:: text
+
+   mode       setup/slow setup/typ setup/fast hold/slow hold/typ hold/fast
+   func           +0.203    +1.992    +2.653    +0.079    +0.077    +0.047
+   scan_shift     +6.967    +8.062    +8.642    +0.079    +0.077    +0.048
+   mbist          +0.203    +1.992    +2.653    +0.079    +0.077    +0.047
+
+   setup at slow: recovery, rst_n to ingress_reset_sync_n/RESET_B (+0.203); the worst data
+     path ing_data[14] to u_grp_align.middle[118]/SCD (+0.387)
+   virus power 72.78 mW: clock 10.06, sequential 15.09, combinational 7.71, macros 13.71, pads 26.20
+   static IR: VDD 3.67 mV (0.31 %), VSS 3.26 mV (0.27 %)
+   43,653 logic cells, 8,901 registers; cell area 1,058,784 um2, 62,476 placed cells,
+     utilisation 56.49 % of the core (sign-off's count)
+   wire 4,896,083 um, 474,681 vias, router violations 0, DRC violations 0
+   mutants 90.0 % (27 of 30; survivors 15, 23, 30), control 95.0 % (19 of 20; survivor 101)
+   lines 99.24 %, branches 95.07 %; bench RTL runs 92 s together
+
+Against signoff-10 (b017c27, the RTL before the mends, and the flow before 3126c8a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-10
+     - signoff-11
+   * - setup at slow
+     - +0.231 ns
+     - +0.203 ns
+   * - hold at fast
+     - +0.056 ns
+     - +0.047 ns
+   * - virus power
+     - 73.84 mW
+     - 72.78 mW
+   * - logic cells, registers
+     - 43,260, 8,866
+     - 43,653, 8,901
+   * - cell area
+     - 1,067,740 um2
+     - 1,058,784 um2
+   * - wire length
+     - 5,173,672 um
+     - 4,896,083 um
+   * - static IR, VDD
+     - 3.91 mV
+     - 3.67 mV
+
+The flow's antenna probe on its own routing found three macro inputs over 200 (254.8 at
+``u_dsk0`` A_ADDR[9], 216.9 at ``u_dsk2`` B_ADDR[9], 200.2 at ``u_map0`` A_DIN[32]), and
+``eco_antenna`` put a diode beside each; the probe beside sign-off on the final GDS found none
+over 200.
+
+Repeat
+------
+
+A second clean clone, of 71a4061 (the same flow and RTL as 7ae269c; only documents, the gating
+check's gold and tests had changed), ran ``make gds FLOW_THREADS=8 THREADS=14`` in another folder
+from 23:48, side by side with this run. Its stage databases from ``synth`` through
+``eco_scan_in`` (``synth``, ``floorplan``, ``pdn``, ``scan``, ``gpl``, ``place``, ``stitch``,
+``cts_tree``, ``cts_repair``, ``cts_shift``, ``cts``, ``route_global``, ``route_detail``,
+``eco``, ``eco_size``, ``eco_shift``, ``eco_setup``, ``eco_setup_2``, ``eco_scan_in``) were equal
+byte for byte (``cmp``) to this run's, and so was the antenna probe stage's DEF.
