@@ -85,3 +85,38 @@ from 23:48, side by side with this run. Its stage databases from ``synth`` throu
 ``cts_tree``, ``cts_repair``, ``cts_shift``, ``cts``, ``route_global``, ``route_detail``,
 ``eco``, ``eco_size``, ``eco_shift``, ``eco_setup``, ``eco_setup_2``, ``eco_scan_in``) were equal
 byte for byte (``cmp``) to this run's, and so was the antenna probe stage's DEF.
+
+The rest of ``make signoff``
+----------------------------
+
+The rest of ``make signoff`` ran in the same build. Every part passed except ``gating-equiv``, so
+make ended with status 2 after 4:04:05 of wall time (peak 8.7 GB):
+
+.. code-block:: text
+
+   antenna-probe: 0 gates over 200, 0 over 220
+   scan: pass, 24 chains shifted 472 cycles
+   xprop: IDCODE 25424001, CHIP_ID 5424
+   xprop: pass, no unknown output from 110 ns to 14250 ns
+   check_chains: lengths 358 to 372; 44 of 44 idle spare flops tied and off the chains; pass
+   check_floorplan: utilization 53.99 % with spares, 53.43 % without; 1 passed, 0 failed
+   check_layers: pass, no signal or clock wire above Metal5
+   check_clock_headroom: 2111 leaves under 1332 nets; pass
+   check_version_ties: pass, version 2 from four kept ties in build/flow/finish/tsi24.odb
+   gating-equiv: Found a total of 106 unproven $equiv cells.  gating-equiv: FAIL in proof
+   spare cells 2024 of 62476 (3.24 %), 21954 um2 of 1058784 um2 (2.07 %), 132 clusters
+   (spare report: least margin +0.411 ns in u_grp_align, no register uncovered)
+   handoff read-back: every view read back, worst slack setup 0.203 hold 0.079 ns at slow,
+     hold 0.047 ns at fast; GDS box (0.00 0.00) (2827.68 2827.44) as the die
+   IR map: VDD worst drop 3.67 mV, VSS 3.26 mV
+   metal trial: IDCODE bit 28 moved to its twin tie in metal alone, streamed; PASS frozen 6 of 6
+
+``gating-equiv`` failed because the gold of 7ae269c still lacked the six mends: its 106 unproven
+cells all lie in the mended logic (runs/gating-equiv-3.rst). Commit 064b501 brings the gold up to
+them without touching ``rtl/`` or the flow, and ``make gating-equiv`` at f54d72c, on the same RTL,
+passed: ``Of those cells 21758 are proven and 0 are unproven``, in 92 s. The release run will run
+it again inside ``make signoff``.
+
+Not checked here: the repeat build's last two stages and GDS (``eco_antenna`` was equal, ``finish``
+was still running when this record was written), and the kit's antenna deck (only the strict probe
+ran).

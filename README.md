@@ -45,9 +45,7 @@ egress slot showed it, alignment at 380 to 382 bytes of skew (383 and 384 bytes 
 outcome, 385 to 398 raise the alarm), path AIS from row 0 of the new map for a group context taken
 out of use, path AIS from the next byte of every member after a J1 mismatch, and `rst_n` clearing
 the TAP's `test_mode` and MBIST request. Each has a test in the extra bench that fails on the RTL
-of 279d045 and passes on that of 7ae269c. The layout figures below come from builds of the RTL
-before these changes; the whole run with `--record` of 7ae269c (run signoff-11) is the first on
-the mended RTL. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
+of 279d045 and passes on that of 7ae269c. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
 `tests/` and `design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
 that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench of release 1.2, and
 ECO 1's scripts and configuration have left the branch.
@@ -61,73 +59,49 @@ patch), the strict antenna probe on the build's own routing inside the flow, and
 `make gating-equiv` against release 1.0's RTL with ECO 1's change and the six mends from
 `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and version-tie checks read the spares.
 
-Run signoff-10 (runs/signoff-10.rst) was the whole run of release 2.0's flow with `--record`:
-from a clean clone of b017c27 with `build/` linked to an empty folder, `make gds` and then
-`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record` in the same build printed
-`SIGNOFF PASS tsi24: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the
-strict antenna probe, every own script, the hand-off read-back and the metal-only trial (IDCODE
-bit 28 moved to its twin tie in metal alone, streamed, and the frozen check with the base layers
-kept: 6 of 6) passed, in 12,226 s. Its `tsi24` rows of `runs/signoff.csv` were committed in
-d22f6bd.
+Run signoff-11 (runs/signoff-11.rst) is the whole run with `--record` of the mended RTL: one
+`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record` from a clean clone of 7ae269c,
+with `build/` linked to an empty folder, printed `SIGNOFF PASS tsi24: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` with an empty `not_run`, setup +0.203 ns at slow and hold
++0.047 ns at fast, and its `tsi24` rows of `runs/signoff.csv` were committed in 0ca1ae6. A second
+clean build beside it gave the same stage databases byte for byte from synthesis through
+`eco_scan_in`. The own scripts, the strict antenna probe, the hand-off read-back and the
+metal-only trial passed in the same `make signoff`, except `make gating-equiv`, whose gold at
+7ae269c still lacked the six mends; with the gold of 064b501 it passes on the same RTL (21,758 of
+21,758 cells proven), and the release run repeats it.
 
-The release run that followed, release-5 (runs/release-5.rst), was one
-`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--release` from a clean clone of d22f6bd. It
-printed `SIGNOFF FAIL tsi24 (not signed off): 29 passed; failed: record`: setup at slow came out
-+0.017 ns against signoff-10's +0.231 ns, beyond the record's 0.193 ns. Every other group passed
-with the release bars. The two builds of the same flow were equal byte for byte up to the clock
-tree, and parted where `optimize_mirroring` after the tree's hold repair mirrored a different few
-hold delay cells in each run (four runs, four results). Commit 3126c8a takes that step out, and two
-runs of the tree stage in different folders then gave the same database byte for byte. The fix
-changes the layout, so the figures of signoff-10 below are no longer what the main branch builds.
-
-Two clean builds of the fixed flow (commit f1791d0, runs/eco-setup-2.rst), in folders of
-different names, side by side, were equal byte for byte in every stage database from synthesis
-through `eco_setup`. That layout, however, missed in two places that the flow's own stage timing
-showed before sign-off, so both builds were stopped there: setup at -0.031 ns after `eco_setup`,
-whose one pass could not see the path behind a buffered one, and egress hold at -0.27 to -0.52 ns
-at fast, past `eco_egress`'s limit of six delay cells, because a branch of the clock tree to
-`egr_clk_core` routed with 2.4 kOhm against release-5's 0.98 kOhm. Commit 834d4c2 runs `eco_setup`
-a second time on the first pass's own routing and extraction (stage `eco_setup_2`) and lets
-`eco_egress` insert up to 24 cells. Each fix was tried alone on that build's database: +0.206 ns of
-setup at slow after the second pass, and +0.084 ns or more on every egress output in the planning.
-The same build, brought to 941c024 and resumed from `eco`, gave +0.207 ns of setup at slow
-(`core_clk` +0.461 ns) and +0.052 ns of hold at fast after the last ECO stage, by the flow's own
-stage timing (runs/eco-setup-2.rst); the sign-off command's timing group alone on its GDS
-passed, with setup +0.207 ns and hold +0.021 ns at fast (`u_ptr_gen.offset[2]` to
-`path_pointer[232]`), 0.03 ns under the flow's own figure. No whole build of the current flow has
-run to sign-off yet. Release 2.0 needs one whole run with
-`--record` of HEAD and then the release run, and release 1.2 stays the signed-off design.
-`signoff/pending` lists nothing: the record row is renewed by the next whole run rather than
-waived, and no other check failed.
+Earlier builds of release 2.0 (signoff-10, release-5 and the builds of runs/eco-setup-2.rst)
+were of the RTL before the mends; their records give the faults that commits 3126c8a (the tree
+stage's mirroring), f1791d0 and 834d4c2 (setup after routing, egress hold) fixed. Release 2.0
+needs the release run, from a clean clone of a commit that holds signoff-11's row, and release
+1.2 stays the signed-off design until it passes. `signoff/pending` lists nothing.
 
 ## Targets and results
 
-Release 2.0's figures come from signoff-10, the whole run with `--record` of commit b017c27
-(runs/signoff-10.rst), on the flow before 3126c8a; release-5 of the same flow gave power,
-area, wire length and drop within 0.3% of them, and setup +0.017 ns, hold +0.093 ns at slow and
-+0.041 ns at fast. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
+Release 2.0's figures come from signoff-11, the whole run with `--record` of commit 7ae269c
+(runs/signoff-11.rst), the RTL with the six mends, unless a cell names another run. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
 (runs/release-4.rst); release 1.1's from release-3, that of commit e6d5ca8
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 2.0, not released (signoff-10, b017c27) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+| target | specification | release 2.0, not released (signoff-11, 7ae269c) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
 |---|---|---|---|---|---|
 | throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 | 2.000 |
-| bench | every run passes, under 40 s together | every run passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 71.0 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 26 of 30 with the locked bench alone (survivors 15, 23, 30, 33); 19 of 20 in control logic with the extra bench, 18 of 20 with the locked bench alone in release-5 (102 and 108 survive) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
-| coverage | 90% of lines and branches | 99.23% of lines, 95.01% of branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
-| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,260 logic cells and 8,866 registers; 2,024 spare cells in 132 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
+| bench | every run passes, under 40 s together | every run passes on RTL (bench group 17 of 17, the extra bench's 8 runs besides) and on both netlists (gatesim, 24 of 24); the locked bench 92 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 (survivors 15, 23, 30) and 18 of 20 in control logic with the locked bench alone; 19 of 20 in control logic with the extra bench (survivor 101) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.24% of lines, 95.07% of branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
+| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,653 logic cells and 8,901 registers; 2,024 spare cells in 132 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
 | die area | at most 8,081,000 um2 | the same as release 1.1 (outline held) | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
-| utilization | 53% at placement | 53.86% at placement with the spares (53.30% without); 56.72% of the core routed | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
+| utilization | 53% at placement | 56.49% of the core routed | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
 | pads per side | at most 22 | the same | the same | west 22, east 22, north 19, south 20 | the same |
-| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.231 ns in func and mbist, +7.142 ns in scan_shift | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
-| routed hold, all modes | met at slow and fast | +0.056 ns at fast, +0.109 ns at slow | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
+| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.203 ns in func and mbist (recovery of `rst_n` at an ingress reset synchroniser; worst data path +0.387 ns), +6.967 ns in scan_shift | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
+| routed hold, all modes | met at slow and fast | +0.047 ns at fast, +0.079 ns at slow | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
 | electrical | slew 2.5 ns, 300 fF, fanout 8 | met (28 of 28) | met | met (pads judged on their delay tables) | met |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.91 mV, 0.33%; VSS 3.70 mV, 0.31% | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
-| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 73.84 mW: clock network 10.34, flip-flops 14.89, logic 8.72, macros 13.69, pads 26.19 | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.67 mV, 0.31%; VSS 3.26 mV, 0.27% | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
+| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 72.78 mW: clock network 10.06, flip-flops 15.09, logic 7.71, macros 13.71, pads 26.20 | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist (gatesim) | the same | every bench run passes on the synthesized and the final netlist | the same |
 | DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
-| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 2 before its diodes, worst 255.8) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
+| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 3 before its diodes, worst 254.8) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
 | CI time | about 20 minutes | 1,122 s for `.ci/run` on a clean clone of ad0e875 with an empty HOME, beside a flow build (mutants 1,110 s) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
@@ -209,30 +183,31 @@ Weaknesses:
 - Two clean builds at 8 threads (release-2 and release-3, and again signoff-10 and release-5)
   routed differently. The cause is `optimize_mirroring` after the tree's hold repair, which
   mirrored a different few hold delay cells at the core's west edge in each run
-  (runs/release-5.rst). Commit 3126c8a takes it out; two clean builds of f1791d0 were then equal
-  byte for byte through `eco_setup` (runs/eco-setup-2.rst). The stages after it have not been
-  repeated.
+  (runs/release-5.rst). Commit 3126c8a takes it out; two clean builds of 7ae269c's flow were then
+  equal byte for byte through `eco_scan_in` (runs/signoff-11.rst). The last stages (`eco_antenna`,
+  `finish`) were not compared.
 - The clock tree's nets are routed like signal nets, with no layer or width rule, so a branch's
   resistance follows the routing: the branch to `egr_clk_core` had 0.98 kOhm in release-5 and
   2.41 kOhm in the first build of f1791d0, and that clock arrived 0.6 ns later at fast. The egress
   outputs' hold cells are counted on each build (`eco_egress`, now up to 24), and the setup and
   hold repair after routing time the tree as routed, but no routing rule for the tree was tried.
-- Hold at fast is thin: +0.021 ns by sign-off on the resumed build of 941c024, where the flow's
-  stage timing read +0.052 ns; the post-route stages judge hold with a margin of 0.05 ns in a
-  session that loads both corners, and the cause of the 0.03 ns difference was not traced.
-- Setup margin after routing has varied from build to build (+0.231, +0.017 and -0.031 ns after
-  the ECO stages of signoff-10, release-5 and the first build of f1791d0): long nets on single-size
+- Hold at fast is thin: +0.047 ns by sign-off in signoff-11, and +0.021 ns on the resumed build
+  of 941c024, where the flow's stage timing read +0.052 ns; the post-route stages judge hold with a
+  margin of 0.05 ns in a session that loads both corners, and the cause of that difference was not
+  traced.
+- Setup margin after routing has varied from build to build (+0.231, +0.017, -0.031 and +0.203 ns
+  after the ECO stages of signoff-10, release-5, the first build of f1791d0 and signoff-11): long nets on single-size
   drivers (a221oi_1, nand4_1) take their delay from the coupling that later routing adds. The
-  rules of f1791d0 and the second pass of 834d4c2 answer what those builds showed, and have been
-  tried stage by stage only.
+  rules of f1791d0 and the second pass of 834d4c2 answer what those builds showed; signoff-11 is
+  the one whole run with them.
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
   (release 1.0: 36.7 s), because every clock gate is a clock of its own in the simulator; mutants
   and gate simulations slow down with it. The bench is held as released.
 - Mutants 15, 23 and 30 survive the locked bench, and 101 among the control mutants (27 of 30
   and 18 of 20 by the locked bench alone, in the sign-off command's mutant group on 90e607c with
   the mended RTL, 1,870 s at five jobs).
-- The extra bench's eight runs take about 95 s together, and the locked bench's 87 s counted by
-  the sign-off command's bench group includes neither. Every mutant that survives the locked
+- The extra bench's eight runs take about 95 s together, besides the locked bench's 92 s
+  (signoff-11). Every mutant that survives the locked
   bench reruns them.
 - Of the causes that stop a running path, a J1 mismatch sends path AIS from the next byte of every
   member (`stop_timing`). An absent member, a read underflow or a fill alarm sends it from the
@@ -244,6 +219,8 @@ Weaknesses:
 - The extra bench is built with 8 group contexts alone (its package fixes 8). A context index at
   or above `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4 contexts
   and linted at 4 to 8, not tested in the project's benches.
+- Release 2.0 reads IDCODE version 2, as release 1.2 does, although its function differs in the
+  six mends; software cannot tell the two apart by IDCODE. The locked bench expects version 2.
 - After `rst_n` the TAP's instruction can still read SCAN_MODE while `test_mode` is 0, until the
   instruction is loaded again. A board that runs `tck` with `tms` floating can still walk the TAP
   into a test state; the mend covers a TAP left with `tck` idle. `make gating-equiv` takes resets
