@@ -942,7 +942,7 @@ more cell area, mostly the hold multiplexers that the gates replace.
 The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. In release 1.0,
 after the clock tree, routing and the post-route ECO, the cells took 1,119,216 um2 and the core was
 57.16% used (sign-off's figures in release-1). In release 2.0, on the outline held from release
-1.1 and with the spares, the cells take 1,067,740 um2 and the core is 56.72% used (signoff-10).
+1.1 and with the spares, the cells take 1,058,784 um2 and the core is 56.49% used (signoff-11).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
 filler beside each supply pad.
@@ -1346,8 +1346,8 @@ The cap is part of ``d_max``, so an endpoint with more than 0.919 ns of slack is
 cluster within 300 um, and a slack pass that covers every endpoint has also met the cap for every
 register with a timed data pin. If the budget runs out first, the floorplan check fails on the cap,
 and the fix is to spend more of the 0.6 points (Area), not to widen the cap. On the placed database
-of release 2.0's flow the floorplan check reports the furthest register 180 um from a cluster on
-``core_clk``, 240 um on ``ing_clk`` and 90 um on ``tck``, so no register is beyond 300 um.
+of signoff-11 the floorplan check reports the furthest register 169 um from a cluster on
+``core_clk``, 267 um on ``ing_clk`` and 104 um on ``tck``, so no register is beyond 300 um.
 
 Only one cluster in three has a flip-flop, so the cap does not bound the distance from a register to
 the nearest spare flip-flop. The floorplan check reports that distance for every register by clock
@@ -1362,20 +1362,20 @@ domain, with no limit. On the same database it is as follows.
      - 90th percentile (um)
      - furthest (um)
    * - ``core_clk``
-     - 6,647
-     - 126
-     - 247
-     - 455
+     - 6,680
+     - 125
+     - 221
+     - 554
    * - ``ing_clk``
      - 2,152
-     - 143
-     - 265
-     - 451
+     - 124
+     - 223
+     - 410
    * - ``tck``
-     - 67
-     - 62
-     - 107
-     - 143
+     - 69
+     - 138
+     - 171
+     - 180
 
 A register added at the furthest point runs its ``D``, ``Q``, ``SCD`` and reset wires that far, and
 the change judges them against its own slack.
@@ -1414,9 +1414,9 @@ release 1.2's netlist at 53.4% of this core (row S2). The spare cells may theref
      - 132 clusters (44 with a flip-flop), 21,954 um2 (0.560 points)
 
 The flow spends 22,000 um2 (``spare_area_budget``) rather than the whole 0.6 points, because the
-folded netlist with its tie cells already places at 53.3% before the spares, and the full share
-would leave only 0.102 points to the check's upper bound. The floorplan check measures 53.30%
-without the spares and 53.86% with them on the placed database of release 2.0's flow.
+netlist with its tie cells already places at 53.4% before the spares, and the full share would take
+it past the check's upper bound. The floorplan check measures 53.43% without the spares and 53.99%
+with them on the placed database of signoff-11.
 
 Clock headroom
 ^^^^^^^^^^^^^^
@@ -1613,8 +1613,8 @@ Size
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
 ``flow/synth.tcl`` with eight group contexts, and 307 of the cells are clock gates. Buffers, ties,
 pads and macros are not counted. This measured size is the planned size and replaces the estimate
-of 31,000 cells. The specification's ceiling is 62,000 cells. Release 2.0 has 43,260 logic cells
-and 8,866 flip-flops as the sign-off command counts them (signoff-10). Release 1.1 had 43,263 logic cells
+of 31,000 cells. The specification's ceiling is 62,000 cells. Release 2.0 has 43,653 logic cells
+and 8,901 flip-flops as the sign-off command counts them (signoff-11). Release 1.1 had 43,263 logic cells
 and 8,794 flip-flops, release 1.2 added the 72 flip-flops of the NDF count ring, and release 1.0 had
 46,795 logic cells and 8,798 flip-flops (signoff-4, signoff-5 and release-1).
 
