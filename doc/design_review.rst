@@ -562,8 +562,8 @@ passed.
        cluster, and only one cluster in three has a flip-flop.
      - minor
      - The floorplan check reports the distance from every register to the nearest spare
-       flip-flop by clock domain, with no limit. The furthest are 455 um on ``core_clk``, 451 um on
-       ``ing_clk`` and 143 um on ``tck``, which a change judges against its own slack.
+       flip-flop by clock domain, with no limit. The furthest are 554 um on ``core_clk``, 410 um on
+       ``ing_clk`` and 180 um on ``tck``, which a change judges against its own slack.
      - the floorplan check in CI
    * - S14
      - Case 1's ``SCE`` on a scan-enable driver with no free load. The buffer goes to the reset and
@@ -594,8 +594,8 @@ passed.
      - minor
      - The slack pass takes precedence, and the floorplan check fails a register beyond 300 um, so
        a spent budget shows as a failing check and is mended with more of the 0.6 points. The
-       furthest register lies 180 um from a cluster on ``core_clk``, 240 um on ``ing_clk`` and
-       90 um on ``tck``.
+       furthest register lies 169 um from a cluster on ``core_clk``, 267 um on ``ing_clk`` and
+       104 um on ``tck``.
      - the floorplan check in CI
    * - S18
      - Case 5. With bit 1 or bit 0 of H1 flipped, a member's CI word is exactly a genuine NDF to
@@ -612,13 +612,16 @@ passed.
      - Corrected.
      - none needed
 
-Of these covers, the following have run on the main branch before release 2.0: the chain check on
-the placed design with spares, with both spare cases, and the floorplan check (53.86% with the
-spares, 0.56 points of spares) in CI (S1, S2, S12, S13); the clock-headroom check on the first
-routed build, at most seven loads above every leaf (S3, signoff-9); ``make gating-equiv``, 21,679
+Of these covers, the following ran on the main branch before release 2.0: the chain check on the
+placed design with spares, with both spare cases, and the floorplan check in CI (S1, S2, S12, S13);
+the clock-headroom check on the first routed build (S3, signoff-9); ``make gating-equiv``, 21,679
 of 21,679 cells (S4); and the metal-only trial, whose frozen check passed (S3, metal-trial-1). The
-per-unit report of distance and cost against extracted slack (S5) ran by hand on signoff-9's
-database: no register's slack lies below the cost of a spare at its nearest cluster, and the least
-margin is +0.043 ns in ``grp_align``. In signoff-10, the whole run of the fixed flow with
-``--record``, ``make signoff`` ran all of these on one routed database, ``make spare-report`` and
-the metal-only trial with its streamed GDS among them, and every one passed with the same figures.
+per-unit report of distance and cost against extracted slack (S5) first ran by hand on signoff-9's
+database. In signoff-11, the whole run of the mended RTL with ``--record``, ``make signoff`` ran all
+of these on one routed database, ``make spare-report`` and the metal-only trial with its streamed
+GDS among them. The chain check found all 44 idle spare flip-flops tied and off the chains, the
+floorplan check measured 53.99% with the spares and 0.56 points of spares, the clock-headroom check
+found at most seven loads above every leaf, no register's slack lies below the cost of a spare at
+its nearest cluster (the least margin is +0.411 ns in ``grp_align``), and the trial's frozen check
+passed. ``make gating-equiv`` failed there with 106 cells unproven,
+because its reference did not yet carry the six function mends of release 2.0 (gating-equiv-3).
