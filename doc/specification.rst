@@ -1661,8 +1661,11 @@ from patches that ``make`` applied to a copy of the sources, so that the same co
 release 1.1.
 
 Release 2.0 folds that change into the sources. ``rtl/``, the testbench, the reference model and the
-tests hold release 1.2's function, and the ECO's patches and scripts are no longer part of the
-flow. Its layout is built anew from these sources, with spare cells for metal-only changes (Spare
-cells, reviewed in the design review's rows S), in release 1.2's outline and pad order. The RTL is
-frozen at the commit of the fold. Each earlier release is rebuilt at its own commit, which the
+tests hold release 1.2's function with six defects mended (the LOP entry's new-value count, the
+pointer of a path that runs before a slot shows it, the skew check's limits, provisioning at a
+swap, the stop of every member after a J1 mismatch, and ``rst_n`` clearing the TAP's test
+controls), and the ECO's patches and scripts are no longer part of the flow. Its layout is built
+anew from these sources, with spare cells for metal-only changes (Spare cells, reviewed in the
+design review's rows S), in release 1.2's outline and pad order. The RTL is frozen at commit
+7ae269c, the one signoff-11 laid out. Each earlier release is rebuilt at its own commit, which the
 integration notes list.

@@ -9,7 +9,7 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of release 2.0 (run signoff-10, commit b017c27, drawn by
+The picture is the routed database of release 2.0 (run signoff-11, commit 7ae269c, drawn by
 `make picture` on its final DEF): the pad ring, the two slot-map macros on the north edge and the
 four deskew macros around the central channel, the signal routing in yellow, and the 132 spare
 cell clusters outlined in red. Releases 1.0 to 1.2 had the same macros and pads and no spares.
@@ -17,8 +17,8 @@ cell clusters outlined in red. Releases 1.0 to 1.2 had the same macros and pads 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
 The second picture is the static drop of VDD (left) and VSS (right) at the virus power of release
-2.0, from blue at no drop to red at 3.91 mV, drawn by `flow/ir_map.py` from sign-off's pin
-voltages (`make handoff`, run signoff-10).
+2.0, from blue at no drop to red at 3.67 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages (`make handoff`, run signoff-11).
 
 **Status: release 1.2, signed off, from commit 9fcf34f (run release-4).** Release 1.2 is
 release 1.1 with ECO 1, its first functional change after sign-off: loss of pointer on the eighth
