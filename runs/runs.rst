@@ -381,7 +381,7 @@ without macros. A dash means the stage did not produce the figure.
      - -
    * - signoff-11
      - 7ae269c
-     - release 2.0 with the six function mends: clean clone, make signoff with --record; SIGNOFF PASS, 29 groups; renews the ``tsi24`` rows of ``runs/signoff.csv``; a second clean build equal byte for byte through ``eco_scan_in``
+     - release 2.0 with the six function mends: clean clone, make signoff with --record; SIGNOFF PASS, 29 groups; renews the ``tsi24`` rows of ``runs/signoff.csv``; a second clean build equal byte for byte through ``finish``
      - +0.203
      - 0
      - +0.047 (fast)
@@ -428,7 +428,7 @@ past ``eco_egress``'s cell limit; it tries the fixes of 834d4c2 stage by stage.
 
 signoff-11 is the whole run with ``--record`` of release 2.0 with the six function mends, which
 renews the record row before the release run; a second clean build beside it gave the same stage
-databases byte for byte through ``eco_scan_in``.
+databases byte for byte through ``finish``.
 
 defects-1 lists six function defects of 279d045 with the extra-bench test that shows each and
 the mend that makes it pass, and reset-latency-1 measures the egress start after ``rst_n`` and

@@ -83,8 +83,11 @@ check's gold and tests had changed), ran ``make gds FLOW_THREADS=8 THREADS=14`` 
 from 23:48, side by side with this run. Its stage databases from ``synth`` through
 ``eco_scan_in`` (``synth``, ``floorplan``, ``pdn``, ``scan``, ``gpl``, ``place``, ``stitch``,
 ``cts_tree``, ``cts_repair``, ``cts_shift``, ``cts``, ``route_global``, ``route_detail``,
-``eco``, ``eco_size``, ``eco_shift``, ``eco_setup``, ``eco_setup_2``, ``eco_scan_in``) were equal
-byte for byte (``cmp``) to this run's, and so was the antenna probe stage's DEF.
+``eco``, ``eco_size``, ``eco_shift``, ``eco_setup``, ``eco_setup_2``, ``eco_scan_in``, ``eco_antenna``, ``finish``) were equal byte
+for byte (``cmp``) to this run's, and so were the antenna probe stage's DEF and the final DEF and
+netlist. The final GDS files have the same size and differ in 2,370 bytes; a throw-away reader of
+GDS records found all 12,236,396 records equal but for the 395 library and structure headers,
+which carry the time of writing.
 
 The rest of ``make signoff``
 ----------------------------
@@ -117,6 +120,5 @@ them without touching ``rtl/`` or the flow, and ``make gating-equiv`` at f54d72c
 passed: ``Of those cells 21758 are proven and 0 are unproven``, in 92 s. The release run will run
 it again inside ``make signoff``.
 
-Not checked here: the repeat build's last two stages and GDS (``eco_antenna`` was equal, ``finish``
-was still running when this record was written), and the kit's antenna deck (only the strict probe
-ran).
+Not checked here: the kit's own antenna deck (only the strict probe ran), and the repeat of the
+sign-off command's run itself (the repeat build stopped at the GDS).

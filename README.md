@@ -65,7 +65,7 @@ with `build/` linked to an empty folder, printed `SIGNOFF PASS tsi24: 29 passed;
 frozen, rebuilt, levels, faults, record` with an empty `not_run`, setup +0.203 ns at slow and hold
 +0.047 ns at fast, and its `tsi24` rows of `runs/signoff.csv` were committed in 0ca1ae6. A second
 clean build beside it gave the same stage databases byte for byte from synthesis through
-`eco_scan_in`. The own scripts, the strict antenna probe, the hand-off read-back and the
+`finish`, and a GDS that differs only in its time stamps. The own scripts, the strict antenna probe, the hand-off read-back and the
 metal-only trial passed in the same `make signoff`, except `make gating-equiv`, whose gold at
 7ae269c still lacked the six mends; with the gold of 064b501 it passes on the same RTL (21,758 of
 21,758 cells proven), and the release run repeats it.
@@ -184,8 +184,8 @@ Weaknesses:
   routed differently. The cause is `optimize_mirroring` after the tree's hold repair, which
   mirrored a different few hold delay cells at the core's west edge in each run
   (runs/release-5.rst). Commit 3126c8a takes it out; two clean builds of 7ae269c's flow were then
-  equal byte for byte through `eco_scan_in` (runs/signoff-11.rst). The last stages (`eco_antenna`,
-  `finish`) were not compared.
+  equal byte for byte through `finish` (runs/signoff-11.rst), at 8 threads; other thread counts
+  were not tried.
 - The clock tree's nets are routed like signal nets, with no layer or width rule, so a branch's
   resistance follows the routing: the branch to `egr_clk_core` had 0.98 kOhm in release-5 and
   2.41 kOhm in the first build of f1791d0, and that clock arrived 0.6 ns later at fast. The egress
