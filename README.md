@@ -103,7 +103,7 @@ unless a cell names another run.
 | DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
 | antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 3 before its diodes, worst 254.8) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 1,122 s for `.ci/run` on a clean clone of ad0e875 with an empty HOME, beside a flow build (mutants 1,110 s) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| CI time | about 20 minutes | 1,564 s for `.ci/run` on a clean clone of 299a510 with an empty HOME, beside a flow build (mutants 1,551 s), over the aim since the extra bench's six new runs | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
@@ -207,7 +207,8 @@ Weaknesses:
   and 18 of 20 by the locked bench alone, in the sign-off command's mutant group on 90e607c with
   the mended RTL, 1,870 s at five jobs).
 - The extra bench's eight runs take about 95 s together, besides the locked bench's 92 s
-  (signoff-11). Every mutant that survives the locked
+  (signoff-11), so the mutant group took 1,551 s in a CI trial of 299a510 and `.ci/run` 1,564 s,
+  over the 20-minute aim. Every mutant that survives the locked
   bench reruns them.
 - Of the causes that stop a running path, a J1 mismatch sends path AIS from the next byte of every
   member (`stop_timing`). An absent member, a read underflow or a fill alarm sends it from the
