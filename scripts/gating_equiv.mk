@@ -21,10 +21,10 @@ endef
 
 # Gold is the RTL of release 1.0 from git with release 2.0's function applied from
 # EQUIV_GOLD_PATCH. That is ECO 1 (the NDF count ring, the LOP rule and IDCODE
-# version 2) and the six mends after it (the LOP entry count, the skew limit and J1
+# version 2) and the seven mends after it (the LOP entry count, the skew limit and J1
 # expiry of grp_align, the table pass restarted by a flip, the pointer capture in
-# source order, running looked up at the last stage, and the TAP controls cleared by
-# rst_n). Gate is the working tree's RTL. Release 1.0 has no clock gates, so the patch
+# source order, running looked up at the last stage, the TAP controls cleared by
+# rst_n, and the J1 check of every member in source order). Gate is the working tree's RTL. Release 1.0 has no clock gates, so the patch
 # writes a gate's enable as a load condition wherever a change reaches one. The NDF
 # ring loads on the interpreter's turn, and a flip loads only table_index of the
 # slot map's table registers.
