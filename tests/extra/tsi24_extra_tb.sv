@@ -724,6 +724,164 @@ module tsi24_extra_tb;
         end
   endtask
 
+  // Group 0 takes sources 2, 10 and 18 with head 10 on the egress slots of the same numbers, first
+  // on slot 2, and every other slot is a single path. Egress slot 18 is disabled and no other entry
+  // takes source 18, so that member is never shown. Its J1 comes 200 bytes after that of slot 2. An
+  // NDF on slot 18 moves its J1 40 bytes earlier, so its first flag out of place is read 40 bytes
+  // before the egress pointer. Slots 2 and 10 must send FF from the next byte, the context must
+  // raise its J1 mismatch alarm, and the group must align again.
+  localparam int HIDDEN_HEAD = 10;
+  localparam int HIDDEN_MEMBER = 18;
+
+  task automatic test_hidden_member();
+    slot_map_t m = single_map();
+    int members [3] = '{2, 10, 18};
+    int shown [2] = '{2, 10};
+    longint boundary;
+    longint move_frame;
+    int pointer;
+    int misplaced = -1;
+    byte unsigned moved_number;
+    byte unsigned want;
+    watchdog_us = 1900;
+
+    add_group(m, 0, '{2, 10, 18}, '{2, 10, 18});
+    foreach (members[i])
+      m.source_head[members[i]] = 5'(HIDDEN_HEAD);
+    m.group_head[0] = 5'(HIDDEN_HEAD);
+    m.egress_enable[HIDDEN_MEMBER] = 1'b0;
+    delays[2] = 150;
+    delays[10] = 250;
+    delays[18] = 350;
+    u_monitor.allow_disrupt[HIDDEN_HEAD] = 1'b1;
+    bring_up_swapped(m, 24'hFBFFFB, boundary);
+    wait_running(HIDDEN_HEAD, boundary + 6);
+    pointer = u_monitor.path_pointer[HIDDEN_HEAD];
+    u_spi.expect_register(8'h17, 16'h0100, 16'hFFFF, "GROUP_STATUS while group 0 runs");
+
+    // The fabric takes the move at its next frame start, so the moved J1 carries SPE number
+    // frame + 5. The request is made away from the frame start to keep that exact.
+    start_capture();
+    wait_capture(1);
+    while (u_source.row < 1 || u_source.row > 7)
+      @(posedge ing_clk);
+    moved_number = 8'(u_source.frame + 5);
+    move_frame = u_monitor.frame;
+    u_source.set_delay(HIDDEN_MEMBER, delays[HIDDEN_MEMBER] - J1_MOVE, 1);
+    wait_capture(CAPTURE_FRAMES);
+
+    // first flag out of place, 40 bytes ahead of the shown J1 of the same number
+    for (int k = 0; k <= 2 && misplaced < 0; k++)
+      if (spe_byte(2, pointer + k * SPE_BYTES) == 8'(moved_number - 1))
+        misplaced = pointer + (k + 1) * SPE_BYTES - J1_MOVE;
+    if (misplaced < 0) begin
+      fail($sformatf("egress slot 2 sent no J1 with SPE number %0d at pointer %0d in the capture",
+                     8'(moved_number - 1), pointer));
+      return;
+    end
+    note($sformatf("slot 18 J1 out of place at SPE byte %0d of the capture, pointer %0d", misplaced, pointer));
+
+    foreach (shown[i]) begin
+      for (int n = misplaced - 4; n <= misplaced; n++) begin
+        want = after_j1(shown[i], moved_number, n - misplaced - J1_MOVE);
+        if (spe_byte(shown[i], n) != want) begin
+          fail($sformatf("egress slot %0d sent %02h %0d bytes before the J1 of hidden slot 18 out of place, expected payload %02h",
+                         shown[i], spe_byte(shown[i], n), misplaced - n, want));
+          break;
+        end
+      end
+      for (int n = misplaced + 1; n <= misplaced + J1_MOVE; n++)
+        if (spe_byte(shown[i], n) != 8'hFF) begin
+          fail($sformatf("egress slot %0d sent %02h %0d bytes after the J1 of hidden slot 18 out of place, expected FF from its next byte",
+                         shown[i], spe_byte(shown[i], n), n - misplaced));
+          break;
+        end
+    end
+
+    // alarm and a new alignment
+    wait_frame_time(move_frame + 4, 4 * 90);
+    u_spi.expect_register(8'h17, 16'h0101, 16'hFFFF, "GROUP_STATUS four frames after the J1 move of hidden slot 18");
+    if (u_monitor.path_starts[HIDDEN_HEAD] != 2 || u_monitor.path_state[HIDDEN_HEAD] != u_monitor.PATH_RUN)
+      fail($sformatf("group 0 not aligned again four frames after the J1 move of hidden slot 18 (starts %0d)",
+                     u_monitor.path_starts[HIDDEN_HEAD]));
+    else
+      note($sformatf("group 0 runs again with pointer %0d", u_monitor.path_pointer[HIDDEN_HEAD]));
+    wait_frame_time(u_monitor.frame + 1, 4 * 90);
+  endtask
+
+  // Every slot is a single path and egress slot 13 alone is disabled, so path 13 runs unseen.
+  // Slot 14 carries its J1 in the same ingress word, so path 13 starts with the pointer that path
+  // 14 shows. An NDF on slot 13 moves its J1 40 bytes earlier, and path 13 must realign on it while
+  // unseen. Eight frames later the same map with slot 13 enabled must show the new pointer with NDF
+  // 0110 and the path's payload under it, and no stop. The monitor follows a path only from an NDF,
+  // so it is switched off at that boundary as in late_enable.
+  localparam int HIDDEN_SINGLE = 13;
+  localparam int TWIN_SINGLE = 14;
+  localparam int SHOWN_FRAMES = 2;
+
+  task automatic test_hidden_single();
+    slot_map_t hidden = single_map();
+    slot_map_t shown = single_map();
+    longint boundary;
+    int moved_pointer;
+    int pointer;
+    logic [15:0] word;
+    byte unsigned spe_number;
+    byte unsigned want;
+    watchdog_us = 2400;
+
+    hidden.egress_enable[HIDDEN_SINGLE] = 1'b0;
+    delays[TWIN_SINGLE] = delays[HIDDEN_SINGLE];
+    bring_up_swapped(hidden, 24'hFFFFFF, boundary);
+    load_standby(shown, 24'hFFFFFF);
+    for (int h = 0; h < slot_count; h++)
+      if (h != HIDDEN_SINGLE)
+        wait_running(h, boundary + 6);
+    moved_pointer = (u_monitor.path_pointer[TWIN_SINGLE] + SPE_BYTES - J1_MOVE) % SPE_BYTES;
+    u_source.set_delay(HIDDEN_SINGLE, delays[HIDDEN_SINGLE] - J1_MOVE, 1);
+    note($sformatf("slot %0d J1 moved %0d bytes earlier, twin path %0d pointer %0d", HIDDEN_SINGLE, J1_MOVE,
+                   TWIN_SINGLE, u_monitor.path_pointer[TWIN_SINGLE]));
+
+    wait_frame_time(u_monitor.frame + 8, 4 * 90);
+    wait_mid_frame();
+    boundary = u_monitor.frame + 1;
+    u_spi.swap();
+    start_capture();
+    wait_capture(0);
+    u_monitor.enabled = 1'b0;
+    note($sformatf("egress frame %0d: slot %0d enabled, monitor off", boundary, HIDDEN_SINGLE));
+    wait_capture(SHOWN_FRAMES);
+
+    // The realigned path starts when the fill of its moved J1 reaches the hold point, read from a
+    // synchronised pointer, so its pointer may lie one byte either side of the twin's less 40.
+    word = {captured[0][3][0][HIDDEN_SINGLE], captured[0][3][1][HIDDEN_SINGLE]};
+    pointer = word[9:0];
+    if (word[15:10] != {NDF_NORMAL, 2'b00} || pointer < moved_pointer - 1 || pointer > moved_pointer + 1) begin
+      fail($sformatf("egress slot %0d sent H1/H2 %04h in its first row 3 after its enable, expected NDF 0110 with pointer %0d (one byte either way)",
+                     HIDDEN_SINGLE, word, moved_pointer));
+      pointer = moved_pointer;
+    end else begin
+      note($sformatf("egress slot %0d shows pointer %0d", HIDDEN_SINGLE, pointer));
+    end
+    for (int f = 0; f < SHOWN_FRAMES; f++) begin
+      word = {captured[f][3][0][HIDDEN_SINGLE], captured[f][3][1][HIDDEN_SINGLE]};
+      if ((f > 0 && word != {NDF_NORMAL, 2'b00, 10'(pointer)}) || captured[f][3][2][HIDDEN_SINGLE] != 8'h00)
+        fail($sformatf("egress slot %0d sent H1/H2/H3 %04h %02h in row 3 of frame %0d after its enable, expected %04h 00",
+                       HIDDEN_SINGLE, word, captured[f][3][2][HIDDEN_SINGLE], f, {NDF_NORMAL, 2'b00, 10'(pointer)}));
+    end
+
+    // payload from row 0 column 3 of the first frame to the end of the capture
+    spe_number = spe_byte(HIDDEN_SINGLE, pointer);
+    for (int n = -261; n < (SHOWN_FRAMES - 1) * SPE_BYTES + 522; n++) begin
+      want = after_j1(HIDDEN_SINGLE, spe_number, n - pointer);
+      if (spe_byte(HIDDEN_SINGLE, n) != want) begin
+        fail($sformatf("egress slot %0d sent %02h at SPE byte %0d after its enable, expected %02h of its path with pointer %0d",
+                       HIDDEN_SINGLE, spe_byte(HIDDEN_SINGLE, n), n, want, pointer));
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_source(longint frame, int row);
     while (u_source.frame < frame || (u_source.frame == frame && u_source.row < row))
       @(posedge ing_clk);
@@ -1028,6 +1186,8 @@ module tsi24_extra_tb;
       "late_enable":   test_late_enable();
       "unprovision":   test_unprovision();
       "stop_timing":   test_stop_timing();
+      "hidden_member": test_hidden_member();
+      "hidden_single": test_hidden_single();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
