@@ -1,4 +1,4 @@
-EXTRA_BUILD := build/extra
+EXTRA_BUILD := build/extra$(if $(filter-out 8,$(GROUP_CONTEXTS)),_$(GROUP_CONTEXTS))
 EXTRA_SOURCES := tb/tsi24_tb_pkg.sv tb/fabric_source.sv tb/egress_monitor.sv tb/spi_master.sv \
                  tb/tap_driver.sv tests/extra/tsi24_extra_tb.sv
 EXTRA_RUNS ?= justification waiting lop_exit skew_limit tap_powerup late_enable unprovision \
@@ -10,6 +10,7 @@ $(EXTRA_BUILD)/obj/Vtsi24_extra_tb: $(EXTRA_SOURCES) $(TB_MODELS) $(TB_RTL) desi
 	mkdir -p $(EXTRA_BUILD)
 	verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --threads 1 -j $(TB_JOBS) --Mdir $(EXTRA_BUILD)/obj --top-module tsi24_extra_tb \
+	  -GGROUP_CONTEXTS=$(GROUP_CONTEXTS) \
 	  $(EXTRA_SOURCES) $(TB_MODELS) $(TB_RTL) $(TB_CELLS) > $(EXTRA_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(EXTRA_BUILD)/build.log; exit 1; }
 

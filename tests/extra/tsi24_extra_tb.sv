@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module tsi24_extra_tb;
+module tsi24_extra_tb #(
+  parameter int GROUP_CONTEXTS = 8
+);
   import tsi24_tb_pkg::*;
 
   logic core_clk = 1'b0;
@@ -39,7 +41,9 @@ module tsi24_extra_tb;
   wire        tms_pin = tap_connected ? tap_tms : tms;
   wire        tdi_pin = tap_connected ? tap_tdi : tdi;
 
-  tsi24 dut (
+  tsi24 #(
+    .GROUP_CONTEXTS (GROUP_CONTEXTS)
+  ) dut (
     .ing_clk  (ing_clk),
     .ing_data (ing_data),
     .ing_spe  (ing_spe),
