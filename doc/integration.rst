@@ -50,8 +50,9 @@ Releases
      - ``make signoff`` at 9fcf34f, which rebuilds release 1.1 and makes ECO 1 on it
        (``make eco1-gds``, signed off by ``make eco1-signoff``)
    * - 2.0
-     - release 1.2's with six mends (LOP entry, skew limit, TAP after ``rst_n``, late slot
-       enable, unprovisioning at a swap, stop after a J1 mismatch), IDCODE 0x25424001
+     - release 1.2's with seven mends (LOP entry, skew limit, TAP after ``rst_n``, late slot
+       enable, unprovisioning at a swap, stop after a J1 mismatch, J1 check of a member that no
+       slot shows), IDCODE 0x25424001
      - a new layout of release 1.2's outline and pad order, with 132 spare cell clusters and the
        IDCODE version bits on kept tie pairs, 72.78 mW
      - 7ae269c, signoff-11 (not the release run)
@@ -59,7 +60,7 @@ Releases
 
 Each release is rebuilt at its own commit, because the sources of a later commit no longer build
 it. Release 2.0 keeps release 1.2's ports, IDCODE, outline (524 rows of 4,127 sites), pad order
-and package. Its function is release 1.2's with the six mends of the next section, which the board
+and package. Its function is release 1.2's with the seven mends of the next section, which the board
 sees only in the cases that they correct. Its layout, timing, power and scan chains come from its
 own build.
 
@@ -67,8 +68,8 @@ Release 2.0 against release 1.2
 -------------------------------
 
 Release 2.0 was placed and routed anew from sources into which release 1.2's function is folded,
-rather than made as an ECO on an older database. Six defects of that function were mended in the
-sources before this layout (runs/defects-1.rst). The pins behave as in release 1.2 except in the
+rather than made as an ECO on an older database. Seven defects of that function were mended in the
+sources before this layout (runs/defects-1.rst and runs/j1-check-1.rst). The pins behave as in release 1.2 except in the
 cases that the mends correct:
 
 - A slot whose eighth invalid or new pointer in a row is a new pointer goes to loss of pointer
@@ -87,9 +88,13 @@ cases that the mends correct:
   map.
 - After a J1 mismatch, a member sends FF from its next byte. Release 1.2 could send one more
   payload byte.
+- A J1 flag out of place on a member that no enabled egress slot shows is a J1 mismatch, as on
+  any other member, and its path realigns. Release 1.2 checked a member's J1 flags only where an
+  enabled egress slot showed it, so a group whose hidden member moved kept sending its other
+  members, and a slot enabled later on such a path sent a stale pointer and then stopped.
 
 IDCODE still reads 0x25424001 (version 2), as in release 1.2, although the function differs in
-these six cases. Neither a tester nor the line card's software can therefore tell release 2.0 from
+these seven cases. Neither a tester nor the line card's software can therefore tell release 2.0 from
 release 1.2 by IDCODE or CHIP_ID.
 
 The figures that differ are these. The test program must follow the new scan chains (Scan shift).

@@ -171,6 +171,11 @@ side reads the other half in egress slot order through the active map. It change
 cycles after the reader's round boundary, once the last reads of the round (sources 21 to 23) have
 landed. A source may be read out to any number of egress slots.
 
+``ptr_gen`` also reads the J1 flags of the half in source order, three sources in each egress word
+(sources ``3k`` to ``3k+2`` in the words of column ``k``), in step with the egress read. These
+flags set a path's pointer when it starts and are compared with the pointer of every member's path
+while it runs, so a member is checked whether or not an egress slot shows it.
+
 Ingress behaviour
 -----------------
 
@@ -1661,10 +1666,10 @@ from patches that ``make`` applied to a copy of the sources, so that the same co
 release 1.1.
 
 Release 2.0 folds that change into the sources. ``rtl/``, the testbench, the reference model and the
-tests hold release 1.2's function with six defects mended (the LOP entry's new-value count, the
+tests hold release 1.2's function with seven defects mended (the LOP entry's new-value count, the
 pointer of a path that runs before a slot shows it, the skew check's limits, provisioning at a
-swap, the stop of every member after a J1 mismatch, and ``rst_n`` clearing the TAP's test
-controls), and the ECO's patches and scripts are no longer part of the flow. Its layout is built
+swap, the stop of every member after a J1 mismatch, ``rst_n`` clearing the TAP's test
+controls, and the J1 check of a member that no egress slot shows), and the ECO's patches and scripts are no longer part of the flow. Its layout is built
 anew from these sources, with spare cells for metal-only changes (Spare cells, reviewed in the
 design review's rows S), in release 1.2's outline and pad order. The RTL is frozen at commit
 7ae269c, the one signoff-11 laid out. Each earlier release is rebuilt at its own commit, which the

@@ -13,14 +13,15 @@ gds = "build/flow/finish/tsi24.gds"
 # realignment ahead of row 3 in a justification frame, a path that waits beside paths that can
 # never align, a slot leaving LOP on the third NEW frame after an INVALID run, groups at both ends
 # of the skew limits, the TAP left in a test state across rst_n with trst_n high and tck idle,
-# slots enabled onto paths that ran unseen, group contexts taken out of use at a swap, and the stop
-# of every member on a J1 mismatch.
+# slots enabled onto paths that ran unseen, group contexts taken out of use at a swap, the stop
+# of every member on a J1 mismatch, and J1 flags out of place on members that no slot shows.
 [[extra_bench]]
 top = "tsi24_extra_tb"
 files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
          "tb/tap_driver.sv", "tests/extra/tsi24_extra_tb.sv"]
 plusargs = ["+test=justification", "+test=waiting", "+test=lop_exit", "+test=skew_limit",
-            "+test=tap_powerup", "+test=late_enable", "+test=unprovision", "+test=stop_timing"]
+            "+test=tap_powerup", "+test=late_enable", "+test=unprovision", "+test=stop_timing",
+            "+test=hidden_member", "+test=hidden_single"]
 
 # pad views beside the kit's cells
 [[corner]]
