@@ -10,7 +10,7 @@ $(EXTRA_BUILD)/obj/Vtsi24_extra_tb: $(EXTRA_SOURCES) $(TB_MODELS) $(TB_RTL) desi
 	mkdir -p $(EXTRA_BUILD)
 	verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --threads 1 -j $(TB_JOBS) --Mdir $(EXTRA_BUILD)/obj --top-module tsi24_extra_tb \
-	  -GGROUP_CONTEXTS=$(GROUP_CONTEXTS) \
+	  $(if $(filter-out 8,$(GROUP_CONTEXTS)),+define+EXTRA_GROUP_CONTEXTS=$(GROUP_CONTEXTS)) \
 	  $(EXTRA_SOURCES) $(TB_MODELS) $(TB_RTL) $(TB_CELLS) > $(EXTRA_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(EXTRA_BUILD)/build.log; exit 1; }
 

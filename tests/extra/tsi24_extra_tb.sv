@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module tsi24_extra_tb #(
-  parameter int GROUP_CONTEXTS = 8
-);
+module tsi24_extra_tb;
   import tsi24_tb_pkg::*;
 
   logic core_clk = 1'b0;
@@ -41,9 +39,13 @@ module tsi24_extra_tb #(
   wire        tms_pin = tap_connected ? tap_tms : tms;
   wire        tdi_pin = tap_connected ? tap_tdi : tdi;
 
-  tsi24 #(
-    .GROUP_CONTEXTS (GROUP_CONTEXTS)
-  ) dut (
+  // sign-off builds the bench on a netlist of its own without the parameter, so a build with
+  // fewer contexts sets it from outside
+`ifdef EXTRA_GROUP_CONTEXTS
+  defparam dut.GROUP_CONTEXTS = `EXTRA_GROUP_CONTEXTS;
+`endif
+
+  tsi24 dut (
     .ing_clk  (ing_clk),
     .ing_data (ing_data),
     .ing_spe  (ing_spe),
