@@ -113,9 +113,13 @@ together, and ``ndf`` alone in 37 s).
 Four group contexts
 -------------------
 
-The extra bench now passes ``GROUP_CONTEXTS`` to the design (8 unless given), and
-``make sim-extra GROUP_CONTEXTS=4`` builds it in ``build/extra_4``. The monitor takes 8 from the
-bench package, which only matters for context indices 4 to 7. Both runs use context 0.
+``make sim-extra GROUP_CONTEXTS=4`` builds the extra bench in ``build/extra_4`` with the design's
+``GROUP_CONTEXTS`` set to 4 (a define and ``defparam`` since cdb2472; the first form, a parameter
+of the bench passed to ``tsi24``, stopped the sign-off command's mutant build, whose netlist of
+``tsi24`` has no parameter). The monitor takes 8 from the bench package, which only matters for
+context indices 4 to 7. Both runs use context 0. The table gives the runs with the first form;
+with cdb2472 on a033266 the two passed again at 4 contexts (14.21 s and 18.50 s) and
+``unprovision`` failed as below.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +138,28 @@ The errors on 75cc5ad were the same as at 8 contexts. ``unprovision``, whose gro
 the fourth context, failed at 4 contexts on a033266 (``path 9 not running by egress frame 8``),
 which shows that the parameter reached the design. The other extra runs were not run at 4.
 
+Sign-off's bench groups
+-----------------------
+
+Commit 626e180 adds both runs to the extra bench of ``signoff/tsi24.toml``. On cdb2472,
+``signoff run signoff/tsi24.toml -j 6 --only lock,design,bench,mutants,coverage`` passed every
+group it ran, beside a layout build that held 8 threads::
+
+   PASS  bench        17 of 17 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 116 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The survivors are those of signoff-11: 15, 23 and 30 of the 30 drawn, and 101 among the control
+mutants, which the two new runs do not catch either. Lines and branches stay at 99.2% and 95.1%.
+The first attempt, on 626e180, stopped in the mutant group's build, since the bench passed
+``GROUP_CONTEXTS`` to a netlist of ``tsi24`` that has no parameter; cdb2472 sets it by a define.
+
 Not checked
 -----------
 
-- The sign-off configuration lists the extra runs that its mutant and coverage groups use, and
-  does not yet list these two. No mutant or coverage run was made here.
+- No gate-level simulation was made of the two runs.
 - The pointer after a realignment is checked only in ``hidden_single``, within one byte of the
   twin path's pointer less 40. The specification gives no exact delay from the fill reaching the
   hold point to the start, and the group in ``hidden_member`` moved by 41 bytes. Its new pointer is
@@ -147,4 +168,5 @@ Not checked
   stop (H1/H2 FFFF in the next frame) and the start that follows.
 - Only a J1 moved earlier was tried. A hidden member whose J1 is late, so that the missing flag
   comes first, or whose flag falls in H3 of a decrement, was not.
-- Gate-level simulation, ``make gating-equiv`` and ``make model`` were not run for this record.
+- ``make model`` was not run for this record. ``make gating-equiv`` passed on a033266 with the gold
+  patch of that commit (21,989 of 21,989 cells proven).
