@@ -215,11 +215,13 @@ Weaknesses:
   first word loaded after the path state leaves RUN, so a word loaded in the cycle of the change
   can still carry payload; the moment of an absence is not visible at the pins, and no test pins
   it down.
-- A member's J1 flag is checked only where an egress slot shows it, so a member that no slot
-  shows is not checked for a J1 mismatch.
-- The extra bench is built with 8 group contexts alone (its package fixes 8). A context index at
-  or above `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4 contexts
-  and linted at 4 to 8, not tested in the project's benches.
+- The J1 check of a member that no egress slot shows is tested with a J1 moved earlier
+  (`hidden_member`, `hidden_single`), not with a late J1 or one in H3 of a decrement.
+- The extra bench runs at 8 group contexts in sign-off and CI. `make sim-extra GROUP_CONTEXTS=4`
+  builds it with 4, where `hidden_member` and `hidden_single` pass (runs/j1-check-1.rst), but its
+  monitor still takes 8 from the bench package and the other runs were not tried there. A context
+  index at or above `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4
+  contexts and linted at 4 to 8, not tested in the project's benches.
 - Release 2.0 reads IDCODE version 2, as release 1.2 does, although its function differs in the
   six mends; software cannot tell the two apart by IDCODE. The locked bench expects version 2.
 - After `rst_n` the TAP's instruction can still read SCAN_MODE while `test_mode` is 0, until the
@@ -271,7 +273,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | `make ci` | the test command: the model's checks, then side by side `signoff run --only lock,design,bench,mutants,coverage` (`SIGNOFF_JOBS` jobs) and the flow through placement with its checks, `signoff run --early` on the stitched database, the floorplan check with the spares, the chain check with its two spare cases (an untied spare must fail, a spare put into use on a chain must pass) and the version-tie check |
 | `make model` | the reference model's own checks |
 | `make sim` | every bench run under Verilator, with its verdict and time |
-| `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage |
+| `make sim-extra` | every run of the extra bench (`tests/extra/`), which sign-off counts for mutants and coverage (`GROUP_CONTEXTS=4` builds it with fewer group contexts, in `build/extra_4`) |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make gds` | clock trees, routing, the post-route ECO stages (eco, eco_size, eco_shift, eco_setup, eco_setup_2, eco_scan_in), the strict antenna probe on the build's own routing and the diodes it asks for (antenna_probe, eco_antenna), the GDS with seal ring (checked against the die) and fill |
 | `make clock-report` | buffers by size, levels, register arrival spread, clock-pin slew, skew and clock power of the clock tree stage database at each corner (`CLOCK_ODB` for another) |
