@@ -92,7 +92,7 @@ if {[info exists ::env(FLOW_SDC_DIR)]} {
 # spare cells
 # The budget stays under the 0.6 points of core allowed, because the placed
 # utilization with the spares must stay within a point of the target.
-set spare_area_budget 22000.0
+set spare_area_budget 15000.0
 set spare_area_limit 0.6
 set spare_flop_every 3
 set spare_cost_fixed 0.061

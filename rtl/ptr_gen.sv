@@ -194,12 +194,6 @@ module ptr_gen (
   logic [2:0][2:0][4:0] b_head_candidate;
   logic [2:0][2:0]      b_valid_candidate;
 
-  // The J1 check reads every member in source order: sources 3k to 3k+2 in the words of column k,
-  // whether or not an egress slot shows them. Its head and path state are looked up at the same
-  // stages as an egress lane's, so a shown member is judged on the same state as its lane.
-  logic [2:0][4:0] b_check_head;
-  logic [2:0]      b_check_member;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       b_valid <= 1'b0;
@@ -213,8 +207,6 @@ module ptr_gen (
       b_half <= 1'b0;
       b_head_candidate <= '0;
       b_valid_candidate <= '0;
-      b_check_head <= '0;
-      b_check_member <= '0;
     end else begin
       b_valid <= a_valid;
       b_source <= a_source;
@@ -230,8 +222,6 @@ module ptr_gen (
           b_head_candidate[i][g] <= source_head[g * 8 + int'(a_source[i][2:0])];
           b_valid_candidate[i][g] <= source_valid[g * 8 + int'(a_source[i][2:0])];
         end
-        b_check_head[i] <= source_head[3 * int'(a_column) + i];
-        b_check_member[i] <= source_valid[3 * int'(a_column) + i] && source_head[3 * int'(a_column) + i] < 5'd24;
       end
     end
   end
@@ -278,8 +268,6 @@ module ptr_gen (
   logic            c_half;
   logic [2:0][4:0] c_head;
   logic [2:0]      c_member;
-  logic [2:0][4:0] c_check_head;
-  logic [2:0]      c_check_member;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -294,8 +282,6 @@ module ptr_gen (
       c_half <= 1'b0;
       c_head <= '0;
       c_member <= '0;
-      c_check_head <= '0;
-      c_check_member <= '0;
     end else begin
       c_valid <= b_valid;
       c_source <= b_source;
@@ -309,8 +295,6 @@ module ptr_gen (
       for (int i = 0; i < 3; i++) begin
         c_head[i] <= b_member[i] ? b_head[i] : 5'd0;
         c_member[i] <= b_member[i];
-        c_check_head[i] <= b_check_member[i] ? b_check_head[i] : 5'd0;
-        c_check_member[i] <= b_check_member[i];
       end
     end
   end
@@ -337,9 +321,6 @@ module ptr_gen (
   logic [2:0][2:0][13:0] d_state_candidate;
   logic [2:0][4:0] d_scan_head;
   logic [2:0]      d_scan_valid;
-  logic [2:0][4:0] d_check_head;
-  logic [2:0]      d_check_member;
-  logic [2:0][2:0][12:0] d_check_candidate;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -355,9 +336,6 @@ module ptr_gen (
       d_state_candidate <= '0;
       d_scan_head <= '0;
       d_scan_valid <= '0;
-      d_check_head <= '0;
-      d_check_member <= '0;
-      d_check_candidate <= '0;
     end else begin
       d_valid <= c_valid;
       d_first <= c_first;
@@ -377,15 +355,7 @@ module ptr_gen (
             justify_decrement[g * 8 + int'(c_head[i][2:0])],
             path_pointer[g * 8 + int'(c_head[i][2:0])]
           };
-          d_check_candidate[i][g] <= {
-            path_captured[g * 8 + int'(c_check_head[i][2:0])],
-            justify_increment[g * 8 + int'(c_check_head[i][2:0])],
-            justify_decrement[g * 8 + int'(c_check_head[i][2:0])],
-            path_pointer[g * 8 + int'(c_check_head[i][2:0])]
-          };
         end
-        d_check_head[i] <= c_check_head[i];
-        d_check_member[i] <= c_check_member[i];
         d_scan_head[i] <= source_head[3 * int'(c_column) + i];
         d_scan_valid[i] <= source_valid[3 * int'(c_column) + i] && source_head[3 * int'(c_column) + i] < 5'd24;
       end
@@ -417,13 +387,6 @@ module ptr_gen (
   logic [2:0]      e_entry_ndf;
   logic [2:0][4:0] e_scan_head;
   logic [2:0]      e_scan_valid;
-  logic [2:0][4:0] e_check_head;
-  logic [2:0]      e_check_member;
-  logic [2:0]      e_check_running;
-  logic [2:0]      e_check_captured;
-  logic [2:0]      e_check_increment;
-  logic [2:0]      e_check_decrement;
-  logic [2:0][9:0] e_check_pointer;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -444,13 +407,6 @@ module ptr_gen (
       e_entry_ndf <= '0;
       e_scan_head <= '0;
       e_scan_valid <= '0;
-      e_check_head <= '0;
-      e_check_member <= '0;
-      e_check_running <= '0;
-      e_check_captured <= '0;
-      e_check_increment <= '0;
-      e_check_decrement <= '0;
-      e_check_pointer <= '0;
     end else begin
       e_valid <= d_valid;
       e_first <= d_first;
@@ -465,12 +421,7 @@ module ptr_gen (
           d_state_candidate[i][d_head[i][4:3] == 2'd3 ? 0 : int'(d_head[i][4:3])];
         e_running[i] <= running_now[d_head[i]];
         e_entry_ndf[i] <= entry_ndf[3 * int'(d_column) + i];
-        {e_check_captured[i], e_check_increment[i], e_check_decrement[i], e_check_pointer[i]} <=
-          d_check_candidate[i][d_check_head[i][4:3] == 2'd3 ? 0 : int'(d_check_head[i][4:3])];
-        e_check_running[i] <= running_now[d_check_head[i]];
       end
-      e_check_head <= d_check_head;
-      e_check_member <= d_check_member;
       e_scan_head <= d_scan_head;
       e_scan_valid <= d_scan_valid;
     end
@@ -563,15 +514,12 @@ module ptr_gen (
   logic [2:0]      lane_pointer_ais;
   logic [2:0][7:0] lane_byte;
   logic [2:0]      scan_capture;
-  logic [2:0]      check_mismatch;
   logic [2:0]      lane_event;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic [9:0] value;
       logic [9:0] adjusted;
-      logic       payload;
-      logic       expected;
 
       lane_ais[i] = !map_valid || !e_enable[i] || !e_member[i] || !e_running[i];
       lane_pointer_ais[i] = lane_ais[i] || !e_captured[i];
@@ -623,14 +571,6 @@ module ptr_gen (
         lane_byte[i] = page_read_data[i][7:0];
       end
 
-      // J1 check of the member in source order, on payload bytes only: SPE bytes but the
-      // positive stuff byte, and H3 of a decrement
-      payload = (!e_toh && !(e_stuff_round && e_check_increment[i]))
-             || (e_toh && e_row3 && e_group == 2'd2 && e_check_decrement[i]);
-      expected = e_toh ? e_check_pointer[i] == 10'd0 : offset == e_check_pointer[i];
-      check_mismatch[i] = strobe && map_valid && e_check_member[i] && e_check_running[i] && e_check_captured[i]
-                       && payload && page_scan_j1[i] != expected;
-
       // The j1 byte of a path that has just started sets its pointer. It is taken from the page
       // in source order, so a path sets its pointer whether or not an egress slot shows it.
       scan_capture[i] = strobe && !e_toh && e_scan_valid[i] && page_scan_j1[i];
@@ -664,11 +604,33 @@ module ptr_gen (
     end
   end
 
+  // The J1 check reads every member in source order, shown by an egress slot or not, against
+  // its path's pointer as it stands. Running is taken from the cycle before, so the word after a
+  // mismatch is not judged again while the path state leaves RUN.
+  logic [23:0] check_running;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      check_running <= '0;
+    end else begin
+      check_running <= running_now;
+    end
+  end
+
   always_comb begin
     for (int h = 0; h < 24; h++) begin
+      logic payload;
+      logic expected;
+
       path_capture[h] = 1'b0;
       path_mismatch[h] = 1'b0;
       path_event[h] = event_seen[h];
+
+      // payload bytes only: SPE bytes but the positive stuff byte, and H3 of a decrement
+      payload = (!e_toh && !(e_stuff_round && justify_increment[h]))
+             || (e_toh && e_row3 && e_group == 2'd2 && justify_decrement[h]);
+      expected = e_toh ? path_pointer[h] == 10'd0 : offset == path_pointer[h];
+
       for (int i = 0; i < 3; i++) begin
         if (event_lane[i] && event_head[i] == 5'(h)) begin
           path_event[h] = 1'b1;
@@ -676,7 +638,8 @@ module ptr_gen (
         if (scan_capture[i] && e_scan_head[i] == 5'(h) && path_running[h] && !path_captured[h]) begin
           path_capture[h] = 1'b1;
         end
-        if (check_mismatch[i] && e_check_head[i] == 5'(h)) begin
+        if (strobe && map_valid && e_scan_valid[i] && e_scan_head[i] == 5'(h) && payload
+            && page_scan_j1[i] != expected) begin
           path_mismatch[h] = 1'b1;
         end
       end
@@ -690,7 +653,7 @@ module ptr_gen (
       path_j1_mismatch <= '0;
       ndf_sent <= '0;
     end else begin
-      path_j1_mismatch <= path_mismatch & path_running & path_captured;
+      path_j1_mismatch <= path_mismatch & path_running & check_running & path_captured;
 
       // one pulse per path once the last H2 of the row is out, whichever member carried it
       if (event_end) begin
