@@ -1415,13 +1415,14 @@ release 1.2's netlist at 53.4% of this core (row S2). The spare cells may theref
      - 3 x 145.15 + 63.50 = 498.96 um2
    * - clusters within 23,542 um2
      - 47 sets of three, 141 clusters (47 with a flip-flop), 23,451 um2 (0.598 points)
-   * - clusters within the flow's budget of 22,000 um2
-     - 132 clusters (44 with a flip-flop), 21,954 um2 (0.560 points)
+   * - clusters within the flow's budget of 15,000 um2
+     - 90 clusters (30 with a flip-flop), 14,969 um2 (0.381 points)
 
-The flow spends 22,000 um2 (``spare_area_budget``) rather than the whole 0.6 points, because the
-netlist with its tie cells already places at 53.4% before the spares, and the full share would take
-it past the check's upper bound. The floorplan check measures 53.43% without the spares and 53.99%
-with them on the placed database of signoff-11.
+The flow spends 15,000 um2 (``spare_area_budget``) rather than the whole 0.6 points, because the
+netlist with its tie cells already places at 53.55% before the spares, and a larger share would
+take it past the check's upper bound. The floorplan check measures 53.55% without the spares and
+53.93% with them on the placed database of commit aba2224. The J1 check of every member took that
+netlist from 53.43% to 53.55%, and the budget from 22,000 um2 (132 clusters) to 15,000 um2.
 
 Clock headroom
 ^^^^^^^^^^^^^^

@@ -156,6 +156,54 @@ mutants, which the two new runs do not catch either. Lines and branches stay at 
 The first attempt, on 626e180, stopped in the mutant group's build, since the bench passed
 ``GROUP_CONTEXTS`` to a netlist of ``tsi24`` that has no parameter; cdb2472 sets it by a define.
 
+Second form of the mend
+-----------------------
+
+The first form (a033266) looked up each scanned source's head and path state through a copy of
+the egress lanes' pipeline: about 200 flip-flops and the candidate multiplexers. The clean build
+of that commit placed at 54.90% with the spares (``check_floorplan``), and the CI trial of 825dbbb
+failed there::
+
+   check_floorplan: utilization 54.90 % with spares, 54.34 % without
+   check_floorplan: FAIL utilization 54.90 % is not within 1 point of 53 %
+
+Commit aba2224 makes the check per path instead. For each path, the J1 flags of the sources
+scanned in the word (``e_scan_head``, the head lookup that the pointer capture already uses) are
+compared with the path's pointer, justification and captured state as they stand at the strobe,
+and running is taken from the cycle before (``check_running``, 24 flip-flops), so that the word
+after a mismatch is not judged again while the path state leaves RUN. The flow's spare budget
+falls from 22,000 to 15,000 um2. ``make place check-floorplan FLOW_THREADS=4`` on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - logic cells after synthesis
+     - placed utilization, without and with spares
+     - spare clusters
+   * - 75cc5ad (before the mend)
+     - 43,653
+     - 53.43%, 53.99%
+     - 132
+   * - a033266 (first form; clean build at 10 threads)
+     - 45,811
+     - 54.34%, 54.90%
+     - 132
+   * - aba2224 before the budget change
+     - 43,993
+     - 53.55%, 54.11%
+     - 132
+   * - aba2224
+     - 43,993
+     - 53.55%, 53.93%
+     - 90
+
+On the RTL of aba2224 the locked bench (12 of 12) and the extra bench (10 of 10,
+``hidden_member`` 11.73 s and ``hidden_single`` 14.08 s) passed, ``make gating-equiv`` proved
+21,779 of 21,779 cells with the gold patch carrying the second form, and ``verilator --lint-only``
+at 4, 6 and 8 contexts gave no error and no warning in ``ptr_gen`` beyond those of the gated
+arrays. The tables above with the fail and pass on 75cc5ad were made with the first form.
+
 Not checked
 -----------
 
