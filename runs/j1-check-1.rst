@@ -185,7 +185,7 @@ falls from 22,000 to 15,000 um2. ``make place check-floorplan FLOW_THREADS=4`` o
      - 43,653
      - 53.43%, 53.99%
      - 132
-   * - a033266 (first form; clean build at 10 threads)
+   * - a033266 (first form; clean build at 8 threads)
      - 45,811
      - 54.34%, 54.90%
      - 132
