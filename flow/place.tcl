@@ -44,6 +44,7 @@ version_ties_pair
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
+version_ties_rejoin
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -74,3 +74,25 @@ proc version_ties_pair {} {
     $twin setPlacementStatus PLACED
   }
 }
+
+# Legalization can push a twin a row or a few sites away from its tie. After it, every other
+# cell is held, each twin abuts its tie again, and a second legalization moves only the twins
+# to the nearest free sites.
+proc version_ties_rejoin {} {
+  set twins {}
+  foreach {tie twin} $::version_pairs {
+    lappend twins $twin
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $twins $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  version_ties_pair
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
