@@ -204,6 +204,13 @@ On the RTL of aba2224 the locked bench (12 of 12) and the extra bench (10 of 10,
 at 4, 6 and 8 contexts gave no error and no warning in ``ptr_gen`` beyond those of the gated
 arrays. The tables above with the fail and pass on 75cc5ad were made with the first form.
 
+The CI trial of aba2224 (``.ci/run`` on a clean clone with an empty HOME, beside a layout build)
+ran the sign-off command's bench groups on the second form and passed them: bench 17 of 17,
+coverage 3 of 3, and mutants 90.0% of all and of the control mutants by the locked bench alone
+(1,544 s), with the same survivors (15, 23, 30 and 101). Its flow part failed on the version-tie
+check, which 1321763 mends (the twin of bit 30 stood 10.92 um from its tie after the smaller
+spare budget).
+
 Not checked
 -----------
 
