@@ -1670,8 +1670,9 @@ Release 2.0 folds that change into the sources. ``rtl/``, the testbench, the ref
 tests hold release 1.2's function with seven defects mended (the LOP entry's new-value count, the
 pointer of a path that runs before a slot shows it, the skew check's limits, provisioning at a
 swap, the stop of every member after a J1 mismatch, ``rst_n`` clearing the TAP's test
-controls, and the J1 check of a member that no egress slot shows), and the ECO's patches and scripts are no longer part of the flow. Its layout is built
-anew from these sources, with spare cells for metal-only changes (Spare cells, reviewed in the
-design review's rows S), in release 1.2's outline and pad order. The RTL is frozen at commit
-7ae269c, the one signoff-11 laid out. Each earlier release is rebuilt at its own commit, which the
+controls, and the J1 check of a member that no egress slot shows), and the ECO's patches and
+scripts are no longer part of the flow. Its layout is built anew from these sources, with spare
+cells for metal-only changes (Spare cells, reviewed in the design review's rows S), in release
+1.2's outline and pad order. The RTL is frozen at commit aba2224, whose sources signoff-12 laid
+out from commit 1321763. Each earlier release is rebuilt at its own commit, which the
 integration notes list.
