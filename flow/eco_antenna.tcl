@@ -94,6 +94,40 @@ foreach gate $gates {
 }
 puts "diodes: $count"
 
+# A diode loads its net further, and a macro input's slew limit at the slow corner (0.595 ns)
+# was broken by 7 ps on a scan flop's output that drove an SRAM address through a diode. The
+# size-1 driver of each diode net is therefore taken to size 2, left free for legalization,
+# and its nets are routed again with the diodes'.
+set resized 0
+foreach net [lsort -unique $nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set name [[$driver getMaster] getName]
+    if {![regsub {_1$} $name _2 larger]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $larger]
+    if {$master == "NULL" || [$driver isDoNotTouch]} {
+      continue
+    }
+    $driver swapMaster $master
+    unset -nocomplain known([$driver getName])
+    foreach pin [$driver getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net != "NULL" && [$pin_net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $pin_net
+      }
+    }
+    incr resized
+    puts $report [format "%s %s to %s, driver of %s" [$driver getName] $name $larger [$net getName]]
+  }
+}
+set nets [lsort -unique $nets]
+puts "diode net drivers resized: $resized"
+
 # the diodes are legalised, every other cell stays
 if {$count > 0} {
   remove_fillers
