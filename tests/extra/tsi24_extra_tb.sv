@@ -888,6 +888,157 @@ module tsi24_extra_tb;
     end
   endtask
 
+  // Two groups run beside single paths, each with a member that no egress slot shows. Group 0
+  // takes sources 2, 10 and 18 (head 10, first on slot 2), and group 1 sources 5, 13 and 21
+  // (head 13, first on slot 5). Egress slots 18 and 21 are disabled, and sources 18 and 21 carry
+  // the latest J1 of their groups. Source 18 first takes an increment and a decrement, which leave
+  // its J1 783 payload bytes apart, so group 0 must keep running with no alarm. An NDF then moves
+  // its J1 40 bytes later, so its flag is missing under the egress pointer. From the next byte
+  // slots 2 and 10 must send FF, the context must raise its J1 mismatch alarm, and the group must
+  // align again. Group 1 has low 40 above high 8, so it makes a negative justification every
+  // fourth frame, and it starts within three bytes of the H3. Its pointer steps down to 0, and
+  // the decrement after that reads the J1 byte of every member in H3, source 21 included. Group 1
+  // must run through the whole test with no alarm.
+  localparam int LATE_HEAD = 10;
+  localparam int LATE_MEMBER = 18;
+  localparam int WALK_HEAD = 13;
+  localparam int WALK_MEMBER = 21;
+  localparam int LATE_MOVE = 40;
+
+  task automatic test_hidden_moves();
+    slot_map_t m = single_map();
+    int late_members [3] = '{2, 10, 18};
+    int walk_members [3] = '{5, 13, 21};
+    int shown [2] = '{2, 10};
+    longint boundary;
+    longint move_frame;
+    longint walk_start;
+    longint walk_end;
+    int pointer;
+    int walk_pointer;
+    int missing = -1;
+    byte unsigned moved_number;
+    byte unsigned want;
+    watchdog_us = 2700;
+
+    add_group(m, 0, '{2, 10, 18}, '{2, 10, 18});
+    add_group(m, 1, '{5, 13, 21}, '{5, 13, 21});
+    foreach (late_members[i])
+      m.source_head[late_members[i]] = 5'(LATE_HEAD);
+    foreach (walk_members[i])
+      m.source_head[walk_members[i]] = 5'(WALK_HEAD);
+    m.group_head[0] = 5'(LATE_HEAD);
+    m.group_head[1] = 5'(WALK_HEAD);
+    m.egress_enable[LATE_MEMBER] = 1'b0;
+    m.egress_enable[WALK_MEMBER] = 1'b0;
+    m.low[WALK_HEAD] = 40;
+    m.high[WALK_HEAD] = 8;
+    delays[2] = 150;
+    delays[10] = 250;
+    delays[18] = 350;
+    delays[5] = 559;
+    delays[13] = 659;
+    delays[21] = 760;
+    bring_up_swapped(m, 24'hDBFFDB, boundary);
+    wait_running(LATE_HEAD, boundary + 6);
+    wait_running(WALK_HEAD, boundary + 6);
+    pointer = u_monitor.path_pointer[LATE_HEAD];
+    walk_start = u_monitor.path_last_adjust[WALK_HEAD];
+    walk_pointer = u_monitor.path_pointer[WALK_HEAD];
+    walk_end = walk_start + 4 * (walk_pointer + 1);
+    note($sformatf("group 0 runs with pointer %0d, group 1 with pointer %0d from egress frame %0d",
+                   pointer, walk_pointer, walk_start));
+    if (walk_pointer > 3) begin
+      fail($sformatf("bench: group 1 started with pointer %0d, too far from 0 for its decrements to reach H3", walk_pointer));
+      walk_end = walk_start;
+    end
+    u_spi.expect_register(8'h17, 16'h0300, 16'hFFFF, "GROUP_STATUS while groups 0 and 1 run");
+    u_spi.expect_register(8'h20 + LATE_MEMBER, 16'h0000, 16'hFFFF,
+                          $sformatf("INGRESS_POINTER_EVENTS of slot %0d before its justifications", LATE_MEMBER));
+
+    // upstream increment, then decrement, on the hidden member, checked once the J1 after both is read
+    while (u_source.row < 1 || u_source.row > 7)
+      @(posedge ing_clk);
+    u_source.justify(LATE_MEMBER, 1);
+    wait_source(u_source.frame + 1, 1);
+    u_source.justify(LATE_MEMBER, -1);
+    wait_source(u_source.frame + 2, 1);
+    u_spi.expect_register(8'h20 + LATE_MEMBER, 16'h0101, 16'hFFFF,
+                          $sformatf("INGRESS_POINTER_EVENTS of hidden slot %0d after its justifications", LATE_MEMBER));
+    u_spi.expect_register(8'h17, 16'h0300, 16'hFFFF,
+                          $sformatf("GROUP_STATUS after the justifications of hidden slot %0d", LATE_MEMBER));
+    if (u_monitor.path_starts[LATE_HEAD] != 1 || u_monitor.path_state[LATE_HEAD] != u_monitor.PATH_RUN)
+      fail($sformatf("group 0 aligned again after the justifications of hidden slot %0d (starts %0d)",
+                     LATE_MEMBER, u_monitor.path_starts[LATE_HEAD]));
+    if (u_monitor.path_pointer[LATE_HEAD] != pointer)
+      fail($sformatf("group 0 pointer %0d after the justifications of hidden slot %0d, %0d before",
+                     u_monitor.path_pointer[LATE_HEAD], LATE_MEMBER, pointer));
+
+    // The fabric takes the move at its next frame start, so the J1 that goes missing carries SPE
+    // number frame + 5. The capture starts at the next egress frame boundary and holds that J1 in
+    // its first or second window.
+    u_monitor.allow_disrupt[LATE_HEAD] = 1'b1;
+    while (u_source.row < 1 || u_source.row > 7)
+      @(posedge ing_clk);
+    moved_number = 8'(u_source.frame + 5);
+    move_frame = u_monitor.frame;
+    u_source.set_delay(LATE_MEMBER, delays[LATE_MEMBER] + LATE_MOVE, 1);
+    start_capture();
+    wait_capture(2);
+
+    // first missing flag, under the shown J1 of the same number
+    for (int k = 0; k <= 1 && missing < 0; k++)
+      if (spe_byte(2, pointer + k * SPE_BYTES) == moved_number)
+        missing = pointer + k * SPE_BYTES;
+    if (missing < 0) begin
+      fail($sformatf("egress slot 2 sent no J1 with SPE number %0d at pointer %0d in the capture", moved_number, pointer));
+      return;
+    end
+    note($sformatf("slot %0d J1 missing at SPE byte %0d of the capture, pointer %0d", LATE_MEMBER, missing, pointer));
+
+    foreach (shown[i]) begin
+      for (int n = missing - 4; n <= missing; n++) begin
+        want = after_j1(shown[i], moved_number, n - missing);
+        if (spe_byte(shown[i], n) != want) begin
+          fail($sformatf("egress slot %0d sent %02h %0d bytes before the missing J1 of hidden slot %0d, expected payload %02h",
+                         shown[i], spe_byte(shown[i], n), missing - n, LATE_MEMBER, want));
+          break;
+        end
+      end
+      for (int n = missing + 1; n <= missing + LATE_MOVE; n++)
+        if (spe_byte(shown[i], n) != 8'hFF) begin
+          fail($sformatf("egress slot %0d sent %02h %0d bytes after the missing J1 of hidden slot %0d, expected FF from its next byte",
+                         shown[i], spe_byte(shown[i], n), n - missing, LATE_MEMBER));
+          break;
+        end
+    end
+
+    // alarm of group 0 alone and a new alignment
+    wait_frame_time(move_frame + 4, 4 * 90);
+    u_spi.expect_register(8'h17, 16'h0301, 16'hFFFF,
+                          $sformatf("GROUP_STATUS four frames after the J1 move of hidden slot %0d", LATE_MEMBER));
+    if (u_monitor.path_starts[LATE_HEAD] != 2 || u_monitor.path_state[LATE_HEAD] != u_monitor.PATH_RUN)
+      fail($sformatf("group 0 not aligned again four frames after the J1 move of hidden slot %0d (starts %0d)",
+                     LATE_MEMBER, u_monitor.path_starts[LATE_HEAD]));
+    else
+      note($sformatf("group 0 runs again with pointer %0d", u_monitor.path_pointer[LATE_HEAD]));
+
+    // group 1 past its decrement from pointer 0
+    wait_frame_time(walk_end + 1, 4 * 90);
+    if (u_monitor.path_starts[WALK_HEAD] != 1 || u_monitor.path_state[WALK_HEAD] != u_monitor.PATH_RUN)
+      fail($sformatf("group 1 did not run through its decrements (starts %0d)", u_monitor.path_starts[WALK_HEAD]));
+    else if (u_monitor.path_pointer[WALK_HEAD] != 782 || u_monitor.path_last_adjust[WALK_HEAD] != walk_end)
+      fail($sformatf("group 1 pointer %0d after %0d negative justifications, the last in egress frame %0d, expected 782 from frame %0d",
+                     u_monitor.path_pointer[WALK_HEAD], u_monitor.path_negative[WALK_HEAD],
+                     u_monitor.path_last_adjust[WALK_HEAD], walk_end));
+    else
+      note($sformatf("group 1 took pointer 0 to 782 in egress frame %0d", walk_end));
+    u_spi.expect_register(8'h17, 16'h0300, 16'hFFFF, "GROUP_STATUS at the end");
+    u_spi.expect_register(8'h16, 16'h0000, 16'hFFFF, "GROUP_ALARM at the end");
+    expect_justifications(LATE_HEAD, u_monitor.path_positive[LATE_HEAD], u_monitor.path_negative[LATE_HEAD]);
+    expect_justifications(WALK_HEAD, u_monitor.path_positive[WALK_HEAD], u_monitor.path_negative[WALK_HEAD]);
+  endtask
+
   task automatic wait_source(longint frame, int row);
     while (u_source.frame < frame || (u_source.frame == frame && u_source.row < row))
       @(posedge ing_clk);
@@ -1194,6 +1345,7 @@ module tsi24_extra_tb;
       "stop_timing":   test_stop_timing();
       "hidden_member": test_hidden_member();
       "hidden_single": test_hidden_single();
+      "hidden_moves":  test_hidden_moves();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
