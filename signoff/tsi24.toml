@@ -14,14 +14,15 @@ gds = "build/flow/finish/tsi24.gds"
 # never align, a slot leaving LOP on the third NEW frame after an INVALID run, groups at both ends
 # of the skew limits, the TAP left in a test state across rst_n with trst_n high and tck idle,
 # slots enabled onto paths that ran unseen, group contexts taken out of use at a swap, the stop
-# of every member on a J1 mismatch, and J1 flags out of place on members that no slot shows.
+# of every member on a J1 mismatch, and J1 flags out of place on members that no slot shows, moved
+# earlier or later, beside upstream justifications of such a member and a decrement from pointer 0.
 [[extra_bench]]
 top = "tsi24_extra_tb"
 files = ["tb/tsi24_tb_pkg.sv", "tb/fabric_source.sv", "tb/egress_monitor.sv", "tb/spi_master.sv",
          "tb/tap_driver.sv", "tests/extra/tsi24_extra_tb.sv"]
 plusargs = ["+test=justification", "+test=waiting", "+test=lop_exit", "+test=skew_limit",
             "+test=tap_powerup", "+test=late_enable", "+test=unprovision", "+test=stop_timing",
-            "+test=hidden_member", "+test=hidden_single"]
+            "+test=hidden_member", "+test=hidden_single", "+test=hidden_moves"]
 
 # pad views beside the kit's cells
 [[corner]]

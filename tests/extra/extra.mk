@@ -2,7 +2,7 @@ EXTRA_BUILD := build/extra$(if $(filter-out 8,$(GROUP_CONTEXTS)),_$(GROUP_CONTEX
 EXTRA_SOURCES := tb/tsi24_tb_pkg.sv tb/fabric_source.sv tb/egress_monitor.sv tb/spi_master.sv \
                  tb/tap_driver.sv tests/extra/tsi24_extra_tb.sv
 EXTRA_RUNS ?= justification waiting lop_exit skew_limit tap_powerup late_enable unprovision \
-              stop_timing hidden_member hidden_single
+              stop_timing hidden_member hidden_single hidden_moves
 
 .PHONY: sim-extra
 
