@@ -967,6 +967,9 @@ module tsi24_extra_tb;
                           $sformatf("INGRESS_POINTER_EVENTS of hidden slot %0d after its justifications", LATE_MEMBER));
     u_spi.expect_register(8'h17, 16'h0300, 16'hFFFF,
                           $sformatf("GROUP_STATUS after the justifications of hidden slot %0d", LATE_MEMBER));
+
+    // the monitor judges a stop at the next H1/H2, so disruption is allowed only after it
+    wait_frame_time(u_monitor.frame, 4 * 90);
     if (u_monitor.path_starts[LATE_HEAD] != 1 || u_monitor.path_state[LATE_HEAD] != u_monitor.PATH_RUN)
       fail($sformatf("group 0 aligned again after the justifications of hidden slot %0d (starts %0d)",
                      LATE_MEMBER, u_monitor.path_starts[LATE_HEAD]));
