@@ -397,6 +397,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - j1-check-2
+     - 04b37d4 (bench) on aba2224 and 75cc5ad
+     - extra bench (``make sim-extra``): ``hidden_moves`` (late J1, upstream justifications and H3 of a decrement from 0 on hidden members) passes on aba2224 and fails in its late J1 phase alone on 75cc5ad, at 8 and 4 group contexts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -447,6 +456,9 @@ j1-check-1 adds the extra-bench runs that show the J1 check of a member that no 
 shows, and runs them on the RTL before and after the mend of a033266, at 8 and at 4 group
 contexts.
 
+j1-check-2 adds the extra-bench run for a hidden member's late J1, its upstream justifications and
+a J1 read in H3, and runs it on the RTL of aba2224 and of 75cc5ad.
+
 gating-equiv-3 brings the gold of that check up to release 2.0's six function mends. The check
 failed on the mended RTL with 106 unproven cells, all of them in the mended logic, and passes with
 the extended gold patch. It still fails with the skew limit put back to 384 bytes on the gate side.
@@ -466,7 +478,8 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 (signoff-6 and signoff-7), :doc:`antenna-probe-2`, :doc:`release-2`, :doc:`antenna-probe-3`, :doc:`release-3`, :doc:`eco1-1` (signoff-8 and eco1-1),
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
-:doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`.
+:doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`,
+:doc:`j1-check-2`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
