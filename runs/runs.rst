@@ -406,6 +406,24 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - signoff-12
+     - 1321763
+     - release 2.0 with the seventh mend: clean clone, make signoff with --record; stopped after ``electrical`` failed 25 of 28 items (slew at ``u_dsk2`` A_ADDR[9], 0.6019 ns against 0.5952 ns at slow, behind an antenna diode); no record row
+     - +0.234 (stage report after ``eco_antenna``)
+     - -
+     - +0.041 (fast, stage report)
+     - 0
+     - -
+     - -
+   * - signoff-13
+     - 83dc35c
+     - release 2.0 with the seven function mends: clean clone, make signoff with --record; SIGNOFF PASS, 29 groups; every later part of ``make signoff`` passed; renews the ``tsi24`` rows of ``runs/signoff.csv``
+     - +0.234
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 1.0572e6 (sign-off figure)
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -456,6 +474,12 @@ j1-check-1 adds the extra-bench runs that show the J1 check of a member that no 
 shows, and runs them on the RTL before and after the mend of a033266, at 8 and at 4 group
 contexts.
 
+signoff-12 is the first whole run of release 2.0 with the seventh mend. The diode that
+``eco_antenna`` put on an SRAM address pin took its slew over the macro's limit, and commit
+83dc35c sizes up the diode nets' drivers. signoff-13 is the same run with that fix: it passed,
+with every later part of ``make signoff``, and its ``tsi24`` rows of ``runs/signoff.csv`` are
+committed with its record.
+
 j1-check-2 adds the extra-bench run for a hidden member's late J1, its upstream justifications and
 a J1 read in H3, and runs it on the RTL of aba2224 and of 75cc5ad.
 
@@ -479,7 +503,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
 :doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`,
-:doc:`j1-check-2`.
+:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
