@@ -9,16 +9,16 @@ specification, the interface and the integration notes for package, board and te
 
 <img src="doc/images/tsi24_layout.png" width="400" alt="tsi24 routed layout">
 
-The picture is the routed database of release 2.0 (run signoff-11, commit 7ae269c, drawn by
+The picture is the routed database of release 2.0 (run signoff-13, commit 83dc35c, drawn by
 `make picture` on its final DEF): the pad ring, the two slot-map macros on the north edge and the
-four deskew macros around the central channel, the signal routing in yellow, and the 132 spare
+four deskew macros around the central channel, the signal routing in yellow, and the 90 spare
 cell clusters outlined in red. Releases 1.0 to 1.2 had the same macros and pads and no spares.
 
 <img src="doc/images/tsi24_ir.png" width="400" alt="tsi24 static IR drop, VDD and VSS">
 
 The second picture is the static drop of VDD (left) and VSS (right) at the virus power of release
-2.0, from blue at no drop to red at 3.67 mV, drawn by `flow/ir_map.py` from sign-off's pin
-voltages (`make handoff`, run signoff-11).
+2.0, from blue at no drop to red at 3.76 mV, drawn by `flow/ir_map.py` from sign-off's pin
+voltages (`make handoff`, run signoff-13).
 
 **Status: release 1.2, signed off, from commit 9fcf34f (run release-4).** Release 1.2 is
 release 1.1 with ECO 1, its first functional change after sign-off: loss of pointer on the eighth
@@ -39,71 +39,81 @@ release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were sig
 
 **The main branch holds release 2.0, not yet released.** Release 2.0 is a new base layout for the
 next mask set, with release 1.2's ports, outline and pad order, spare cells for metal-only changes,
-and release 1.2's function with six defects mended (runs/defects-1.rst): the exit from loss of
-pointer on the third NEW frame after an INVALID run, the egress pointer of a path that ran while no
-egress slot showed it, alignment at 380 to 382 bytes of skew (383 and 384 bytes can give either
-outcome, 385 to 398 raise the alarm), path AIS from row 0 of the new map for a group context taken
-out of use, path AIS from the next byte of every member after a J1 mismatch, and `rst_n` clearing
-the TAP's `test_mode` and MBIST request. Each has a test in the extra bench that fails on the RTL
-of 279d045 and passes on that of 7ae269c. Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
+and release 1.2's function with seven defects mended. Six are in runs/defects-1.rst: the exit from
+loss of pointer on the third NEW frame after an INVALID run, the egress pointer of a path that ran
+while no egress slot showed it, alignment at 380 to 382 bytes of skew (383 and 384 bytes can give
+either outcome, 385 to 398 raise the alarm), path AIS from row 0 of the new map for a group context
+taken out of use, path AIS from the next byte of every member after a J1 mismatch, and `rst_n`
+clearing the TAP's `test_mode` and MBIST request. Each has a test in the extra bench that fails on
+the RTL of 279d045 and passes on that of 7ae269c. The seventh (aba2224, runs/j1-check-1.rst) checks
+the J1 flag of every member of a running path, whether an egress slot shows the member or not;
+its tests (`hidden_member`, `hidden_single`, `hidden_moves`) fail on the RTL of 75cc5ad and pass
+on that of aba2224 (runs/j1-check-2.rst). The RTL is frozen at aba2224.
+
+Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
 `tests/` and `design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
 that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench of release 1.2, and
 ECO 1's scripts and configuration have left the branch.
 
-What release 2.0 adds: 132 spare cell clusters placed by the slack of the registers around them
-(the specification's Floorplan section, `flow/spares.tcl`), the IDCODE version bits on kept tie
-pairs that a metal-only change can swap (`flow/version_ties.tcl`), a free load on every clock net
+What release 2.0 adds: 90 spare cell clusters placed by the slack of the registers around them
+(the specification's Floorplan section, `flow/spares.tcl`) in a budget of 15,000 um2, the
+IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/version_ties.tcl`), a free load on every clock net
 above the leaves, the outline held at 524 rows of 4,127 sites, hold repair margins of 0.1 ns
 (functional) and 0.08 ns (shift), VDD feeds that end clear of the pads' slotted TopMetal2 (no GDS
 patch), the strict antenna probe on the build's own routing inside the flow, and
-`make gating-equiv` against release 1.0's RTL with ECO 1's change and the six mends from
+`make gating-equiv` against release 1.0's RTL with ECO 1's change and the seven mends from
 `scripts/gating_equiv_ref.patch`. CI's chain, floorplan and version-tie checks read the spares.
 
-Run signoff-11 (runs/signoff-11.rst) is the whole run with `--record` of the mended RTL: one
-`make signoff FLOW_THREADS=8 THREADS=14 SIGNOFF_FLAGS=--record` from a clean clone of 7ae269c,
-with `build/` linked to an empty folder, printed `SIGNOFF PASS tsi24: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record` with an empty `not_run`, setup +0.203 ns at slow and hold
-+0.047 ns at fast, and its `tsi24` rows of `runs/signoff.csv` were committed in 0ca1ae6. A second
-clean build beside it gave the same stage databases byte for byte from synthesis through
-`finish`, and a GDS that differs only in its time stamps. The own scripts, the strict antenna probe, the hand-off read-back and the
-metal-only trial passed in the same `make signoff`, except `make gating-equiv`, whose gold at
-7ae269c still lacked the six mends; with the gold of 064b501 it passes on the same RTL (21,758 of
-21,758 cells proven), and the release run repeats it.
+Run signoff-13 (runs/signoff-13.rst) is the whole run with `--record` of the RTL with the seven
+mends: one `make signoff FLOW_THREADS=10 THREADS=14 SIGNOFF_FLAGS=--record` from a clean clone of
+83dc35c, with `build/` linked to an empty folder, printed `SIGNOFF PASS tsi24: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record` with an empty `not_run`, setup +0.234 ns at
+slow and hold +0.058 ns at fast, and its `tsi24` rows of `runs/signoff.csv` are committed in
+45f66be. Every later part of the same `make signoff` passed: the strict antenna probe, the scan
+shift and four-state simulations, the chain, floorplan, layer, clock-headroom and version-tie
+checks, `make gating-equiv` (21,779 of 21,779 cells proven), the spare report, the hand-off
+read-back and the metal-only trial, in 3:19:39 of wall time. Its first attempt, signoff-12 of
+1321763, was stopped after the electrical group failed on one SRAM address pin whose slew at slow
+an antenna diode had taken 6.7 ps over the macro's limit (runs/signoff-12.rst); commit 83dc35c
+takes each diode net's size-1 driver to size 2. The extra-bench run `hidden_moves` was added after
+83dc35c, so signoff-13's mutant and coverage groups ran without it; the CI trial of 4bf4303 ran
+them with it (the same mutant figures, branches 95.35%).
 
-Earlier builds of release 2.0 (signoff-10, release-5 and the builds of runs/eco-setup-2.rst)
-were of the RTL before the mends; their records give the faults that commits 3126c8a (the tree
-stage's mirroring), f1791d0 and 834d4c2 (setup after routing, egress hold) fixed. Release 2.0
-needs the release run, from a clean clone of a commit that holds signoff-11's row, and release
-1.2 stays the signed-off design until it passes. `signoff/pending` lists nothing.
+Earlier builds of release 2.0 (signoff-10, release-5, the builds of runs/eco-setup-2.rst and
+signoff-11) were of the RTL before the seventh mend or before the six; their records give the
+faults that commits 3126c8a (the tree stage's mirroring), f1791d0 and 834d4c2 (setup after
+routing, egress hold) fixed. Release 2.0 needs the release run, from a clean clone of a commit
+that holds signoff-13's rows, and release 1.2 stays the signed-off design until it passes.
+`signoff/pending` lists nothing.
 
 ## Targets and results
 
-Release 2.0's figures come from signoff-11, the whole run with `--record` of commit 7ae269c
-(runs/signoff-11.rst), the RTL with the six mends, unless a cell names another run. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
+Release 2.0's figures come from signoff-13, the whole run with `--record` of commit 83dc35c
+(runs/signoff-13.rst), the RTL with the seven mends, unless a cell names another run. Release 1.2's figures come from release-4, the `make signoff` of commit 9fcf34f
 (runs/release-4.rst); release 1.1's from release-3, that of commit e6d5ca8
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 2.0, not released (signoff-11, 7ae269c) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+| target | specification | release 2.0, not released (signoff-13, 83dc35c) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
 |---|---|---|---|---|---|
 | throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 | 2.000 |
-| bench | every run passes, under 40 s together | every run passes on RTL (bench group 17 of 17, the extra bench's 8 runs besides) and on both netlists (gatesim, 24 of 24); the locked bench 92 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 (survivors 15, 23, 30) and 18 of 20 in control logic with the locked bench alone; 19 of 20 in control logic with the extra bench (survivor 101) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
-| coverage | 90% of lines and branches | 99.24% of lines, 95.07% of branches | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
-| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,653 logic cells and 8,901 registers; 2,024 spare cells in 132 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
+| bench | every run passes, under 40 s together | every run passes on RTL (bench group 17 of 17, the extra bench's 10 runs besides, 11 since 4bf4303) and on both netlists (gatesim, 24 of 24); the locked bench 77 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 (survivors 15, 23, 30) and 18 of 20 in control logic with the locked bench alone; 19 of 20 in control logic with the extra bench (survivor 101); the same in the CI trial of 4bf4303 | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.24% of lines, 95.09% of branches (95.35% with `hidden_moves`, CI trial of 4bf4303) | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
+| size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,990 logic cells and 8,913 registers; 1,380 spare cells in 90 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
 | die area | at most 8,081,000 um2 | the same as release 1.1 (outline held) | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
-| utilization | 53% at placement | 56.49% of the core routed | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
+| utilization | 53% at placement | 53.93% at placement with the spares (53.55% without); 56.45% of the core routed | 56.09% of the core | 55.91% of the core after the ECO | 57.16% |
 | pads per side | at most 22 | the same | the same | west 22, east 22, north 19, south 20 | the same |
-| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.203 ns in func and mbist (recovery of `rst_n` at an ingress reset synchroniser; worst data path +0.387 ns), +6.967 ns in scan_shift | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
-| routed hold, all modes | met at slow and fast | +0.047 ns at fast, +0.079 ns at slow | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
+| routed setup, all modes | met at slow, with 0.1 ns aimed for | +0.234 ns in func and mbist (scan input `ing_data[15]` against the functional crossing bound), +6.987 ns in scan_shift | +0.249 ns in func and mbist, +6.306 ns in scan_shift (release 1.1 in the same build: the same) | +0.249 ns in func and mbist, +6.254 ns in scan_shift | +0.467, +7.864 ns |
+| routed hold, all modes | met at slow and fast | +0.058 ns at fast, +0.088 ns at slow | +0.020 ns at fast, +0.056 ns at slow (release 1.1 in the same build: +0.047, +0.056 ns) | +0.043 ns at fast, +0.022 ns at slow | +0.046 ns |
 | electrical | slew 2.5 ns, 300 fF, fanout 8 | met (28 of 28) | met | met (pads judged on their delay tables) | met |
-| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.67 mV, 0.31%; VSS 3.26 mV, 0.27% | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
-| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 72.78 mW: clock network 10.06, flip-flops 15.09, logic 7.71, macros 13.71, pads 26.20 | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
+| static IR at virus power | at most 1.6% (2% at 1.25 x) | VDD 3.76 mV, 0.31%; VSS 3.27 mV, 0.27% | VDD 3.36 mV, 0.28%; VSS 3.74 mV, 0.31% | VDD 3.37 mV, 0.28%; VSS 3.75 mV, 0.31% | VDD 0.53%, VSS 0.64% |
+| virus power | at most 100 mW, 85 mW aimed for (release 1.1) | 73.07 mW: clock network 10.26, flip-flops 15.18, logic 7.74, macros 13.69, pads 26.20 | 72.84 mW: clock network 10.18, flip-flops 14.90, logic 7.86, macros 13.69, pads 26.20 | 72.79 mW: clock network 10.18, flip-flops 14.89, logic 7.81, macros 13.69, pads 26.21 | 126.11 mW (43.89, 33.66, 8.6, 13.7, 26.2) |
 | MBIST on all six macros | passes on the final netlist | every bench run passes on the synthesized and the final netlist (gatesim) | the same | every bench run passes on the synthesized and the final netlist | the same |
 | DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
-| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 3 before its diodes, worst 254.8) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
+| antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 6 before its diodes, worst 269.2) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 1,564 s for `.ci/run` on a clean clone of 299a510 with an empty HOME, beside a flow build (mutants 1,551 s), over the aim since the extra bench's six new runs | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| CI time | about 20 minutes | 1,797 s for `.ci/run` on a clean clone of 4bf4303 with an empty HOME, beside a flow build (mutants 1,785 s), over the aim since the extra bench's new runs (11 runs, about 132 s together) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
@@ -154,12 +164,13 @@ Not checked, and so not part of any figure above:
 
 - The metal fill exists in the GDS alone, so no timing figure includes its capacitance (at most
   about 0.04 fF/um on the side of a wire that fill lies beside, against 0.09 to 0.17 fF/um of the
-  wire itself). The setup margin of +0.249 ns at slow is the only allowance for it.
+  wire itself). The setup margin at slow (+0.249 ns in release 1.2, +0.234 ns in signoff-13) is
+  the only allowance for it.
 - The hand-off views are read back by OpenROAD and KLayout (`make handoff`), but the netlist with
   supplies is not read back and the DEF only for its die area.
 - The kit provides the macros' fast Liberty at -55 C only, used for the -40 C corner.
 - The kit's extra DRC rules, which the sign-off command leaves out at a release of over 10,000
-  cells, ran on release 2.0's layout in signoff-10 (863 rules, clean); for releases 1.1 and 1.2
+  cells, ran on release 2.0's layout in signoff-10, signoff-11 and signoff-13 (863 rules, clean); for releases 1.1 and 1.2
   they last ran in signoff-7, on release-2's routing before the diodes and the seal ring fix
   (only the four pad pockets, then filled by a GDS patch).
 - The strict antenna probe is the sign-off command's notes' variant of the kit's deck, not one of
@@ -191,39 +202,43 @@ Weaknesses:
   2.41 kOhm in the first build of f1791d0, and that clock arrived 0.6 ns later at fast. The egress
   outputs' hold cells are counted on each build (`eco_egress`, now up to 24), and the setup and
   hold repair after routing time the tree as routed, but no routing rule for the tree was tried.
-- Hold at fast is thin: +0.047 ns by sign-off in signoff-11, and +0.021 ns on the resumed build
-  of 941c024, where the flow's stage timing read +0.052 ns; the post-route stages judge hold with a
+- Hold at fast is thin: +0.058 ns by sign-off in signoff-13, +0.047 ns in signoff-11, and
+  +0.021 ns on the resumed build of 941c024, where the flow's stage timing read +0.052 ns; the post-route stages judge hold with a
   margin of 0.05 ns in a session that loads both corners, and the cause of that difference was not
   traced.
 - Setup margin after routing has varied from build to build (+0.231, +0.017, -0.031 and +0.203 ns
   after the ECO stages of signoff-10, release-5, the first build of f1791d0 and signoff-11): long nets on single-size
   drivers (a221oi_1, nand4_1) take their delay from the coupling that later routing adds. The
-  rules of f1791d0 and the second pass of 834d4c2 answer what those builds showed; signoff-11 is
-  the one whole run with them.
+  rules of f1791d0 and the second pass of 834d4c2 answer what those builds showed; signoff-11
+  (+0.203 ns) and signoff-13 (+0.234 ns) are the whole runs with them.
 - The locked bench's RTL runs take 52 to 61 s together on the gated RTL, against the 40 s aim
   (release 1.0: 36.7 s), because every clock gate is a clock of its own in the simulator; mutants
   and gate simulations slow down with it. The bench is held as released.
 - Mutants 15, 23 and 30 survive the locked bench, and 101 among the control mutants (27 of 30
   and 18 of 20 by the locked bench alone, in the sign-off command's mutant group on 90e607c with
   the mended RTL, 1,870 s at five jobs).
-- The extra bench's eight runs take about 95 s together, besides the locked bench's 92 s
-  (signoff-11), so the mutant group took 1,551 s in a CI trial of 299a510 and `.ci/run` 1,564 s,
-  over the 20-minute aim. Every mutant that survives the locked
-  bench reruns them.
+- The extra bench's eleven runs take about 132 s together (runs/j1-check-2.rst), besides the
+  locked bench's 101 s, so the mutant group took 1,785 s in a CI trial of 4bf4303 beside a flow
+  build and `.ci/run` 1,797 s, over the 20-minute aim. Every mutant that survives the locked bench
+  reruns them.
 - Of the causes that stop a running path, a J1 mismatch sends path AIS from the next byte of every
   member (`stop_timing`). An absent member, a read underflow or a fill alarm sends it from the
   first word loaded after the path state leaves RUN, so a word loaded in the cycle of the change
   can still carry payload; the moment of an absence is not visible at the pins, and no test pins
   it down.
-- The J1 check of a member that no egress slot shows is tested with a J1 moved earlier
-  (`hidden_member`, `hidden_single`), not with a late J1 or one in H3 of a decrement.
+- The J1 check of a member that no egress slot shows is tested with a J1 moved 40 bytes earlier
+  or later, upstream justifications of such a member, and the egress pointer's decrement from 0
+  that reads its J1 in H3 (`hidden_member`, `hidden_single`, `hidden_moves`). A member's own J1
+  arriving in H3 of an ingress decrement was not tried, because the bench's fabric source does not
+  make a decrement from pointer 0 (runs/j1-check-2.rst).
 - The extra bench runs at 8 group contexts in sign-off and CI. `make sim-extra GROUP_CONTEXTS=4`
-  builds it with 4, where `hidden_member` and `hidden_single` pass (runs/j1-check-1.rst), but its
-  monitor still takes 8 from the bench package and the other runs were not tried there. A context
-  index at or above `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4
-  contexts and linted at 4 to 8, not tested in the project's benches.
+  builds it with 4, where the three hidden-member runs and six others pass; `skew_limit` and
+  `unprovision` fail there because they provision group contexts 4 to 7 (runs/j1-check-2.rst),
+  and the monitor still takes 8 from the bench package. A context index at or above
+  `GROUP_CONTEXTS` in a build with fewer was tried in a throw-away bench at 4 contexts and linted
+  at 4 to 8, not tested in the project's benches.
 - Release 2.0 reads IDCODE version 2, as release 1.2 does, although its function differs in the
-  six mends; software cannot tell the two apart by IDCODE. The locked bench expects version 2.
+  seven mends; software cannot tell the two apart by IDCODE. The locked bench expects version 2.
 - After `rst_n` the TAP's instruction can still read SCAN_MODE while `test_mode` is 0, until the
   instruction is loaded again. A board that runs `tck` with `tms` floating can still walk the TAP
   into a test state; the mend covers a TAP left with `tck` idle. `make gating-equiv` takes resets
@@ -241,10 +256,14 @@ Weaknesses:
   (`RequiredCmp::requiredsSave`) in the timing-driven mode on the gated netlist. The same stop
   came back with the installed OpenROAD on release 2.0's netlist (runs/spares-1.rst).
 - Release 2.0's spare plan guarantees a spare within reach of every covered endpoint's slack for a
-  single inverter or nand2 only; other kinds cost more (the specification's cost by kind), and two
-  endpoints at the place stage's estimate have a cluster that costs more than their slack, because
-  the area budget was spent (runs/spares-1.rst). The distance to the nearest spare flip-flop is
-  reported but not bounded (up to 455 um).
+  single inverter or nand2 only; other kinds cost more (the specification's cost by kind), and six
+  endpoints at the place stage's estimate (least `u_ptr_gen.path_pointer[74]`, +0.334 ns of slack
+  and its cluster 134 um away) have a cluster that costs more than their slack, because the area
+  budget was cut to 15,000 um2 to keep the placed utilization under the floorplan check's bound
+  with the seventh mend's logic (runs/spares-1.rst, runs/j1-check-1.rst). On the routed database
+  with sign-off's parasitics the spare report finds every register covered (least margin
+  +0.142 ns, signoff-13). The distance to the nearest spare flip-flop is reported but not bounded
+  (up to 741 um, since only 30 clusters hold one).
 - Four name look-ups in `eco.tcl`, `eco_fix.tcl`, `eco_setup.tcl` and `eco_size.tcl` use `lsearch`'s
   glob matching on escaped names; they only keep lists free of repeats, and `eco_scan_in`'s, which
   locked a resized cell, was fixed (runs/signoff-9.rst).
