@@ -8,15 +8,17 @@ give what the package, the board and the test program need, taken from the hand-
 in the tsi24 interface document and are not repeated here.
 
 These notes describe release 2.0. Unless a figure names another run, it comes from run
-signoff-11, in which ``make signoff`` built the layout and ran sign-off in one build from a clean
-checkout of commit 7ae269c (runs/signoff-11.rst). That commit holds release 2.0 with six mends of
-its function (runs/defects-1.rst). Every sign-off group that applied passed there (29 of them),
-and so did every later part of ``make signoff`` but ``make gating-equiv``, whose reference at that
-commit did not yet carry the six mends (runs/gating-equiv-3.rst). The run was made with
-``--record``, which cannot be combined with the release bars, so release 1.2 stays the signed-off
-design until a release run of release 2.0 is recorded. Figures of releases 1.0 to 1.2 are kept
-only where they show what changed for the board or the test program, and each names its release
-and run.
+signoff-13, in which ``make signoff`` built the layout and ran sign-off in one build from a clean
+checkout of commit 83dc35c (runs/signoff-13.rst). Its RTL is frozen at commit aba2224, which holds
+release 2.0 with seven mends of its function (runs/defects-1.rst and runs/j1-check-1.rst). Every
+sign-off group that applied passed there (29 of them), and so did every later part of
+``make signoff``, which ended with status 0. These parts are the strict antenna probe, the scan
+shift and four-state simulations, the chain, floorplan, layer, clock-headroom and version-tie
+checks, ``make gating-equiv``, the spare report, the hand-off views with their read-back and the
+metal-only trial. The run was made with ``--record``, which cannot be combined with the release
+bars, so release 1.2 stays the signed-off design until a release run of release 2.0 is recorded.
+Figures of releases 1.0 to 1.2 are kept only where they show what changed for the board or the
+test program, and each names its release and run.
 
 Releases
 --------
@@ -53,10 +55,10 @@ Releases
      - release 1.2's with seven mends (LOP entry, skew limit, TAP after ``rst_n``, late slot
        enable, unprovisioning at a swap, stop after a J1 mismatch, J1 check of a member that no
        slot shows), IDCODE 0x25424001
-     - a new layout of release 1.2's outline and pad order, with 132 spare cell clusters and the
-       IDCODE version bits on kept tie pairs, 72.78 mW
-     - 7ae269c, signoff-11 (not the release run)
-     - ``make signoff`` at 7ae269c
+     - a new layout of release 1.2's outline and pad order, with 90 spare cell clusters and the
+       IDCODE version bits on kept tie pairs, 73.07 mW
+     - 83dc35c, signoff-13 (not the release run)
+     - ``make signoff`` at 83dc35c
 
 Each release is rebuilt at its own commit, because the sources of a later commit no longer build
 it. Release 2.0 keeps release 1.2's ports, IDCODE, outline (524 rows of 4,127 sites), pad order
@@ -103,22 +105,22 @@ The figures that differ are these. The test program must follow the new scan cha
    :header-rows: 1
 
    * - figure
-     - release 2.0 (signoff-11)
+     - release 2.0 (signoff-13)
      - release 1.2 (release-4)
    * - virus power
-     - 72.78 mW
+     - 73.07 mW
      - 72.84 mW
    * - static drop, VDD and VSS
-     - 3.67 mV, 3.26 mV
+     - 3.76 mV, 3.27 mV
      - 3.36 mV, 3.74 mV
    * - setup, slow corner
-     - +0.203 ns
+     - +0.234 ns
      - +0.249 ns
    * - hold, fast corner
-     - +0.047 ns
+     - +0.058 ns
      - +0.020 ns
    * - flip-flops per scan chain
-     - 358 to 372
+     - 358 to 373
      - 346 to 371
 
 The VDD drop is higher than release 1.2's because the VDD feeds now end 36.5 um into their pads,
@@ -145,7 +147,7 @@ Pad order
 Pads are numbered clockwise from the west end of the north side, as ``flow/handoff.tcl`` lists
 them in ``pad_order.csv``. The position is the centre of the I/O cell along its side. Every bond
 pad is 70 um square and sits 70 um inside the die edge, outside its I/O cell. The tables were
-generated from the ``pad_order.csv`` that signoff-11's ``make handoff`` wrote, and they give the
+generated from the ``pad_order.csv`` that signoff-13's ``make handoff`` wrote, and they give the
 same pads, cells, signals and positions as release-3's.
 
 .. include:: pad_order.inc
@@ -188,33 +190,33 @@ Power and static drop
 The virus workload is the bench run ``+test=virus``, counted from 1,125,515 ns to 1,625,512 ns,
 in which every slot carries payload, every group justifies once, the maps swap every frame and
 every SRAM port is busy whenever it can be. Sign-off's power analysis (mode ``func``, typical
-corner, 1.2 V, 25 C, with 100% of its 210,751 pins annotated from the run) gives 72.78 mW. The
+corner, 1.2 V, 25 C, with 100% of its 211,454 pins annotated from the run) gives 73.07 mW. The
 activity comes from a simulation without cell delays, so glitch power is not included.
 
-.. list-table:: Power at the virus workload (signoff-11)
+.. list-table:: Power at the virus workload (signoff-13)
    :header-rows: 1
 
    * - share
      - mW
    * - clock network
-     - 10.06
+     - 10.26
    * - sequential cells
-     - 15.09
+     - 15.18
    * - combinational cells
-     - 7.71
+     - 7.74
    * - macros
-     - 13.71
+     - 13.69
    * - I/O pads
      - 26.20
    * - total
-     - 72.78
+     - 73.07
 
 The static drop was analysed on the core rails at the total less the pads' own current
-(46.58 mW), with each rail fed only at its four core supply pads. IOVDD and IOVSS were not
+(46.87 mW), with each rail fed only at its four core supply pads. IOVDD and IOVSS were not
 analysed, because they feed no core cell. The mean is over every supply pin in sign-off's
 voltage report, filler cells included.
 
-.. list-table:: Static drop at virus power (signoff-11)
+.. list-table:: Static drop at virus power (signoff-13)
    :header-rows: 1
 
    * - rail
@@ -222,20 +224,20 @@ voltage report, filler cells included.
      - mean
      - where it is worst
    * - VDD
-     - 3.67 mV (0.31%)
-     - 2.71 mV
-     - (1,740.55, 1,992.34) um, ``core_clk_balance_155``, an ``sg13g2_buf_2`` of the ``core_clk``
+     - 3.76 mV (0.31%)
+     - 2.73 mV
+     - (1,558.80, 1,992.57) um, ``core_clk_tree_6_1``, an ``sg13g2_buf_16`` of the ``core_clk``
        tree 46 um above ``u_dsk1``
    * - VSS
-     - 3.26 mV (0.27%)
-     - 2.54 mV
-     - (1,420.28, 1,633.26) um, ``load_slew8766``, an ``sg13g2_buf_8`` in the gap between
-       ``u_dsk0`` and ``u_dsk1``
+     - 3.27 mV (0.27%)
+     - 2.55 mV
+     - (1,417.68, 1,557.36) um, ``ANTENNA_168``, an ``sg13g2_antennanp`` where the gap between
+       ``u_dsk0`` and ``u_dsk1`` meets the central channel
 
 The limit is 1.6% at virus power, which is 2% at 1.25 times that power. The specification gives
 the whole limit to the die, so the drop in the package and on the board comes on top of these
 figures and is not budgeted here. The IR map of both rails is handed off as ``tsi24_ir.png``,
-drawn from blue at no drop to red at 3.67 mV.
+drawn from blue at no drop to red at 3.76 mV.
 
 Clocks at the pins
 ------------------
@@ -308,15 +310,15 @@ Clock trees
 
 Each clock has a tree of its own from its pad, built by the flow with buffers sized to their
 loads. Behind the trees sit 307 clock gates (``sg13g2_slgcp_1`` through the ``clock_gate``
-wrapper), 280 on ``core_clk`` and 27 on ``ing_clk``. They clock 6,104 of the 8,901 registers only
+wrapper), 280 on ``core_clk`` and 27 on ``ing_clk``. They clock 6,104 of the 8,913 registers only
 in the cycles in which their bank loads. Every gate is open while ``test_mode`` and the scan
 enable are both 1, so scan shift clocks every register. The buffers, registers and levels of the
-table were counted on the final DEF of signoff-11 (``build/flow/finish/tsi24.def``) by tracing
+table were counted on the final DEF of signoff-13 (``build/flow/finish/tsi24.def``) by tracing
 each clock from its pad through buffers and gates, with the antenna diodes on clock nets left out.
 A level is one buffer or gate. The arrival is sign-off's mean over the registers of the clock,
 at the slow corner with extracted wires.
 
-.. list-table:: Clock trees (signoff-11)
+.. list-table:: Clock trees (signoff-13)
    :header-rows: 1
 
    * - clock
@@ -325,26 +327,27 @@ at the slow corner with extracted wires.
      - levels from the pad
      - mean register arrival, slow (ns)
    * - ``core_clk``
-     - 23, 57, 310, 2,954
-     - 2,287 and 4,393
-     - 13 to 20
-     - 3.15
+     - 25, 59, 314, 2,925
+     - 2,299 and 4,393
+     - 12 to 19
+     - 2.99
    * - ``ing_clk``
-     - 2, 21, 102, 1,044
+     - 3, 22, 111, 1,060
      - 441 and 1,711
-     - 6 to 13
-     - 2.19
+     - 6 to 15
+     - 2.35
    * - ``tck``
-     - 0, 0, 1, 10
+     - 0, 0, 2, 9
      - 69
      - 2
-     - 0.70
+     - 0.65
 
-At typical and fast the mean ``core_clk`` insertion at the registers is 1.97 ns and 1.30 ns.
-Sign-off's clock skew figure is 1.09 ns, and no port register lies more than 0.27 ns from its
-clock's mean arrival (``ing_clk`` at slow is the widest). The worst clock slew at a register is
-104.1 ps at typical. The I/O budgets of the previous section already include these
-latencies, so the board sees only the pin figures given there.
+At typical and fast the mean ``core_clk`` insertion at the registers is 1.88 ns and 1.25 ns.
+Sign-off's clock skew figure is 1.19 ns, and no port register lies more than 0.25 ns from its
+clock's mean arrival (``core_clk`` at slow in mode ``scan_shift`` is the widest, and ``ing_clk``
+at slow follows with 0.24 ns). The worst clock slew at a register is 102.2 ps at typical. The I/O
+budgets of the previous section already include these latencies, so the board sees only the pin
+figures given there.
 
 Resets
 ------
@@ -421,28 +424,28 @@ through the TAP:
 
 The TAP itself is not scanned. Chains keep to one clock domain:
 
-.. list-table:: Chains of signoff-11 (``build/flow/stitch/chains.txt``)
+.. list-table:: Chains of signoff-13 (``build/flow/stitch/chains.txt``)
    :header-rows: 1
 
    * - chains ``k``
      - clock
      - flip-flops per chain
-   * - 1, 8, 10, 11, 12, 13
+   * - 4, 8, 9, 10, 11, 16
      - ``ing_clk``
      - 358
-   * - 3
+   * - 17
+     - ``core_clk``
+     - 373
+   * - 0, 1, 6, 7, 13, 14, 15, 20, 21, 23
      - ``core_clk``
      - 372
-   * - 0, 2, 4, 5, 7, 9, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23
+   * - 2, 3, 5, 12, 18, 19, 22
      - ``core_clk``
      - 371
-   * - 6
-     - ``core_clk``
-     - 370
 
-That is 8,826 scan flip-flops, and the full load takes 372 shift cycles. ``make scan-sim`` shifted
-all 24 chains of the final netlist of signoff-11 for 472 cycles and passed. The clock gates are
-open throughout the shift. The 44 spare flip-flops are in no chain, and the chain check found
+That is 8,838 scan flip-flops, and the full load takes 373 shift cycles. ``make scan-sim`` shifted
+all 24 chains of the final netlist of signoff-13 for 473 cycles and passed. The clock gates are
+open throughout the shift. The 30 spare flip-flops are in no chain, and the chain check found
 every one of them idle, with all its pins tied.
 
 The chains were stitched on release 2.0's own placement, so their lengths and the clock domain of
@@ -491,7 +494,7 @@ The March C- controller tests all six macros at once through their BIST ports, a
      - 00 before a start, x0 running, 11 pass, 01 fail
 
 The bench's TAP run (``+test=tap``) starts a run in mid-traffic, polls the register and requires
-status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-11
+status 11 with no fail bit. It passed on the synthesized and the final netlist in signoff-13
 (sign-off's gate-level simulation), with the testbench's behavioural models of the macros.
 
 Hand-off views
@@ -508,12 +511,12 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
    * - view
      - corner
      - written by
-     - read back by (signoff-11)
+     - read back by (signoff-13)
    * - ``tsi24.gds``, with seal ring and fill
      - 
      - ``make gds`` (``flow/stream.py``, the kit's seal ring and metal fill), copied by
        ``make handoff``
-     - KLayout: top cell ``tsi24``, 394 cells, 57 layers, bounding box equal to the die
+     - KLayout: top cell ``tsi24``, 395 cells, 57 layers, bounding box equal to the die
    * - ``tsi24.lef``, abstract
      - 
      - ``flow/handoff.tcl``
@@ -552,7 +555,7 @@ if one cannot be read. The read-back is summarised in ``readback.rpt``.
      - sign-off's activity of the virus window, ``flow/ir_map.py``
      - not read back
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in signoff-11
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The read-back in signoff-13
 gave these worst slacks, in ns:
 
 .. list-table::
@@ -563,17 +566,17 @@ gave these worst slacks, in ns:
      - hold, slow
      - hold, fast
    * - ``func``
-     - +0.203
-     - +0.079
-     - +0.047
+     - +0.234
+     - +0.088
+     - +0.058
    * - ``scan_shift``
-     - +6.967
-     - +0.079
-     - +0.048
+     - +6.987
+     - +0.088
+     - +0.058
    * - ``mbist``
-     - +0.203
-     - +0.079
-     - +0.047
+     - +0.234
+     - +0.088
+     - +0.058
 
 They equal the sign-off run's worst slacks for the same modes and corners.
 
@@ -581,7 +584,7 @@ A tool that reads both corners into one session must time ``egr_clk``, which is 
 own output port, with the latency of each corner. OpenROAD applied the slow latency to the fast
 hold check and reported -3.85 ns on the egress ports (handoff-1, on an earlier layout), so the
 read-back uses one session per corner. The timing models carry the supplies as plain input pins.
-Their reader gives two warnings on each model in signoff-11, which handoff-1 found to be the timing
+Their reader gives two warnings on each model in signoff-13, which handoff-1 found to be the timing
 group that ``egr_clk`` has from an output port.
 
 Spare cells and metal-only releases
@@ -614,30 +617,30 @@ at a distance and the rule by which the clusters are placed.
      - ``u_core.u_tap.u_version_bit_<bit>.tie`` drives IDCODE bit ``<bit>`` (28 to 31), and
        ``u_core.u_tap.u_version_bit_<bit>.twin`` of the other value sits beside it
 
-In signoff-11 the spares are as follows. The distances come from the floorplan check on the
+In signoff-13 the spares are as follows. The distances come from the floorplan check on the
 placed database, and the margin from the spare report on the final database with sign-off's
 parasitics at the slow corner, which charges a spare 0.061 ns plus 0.0029 ns for each um of
 distance.
 
-.. list-table:: Spare cells of release 2.0 (signoff-11)
+.. list-table:: Spare cells of release 2.0 (signoff-13)
    :header-rows: 1
    :widths: 40 60
 
    * - figure
      - value
    * - clusters
-     - 132, of which 44 hold a spare flip-flop
+     - 90, of which 30 hold a spare flip-flop
    * - spare cells
-     - 2,024 of the 62,476 placed cells (3.24%)
+     - 1,380 of the 62,140 placed cells (2.22%)
    * - spare cell area
-     - 21,954 um2, 2.07% of the cell area and 0.56 points of the core's utilization (53.99% with
-       the spares and 53.43% without, at placement)
+     - 14,969 um2, 1.42% of the cell area and 0.38 points of the core's utilization (53.93% with
+       the spares and 53.55% without, at placement)
    * - leakage at the slow corner
-     - 0.0011 mW
+     - 0.0008 mW
    * - least margin of a spare against a register's slack
-     - +0.411 ns (``u_grp_align``), with no register left uncovered
+     - +0.142 ns (``u_ing_capture``), with no register left uncovered
 
-.. list-table:: Distance from a register to the nearest spare, at placement (signoff-11)
+.. list-table:: Distance from a register to the nearest spare, at placement (signoff-13)
    :header-rows: 1
 
    * - clock
@@ -645,17 +648,17 @@ distance.
      - nearest cluster, median and largest (um)
      - nearest spare flip-flop, median and largest (um)
    * - ``core_clk``
-     - 6,680
-     - 64, 169
-     - 125, 554
+     - 6,692
+     - 82, 229
+     - 162, 729
    * - ``ing_clk``
      - 2,152
-     - 65, 267
-     - 124, 410
+     - 87, 281
+     - 204, 741
    * - ``tck``
      - 69
-     - 53, 104
-     - 138, 180
+     - 87, 146
+     - 104, 179
 
 A metal-only change uses the spares as follows.
 
@@ -673,7 +676,7 @@ A metal-only change uses the spares as follows.
    layer by the router near the pin.
 4. A new register is a spare flip-flop. Its ``CLK`` comes from the cluster's clock buffer, hung as
    a new leaf on the level above the leaves of its bank's tree, which drives at most seven loads in
-   the base (1,332 such nets over 2,111 leaves in signoff-11). Its ``RESET_B`` moves from the tie
+   the base (1,337 such nets over 2,181 leaves in signoff-13). Its ``RESET_B`` moves from the tie
    to its domain's reset net, through the cluster's data buffer where the net's driver is full,
    and its ``SCE`` to the scan enable, through the cluster's multiplexer with ``S`` left on its tie
    where that driver is full. Its ``SCD`` and ``Q`` join a chain of its clock domain in metal, and
@@ -696,8 +699,8 @@ bit's net from one cell of the pair to the other. Version 3, for example, moves 
 ``u_core.u_tap.u_version_bit_28.tie`` (``sg13g2_tielo``) to ``u_core.u_tap.u_version_bit_28.twin``
 (``sg13g2_tiehi``), and IDCODE then reads 0x35424001. A tester or the line card's software tells
 releases of different function apart by this field, with the one exception of release 2.0. It
-reads version 2, as release 1.2 does, although its function differs from release 1.2's in six
-mends (Release 2.0 against release 1.2). In signoff-11 each twin lies 1.92 um to 9.06 um from its
+reads version 2, as release 1.2 does, although its function differs from release 1.2's in seven
+mends (Release 2.0 against release 1.2). In signoff-13 each twin lies 1.92 um to 5.70 um from its
 tie. The metal-only trial of that run (``make metal-trial``) made this move of bit 28 on a copy
 of the final database, routed it with no violation left, streamed it, and passed the ``frozen``
 check with the base layers kept (6 of 6 items).
@@ -708,8 +711,8 @@ Known limits
 - The metal fill is added to the GDS after extraction (the kit's filler for Metal1, Metal3,
   Metal4 and the top metals, ``flow/metal_fill.py`` for Metal2 and Metal5), so neither the SPEF nor
   sign-off's timing sees its coupling. Fill lies at least 0.42 um from any wire and adds at most
-  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.203 ns at
-  the slow corner (signoff-11) is the only allowance for it.
+  about 0.04 fF/um to the side of a wire that it lies beside. The setup margin of +0.234 ns at
+  the slow corner (signoff-13) is the only allowance for it.
 - The kit provides the macros' fast Liberty at 1.32 V and -55 C only. The fast corner uses it with
   the cells and pads at -40 C.
 - ``tdo`` is launched on the rising edge of ``tck``, not the falling edge that IEEE 1149.1
@@ -719,22 +722,27 @@ Known limits
 - Signals are routed on Metal1 to Metal5. The ports are the bond pads on TopMetal2, which sign-off
   does not bound, so the rule that signals stay on Metal1 to Metal5 is held by the project's own
   layer check (``make check-layers``), not by sign-off. It passed on the final database of
-  signoff-11, where the 443,711 segments of the 60,651 routed signal and clock nets lie on Metal5
+  signoff-13, where the 448,178 segments of the 60,910 routed signal and clock nets lie on Metal5
   or below.
 - Sign-off judges antennas on the routed database with OpenROAD's ``check_antennas``, from the
-  LEF's antenna areas, and found no net over a rule in signoff-11. The inputs of
+  LEF's antenna areas, and found no net over a rule in signoff-13. The inputs of
   ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA`` are not checked, because the LEF gives them no
   gate area. The kit's own KLayout antenna deck was last run in antenna-probe-2, on an earlier
   layout, and found nothing. A stricter variant of that deck, which credits a diode on a layer
   only if the layers up to that one already join it, is the project's ``make antenna-probe``. The
   flow runs it on its own routing (stage ``antenna_probe``), and ``eco_antenna`` then puts an
-  ``sg13g2_antennanp`` diode beside each gate over the ratio of 200. In signoff-11 it found three
-  macro inputs (``A_ADDR[9]`` of ``u_dsk0`` at 254.8, ``B_ADDR[9]`` of ``u_dsk2`` at 216.9 and
-  ``A_DIN[32]`` of ``u_map0`` at 200.2), and the probe on the final layout found no gate over 200.
-- Signoff-11 passed every sign-off group that applied, but it ran with ``--record`` and so without
+  ``sg13g2_antennanp`` diode beside each gate over the ratio of 200. It also takes a size-1 driver
+  of such a gate's net to size 2, because in signoff-12 a diode's load slowed a macro address pin's
+  edge past the macro's limit. In signoff-13 the probe found four macro inputs (``B_ADDR[7]`` of
+  ``u_dsk0`` at 269.2, ``A_ADDR[4]`` of ``u_map1`` at 253.5, ``A_ADDR[4]`` of ``u_map0`` at 233.4
+  and ``A_ADDR[9]`` of ``u_dsk2`` at 217.1) and two cell inputs (``A`` of the delay cell
+  ``hold11081`` at 201.7 and of the buffer ``fanout8270`` at 200.6). ``eco_antenna`` placed the six
+  diodes and took three drivers to size 2, and the probe on the final layout found no gate over
+  200.
+- Signoff-13 passed every sign-off group that applied, but it ran with ``--record`` and so without
   the release bars. ``signoff/pending`` is empty. The design's own bench alone caught 27 of 30
   mutants, 18 of 20 in control logic, which is the figure that binds at a release. A release run
-  of over 10,000 cells leaves out the kit's extra DRC rules, so signoff-11 is the run that checked
+  of over 10,000 cells leaves out the kit's extra DRC rules, so signoff-13 is the run that checked
   them on release 2.0's layout. Its DRC group ran 863 rules and density on the GDS, with no
   patch, and found no marker outside the kit's black boxes. The 954 markers inside them, where a
   bond pad meets its I/O cell, are not counted.
