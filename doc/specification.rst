@@ -947,7 +947,7 @@ more cell area, mostly the hold multiplexers that the gates replace.
 The die area is held to at most 8,081,000 um2 as a goal of the sign-off limits. In release 1.0,
 after the clock tree, routing and the post-route ECO, the cells took 1,119,216 um2 and the core was
 57.16% used (sign-off's figures in release-1). In release 2.0, on the outline held from release
-1.1 and with the spares, the cells take 1,058,784 um2 and the core is 56.49% used (signoff-11).
+1.1 and with the spares, the cells take 1,057,206 um2 and the core is 56.45% used (signoff-13).
 
 No side takes more than 22 pads (west 22, east 22, north 19, south 20), which leaves room for an I/O
 filler beside each supply pad.
@@ -1351,8 +1351,8 @@ The cap is part of ``d_max``, so an endpoint with more than 0.919 ns of slack is
 cluster within 300 um, and a slack pass that covers every endpoint has also met the cap for every
 register with a timed data pin. If the budget runs out first, the floorplan check fails on the cap,
 and the fix is to spend more of the 0.6 points (Area), not to widen the cap. On the placed database
-of signoff-11 the floorplan check reports the furthest register 169 um from a cluster on
-``core_clk``, 267 um on ``ing_clk`` and 104 um on ``tck``, so no register is beyond 300 um.
+of signoff-13 the floorplan check reports the furthest register 229 um from a cluster on
+``core_clk``, 281 um on ``ing_clk`` and 146 um on ``tck``, so no register is beyond 300 um.
 
 Only one cluster in three has a flip-flop, so the cap does not bound the distance from a register to
 the nearest spare flip-flop. The floorplan check reports that distance for every register by clock
@@ -1367,20 +1367,20 @@ domain, with no limit. On the same database it is as follows.
      - 90th percentile (um)
      - furthest (um)
    * - ``core_clk``
-     - 6,680
-     - 125
-     - 221
-     - 554
+     - 6,692
+     - 162
+     - 344
+     - 729
    * - ``ing_clk``
      - 2,152
-     - 124
-     - 223
-     - 410
+     - 204
+     - 501
+     - 741
    * - ``tck``
      - 69
-     - 138
-     - 171
-     - 180
+     - 104
+     - 151
+     - 179
 
 A register added at the furthest point runs its ``D``, ``Q``, ``SCD`` and reset wires that far, and
 the change judges them against its own slack.
@@ -1619,8 +1619,8 @@ Size
 The chip has |logic_cells| logic cells, of which |flops| are flip-flops, in the flat synthesis of
 ``flow/synth.tcl`` with eight group contexts, and 307 of the cells are clock gates. Buffers, ties,
 pads and macros are not counted. This measured size is the planned size and replaces the estimate
-of 31,000 cells. The specification's ceiling is 62,000 cells. Release 2.0 has 43,653 logic cells
-and 8,901 flip-flops as the sign-off command counts them (signoff-11). Release 1.1 had 43,263 logic cells
+of 31,000 cells. The specification's ceiling is 62,000 cells. Release 2.0 has 43,990 logic cells
+and 8,913 flip-flops as the sign-off command counts them (signoff-13). Release 1.1 had 43,263 logic cells
 and 8,794 flip-flops, release 1.2 added the 72 flip-flops of the NDF count ring, and release 1.0 had
 46,795 logic cells and 8,798 flip-flops (signoff-4, signoff-5 and release-1).
 
@@ -1674,5 +1674,5 @@ controls, and the J1 check of a member that no egress slot shows), and the ECO's
 scripts are no longer part of the flow. Its layout is built anew from these sources, with spare
 cells for metal-only changes (Spare cells, reviewed in the design review's rows S), in release
 1.2's outline and pad order. The RTL is frozen at commit aba2224, whose sources signoff-12 laid
-out from commit 1321763. Each earlier release is rebuilt at its own commit, which the
-integration notes list.
+out from commit 1321763 and signoff-13 from commit 83dc35c. Each earlier release is rebuilt at its
+own commit, which the integration notes list.
