@@ -562,8 +562,9 @@ passed.
        cluster, and only one cluster in three has a flip-flop.
      - minor
      - The floorplan check reports the distance from every register to the nearest spare
-       flip-flop by clock domain, with no limit. The furthest are 554 um on ``core_clk``, 410 um on
-       ``ing_clk`` and 180 um on ``tck``, which a change judges against its own slack.
+       flip-flop by clock domain, with no limit. In signoff-13 the furthest are 729 um on
+       ``core_clk``, 741 um on ``ing_clk`` and 179 um on ``tck``, which a change judges against its
+       own slack.
      - the floorplan check in CI
    * - S14
      - Case 1's ``SCE`` on a scan-enable driver with no free load. The buffer goes to the reset and
@@ -593,9 +594,9 @@ passed.
        The slack pass and the cap had no precedence between them.
      - minor
      - The slack pass takes precedence, and the floorplan check fails a register beyond 300 um, so
-       a spent budget shows as a failing check and is mended with more of the 0.6 points. The
-       furthest register lies 169 um from a cluster on ``core_clk``, 267 um on ``ing_clk`` and
-       104 um on ``tck``.
+       a spent budget shows as a failing check and is mended with more of the 0.6 points. In
+       signoff-13 the furthest register lies 229 um from a cluster on ``core_clk``, 281 um on
+       ``ing_clk`` and 146 um on ``tck``.
      - the floorplan check in CI
    * - S18
      - Case 5. With bit 1 or bit 0 of H1 flipped, a member's CI word is exactly a genuine NDF to
@@ -617,11 +618,11 @@ placed design with spares, with both spare cases, and the floorplan check in CI 
 the clock-headroom check on the first routed build (S3, signoff-9); ``make gating-equiv``, 21,679
 of 21,679 cells (S4); and the metal-only trial, whose frozen check passed (S3, metal-trial-1). The
 per-unit report of distance and cost against extracted slack (S5) first ran by hand on signoff-9's
-database. In signoff-11, the whole run of the mended RTL with ``--record``, ``make signoff`` ran all
-of these on one routed database, ``make spare-report`` and the metal-only trial with its streamed
-GDS among them. The chain check found all 44 idle spare flip-flops tied and off the chains, the
-floorplan check measured 53.99% with the spares and 0.56 points of spares, the clock-headroom check
-found at most seven loads above every leaf, no register's slack lies below the cost of a spare at
-its nearest cluster (the least margin is +0.411 ns in ``grp_align``), and the trial's frozen check
-passed. ``make gating-equiv`` failed there with 106 cells unproven,
-because its reference did not yet carry the six function mends of release 2.0 (gating-equiv-3).
+database. In signoff-13, the whole run with ``--record`` of the RTL with its seven mends and the
+spare budget of 15,000 um2, ``make signoff`` ran all of these on one routed database,
+``make spare-report`` and the metal-only trial with its streamed GDS among them. The chain check
+found all 30 idle spare flip-flops tied and off the chains, the floorplan check measured 53.93%
+with the spares and 0.38 points of spares, the clock-headroom check found at most seven loads above
+every leaf, no register's slack lies below the cost of a spare at its nearest cluster (the least
+margin is +0.142 ns in ``ing_capture``), ``make gating-equiv`` proved 21,779 of 21,779 cells, and
+the trial's frozen check passed.
