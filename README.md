@@ -50,15 +50,15 @@ the J1 flag of every member of a running path, whether an egress slot shows the 
 its tests (`hidden_member`, `hidden_single`, `hidden_moves`) fail on the RTL of 75cc5ad and pass
 on that of aba2224 (runs/j1-check-2.rst). The RTL is frozen at aba2224.
 
-Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`,
-`tests/` and `design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
+Release 1.2's function is folded into the sources: `rtl/`, `tb/`, `model/`, `tests/` and
+`design.json` are release 1.1's with ECO 1's patches applied (runs/fold-1.rst shows
 that they equal the patched copy of 9fcf34f), `tb/` equals the locked bench of release 1.2, and
 ECO 1's scripts and configuration have left the branch.
 
 What release 2.0 adds: 90 spare cell clusters placed by the slack of the registers around them
 (the specification's Floorplan section, `flow/spares.tcl`) in a budget of 15,000 um2, the
-IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/version_ties.tcl`), a free load on every clock net
-above the leaves, the outline held at 524 rows of 4,127 sites, hold repair margins of 0.1 ns
+IDCODE version bits on kept tie pairs that a metal-only change can swap (`flow/version_ties.tcl`),
+a free load on every clock net above the leaves, the outline held at 524 rows of 4,127 sites, hold repair margins of 0.1 ns
 (functional) and 0.08 ns (shift), VDD feeds that end clear of the pads' slotted TopMetal2 (no GDS
 patch), the strict antenna probe on the build's own routing inside the flow, and
 `make gating-equiv` against release 1.0's RTL with ECO 1's change and the seven mends from
