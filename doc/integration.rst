@@ -16,7 +16,10 @@ sign-off group that applied passed there (29 of them), and so did every later pa
 shift and four-state simulations, the chain, floorplan, layer, clock-headroom and version-tie
 checks, ``make gating-equiv``, the spare report, the hand-off views with their read-back and the
 metal-only trial. The run was made with ``--record``, which cannot be combined with the release
-bars, so release 1.2 stays the signed-off design until a release run of release 2.0 is recorded.
+bars. Run release-6 then ran the sign-off command with the release bars on the same build, from a
+clean checkout of commit 0caf69f, whose flow inputs equal 83dc35c's, and it passed every group
+that applies, its record group among them (runs/release-6.rst). Release 2.0 is signed off by that
+run.
 Figures of releases 1.0 to 1.2 are kept only where they show what changed for the board or the
 test program, and each names its release and run.
 
@@ -57,8 +60,8 @@ Releases
        slot shows), IDCODE 0x25424001
      - a new layout of release 1.2's outline and pad order, with 90 spare cell clusters and the
        IDCODE version bits on kept tie pairs, 73.07 mW
-     - 83dc35c, signoff-13 (not the release run)
-     - ``make signoff`` at 83dc35c
+     - 83dc35c (layout, signoff-13) and 0caf69f (release bars, release-6)
+     - ``make signoff FLOW_THREADS=10 SIGNOFF_FLAGS=--release`` at 0caf69f
 
 Each release is rebuilt at its own commit, because the sources of a later commit no longer build
 it. Release 2.0 keeps release 1.2's ports, IDCODE, outline (524 rows of 4,127 sites), pad order
@@ -739,9 +742,10 @@ Known limits
   ``hold11081`` at 201.7 and of the buffer ``fanout8270`` at 200.6). ``eco_antenna`` placed the six
   diodes and took three drivers to size 2, and the probe on the final layout found no gate over
   200.
-- Signoff-13 passed every sign-off group that applied, but it ran with ``--record`` and so without
-  the release bars. ``signoff/pending`` is empty. The design's own bench alone caught 27 of 30
-  mutants, 18 of 20 in control logic, which is the figure that binds at a release. A release run
+- Signoff-13 passed every sign-off group that applied, with ``--record`` and so without the
+  release bars, and release-6 passed them with the release bars on the same layout.
+  ``signoff/pending`` is empty. The design's own bench alone caught 27 of 30 mutants, 18 of 20 in
+  control logic, which is the figure that binds at a release. A release run
   of over 10,000 cells leaves out the kit's extra DRC rules, so signoff-13 is the run that checked
   them on release 2.0's layout. Its DRC group ran 863 rules and density on the GDS, with no
   patch, and found no marker outside the kit's black boxes. The 954 markers inside them, where a

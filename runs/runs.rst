@@ -424,6 +424,15 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 1.0572e6 (sign-off figure)
+   * - release-6
+     - 0caf69f (sign-off), 83dc35c (layout)
+     - release 2.0: the sign-off command with ``--release`` from a clean clone of 0caf69f on signoff-13's build; SIGNOFF PASS, 30 groups, record 19 of 19
+     - +0.234
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 1.0572e6 (sign-off figure)
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -478,7 +487,7 @@ signoff-12 is the first whole run of release 2.0 with the seventh mend. The diod
 ``eco_antenna`` put on an SRAM address pin took its slew over the macro's limit, and commit
 83dc35c sizes up the diode nets' drivers. signoff-13 is the same run with that fix: it passed,
 with every later part of ``make signoff``, and its ``tsi24`` rows of ``runs/signoff.csv`` are
-committed with its record.
+committed with its record. release-6 signs off that layout with the release bars.
 
 j1-check-2 adds the extra-bench run for a hidden member's late J1, its upstream justifications and
 a J1 read in H3, and runs it on the RTL of aba2224 and of 75cc5ad.
@@ -503,7 +512,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
 :doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`,
-:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`.
+:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`, :doc:`release-6`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

@@ -20,7 +20,16 @@ The second picture is the static drop of VDD (left) and VSS (right) at the virus
 2.0, from blue at no drop to red at 3.76 mV, drawn by `flow/ir_map.py` from sign-off's pin
 voltages (`make handoff`, run signoff-13).
 
-**Status: release 1.2, signed off, from commit 9fcf34f (run release-4).** Release 1.2 is
+**Status: release 2.0, signed off with the release bars (run release-6, configuration of commit
+0caf69f, layout of run signoff-13 from commit 83dc35c).** The sign-off command printed
+`SIGNOFF PASS tsi24: 30 passed; not applicable: frozen, rebuilt, levels, faults` with `--release`
+on signoff-13's build, its record group passing all 19 figures against signoff-13's rows, and every
+later part of `make signoff` passed on that build in signoff-13 (runs/release-6.rst). No flow input
+differs between 83dc35c and 0caf69f. The release was not made as one
+`make signoff SIGNOFF_FLAGS=--release` from a single clean clone; that command at 0caf69f or later,
+with `FLOW_THREADS=10`, repeats it.
+
+Release 1.2 was signed off from commit 9fcf34f (run release-4). Release 1.2 is
 release 1.1 with ECO 1, its first functional change after sign-off: loss of pointer on the eighth
 consecutive NDF frame, no exit from loss of pointer on an NDF, and IDCODE version 2 (0x25424001),
 as the specification, the interface and the design review's rows E give them. One
@@ -37,7 +46,7 @@ Release 1.2 is rebuilt and signed off by `make signoff` at commit 9fcf34f (or an
 210e483), which builds release 1.1 and makes ECO 1 on it. Release 1.1 (commit e6d5ca8, run
 release-3) and release 1.0 (commit 7e87d8c, run release-1) stay as they were signed off.
 
-**The main branch holds release 2.0, not yet released.** Release 2.0 is a new base layout for the
+**The main branch holds release 2.0.** Release 2.0 is a new base layout for the
 next mask set, with release 1.2's ports, outline and pad order, spare cells for metal-only changes,
 and release 1.2's function with seven defects mended. Six are in runs/defects-1.rst: the exit from
 loss of pointer on the third NEW frame after an INVALID run, the egress pointer of a path that ran
@@ -82,9 +91,8 @@ them with it (the same mutant figures, branches 95.35%).
 Earlier builds of release 2.0 (signoff-10, release-5, the builds of runs/eco-setup-2.rst and
 signoff-11) were of the RTL before the seventh mend or before the six; their records give the
 faults that commits 3126c8a (the tree stage's mirroring), f1791d0 and 834d4c2 (setup after
-routing, egress hold) fixed. Release 2.0 needs the release run, from a clean clone of a commit
-that holds signoff-13's rows, and release 1.2 stays the signed-off design until it passes.
-`signoff/pending` lists nothing.
+routing, egress hold) fixed. Run release-6 then signed off signoff-13's layout with the release
+bars. `signoff/pending` lists nothing.
 
 ## Targets and results
 
@@ -94,11 +102,11 @@ Release 2.0's figures come from signoff-13, the whole run with `--record` of com
 (runs/release-3.rst); release 1.0's from release-1, that of commit 7e87d8c (runs/release-1.rst),
 unless a cell names another run.
 
-| target | specification | release 2.0, not released (signoff-13, 83dc35c) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
+| target | specification | release 2.0 (signoff-13, 83dc35c; release bars in release-6) | release 1.2 (release-4, 9fcf34f) | release 1.1 (release-3, e6d5ca8) | release 1.0 (release-1, 7e87d8c) |
 |---|---|---|---|---|---|
 | throughput | at most 2.0 core cycles per egress word | 2.000 | 2.000 | 2.000 | 2.000 |
 | bench | every run passes, under 40 s together | every run passes on RTL (bench group 17 of 17, the extra bench's 10 runs besides, 11 since 4bf4303) and on both netlists (gatesim, 24 of 24); the locked bench 77 s together, over the aim | every run of the patched bench passes on RTL (17 of 17) and on both netlists (gatesim, 24 of 24); 61 s together, over the aim | every run passes on RTL (16 of 16) and on both netlists (gatesim, 22 of 22); the RTL runs took 61 s together, over the aim | every run passes; 36.7 s |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 (survivors 15, 23, 30) and 18 of 20 in control logic with the locked bench alone; 19 of 20 in control logic with the extra bench (survivor 101); the same in the CI trial of 4bf4303 | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | 27 of 30 (survivors 15, 23, 30) and 18 of 20 in control logic with the locked bench alone; 19 of 20 in control logic with the extra bench (survivor 101); the same in the CI trial of 4bf4303; in release-6, 27 of 30 and 18 of 20 by the locked bench alone (control survivors 101, 106) | 26 of 30, 18 of 20 in control logic, with the patched bench alone (survivors 15, 23, 30, 33) | 26 of 30, 17 of 20 in control logic, with the locked bench alone (survivors 15, 23, 31, 32; mutant 1 proved equivalent) | 28 of 30, 19 of 20 |
 | coverage | 90% of lines and branches | 99.24% of lines, 95.09% of branches (95.35% with `hidden_moves`, CI trial of 4bf4303) | 99.23% of lines, 95.01% of branches | 99.22% of lines, 95.23% of branches | 99.19%, 96.24% |
 | size | at most 1.5 times the 62,000 cells planned (sign-off's size check) | 43,990 logic cells and 8,913 registers; 1,380 spare cells in 90 clusters besides | 43,279 logic cells and 8,866 registers | 43,263 logic cells and 8,794 registers as sign-off counts them | 46,775 and 8,798 |
 | die area | at most 8,081,000 um2 | the same as release 1.1 (outline held) | the same as release 1.1 | 7,995,096 um2, 2,827.68 by 2,827.44 um | 8,080,147 um2, 2,842.56 um a side |
@@ -113,9 +121,18 @@ unless a cell names another run.
 | DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
 | antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 6 before its diodes, worst 269.2) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 1,797 s for `.ci/run` on a clean clone of 4bf4303 with an empty HOME, beside a flow build (mutants 1,785 s), over the aim since the extra bench's new runs (11 runs, about 132 s together) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| CI time | about 20 minutes | 1,950 s for `.ci/run` on a clean clone of 830903d with an empty HOME, beside the sign-off of release-6 (mutants 1,929 s); 1,797 s for 4bf4303 beside a flow build; over the aim since the extra bench's new runs (11 runs, about 132 s together) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
+
+**Release 2.0 is signed off with the release bars** (run release-6 on the layout of signoff-13;
+runs/release-6.rst, runs/signoff-13.rst). The sign-off run passed every group that applies, with
+an empty `not_run`, and its record group passed the 19 figures of signoff-13's rows. The own
+scripts passed on the same layout in signoff-13: the strict antenna probe, the scan shift and
+four-state simulations, the chain, floorplan, layer, clock-headroom and version-tie checks, the
+gating equivalence against release 1.0's RTL (21,779 of 21,779 cells), the spare report, the
+hand-off read-back and the metal-only trial. The kit's extra DRC rules, which a release leaves out,
+ran clean on the same GDS in signoff-13.
 
 **Release 1.2 is signed off** (run release-4, commit 9fcf34f; runs/release-4.rst), with release 1.1
 in the same run. Both sign-off runs passed every group with the release bars and an empty
@@ -316,7 +333,7 @@ in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
 | 1.0 | `build/flow/finish/tsi24.odb` and `.gds` of commit 7e87d8c | `make signoff` at 7e87d8c |
 | 1.1 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff_1.1`, of commit 9fcf34f | `make signoff` at 9fcf34f (release 1.1 is built first, then ECO 1 on it) |
 | 1.2 | `build/eco1/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff`, of commit 9fcf34f | `make signoff` at 9fcf34f, since the ECO edits the release 1.1 database of the same `build/` |
-| 2.0 (not released) | `build/flow/finish/tsi24.odb` and `.gds` of the main branch | `make signoff` |
+| 2.0 | `build/flow/finish/tsi24.odb` and `.gds`, hand-off views in `build/handoff`, of commit 83dc35c or 0caf69f | `make signoff FLOW_THREADS=10 THREADS=14 SIGNOFF_FLAGS=--release` at 0caf69f or later (the sign-off of release-6) |
 
 `.ci/run` installs what CI needs and runs `make ci`. `build/` holds every result and is never
 committed.
