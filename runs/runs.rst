@@ -433,6 +433,15 @@ without macros. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 1.0572e6 (sign-off figure)
+   * - mutants-2
+     - 9d0efe8 with mutants 23 and 101 applied to copies of ``rtl/``
+     - extra bench (11 runs) on each mutant: every run passes and none reaches the mutated state; two probe runs that reach it give the same egress words and EGRESS_JUSTIFICATIONS as the RTL; both mutants judged unobservable by argument
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -492,6 +501,10 @@ committed with its record. release-6 signs off that layout with the release bars
 j1-check-2 adds the extra-bench run for a hidden member's late J1, its upstream justifications and
 a J1 read in H3, and runs it on the RTL of aba2224 and of 75cc5ad.
 
+mutants-2 looks at the two survivors on the justification flags, 23 and 101, and argues that
+neither can reach the pins or the registers. It places the one cycle in which a path entering RUN
+still shows an old flag, on both phases of a DATAPATH_RESET release.
+
 gating-equiv-3 brings the gold of that check up to release 2.0's six function mends. The check
 failed on the mended RTL with 106 unproven cells, all of them in the mended logic, and passes with
 the extended gold patch. It still fails with the skew limit put back to 384 bytes on the gate side.
@@ -512,7 +525,7 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
 :doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`,
-:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`, :doc:`release-6`.
+:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`, :doc:`release-6`, :doc:`mutants-2`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.
