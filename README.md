@@ -233,8 +233,10 @@ Weaknesses:
   and gate simulations slow down with it. The bench is held as released.
 - Mutants 15, 23 and 30 survive the locked bench and the extra bench, and 101 and 106 among the
   control mutants survive the locked bench alone (27 of 30 and 18 of 20, release-6); the extra
-  bench catches 106 but not 101. No test that catches them has been written, and none was proved
-  equivalent.
+  bench catches 106 but not 101. No test that catches them has been written. For 23 and 101,
+  runs/mutants-2.rst gives the argument, with simulations of both mutants beside the real RTL
+  that found no difference at the pins, that neither can change an output; it is not a proof,
+  and no argument was made for 15 and 30.
 - The extra bench's eleven runs take about 132 s together (runs/j1-check-2.rst), besides the
   locked bench's 101 s, so the mutant group took 1,785 s in a CI trial of 4bf4303 beside a flow
   build and `.ci/run` 1,797 s, over the 20-minute aim. Every mutant that survives the locked bench
