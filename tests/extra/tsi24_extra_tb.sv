@@ -892,7 +892,9 @@ module tsi24_extra_tb;
   // takes sources 2, 10 and 18 (head 10, first on slot 2), and group 1 sources 5, 13 and 21
   // (head 13, first on slot 5). Egress slots 18 and 21 are disabled, and sources 18 and 21 carry
   // the latest J1 of their groups. Source 18 first takes an increment and a decrement, which leave
-  // its J1 783 payload bytes apart, so group 0 must keep running with no alarm. An NDF then moves
+  // its J1 783 payload bytes apart, so group 0 must keep running with no alarm. Its
+  // INGRESS_POINTER_EVENTS must read 0x0000 before them, 0x0101 after them and 0x0000 when read
+  // again, since a read clears both counts. An NDF then moves
   // its J1 40 bytes later, so its flag is missing under the egress pointer. From the next byte
   // slots 2 and 10 must send FF, the context must raise its J1 mismatch alarm, and the group must
   // align again. Group 1 has low 40 above high 8, so it makes a negative justification every
@@ -965,6 +967,9 @@ module tsi24_extra_tb;
     wait_source(u_source.frame + 2, 1);
     u_spi.expect_register(8'h20 + LATE_MEMBER, 16'h0101, 16'hFFFF,
                           $sformatf("INGRESS_POINTER_EVENTS of hidden slot %0d after its justifications", LATE_MEMBER));
+    // that read cleared both counts, and slot 18 takes no justification before the next
+    u_spi.expect_register(8'h20 + LATE_MEMBER, 16'h0000, 16'hFFFF,
+                          $sformatf("INGRESS_POINTER_EVENTS of hidden slot %0d read again", LATE_MEMBER));
     u_spi.expect_register(8'h17, 16'h0300, 16'hFFFF,
                           $sformatf("GROUP_STATUS after the justifications of hidden slot %0d", LATE_MEMBER));
 
