@@ -442,6 +442,15 @@ without macros. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - counter-clear-1
+     - 922f9ef (bench) on aba2224 and on copies of it with one clear of a count left out
+     - extra bench (``make sim-extra``): ``hidden_moves`` reads INGRESS_POINTER_EVENTS of slot 18 a second time; passes on the RTL, fails with the clear of either pointer count left out; the same fault in either EGRESS_JUSTIFICATIONS count passes both benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 cts-3 is the current RTL with the reworked tree (``flow/cts.tcl`` of f5f460e and 259e56c), built
 with ``make route-global``. The egress outputs kept +0.055 ns of hold and ``scan_shift`` +7.918 ns
@@ -505,6 +514,10 @@ mutants-2 looks at the two survivors on the justification flags, 23 and 101, and
 neither can reach the pins or the registers. It places the one cycle in which a path entering RUN
 still shows an old flag, on both phases of a DATAPATH_RESET release.
 
+counter-clear-1 adds a second read of a slot's INGRESS_POINTER_EVENTS to ``hidden_moves`` and
+shows it failing with the clear on read of either pointer count left out. With either
+EGRESS_JUSTIFICATIONS count's clear left out, both benches still pass.
+
 gating-equiv-3 brings the gold of that check up to release 2.0's six function mends. The check
 failed on the mended RTL with 106 unproven cells, all of them in the mended logic, and passes with
 the extended gold patch. It still fails with the skew limit put back to 384 bytes on the gate side.
@@ -525,7 +538,8 @@ Records: :doc:`synth-1`, :doc:`place-1`, :doc:`cts-1`, :doc:`signoff-1`, :doc:`s
 :doc:`eco1-2`, :doc:`mutants-eco1-1`, :doc:`eco1-5`, :doc:`release-4`, :doc:`fold-1`, :doc:`spares-1`,
 :doc:`signoff-9`, :doc:`metal-trial-1`, :doc:`signoff-10`, :doc:`release-5`, :doc:`eco-setup-2`, :doc:`defects-1`,
 :doc:`reset-latency-1`, :doc:`gating-equiv-3`, :doc:`signoff-11`, :doc:`j1-check-1`,
-:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`, :doc:`release-6`, :doc:`mutants-2`.
+:doc:`j1-check-2`, :doc:`signoff-12`, :doc:`signoff-13`, :doc:`release-6`, :doc:`mutants-2`,
+:doc:`counter-clear-1`.
 
 cts-4 of commit 3e75907 replaces TritonCTS with the flow's own trees, whose buffers are sized to
 their loads, and is judged at the clock tree stage only, on release 1.0's placement.

@@ -237,6 +237,10 @@ Weaknesses:
   runs/mutants-2.rst gives the argument, with simulations of both mutants beside the real RTL
   that found no difference at the pins, that neither can change an output; it is not a proof,
   and no argument was made for 15 and 30.
+- The clear on read of INGRESS_POINTER_EVENTS is tested by a second read of slot 18's register in
+  `hidden_moves`, which fails with the clear of either count left out (runs/counter-clear-1.rst).
+  The same fault in the clear of either EGRESS_JUSTIFICATIONS count passes the locked bench and
+  the extra bench (the same record); no test for it has been written.
 - The extra bench's eleven runs take about 132 s together (runs/j1-check-2.rst), besides the
   locked bench's 101 s, so the mutant group took 1,785 s in a CI trial of 4bf4303 beside a flow
   build and `.ci/run` 1,797 s, over the 20-minute aim. Every mutant that survives the locked bench
