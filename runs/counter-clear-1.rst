@@ -60,8 +60,11 @@ locked bench alone also missed. The same fault in either count of EGRESS_JUSTIFI
 Not checked
 -----------
 
-- The sign-off command's bench, mutant and coverage groups were not run on 922f9ef here; the CI
-  trial in the README runs them.
+- The sign-off command's bench, mutant and coverage groups ran on 8fb96d8 (this record's commit)
+  only in the CI trial, ``.ci/run`` from a clean clone with an empty HOME: bench 17 of 17,
+  mutants 90.0% of all and of control by the locked bench alone (survivors 15, 23, 30 and 101, as
+  before), lines 99.2% and branches 95.1%; it passed in 2,332 s. The faults above are not in that
+  command's mutant set.
 - A pointer event in the same core cycle as the clearing read, which must leave the count at 1,
   was not aimed at by the new read.
 - Only slot 18 is read a second time. The 24 counters are copies of one generate loop.

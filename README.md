@@ -121,7 +121,7 @@ unless a cell names another run.
 | DRC and LVS | clean | DRC clean (863 rules, the extra rules among them, and density), LVS clean (24 of 24); no GDS patch | DRC clean, LVS clean (24 of 24); extra rules not run | DRC clean (591 rules and density), LVS clean (24 of 24); the kit's extra rules, which sign-off leaves out at a release, found only the four pad pockets that `flow/pad_notch.py` now fills, in signoff-7 (before the diodes) | clean; extra rules clean in signoff-5 |
 | antennas | ratio 200, up to 220 may stand in the strict probe | `check_antennas` clean; the strict probe on the final GDS finds no gate over 200 (the flow's own probe found 6 before its diodes, worst 269.2) | `check_antennas` clean; the strict probe on the ECO's final GDS finds no gate over 200 (6 before its diodes, worst 479.5) | sign-off's `check_antennas` clean; strict probe (`make antenna-probe`) finds no gate over 200 (release-3); before the diodes 5, worst 277.6 (release-2) | 9 gates over 200, worst 266.5 (probe by hand) |
 | signal layers | Metal1 to Metal5 | Metal5 or below (`make check-layers`) | Metal5 or below (`make eco1-check-layers`) | every signal and clock wire and via on Metal5 or below (`make check-layers`) | the same |
-| CI time | about 20 minutes | 1,950 s for `.ci/run` on a clean clone of 830903d with an empty HOME, beside the sign-off of release-6 (mutants 1,929 s); 1,797 s for 4bf4303 beside a flow build; over the aim since the extra bench's new runs (11 runs, about 132 s together) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
+| CI time | about 20 minutes | 2,332 s for `.ci/run` on a clean clone of 8fb96d8 with an empty HOME, with nothing else running (mutants 2,316 s); 1,950 s for 830903d beside the sign-off of release-6 (mutants 1,929 s); 1,797 s for 4bf4303 beside a flow build; over the aim since the extra bench's new runs (11 runs, about 132 s together) | 878 s for `.ci/run` on a clean clone of 77f93f5 with an empty HOME, after release-4 (mutants 859 s) | 734 s for `.ci/run` on a clean clone of 7ed29f3 with an empty HOME, beside the end of release-3; 1,170 s for c2d22a9, which runs the bench, mutants (1,144 s) and coverage on release 1.2's patched sources, beside an ECO build | 779 s |
 
 ## Status
 
@@ -243,8 +243,9 @@ Weaknesses:
   the extra bench (the same record); no test for it has been written.
 - The extra bench's eleven runs take about 132 s together (runs/j1-check-2.rst), besides the
   locked bench's 101 s, so the mutant group took 1,785 s in a CI trial of 4bf4303 beside a flow
-  build and `.ci/run` 1,797 s, over the 20-minute aim. Every mutant that survives the locked bench
-  reruns them.
+  build and `.ci/run` 1,797 s, over the 20-minute aim; the trial of 8fb96d8 took 2,332 s with
+  nothing else running (mutants 2,316 s), for a cause not traced. Every mutant that survives the
+  locked bench reruns them.
 - Of the causes that stop a running path, a J1 mismatch sends path AIS from the next byte of every
   member (`stop_timing`). An absent member, a read underflow or a fill alarm sends it from the
   first word loaded after the path state leaves RUN, so a word loaded in the cycle of the change
